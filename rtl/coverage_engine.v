@@ -1,0 +1,450 @@
+// Coverage engine: tests a primitive's three edges against four tiles a cycle.
+// Setup 1 forms the products A*x0 and B*y0 at the first tile corner, setup 2 adds
+// them to C, and the step register then walks the bounding box one quad row a cycle,
+// adding 128 A per quad and 32 B per row. A record with several steps holds the step
+// register and stalls the stages above it; the result register never stalls.
+`include "binner_config.vh"
+
+module coverage_engine (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    // link register
+    input  wire         link_valid,
+    input  wire         link_marker,
+    input  wire         link_last,
+    input  wire [3:0]   link_slot,
+    input  wire [2:0]   link_tag,
+    input  wire         link_buffer,
+    input  wire [23:0]  link_box,
+    input  wire [191:0] link_edges,
+    output wire         link_take,
+    output wire         pipe_ready_next,
+    output wire         pipe_active,
+
+    // coverage result (cycle 0)
+    output reg          result_valid,
+    output reg          result_last,
+    output reg  [5:0]   result_ty,
+    output reg  [3:0]   result_q,
+    output reg  [3:0]   result_hit,
+    output reg  [3:0]   result_slot,
+    output reg  [2:0]   result_tag,
+    output reg          result_buffer
+);
+
+    localparam integer ROWS = `TILES_PER_SLICE / 16;
+
+    // Stage handshake
+    reg  s1_valid;
+    reg  s2_valid;
+    reg  st_valid;
+    wire st_last;
+    wire st_take;
+    wire s2_advance;
+    wire s1_advance;
+    wire s1_load;
+    wire s2_load;
+    wire st_load;
+    wire st_run;
+
+    assign st_take = !st_valid | st_last;
+    assign s2_advance = !s2_valid | st_take;
+    assign s1_advance = !s1_valid | s2_advance;
+    assign link_take = link_valid & s1_advance;
+    assign s1_load = link_take;
+    assign s2_load = s1_valid & s2_advance;
+    assign st_load = s2_valid & st_take;
+    assign st_run = st_valid | s2_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            st_valid <= 1'b0;
+        end else begin
+            if (s1_advance) begin
+                s1_valid <= link_valid;
+            end
+            if (s2_advance) begin
+                s2_valid <= s1_valid;
+            end
+            if (st_take) begin
+                st_valid <= s2_valid;
+            end
+        end
+    end
+
+    assign pipe_active = s1_valid | s2_valid | st_valid | result_valid | result_last;
+
+    // Stage clocks
+    wire s1_clk;
+    wire s2_clk;
+    wire st_static_clk;
+    wire st_walk_clk;
+
+    clock_gate u_gate_s1 (
+        .clk         (clk),
+        .enable      (s1_load),
+        .test_enable (test_mode),
+        .gclk        (s1_clk)
+    );
+
+    clock_gate u_gate_s2 (
+        .clk         (clk),
+        .enable      (s2_load),
+        .test_enable (test_mode),
+        .gclk        (s2_clk)
+    );
+
+    clock_gate u_gate_st_static (
+        .clk         (clk),
+        .enable      (st_load),
+        .test_enable (test_mode),
+        .gclk        (st_static_clk)
+    );
+
+    clock_gate u_gate_st_walk (
+        .clk         (clk),
+        .enable      (st_run),
+        .test_enable (test_mode),
+        .gclk        (st_walk_clk)
+    );
+
+    // Box fields
+    wire [5:0] tx_min;
+    wire [5:0] tx_max;
+    wire [5:0] ty_min;
+    wire [5:0] ty_max;
+
+    assign tx_min = link_box[5:0];
+    assign tx_max = link_box[11:6];
+    assign ty_min = link_box[17:12];
+    assign ty_max = link_box[23:18];
+
+    // Setup 1: box decode and products
+    reg         s1_marker;
+    reg         s1_last;
+    reg  [3:0]  s1_slot;
+    reg  [2:0]  s1_tag;
+    reg         s1_buffer;
+    reg         s1_empty;
+    reg  [3:0]  s1_q_min;
+    reg  [3:0]  s1_q_max;
+    reg  [5:0]  s1_ty_min;
+    reg  [5:0]  s1_ty_max;
+    reg  [1:0]  s1_lane_min;
+    reg  [1:0]  s1_lane_max;
+    reg  [83:0] s1_product_a;
+    reg  [83:0] s1_product_b;
+    reg  [95:0] s1_c;
+    reg  [47:0] s1_a;
+    reg  [47:0] s1_b;
+
+    wire [83:0] product_a;
+    wire [83:0] product_b;
+
+    genvar e;
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_setup1
+            wire signed [15:0] a;
+            wire signed [15:0] b;
+            wire               a_positive;
+            wire               b_positive;
+            wire signed [11:0] x0;
+            wire signed [11:0] y0;
+            wire signed [27:0] ax;
+            wire signed [27:0] by;
+
+            assign a = link_edges[64 * e +: 16];
+            assign b = link_edges[64 * e + 16 +: 16];
+            assign a_positive = !a[15] & (|a[14:0]);
+            assign b_positive = !b[15] & (|b[14:0]);
+
+            // corner pixel of the first tile: x0 = 128 q_min (+31), y0 = 32 ty_min (+31)
+            assign x0 = {1'b0, tx_min[5:2], 2'b00, {5{a_positive}}};
+            assign y0 = {1'b0, ty_min, {5{b_positive}}};
+            assign ax = a * x0;
+            assign by = b * y0;
+
+            assign product_a[28 * e +: 28] = ax;
+            assign product_b[28 * e +: 28] = by;
+        end
+    endgenerate
+
+    always @(posedge s1_clk) begin
+        s1_marker <= link_marker;
+        s1_last <= link_last;
+        s1_slot <= link_slot;
+        s1_tag <= link_tag;
+        s1_buffer <= link_buffer;
+        s1_empty <= link_marker | (tx_min > tx_max) | (ty_min > ty_max);
+        s1_q_min <= tx_min[5:2];
+        s1_q_max <= tx_max[5:2];
+        s1_ty_min <= ty_min;
+        s1_ty_max <= ty_max;
+        s1_lane_min <= tx_min[1:0];
+        s1_lane_max <= tx_max[1:0];
+        s1_product_a <= product_a;
+        s1_product_b <= product_b;
+        s1_c <= {link_edges[191:160], link_edges[127:96], link_edges[63:32]};
+        s1_a <= {link_edges[143:128], link_edges[79:64], link_edges[15:0]};
+        s1_b <= {link_edges[159:144], link_edges[95:80], link_edges[31:16]};
+    end
+
+    // Setup 2: edge values at the first tile corners, lane increment for 96 A
+    reg         s2_marker;
+    reg         s2_last;
+    reg  [3:0]  s2_slot;
+    reg  [2:0]  s2_tag;
+    reg         s2_buffer;
+    reg         s2_empty;
+    reg         s2_single_quad;
+    reg         s2_single_row;
+    reg  [3:0]  s2_q_min;
+    reg  [3:0]  s2_q_max;
+    reg  [5:0]  s2_ty_min;
+    reg  [5:0]  s2_ty_max;
+    reg  [1:0]  s2_lane_min;
+    reg  [1:0]  s2_lane_max;
+    reg  [107:0] s2_value;
+    reg  [68:0]  s2_a96;
+    reg  [47:0]  s2_a;
+    reg  [47:0]  s2_b;
+
+    wire [107:0] start_value;
+    wire [68:0]  a96;
+
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_setup2
+            wire [35:0] ax;
+            wire [35:0] by;
+            wire [35:0] c;
+            wire [22:0] a32;
+            wire [22:0] a64;
+
+            assign ax = {{8{s1_product_a[28 * e + 27]}}, s1_product_a[28 * e +: 28]};
+            assign by = {{8{s1_product_b[28 * e + 27]}}, s1_product_b[28 * e +: 28]};
+            assign c = {{4{s1_c[32 * e + 31]}}, s1_c[32 * e +: 32]};
+            assign a32 = {{2{s1_a[16 * e + 15]}}, s1_a[16 * e +: 16], 5'b0};
+            assign a64 = {s1_a[16 * e + 15], s1_a[16 * e +: 16], 6'b0};
+
+            assign start_value[36 * e +: 36] = ax + by + c;
+            assign a96[23 * e +: 23] = a32 + a64;
+        end
+    endgenerate
+
+    always @(posedge s2_clk) begin
+        s2_marker <= s1_marker;
+        s2_last <= s1_last;
+        s2_slot <= s1_slot;
+        s2_tag <= s1_tag;
+        s2_buffer <= s1_buffer;
+        s2_empty <= s1_empty;
+        s2_single_quad <= s1_q_min == s1_q_max;
+        s2_single_row <= s1_ty_min == s1_ty_max;
+        s2_q_min <= s1_q_min;
+        s2_q_max <= s1_q_max;
+        s2_ty_min <= s1_ty_min;
+        s2_ty_max <= s1_ty_max;
+        s2_lane_min <= s1_lane_min;
+        s2_lane_max <= s1_lane_max;
+        s2_value <= start_value;
+        s2_a96 <= a96;
+        s2_a <= s1_a;
+        s2_b <= s1_b;
+    end
+
+    // Step register, record constants
+    reg         st_marker;
+    reg         st_block_last;
+    reg  [3:0]  st_slot;
+    reg  [2:0]  st_tag;
+    reg         st_buffer;
+    reg         st_empty;
+    reg         st_single_quad;
+    reg  [3:0]  st_q_min;
+    reg  [3:0]  st_q_max;
+    reg  [5:0]  st_ty_max;
+    reg  [3:0]  st_lane_first;
+    reg  [3:0]  st_lane_final;
+    reg  [68:0] st_a96;
+    reg  [47:0] st_a;
+    reg  [47:0] st_b;
+
+    wire [3:0] lane_first;
+    wire [3:0] lane_final;
+
+    assign lane_first = 4'b1111 << s2_lane_min;
+    assign lane_final = 4'b1111 >> ~s2_lane_max;
+
+    always @(posedge st_static_clk) begin
+        st_marker <= s2_marker;
+        st_block_last <= s2_last;
+        st_slot <= s2_slot;
+        st_tag <= s2_tag;
+        st_buffer <= s2_buffer;
+        st_empty <= s2_empty;
+        st_single_quad <= s2_single_quad;
+        st_q_min <= s2_q_min;
+        st_q_max <= s2_q_max;
+        st_ty_max <= s2_ty_max;
+        st_lane_first <= lane_first;
+        st_lane_final <= lane_final;
+        st_a96 <= s2_a96;
+        st_a <= s2_a;
+        st_b <= s2_b;
+    end
+
+    // Step register, walk state
+    reg  [3:0]   st_q;
+    reg  [5:0]   st_ty;
+    reg          st_first_quad;
+    reg          st_final_quad;
+    reg          st_final_row;
+    reg  [107:0] st_value;
+    reg  [107:0] st_row_value;
+
+    wire [107:0] quad_value;
+    wire [107:0] row_value;
+
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_walk
+            wire [35:0] a128;
+            wire [35:0] b32;
+
+            assign a128 = {{13{st_a[16 * e + 15]}}, st_a[16 * e +: 16], 7'b0};
+            assign b32 = {{15{st_b[16 * e + 15]}}, st_b[16 * e +: 16], 5'b0};
+
+            assign quad_value[36 * e +: 36] = st_value[36 * e +: 36] + a128;
+            assign row_value[36 * e +: 36] = st_row_value[36 * e +: 36] + b32;
+        end
+    endgenerate
+
+    assign st_last = st_empty | (st_final_quad & st_final_row);
+
+    wire [3:0] q_next;
+    wire [5:0] ty_next;
+
+    assign q_next = st_q + 4'd1;
+    assign ty_next = st_ty + 6'd1;
+
+    // next walk state
+    reg  [3:0]   q_d;
+    reg  [5:0]   ty_d;
+    reg          first_quad_d;
+    reg          final_quad_d;
+    reg          final_row_d;
+    reg  [107:0] value_d;
+    reg  [107:0] row_value_d;
+
+    always @(*) begin
+        if (st_load) begin
+            q_d = s2_q_min;
+            ty_d = s2_ty_min;
+            first_quad_d = 1'b1;
+            final_quad_d = s2_single_quad;
+            final_row_d = s2_single_row;
+            value_d = s2_value;
+            row_value_d = s2_value;
+        end else if (st_final_quad) begin
+            q_d = st_q_min;
+            ty_d = ty_next;
+            first_quad_d = 1'b1;
+            final_quad_d = st_single_quad;
+            final_row_d = ty_next == st_ty_max;
+            value_d = row_value;
+            row_value_d = row_value;
+        end else begin
+            q_d = q_next;
+            ty_d = st_ty;
+            first_quad_d = 1'b0;
+            final_quad_d = q_next == st_q_max;
+            final_row_d = st_final_row;
+            value_d = quad_value;
+            row_value_d = st_row_value;
+        end
+    end
+
+    always @(posedge st_walk_clk) begin
+        st_q <= q_d;
+        st_ty <= ty_d;
+        st_first_quad <= first_quad_d;
+        st_final_quad <= final_quad_d;
+        st_final_row <= final_row_d;
+        st_value <= value_d;
+        st_row_value <= row_value_d;
+    end
+
+    // Ready prediction for the link register: the next cycle has room if a stage
+    // below the link will be empty or the step register will take its last step.
+    wire s1_valid_d;
+    wire s2_valid_d;
+    wire st_valid_d;
+    wire empty_d;
+    wire st_hold_d;
+
+    assign s1_valid_d = s1_advance ? link_valid : s1_valid;
+    assign s2_valid_d = s2_advance ? s1_valid : s2_valid;
+    assign st_valid_d = st_take ? s2_valid : st_valid;
+    assign empty_d = st_load ? s2_empty : st_empty;
+    assign st_hold_d = st_valid_d & !empty_d & !(final_quad_d & final_row_d);
+    assign pipe_ready_next = !s1_valid_d | !s2_valid_d | !st_hold_d;
+
+    // Lane tests: the largest edge value over a tile is at its chosen corner
+    wire [3:0] edge_pass [0:2];
+
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_lane_test
+            wire [35:0] value;
+            wire [35:0] a32;
+            wire [35:0] a64;
+            wire [35:0] a96_lane;
+            wire signed [35:0] lane0;
+            wire signed [35:0] lane1;
+            wire signed [35:0] lane2;
+            wire signed [35:0] lane3;
+
+            assign value = st_value[36 * e +: 36];
+            assign a32 = {{15{st_a[16 * e + 15]}}, st_a[16 * e +: 16], 5'b0};
+            assign a64 = {{14{st_a[16 * e + 15]}}, st_a[16 * e +: 16], 6'b0};
+            assign a96_lane = {{13{st_a96[23 * e + 22]}}, st_a96[23 * e +: 23]};
+            assign lane0 = value;
+            assign lane1 = value + a32;
+            assign lane2 = value + a64;
+            assign lane3 = value + a96_lane;
+
+            assign edge_pass[e] = {lane3 >= 36'sd0, lane2 >= 36'sd0, lane1 >= 36'sd0, lane0 >= 36'sd0};
+        end
+    endgenerate
+
+    wire       row_in_target;
+    wire [3:0] lane_in_box;
+    wire [3:0] hit;
+
+    assign row_in_target = {26'b0, st_ty} < ROWS;
+    assign lane_in_box = (st_first_quad ? st_lane_first : 4'b1111) & (st_final_quad ? st_lane_final : 4'b1111);
+    assign hit = lane_in_box & edge_pass[0] & edge_pass[1] & edge_pass[2] & {4{!st_empty & row_in_target}};
+
+    // Coverage result register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            result_last <= 1'b0;
+        end else begin
+            result_valid <= st_valid & !st_marker;
+            result_last <= st_valid & st_last & st_block_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        result_ty <= st_ty;
+        result_q <= st_q;
+        result_hit <= hit;
+        result_slot <= st_slot;
+        result_tag <= st_tag;
+        result_buffer <= st_buffer;
+    end
+
+endmodule

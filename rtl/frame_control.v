@@ -1,0 +1,297 @@
+// Frame control of the core: frame start and end, the frame copy of the
+// configuration, slice state tracking and the sticky status bits.
+// A frame starts when the core is idle, ENABLE is set and a transfer is offered; it
+// ends after the frame-end marker once every tag is free, the slices have flushed
+// their heads and every write has its response. The slices' buffer_free and busy are
+// registered here and ignored for five cycles after each close or flush command.
+module frame_control (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    // configuration registers
+    input  wire         enable,
+    input  wire [39:6]  config_chunk_base,
+    input  wire [39:6]  config_head_base,
+    input  wire [21:0]  config_pool_base,
+    input  wire [21:0]  config_pool_limit,
+
+    // frame copy
+    output reg  [39:6]  chunk_base,
+    output reg  [39:6]  head_base,
+    output reg  [21:0]  pool_base,
+    output reg  [21:0]  pool_limit,
+
+    // prim_ link
+    input  wire         prim_valid,
+    input  wire         prim_end,
+    input  wire         accept,
+    output wire         accepting_next,
+
+    // frame events
+    output wire         frame_start_load,
+    output reg          frame_start,
+    output reg          frame_end,
+    output reg          flush_request,
+
+    // slice state
+    input  wire [7:0]   slice_buffer_free,
+    input  wire [3:0]   slice_busy,
+    input  wire         close_next,
+    input  wire [2:0]   close_next_tag,
+    input  wire         close_next_buffer,
+    output wire [1:0]   buffer_ok,
+    output reg          walk_done,
+    output reg  [2:0]   walk_done_tag,
+
+    // drain conditions
+    input  wire         all_free,
+    input  wire         front_end_active,
+    input  wire         queue_empty,
+    input  wire         master_idle,
+
+    // status
+    input  wire         pool_empty_set,
+    input  wire         write_error_set,
+    input  wire [39:6]  error_addr_set,
+    input  wire [1:0]   error_resp_set,
+    input  wire [2:0]   status_clear,
+    output reg          frame_done,
+    output reg          pool_empty,
+    output reg          write_error,
+    output wire         frame_active,
+    output wire         init_busy,
+    output reg  [39:6]  error_addr,
+    output reg  [1:0]   error_resp,
+    output reg  [31:0]  block_count
+);
+
+    localparam STATE_INIT = 3'd0;
+    localparam STATE_IDLE = 3'd1;
+    localparam STATE_RUN = 3'd2;
+    localparam STATE_DRAIN = 3'd3;
+    localparam STATE_FLUSH = 3'd4;
+
+    localparam SETTLE_CYCLES = 3'd5;
+
+    // Slice state copies
+    reg [7:0] free_copy;
+    reg [3:0] busy_copy;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            free_copy <= 8'b0;
+            busy_copy <= 4'b1111;
+        end else begin
+            free_copy <= slice_buffer_free;
+            busy_copy <= slice_busy;
+        end
+    end
+
+    // buffer b free in all four slices ({s3, s2, s1, s0} of 2 bits each)
+    wire [1:0] free_all;
+
+    assign free_all[0] = free_copy[0] & free_copy[2] & free_copy[4] & free_copy[6];
+    assign free_all[1] = free_copy[1] & free_copy[3] & free_copy[5] & free_copy[7];
+
+    // Walk tracking, one closed block a buffer at most
+    reg [1:0] walk_pending;
+    reg [2:0] walk_tag [0:1];
+    reg [2:0] close_settle [0:1];
+
+    wire [1:0] walk_end;
+
+    assign walk_end[0] = walk_pending[0] & (close_settle[0] == 3'd0) & free_all[0];
+    assign walk_end[1] = walk_pending[1] & (close_settle[1] == 3'd0) & free_all[1];
+    assign buffer_ok = ~walk_pending & free_all;
+
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : g_buffer
+            wire close_here;
+            wire end_here;
+
+            assign close_here = close_next & (close_next_buffer == b);
+            assign end_here = walk_end[b] & ((b == 0) | !walk_end[0]);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    walk_pending[b] <= 1'b0;
+                    close_settle[b] <= 3'd0;
+                end else begin
+                    if (close_here) begin
+                        walk_pending[b] <= 1'b1;
+                    end else if (end_here) begin
+                        walk_pending[b] <= 1'b0;
+                    end
+                    if (close_here) begin
+                        close_settle[b] <= SETTLE_CYCLES;
+                    end else if (close_settle[b] != 3'd0) begin
+                        close_settle[b] <= close_settle[b] - 3'd1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (close_here) begin
+                    walk_tag[b] <= close_next_tag;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walk_done <= 1'b0;
+        end else begin
+            walk_done <= |walk_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        walk_done_tag <= walk_end[0] ? walk_tag[0] : walk_tag[1];
+    end
+
+    // Busy tracking: reset counts as a flush, since the slices leave reset later
+    reg  [2:0] flush_settle;
+    wire       slices_idle;
+
+    assign slices_idle = (flush_settle == 3'd0) & !(|busy_copy);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flush_settle <= SETTLE_CYCLES;
+        end else if (flush_request) begin
+            flush_settle <= SETTLE_CYCLES;
+        end else if (flush_settle != 3'd0) begin
+            flush_settle <= flush_settle - 3'd1;
+        end
+    end
+
+    // Frame state
+    reg  [2:0] state;
+    reg  [2:0] state_d;
+    reg  [2:0] quiet_count;
+    wire       quiet;
+    wire       drained;
+    wire       frame_finish;
+
+    // The merge has no empty flag of its own. A word there reaches the queue within
+    // a few cycles, so the frame ends only after eight quiet cycles in a row.
+    assign quiet = slices_idle & queue_empty & master_idle;
+    assign drained = quiet & (quiet_count == 3'd7);
+    assign frame_finish = (state == STATE_FLUSH) & drained;
+
+    assign frame_start_load = (state == STATE_IDLE) & enable & prim_valid;
+
+    always @(*) begin
+        state_d = state;
+        case (state)
+            STATE_INIT: begin
+                if (slices_idle) begin
+                    state_d = STATE_IDLE;
+                end
+            end
+            STATE_IDLE: begin
+                if (frame_start_load) begin
+                    state_d = STATE_RUN;
+                end
+            end
+            STATE_RUN: begin
+                if (accept & prim_end) begin
+                    state_d = STATE_DRAIN;
+                end
+            end
+            STATE_DRAIN: begin
+                if (all_free & !front_end_active) begin
+                    state_d = STATE_FLUSH;
+                end
+            end
+            STATE_FLUSH: begin
+                if (drained) begin
+                    state_d = STATE_IDLE;
+                end
+            end
+            default: begin
+                state_d = STATE_INIT;
+            end
+        endcase
+    end
+
+    assign accepting_next = state_d == STATE_RUN;
+    assign frame_active = (state == STATE_RUN) | (state == STATE_DRAIN) | (state == STATE_FLUSH);
+    assign init_busy = state == STATE_INIT;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            state <= STATE_INIT;
+            quiet_count <= 3'd0;
+            frame_start <= 1'b0;
+            frame_end <= 1'b0;
+            flush_request <= 1'b0;
+        end else begin
+            state <= state_d;
+            if ((state == STATE_FLUSH) & quiet & !flush_request) begin
+                quiet_count <= quiet_count + 3'd1;
+            end else begin
+                quiet_count <= 3'd0;
+            end
+            frame_start <= frame_start_load;
+            frame_end <= frame_finish;
+            flush_request <= (state == STATE_DRAIN) & (state_d == STATE_FLUSH);
+        end
+    end
+
+    // Frame copy of the configuration
+    wire copy_clk;
+
+    clock_gate u_gate_copy (
+        .clk         (clk),
+        .enable      (frame_start_load),
+        .test_enable (test_mode),
+        .gclk        (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        chunk_base <= config_chunk_base;
+        head_base <= config_head_base;
+        pool_base <= config_pool_base;
+        pool_limit <= config_pool_limit;
+    end
+
+    // Block count of the running or last frame
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block_count <= 32'd0;
+        end else if (frame_start_load) begin
+            block_count <= 32'd0;
+        end else if (close_next) begin
+            block_count <= block_count + 32'd1;
+        end
+    end
+
+    // Sticky status; a set wins over a clear in the same cycle
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            frame_done <= 1'b0;
+            pool_empty <= 1'b0;
+            write_error <= 1'b0;
+        end else begin
+            frame_done <= frame_finish | (frame_done & !status_clear[0]);
+            pool_empty <= pool_empty_set | (pool_empty & !status_clear[1]);
+            write_error <= write_error_set | (write_error & !status_clear[2]);
+        end
+    end
+
+    // First failed write
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            error_addr <= 34'd0;
+            error_resp <= 2'd0;
+        end else if (write_error_set & !write_error) begin
+            error_addr <= error_addr_set;
+            error_resp <= error_resp_set;
+        end
+    end
+
+endmodule
