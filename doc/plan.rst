@@ -1,0 +1,863 @@
+====================
+Junglefowl-TE binner
+====================
+
+Junglefowl-TE is the primitive-list binner of a tile-based deferred GPU. It takes culled
+screen-space primitives from the clip-and-cull unit, sorts them into one list per tile of 32 x 32
+pixels, and writes the lists to memory over AXI4 for the renderer to read once the frame is done.
+It is built in ASAP7 for a core clock of 1.125 GHz (0.889 ns). The design has two levels, the top
+``binner`` and a hardened binning slice ``bin_slice``, which the top places four times as
+``u_slice0`` to ``u_slice3``. We expect about 104,000 placed cells and 36 SRAM macros in all.
+
+The ports, registers and transfers are specified in the companion document, Junglefowl-TE
+interfaces.
+
+
+Data flow
+=========
+
+A primitive arrives as a 256-bit record on the ``prim_`` link at the west edge, and the top
+handles it in two ways at once. The block gatherer gives it the next slot (0 to 15) of the open
+block and writes it into the staging macros. The coverage engine walks the record's tile bounding
+box one quad (an aligned row of four tiles) a cycle and tests the record's three edges against the
+four tiles. The crossbar sends each tile's result to the slice that owns the tile, and the slice
+sets bit ``slot`` of that tile's 16-bit mask for the open block.
+
+A block closes after its 16th record or at the frame-end marker. Two cycles after the block's last
+coverage result the close sequencer sends a close command to all four slices. Each slice then
+walks the tiles that the block touched, reads each one's mask and list head, and emits one 64-bit
+queue word for it. The word appends the block's entry to the tile's list, either in the list's
+newest chunk or in a new chunk from the allocator. The four slices' words merge into the entry
+queue, and the AXI4 write master turns each word into one single-beat write. The master also
+writes the block's records, two to a 64-byte beat, as eight single-beat writes issued as their
+staging reads land, and queue words fill the cycles between those beats. A closed block of 16
+records therefore costs eight beats plus one a touched tile, and its data is written once.
+
+At the frame-end marker the open block closes. When all blocks have been written and walked, the
+slices stream the head of each tile into the head table in memory, mark their lists empty and drop
+their reserve chunks. Once all writes have their responses the top sets FRAME_DONE, which raises
+``irq`` when enabled. The registers sit on AXI4-Lite at half the core clock, and a new frame
+starts only while CONTROL.ENABLE is set.
+
+
+Tiles and interleave
+====================
+
+The largest target is 2048 x 2048 pixels, which makes 64 x 64 tiles. Tile (tx, ty) belongs to
+slice s = (tx + ty) mod 4. Its quad is q = tx / 4 and its lane in the quad is j = tx mod 4. Inside
+the slice the tile has the local index idx = ty * 16 + q, which is the same for all four tiles of
+a quad, so slice s takes lane j = (s - ty) mod 4 of each quad. Going back from a slice and an
+index, ty = idx[9:4], q = idx[3:0] and tx = 4 q + ((s - ty) mod 4). The head table in memory is
+row-major, with tile number ty * 64 + tx.
+
+This is the low-order interleave that Pipelined Vector Processors, section 3.1.2, describes for
+banked memory, where consecutive words lie in consecutive banks so that a unit-stride stream keeps
+all banks busy although each bank is slow. Here consecutive tiles of a row lie in consecutive
+slices, so the quad that the coverage engine produces each cycle reaches each slice once, and no
+slice ever needs two mask updates in one cycle. The skew by ty also spreads a column over the four
+slices, and it turns the crossbar into a rotation by ty mod 4.
+
+For example, tile (5, 2) lies in slice (5 + 2) mod 4 = 3, in quad 1 and lane 1, with local index 2
+* 16 + 1 = 33 and tile number 133.
+
+The size is set by ``TILES_PER_SLICE`` in ``rtl/binner_config.vh``. 1,024 is planned and 768 is
+allowed. At 768 the target is 2048 x 1536 pixels (ROWS = TILES_PER_SLICE / 16 = 48 tile rows) and
+each slice has three mask and three head macros instead of four.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - memory
+     - kit cell
+     - count
+     - organisation
+   * - staging
+     - fakeram7_64x256 (64 x 256, single port)
+     - 2 at the top
+     - Record slot 2k in ``u_staging0`` and slot 2k + 1 in ``u_staging1``, both at address
+       tag * 8 + k. One address read from both gives one 512-bit beat. The pair holds eight
+       blocks of 16 records.
+   * - entry queue
+     - fakeram_256x64 (256 x 64, single port)
+     - 2 at the top
+     - A 512-word FIFO, even words in ``u_queue0`` and odd words in ``u_queue1``.
+   * - mask
+     - fakeregfile_128x64 (128 x 64, write port with bit mask, separate read port)
+     - 4 a slice (3 at 768)
+     - Bank idx / 256, address buffer * 64 + (idx mod 256) / 4, field idx mod 4 in bits
+       16 * field + 15 to 16 * field. The write port takes updates and the read port serves
+       the walk.
+   * - head
+     - fakeram7_256x34 (256 x 34, single port)
+     - 4 a slice (3 at 768)
+     - Bank (ty + q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank idx mod 3 and
+       address idx / 3.
+
+Each macro stands behind a wrapper (``staging_ram``, ``queue_ram``, ``mask_ram``, ``head_ram``),
+and the project writes the simulation models with the pins of the kit's LEF. The design drives the
+macro pins from registers and uses read data only in the cycle after the read edge, or registers
+it there. A single-port macro with ``ce_in`` high stores ``wd_in`` when ``we_in`` is high and
+always updates ``rd_out`` with the old word, which the design ignores in a write cycle. With
+``ce_in`` low the read data holds. The mask macro's two ports are independent, and the design
+never reads and writes one address in the same cycle. The kit gives the macros typical Liberty
+views only, so their timing is an estimate and is derated by 10%.
+
+Mask updates
+------------
+
+Each slice keeps a touched bitmap of 1,024 flops for each of its two mask buffers. The first
+update of a tile in a block writes the whole 16-bit field, with bit ``slot`` set and the other
+bits cleared, and sets the tile's bit in the bitmap. Later updates of that tile in the block write
+only bit ``slot``. No update reads the macro, so a mask left from an earlier block is never seen.
+The walk finds the touched tiles from the bitmap and clears each bit as it takes the tile.
+
+Head banks
+----------
+
+The head banks are interleaved so that the walker can read one bank while it writes back another.
+Along a row the slice holds one tile of each quad, and the bank steps through all four as q grows.
+Along the main and the anti-diagonal the banks rotate as well, and each bank takes a quarter of
+the tiles. The walker keeps one next-tile finder for each bank and alternates between banks, so it
+places one tile a cycle when consecutive tiles lie in different banks. Along a column a slice
+holds every fourth tile with the same quad, and (ty + q) mod 4 is then the same for all of them,
+so a block confined to one column falls in one bank and walks at one tile every two cycles.
+
+
+Formats
+=======
+
+Record
+------
+
+A record is the 256-bit word on ``prim_data``, and the top stores it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - [5:0]
+     - ``tx_min``, first tile column
+   * - [11:6]
+     - ``tx_max``, last tile column
+   * - [17:12]
+     - ``ty_min``, first tile row
+   * - [23:18]
+     - ``ty_max``, last tile row
+   * - [31:24]
+     - reserved, stored as given
+   * - [47:32], [63:48], [95:64]
+     - edge 0: A (16-bit signed), B (16-bit signed), C (32-bit signed)
+   * - [111:96], [127:112], [159:128]
+     - edge 1: A, B, C
+   * - [175:160], [191:176], [223:192]
+     - edge 2: A, B, C
+   * - [255:224]
+     - primitive id, opaque, stored as given
+
+The edge function is E(x, y) = A x + B y + C over integer pixel positions x and y from 0 to 2047.
+Tile (tx, ty) spans x from 32 tx to 32 tx + 31 and y from 32 ty to 32 ty + 31. The primitive
+covers the tile when the tile lies in the box (``tx_min`` <= tx <= ``tx_max``,
+``ty_min`` <= ty <= ``ty_max`` and ty < ROWS) and, for each of the three edges, the largest E over
+the tile is at least 0. That largest value is E(xs, ys) with xs = 32 tx + 31 when A > 0 and 32 tx
+otherwise, and ys = 32 ty + 31 when B > 0 and 32 ty otherwise. The engine computes it exactly in
+36-bit signed arithmetic, which cannot overflow. The test is conservative, because a tile can pass
+all three edges and still miss the triangle, and binning allows that.
+
+The coverage walk visits the rows from ``ty_min`` to ``ty_max`` and, in each row, the quads from
+``tx_min`` / 4 to ``tx_max`` / 4, one step a cycle. A record therefore takes
+(``tx_max`` / 4 - ``tx_min`` / 4 + 1) * (``ty_max`` - ``ty_min`` + 1) coverage steps. A record
+with ``tx_min`` > ``tx_max`` or ``ty_min`` > ``ty_max`` takes exactly one step and covers nothing.
+Each record takes a slot in its block whether it covers tiles or not.
+
+Tile entry and chunk
+--------------------
+
+A tile entry is 64 bits. Bit i of its mask means that record slot i of the block covers the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - [63:56]
+     - 0
+   * - [55:16]
+     - block address (bits 39:0, 512-byte aligned)
+   * - [15:0]
+     - mask
+
+A chunk is 64 bytes at CHUNK_BASE + 64 c and holds eight 64-bit slots. Chunk 0 is the null chunk
+and is never granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - slot (bytes)
+     - content
+   * - 0 (0 to 7)
+     - link, the index of the tile's previous chunk in bits [21:0], other bits 0, and 0 at the
+       end of the list
+   * - 1 to 7 (8 to 63)
+     - entries, oldest in slot 1 and newest in the highest filled slot
+
+Head word and head table
+------------------------
+
+Each head macro word holds one tile's list head. The head table in memory holds the same fields in
+8 bytes a tile, at HEAD_BASE + 8 * (ty * 64 + tx).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - head macro (34 bits)
+     - head table (64 bits)
+     - field
+   * - [33:26]
+     - [63:26]
+     - 0
+   * - [25]
+     - [25]
+     - valid, the tile has a list
+   * - [24:22]
+     - [24:22]
+     - fill, entries in the head chunk (1 to 7)
+   * - [21:0]
+     - [21:0]
+     - chunk index of the head chunk, the newest
+
+Queue words
+-----------
+
+A queue word is complete in 64 bits, and the top formats one write from it without any other state
+than the frame's bases and the block address that its tag selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - word
+     - bits
+   * - append
+     - [63:62] = 00, [61:40] chunk, [39:37] slot (1 to 7), [36:19] 0, [18:3] mask, [2:0] tag
+   * - new chunk
+     - [63] = 1, [62:41] new chunk, [40:19] previous chunk (0 for none), [18:3] mask, [2:0] tag
+   * - head, from a slice
+     - [63:62] = 01, [61:52] local index, [51:26] 0, [25] valid, [24:22] fill, [21:0] chunk
+   * - head, in the top
+     - [63:62] = 01, [61:50] tile number, [49:26] 0, [25] valid, [24:22] fill, [21:0] chunk
+
+The entry merge rewrites a slice's head word into the top's form, computing the tile number from
+the slice number and the local index as in section Tiles and interleave.
+
+For example, take a tile that blocks 0 to 9 of a frame touch. Block 0 finds no head and takes a
+reserve chunk c1, so its new-chunk word writes link 0 and its entry into slots 0 and 1 of c1, and
+the head becomes valid with fill 1 and chunk c1. Blocks 1 to 6 append into slots 2 to 7. Block 7
+finds fill 7 and takes a new chunk c2 with link c1, and blocks 8 and 9 append into slots 2 and 3
+of c2. At frame end the head table holds valid 1, fill 3 and chunk c2 for the tile. The renderer
+reads slots 3 to 1 of c2, follows the link to c1 and reads its slots 7 to 1, and stops at the null
+link.
+
+
+Pipeline and the five-cycle bound
+=================================
+
+Front end
+---------
+
+With the pipeline idle, a record accepted at rising edge A reaches the coverage result register at
+edge A + 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - register
+   * - A
+     - input link register, where the gatherer assigns slot, tag and buffer
+   * - A + 1
+     - setup 1 (the products A x0 and B y0)
+   * - A + 2
+     - setup 2 (edge values at the first tile's corners, step increments)
+   * - A + 3
+     - step register (row and quad iterators, current edge values)
+   * - A + 4
+     - coverage result register (cycle 0 below)
+
+A record of several steps holds the step register for its steps and stalls the stages above it.
+The coverage result register never stalls, because the update path has no back-pressure.
+
+Update path
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - register
+     - where
+   * - 0
+     - coverage result: valid, ty, q, hit[3:0] (lane j covered), slot, buffer, last of block
+     - top, coverage engine
+   * - 1
+     - crossbar output, one set a slice: ``upd_valid``, ``upd_index``, ``upd_slot``,
+       ``upd_buffer``
+     - top, crossbar at the spine's centre
+   * - 2
+     - slice port register
+     - slice, at its ports
+   * - 3
+     - update register (touched bitmap gives first touch, bitmap bit set at this edge)
+     - slice
+   * - 4
+     - mask macro pin register (``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``)
+     - slice, at the mask macros
+   * - 5
+     - mask macro write edge
+     - slice
+
+Slice s receives ``upd_valid`` = valid and hit[(s - ty) mod 4], with ``upd_index`` = {ty, q}. The
+bound is five cycles from the edge that loads the coverage result to the write edge of the mask
+macro, in each of the four slices. The only cycle given to wire is the one from the crossbar
+output to the slice port register. With the pipeline idle, a one-step record accepted at edge A is
+written into the masks at edge A + 9.
+
+Close timing
+------------
+
+The close travels in registers of its own. The close sequencer loads its command register at cycle
+2, counted from the block's last coverage result (the last step of its last record), so the slice
+port register captures the close at cycle 3, one cycle after the block's last update. The slice
+makes its first mask read for that walk at least three cycles after it captured the close, which
+is at least one cycle after the last write edge at cycle 5. This count replaces a handshake, and
+it is the reason the bound is fixed. A block closed by the frame-end marker has its last result
+earlier, and its close comes at the same count or later.
+
+
+Blocks and tags
+===============
+
+A block holds up to 16 records in slots 0 to 15, in order of acceptance. It gets a tag t from 0 to
+7, which names its staging area (addresses t * 8 to t * 8 + 7) and its entry in the tag table, a
+block number n, counted from 0 in each frame, and a mask buffer b = n mod 2. Its address is
+BLOCK_BASE + 512 n. A block starts when its first record enters the gatherer, which needs a free
+tag and buffer b free in all four slices.
+
+A block closes after 16 records, or when the frame-end marker arrives while the open block is not
+empty. In memory it takes 512 bytes, with record slot i at the block address + 32 i. Its data goes
+out as ceil(records/2) single-beat writes. Beat k lies at the block address + 64 k and carries
+record 2k + 1 in bytes 32 to 63 and record 2k in bytes 0 to 31, with all 64 strobes, except that
+the last beat of a block with an odd count has strobes [31:0] only.
+
+A tag is freed when each beat of its block has been accepted on W, the walk of its block has ended
+in all four slices, and no queue word with that tag remains in the merge or the queue. Tags are
+taken and freed in turn, 0 to 7 and then 0 again, and the tag table holds each block's address for
+the master, which formats entries with it.
+
+Blocks n and n + 2 share a buffer. Block n + 2 cannot start until block n's buffer is free, so a
+block never closes into a buffer that is still being walked. Block n + 1 can close while block n
+is still walked, and the slice then keeps its close pending (at most one) and starts that walk
+once block n's head write-backs are done.
+
+
+Lists and the walk
+==================
+
+A close names a buffer and a tag. The slice walks the touched tiles of that buffer, reads each
+tile's mask field from the mask read port and its head from the head bank, and emits one queue
+word a tile:
+
+* If the head is valid and its fill is below 7, an append word to the head chunk at slot
+  fill + 1, and the head's fill grows by one.
+* Otherwise (no head, or a full head chunk), the slice takes a reserve chunk c and emits a
+  new-chunk word with new chunk c and previous chunk equal to the old head chunk, or 0 when the
+  head was not valid. The head becomes valid with fill 1 and chunk c.
+
+The walker writes each head back to its bank and never starts a walk before the previous walk's
+write-backs are done, so it never reads a stale head. A stall for lack of a reserve chunk or of
+``word_ready`` loses nothing. A tile's entries appear in its list in block order, since each slice
+walks its blocks in order, and each chunk behind the head chunk is full.
+
+Each slice keeps up to four granted chunks in reserve. At START it asks for four, and each chunk
+it takes makes one new request, so its reserve plus the requests still owed never exceeds four. At
+FLUSH it drops the chunks it holds, forgets its requests and ignores grants until the next START.
+
+
+Chunk allocator
+===============
+
+The allocator keeps a pending count (0 to 4) for each slice, raised by each ``chunk_req`` pulse.
+Each cycle it grants at most one chunk, round-robin over the slices with a pending request. When
+the next index is at most the live limit it grants that index, moves the next index on by one and
+lowers the slice's pending count. Otherwise the request waits, and POOL_EMPTY is set in that
+cycle. A set of POOL_EMPTY wins over a clear in the same cycle.
+
+At frame start the next index becomes max(POOL_BASE, 1) and the live limit becomes POOL_LIMIT. A
+write of POOL_EXTEND while a frame runs raises the live limit to the written value when that is
+higher, and is ignored otherwise. POOL_LIMIT written during a frame applies to the next frame.
+When exhaustion is reported, software extends the pool first and clears POOL_EMPTY second. At
+frame end the allocator stops and clears its pending counts. Each grant is a one-cycle pulse on a
+register for each slice, with the chunk index beside it.
+
+
+Frame sequence
+==============
+
+A frame starts when the core is idle (no frame, no head initialisation, no flush), ENABLE is 1 and
+a transfer (a record or the marker) is offered on ``prim_``. The core then copies BLOCK_BASE,
+CHUNK_BASE, HEAD_BASE, POOL_BASE and POOL_LIMIT into its frame configuration, sends START to the
+slices and begins to accept. The records that follow fill blocks, and each block closes and is
+walked as above.
+
+The frame-end marker is a transfer with ``prim_end`` = 1, accepted in order with the records, so
+the records accepted before it are exactly those of the frame. After the marker no transfer is
+accepted until the frame is done. The open block closes if it is not empty. When all tags are free
+(all blocks written and walked, queue empty) the top sends FLUSH. Each slice then emits one head
+word for each local index, writes that head as empty and drops its reserves. When no slice is
+busy, the queue is empty and all writes have their responses, the top sets FRAME_DONE, the frame
+ends and the allocator stops. A frame with no records (the marker alone) writes an empty head
+table and sets FRAME_DONE. Junglefowl-TE interfaces, section Primitive link, lists when
+``prim_ready`` is 0.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 0.889 ns
+     - core, both levels
+   * - ``ctrl_clk``
+     - port ``ctrl_clk``, generated from ``clk`` divided by 2
+     - 1.778 ns
+     - register block and AXI4-Lite
+   * - ``scan_clk``
+     - port ``clk`` in shift mode
+     - 10 ns
+     - all scan flops
+
+The GPU's clock controller delivers ``ctrl_clk`` in phase with every second rising edge of
+``clk``. The two clocks are timed together as synchronous, with no synchronizer between them, and
+the paths between the domains are single ``clk``-cycle paths. A signal from the core to the
+control domain is a level, or a pulse held until the control domain has sampled it. The W1C clears
+and the POOL_EXTEND write reach the core as levels held for one ``ctrl_clk`` cycle (two ``clk``
+cycles), and the core acts on them so that seeing them twice does no more than once. In test mode
+a clock mux behind a wrapper puts the control domain on ``clk``, so shift has one clock.
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold is checked at FF as well. The clock
+uncertainty is 27 ps for setup and 8 ps for hold in both modes.
+
+
+Resets
+======
+
+``rst_n`` resets the core, top and slices, and ``ctrl_rst_n`` resets the control domain. Each pin
+is asserted asynchronously and sampled by a synchronizer in its own domain, three plain flops with
+no reset pins, so both assertion and release reach the logic on a clock edge. Only the
+synchronizer's registered output is distributed. The top registers the core reset once more for
+each slice, and the slice registers it again at its port. All registers take a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The clocks must run while a reset is asserted.
+
+A core reset alone abandons the running frame and its transfers in flight. The slices clear their
+touched bitmaps and reserves and then write every address of every head bank as empty, which takes
+256 cycles with all banks in parallel, so every list starts empty even after power-up. The status
+bits, the live limit, the error capture and the core's frame configuration are cleared, while the
+control registers and ENABLE are kept. ``prim_ready`` stays 0 until all four slices have finished,
+and a new frame then starts if ENABLE is still set.
+
+A control reset alone returns the registers to their reset values, with ENABLE = 0, and drops
+``irq``. The running frame continues on the core's copy of its configuration and ends normally.
+The status bits live in the core and survive, and the next frame does not start until software has
+loaded the registers and set ENABLE again.
+
+``rst_n`` is also the reset of the AXI4 write port and ``ctrl_rst_n`` that of the AXI4-Lite port.
+The fabric and the host bridge reset their side of each link with them, so a transfer in flight is
+abandoned on both sides, and no port accepts a transfer while the logic behind it is in reset.
+
+Minimum lengths
+---------------
+
+A reset must stay asserted until it has reached every register that it clears, so that no part of
+a domain leaves reset before another part has entered it. As an example of the failure, a core
+reset of two cycles would release the top before the slices had taken their reset values. The top
+would then read a slice's ``busy`` from before the reset as 0 and start a frame while that slice
+was still being reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - stage
+     - ``rst_n`` (``clk``)
+     - ``ctrl_rst_n`` (``ctrl_clk``)
+   * - first sampling edge, which may resolve either way
+     - 1
+     - 1
+   * - three-flop synchronizer
+     - 3
+     - 3
+   * - distribution register at the top, one a slice
+     - 1
+     -
+   * - slice port register
+     - 1
+     -
+   * - registers take their reset values (slices, register block)
+     - 1
+     - 1
+   * - margin
+     - 1
+     - 3
+   * - minimum length
+     - 8
+     - 8
+
+A core reset must therefore be at least 8 ``clk`` cycles long (7.1 ns), and a control reset at
+least 8 ``ctrl_clk`` cycles (14.2 ns). The core's margin cycle also lets the top's registered
+copies of the slice outputs show their reset values before the top leaves reset. The control
+domain has no slice stages, and we keep the same count there, so both resets follow one rule. The
+two resets may be asserted together or apart, in any order.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 0.889 ns and ``ctrl_clk`` at 1.778 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at 10 ns on port ``clk``, and the control domain on the same clock
+
+Scan is full. There are 16 chains, three in each slice and four in the top, on the ports
+``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 3 are the top's, and slice s has chains
+4 + 3 s to 6 + 3 s (``u_slice0`` chains 4 to 6, ``u_slice3`` chains 13 to 15). The chains are
+stitched by location in the layout, so the RTL ties the slice's ``scan_out`` to 0 and leaves
+``scan_in`` unused. Each clock gate is the kit's ICG (ICGx1_ASAP7_75t_R) behind the ``clock_gate``
+wrapper, with its test enable on ``test_mode``, so all gated clocks run in test mode.
+
+
+Floorplan
+=========
+
+The die is about 342 x 244 um (1.40:1). A horizontal spine about 56 um tall runs west to east
+through the middle and holds the top's logic. Two slices sit above it and two below, each about
+140 x 94 um, with a channel of 12 um between the two of a row. The slice's ports lie on its
+spine-facing edge, clustered at the end nearest the die's vertical centre line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - slice
+     - orientation
+     - lower-left corner (um)
+     - port cluster
+   * - ``u_slice0``
+     - R0
+     - (30, 0), south row, west
+     - north edge, east end
+   * - ``u_slice1``
+     - MY
+     - (182, 0), south row, east
+     - north edge, west end
+   * - ``u_slice2``
+     - MX
+     - (0, 150), north row, west
+     - south edge, east end
+   * - ``u_slice3``
+     - R180
+     - (152, 150), north row, east
+     - south edge, west end
+
+The corners follow from the outlines and are adjusted by the floorplan script once the trial
+placement has fixed the slice's outline. The keep-out for the die's thermal and process monitor is
+30 x 30 um at the south-west corner, with no cells and no routing on M1 to M7. It pushes the south
+row 30 um east, while the north row stays flush with the west edge, so a strip about 50 um wide
+remains east of the north row and one about 20 um wide east of the south row.
+
+Top placement
+-------------
+
+The top's units are placed from the data flow:
+
+* The two staging macros stand in one column at the east end, across the spine and the
+  north-east strip, mirrored so that both pin edges face east. The write master lies between
+  them and the east edge, so the 512-bit read reaches it without crossing a macro.
+* The queue pair stands in the spine just west of the staging column with its pins facing east.
+  Only its 128 read bits cross a staging macro, on M6.
+* The register block sits in the strip above the staging column, under the ``s_axil_`` pins.
+* The crossbar sits at the spine's centre, between the four slices' port clusters. The near ends
+  of the clusters lie within about 50 um of it, and the farthest slice port within about 120 um.
+* The coverage engine lies west of the crossbar, toward the primitive input, and the input link
+  lies at the west end of the spine beside the ``prim_`` pins.
+* Buses cross the macros on M5 to M7, since the macros block M1 to M4.
+
+In the slice, the mask macros sit nearest the port cluster, because the update path has only two
+cycles from the port register to the write edge. The head macros sit further in, beside the
+walker. The macros' pins lie on their left edge in R0 and face the logic.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 38
+
+   * - interface
+     - edge
+     - clock
+     - budget (input and output delay)
+   * - primitive link, ``prim_``
+     - west, at the spine
+     - ``clk``
+     - 400 ps in and out
+   * - AXI4 write master, ``m_axi_``
+     - east
+     - ``clk``
+     - 490 ps in and out
+   * - AXI4-Lite slave, ``s_axil_``
+     - north, above the register block
+     - ``ctrl_clk``
+     - 800 ps in and out
+   * - interrupt, ``irq``
+     - north, above the register block
+     - ``ctrl_clk``
+     - 800 ps out
+   * - ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``
+     - north, at the channel between ``u_slice2`` and ``u_slice3``
+     -
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west, between the keep-out and the spine
+     - ``scan_clk``
+     - 2.5 ns in and out, like every port in shift
+
+Clocking
+--------
+
+``clk`` and ``ctrl_clk`` enter at the north edge beside the channel between the north slices, and
+the channel leads them straight to the spine, where the top's trees are built. Each slice's clock
+pin lies in its port cluster next to the crossbar. The top's tree balances the four slice clock
+pins against the top registers that talk to the slices (crossbar outputs, close command, allocator
+grants and the entry merge), because every boundary path is a single-cycle path between a top
+register and a slice port register. The ``ctrl_clk`` tree is matched to the ``clk`` tree at the
+register block, since the two domains are timed as synchronous. The clock mux that selects ``clk``
+for the control domain in test mode sits at the root of the ``ctrl_clk`` tree.
+
+
+Power
+=====
+
+The slice's grid runs on M1 to M6, with its supply pins on its M6 straps. The top adds straps on
+M7 and a mesh on M8 and M9, and joins each slice on its M6 pins. The top is fed from an array of
+bumps about 40 um apart, which the IR analysis models as points on the mesh straps under each
+bump. Nothing of the grid on M7 or below enters the keep-out.
+
+The requirements allow a static drop of 3% a rail, 18.9 mV at 0.63 V. The drops of the two levels
+add, so the limit is shared as 0.6% (3.8 mV) in the slice and 2.4% (15.1 mV) in the top. The top
+takes the larger part because its mesh carries the current of the whole die from the bumps to the
+slices' M6 pins, while a slice's own grid carries only its own current a few microns down from its
+M6 straps to the rows and macro pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - level
+     - macros (estimates from the requirements)
+     - power
+   * - slice
+     - 4 mask at 3 mW and 4 head at 2 mW
+     - 20 mW
+   * - top
+     - 2 staging at 4.5 mW and 2 queue at 3 mW
+     - 15 mW
+   * - die
+     - 36 macros
+     - 95 mW
+
+The slice's macros alone draw 1.5 W/mm2 over its outline, and the die's macros 1.1 W/mm2 over the
+die. The logic's share comes from the workload run's activity.
+
+
+Sizes and margins
+=================
+
+Throughput bound
+----------------
+
+Coverage takes one step a cycle, and the write port moves one 64-byte beat a cycle. A workload
+therefore needs at least the larger of two counts, its coverage steps and its write beats. The
+write beats are ceil(records/2) for each block, eight for a full one, plus one for each tile that
+the block touches. Frame end adds one beat for each tile's head, 4,096 at 1,024 tiles a slice (3.6
+us). For example, 16 one-tile records on 8 tiles need 16 steps and 8 + 8 = 16 beats, so coverage
+and writes are balanced at 16 cycles a block.
+
+Staging writes and block beats
+------------------------------
+
+The staging macros are single-port. The gatherer writes records in pairs to both macros at one
+address, so at the full input rate of one record a cycle its writes take every other cycle and the
+master's reads take the rest. A block's eight reads therefore come every other cycle, and an
+eight-beat burst would hold the W channel for about 16 cycles, in which AXI4 lets no queue word
+in. We send block beats as single writes instead, each issued as its read lands, and the queue
+words go out in the cycles between.
+
+Outstanding writes and tags
+---------------------------
+
+The master allows 16 writes outstanding. At one write a cycle that keeps the port busy as long as
+the fabric answers within 16 cycles (14 ns). The staging pair holds 128 records, so eight blocks,
+and that sets the eight tags. A tag stays taken until its block's beats, walk and queue words are
+done, so up to seven closed blocks can wait behind the open one.
+
+Reserve chunks
+--------------
+
+A refill takes four cycles, through the slice's request register, the allocator's input and grant
+registers and the slice's port register. Four reserves therefore let one slice take a new chunk
+every cycle, which a diagonal block at frame start needs. The allocator grants one chunk a cycle,
+the same rate as the merge and the write port. Up to 16 granted chunks a frame (four a slice) are
+dropped at FLUSH and never written, so a pool must hold the frame's chunks plus 16, or POOL_EMPTY
+is set although the frame can finish.
+
+Queue depth
+-----------
+
+The queue is 512 words, two 256 x 64 macros. Words enter at most one a cycle from the merge and
+leave one a cycle in the cycles that block beats leave free. When coverage limits the rate, the
+queue holds about the eight words that arrive while a block's beats hold the port, plus the
+merge's skid entries. When the write port limits the rate, the queue fills and back-pressure holds
+the walks, which costs nothing because the port stays busy. The rest of the depth lets the walks
+finish, and so free their buffers, through a fabric stall of up to 512 cycles (455 ns).
+
+Slice port budgets
+------------------
+
+Every signal across the slice boundary is registered on both sides, in the top near the crossbar
+and in the slice at its port cluster, so each boundary path runs from flop to flop through about
+40 to 120 um of buffered wire in the spine. The farthest slice's port cluster lies within about
+120 um of the crossbar. The wire is the top's, so the top gets 55% of the period and the slice
+keeps 45% for the short hop between its pins and its port registers, its clock insertion and the
+flop's setup or clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - setting in the slice's constraints
+     - maximum
+     - minimum
+   * - input delay, all inputs but ``clk``
+     - 0.489 ns (55% to the top)
+     - 0.0 ns
+   * - output delay, all outputs
+     - 0.489 ns (55% to the top)
+     - 0.0 ns
+   * - left inside the slice
+     - 0.400 ns (45%)
+     -
+   * - driving cell
+     - BUFx2_ASAP7_75t_R
+     -
+   * - output load
+     - 10 fF
+     -
+
+The 27 ps of setup uncertainty comes out of the slice's share. The flat timing of the assembled
+design checks the sum on each of the four slices.
+
+Slice outline
+-------------
+
+The slice holds four mask macros (8.36 x 33.6 um) and four head macros (8.93 x 42.0 um), 2,624 um2
+in all. Utilisation counts cells, taps and macros over the core. Scan, the clock tree, hold
+buffers at the macros and repair add about 40% to the synthesized cell area, so for 53% in the
+final layout the outline needs
+
+   area = (1.4 * synthesized cell area + 2,624 um2) / 0.53
+
+An outline of 140 x 94 um (13,160 um2) holds about 3,100 um2 of synthesized cells, which is 22,000
+cells at an average of 0.14 um2. That average is an assumption until the first synthesis, and the
+trial placement of the slice, with scan flops and repair, sets the final outline.
+
+Die and top area
+----------------
+
+The die's height is two slices and the spine, 2 * 94 + 56 = 244 um. The spine holds a queue macro
+(42 um tall) with rows and the buses beside it. The width is the keep-out, two slices and a
+channel and the south-east strip, 30 + 140 + 12 + 140 + 20 = 342 um, which leaves the 50 um strip
+east of the north row for the staging column (33.25 um wide) and the master. The top's own area,
+83,448 um2 less 52,640 um2 of slices and the 900 um2 keep-out, is about 29,900 um2. Its four
+macros take 4,517 um2, and 16,000 cells at the same assumed average and growth take about 3,200
+um2, so the top is about a quarter full, and the slices and the keep-out set the die.
+
+Cell estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * -
+     - ``bin_slice``
+     - ``binner`` (own logic)
+     - ``TILES_PER_SLICE``
+   * - planned
+     - 22,000 cells
+     - 16,000 cells
+     - 1,024
+   * - limit in the sign-off configuration
+     - 44,000 cells
+     - 32,000 cells
+     - 768 to 1,024 allowed
+   * - first synthesis
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+
+The cells limit is a ceiling at twice the estimate, because synthesis settings alone move a count
+by half. The cells are counted at the first synthesis of each level, ``TILES_PER_SLICE`` is then
+set within its range to come nearest the planned size, and the planned size is corrected from that
+count, never padded or cut.
+
+
+Verification figures
+====================
+
+The testbench prints ``FIGURE throughput_pct N`` in its sustained workload run. N is 100 times the
+workload's bound in cycles divided by the cycles measured, with the bound computed by the
+reference model as in section Throughput bound and the AXI slave always ready. The goal is at
+least 95. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
+of cycles seen in that run from a coverage result to its mask write, measured at all four slices.
+The goal is at most 5.
