@@ -1,0 +1,174 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working
+concrete cases through it and recomputing its budgets. Each finding below is a fault that was
+shown with a failing case. The plan was then fixed, and the fix now stands in Junglefowl-TE binner
+and Junglefowl-TE interfaces. Bench runs are named by their plusargs (``test=pile``), and the
+other checks are runs of the flow and of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Blocks of 16 one-tile records on 8 tiles should take 16 cycles each. Staging reads get
+       every other cycle, so an eight-beat burst holds W for about 16 cycles, no queue word can
+       enter it, and a block takes 24 write cycles (67%).
+     - high
+     - Block data goes out as eight single-beat writes, each issued as its staging read lands,
+       and queue words take the cycles between.
+     - ``test=workload`` with blocks of 4, 8, 16 and 64 touched tiles, ``throughput_pct`` at
+       least 95
+   * - 2
+     - 16 small records at tiles (t, 15 - t) all land in slice 3, and with banks by index range
+       in one head bank. Two cycles a tile for the head and one reserve chunk with a four-cycle
+       refill give one tile every four cycles at frame start (39%).
+     - high
+     - Head bank (ty + q) mod 4, one next-tile finder a bank so that the walk alternates banks,
+       and four reserve chunks a slice.
+     - ``test=diagonal``, anti-diagonal and main-diagonal blocks at frame start and in mid-frame
+   * - 3
+     - A tile touched by 300 blocks in a frame shows an 8-bit entry count of 44.
+     - high
+     - The count is dropped. The head holds valid, fill and chunk, and a list ends at the null
+       link.
+     - ``test=pile``, 300 blocks on one tile, lists compared with the reference model
+   * - 4
+     - A frame that needs one chunk more than its pool stops its walk, the buffer is never freed
+       and ``prim_ready`` stays low. A new limit is never seen, because the core copies its
+       configuration only at frame start.
+     - high
+     - POOL_EXTEND raises the running frame's limit, POOL_EMPTY is sticky and raises ``irq``,
+       and grants resume after the extension.
+     - ``test=pool``, exhaustion in mid-walk with the queue held back, then extension
+   * - 5
+     - ``rst_n`` falls after an address is accepted and before its data, or with 20 responses
+       owed, and the fabric later pairs new data with the old address. A register read accepted
+       just before ``ctrl_rst_n`` never gets its response.
+     - high
+     - ``rst_n`` is the write port's reset and ``ctrl_rst_n`` the register port's. The fabric
+       and the host bridge reset their side with them, transfers in flight are abandoned on both
+       sides, and no port accepts a transfer while its logic is in reset.
+     - ``test=axi_reset``, ``rst_n`` in each cycle of an address and data handshake and with
+       responses owed, ``ctrl_rst_n`` with a read and a write accepted, each followed by an
+       access in the first cycle after release
+   * - 6
+     - Frame N ends with slice 0 holding reserve chunk 9,001. Frame N + 1 starts its pool at
+       chunk 1 and grants 9,001 to another tile, so two lists share one chunk.
+     - high
+     - Slices drop their reserves at FLUSH, ignore grants until the next START, and ask for
+       reserves only after START. The allocator clears its pending counts at frame end.
+     - ``test=frames``, consecutive frames on one pool and on alternating pools, no chunk
+       granted twice in a frame
+   * - 7
+     - ``ctrl_rst_n`` pulses during frame N, and frame N + 1 starts before software reloads the
+       registers, with an empty pool and a head table at address 0.
+     - high
+     - CONTROL.ENABLE, cleared by a control reset and set by software, gates each frame start.
+       The core keeps its configuration copy, and the status bits are sticky in the core with
+       write-one-to-clear.
+     - ``test=ctrl_reset``, a control reset of minimum length in each cycle around a frame
+       boundary
+   * - 8
+     - A slice outline of 132 x 82 um with 2,624 um2 of macros reaches 53% with the synthesized
+       cells alone. Scan and repair take it to 59 to 65% in the routed slice, and the two rows
+       stacked to 220 um in a die 219 um tall.
+     - high
+     - The slice is sized for 53% in the final layout, about 140 x 94 um, allowing about 40%
+       over the synthesized area, and the die is about 342 x 244 um.
+     - trial placement of the slice with scan flops and repair, which sets the outline, then
+       the floorplan check in CI at 53%
+   * - 9
+     - The cells limits of 44,000 and 32,000, twice the estimates, were held to loosen the size
+       check.
+     - medium
+     - Not adopted. The requirements give 22,000 and 16,000 as estimates, not targets, and
+       synthesis settings alone move a count by half, so the limit is a ceiling. The planned size
+       is corrected from the first synthesis, and ``TILES_PER_SLICE`` is set to come nearest it.
+     - first synthesis of both levels, which reports the counts and the choice
+   * - 10
+     - Four macros in one row of the spine put about 650 nets over the eastern staging macro,
+       which offers about 600 free M6 tracks.
+     - high
+     - The staging pair stands in one column at the east end across the spine and the
+       north-east strip, pins facing east, with the master at the east edge and the queue pair
+       west of the column.
+     - global route of the top with no overflow over the staging column
+   * - 11
+     - The first split gave the top 2% and the slice 1%. The top's mesh carries the whole die
+       and was estimated at about 2%, while a slice's short grid was estimated at about 0.2%
+       although its macros alone draw about 1.85 W/mm2, so the margin sat where the drop was
+       not.
+     - medium
+     - 0.6% in the slice and 2.4% in the top, with bumps about 40 um apart modelled as points
+       on the straps under each bump.
+     - sign-off ``ir`` at both levels
+
+
+Second review
+=============
+
+A second review of the plan worked the cases below through it. Each held for the plan, and each is
+fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Tile (0, 0) has a valid head with chunk 5 and fill 3 when ``rst_n`` is pulsed alone in
+       mid-frame. The flops clear but the head macros keep the old list, ENABLE is still set,
+       and the next frame grants chunk 5 to another tile while tile (0, 0) appends into its
+       slot 4. Random macro contents at power-up do the same to the first frame.
+     - high
+     - After each core reset every slice writes all its head addresses as empty, and
+       ``prim_ready`` stays low, with INIT_BUSY set, until all four slices are done.
+     - ``test=resets``, a core reset in mid-frame followed by a frame on the same pool, and a
+       random start state
+   * - 2
+     - Frame 1 uses chunks 1 to 1,000 and frame 2 is loaded with 1,001 to 2,000 while frame 1
+       runs. A limit taken at once lets frame 1 grant 1,001 to 1,200 with no interrupt, and
+       frame 2 then overwrites those chunks.
+     - high
+     - POOL_LIMIT is copied at frame start like the bases. A separate register, POOL_EXTEND,
+       raises the running frame's limit.
+     - ``test=pool``, a frame that outgrows its pool while the next frame's limit is loaded
+   * - 3
+     - Software extends an empty pool by 16 chunks and then clears POOL_EMPTY. The refills use
+       all 16 before the clear lands, the second exhaustion finds the bit already set, and the
+       clear then removes it, so ``irq`` falls while the slices wait.
+     - high
+     - POOL_EMPTY is set in each cycle in which a request waits on an empty pool, a set wins
+       over a clear, and the driver extends first and clears second.
+     - ``test=pool``, a small extension used up before its clear
+   * - 4
+     - ``ctrl_rst_n`` falls next to a ``ctrl_clk`` edge while a write to a pool register
+       completes. An asynchronously asserted reset reaches some registers at that edge and not
+       others, so the core can take a limit of 0 in mid-frame. A core reset can likewise send
+       an unsettled status bit into the running control domain.
+     - high
+     - Each reset is sampled by three plain flops in its own domain for assertion and release,
+       only the registered result is distributed, and the minimum lengths count the
+       synchronizer.
+     - ``test=resets`` and ``test=ctrl_reset``, each reset at its minimum length, alone and
+       together, in each cycle of a transfer between ``clk`` and ``ctrl_clk``
+   * - 5
+     - With frame end as a register write, the frame's last three records can still wait behind
+       a low ``prim_ready`` when software ends the frame, and they land in the next frame. The
+       plan did not say whether frame end came from a register or from the link.
+     - high
+     - Frame end is a marker on the ``prim_`` link (``prim_end`` = 1), accepted in order with
+       the records, and the frame closes only after every earlier record's coverage.
+     - ``test=frame_end``, a marker behind records held by back-pressure
