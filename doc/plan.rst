@@ -559,11 +559,11 @@ Modes and scan
      - ``scan_clk`` at 10 ns on port ``clk``, and the control domain on the same clock
 
 Scan is full. There are 16 chains, three in each slice and four in the top, on the ports
-``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 3 are the top's, and slice s has chains
-4 + 3 s to 6 + 3 s (``u_slice0`` chains 4 to 6, ``u_slice3`` chains 13 to 15). The chains are
-stitched by location in the layout, so the RTL ties the slice's ``scan_out`` to 0 and leaves
-``scan_in`` unused. Each clock gate is the kit's ICG (ICGx1_ASAP7_75t_R) behind the ``clock_gate``
-wrapper, with its test enable on ``test_mode``, so all gated clocks run in test mode.
+``scan_in[15:0]`` and ``scan_out[15:0]``. Slice s has chains 3 s to 3 s + 2 (``u_slice0`` chains 0
+to 2, ``u_slice3`` chains 9 to 11), and chains 12 to 15 are the top's. The chains are stitched by
+location in the layout, so the RTL ties the scan outputs to 0 and leaves the scan inputs unused.
+Each clock gate is the kit's ICG (ICGx1_ASAP7_75t_R) behind the ``clock_gate`` wrapper, with its
+test enable on ``test_mode``, so all gated clocks run in test mode.
 
 
 Floorplan
