@@ -237,7 +237,7 @@ binner ports
      - in
      - 16
      - ``scan_clk``
-     - scan chain inputs, chains 0 to 3 in the top and 4 + 3 s to 6 + 3 s in slice s
+     - scan chain inputs, chains 3 s to 3 s + 2 in slice s and 12 to 15 in the top
    * - ``scan_out``
      - out
      - 16
