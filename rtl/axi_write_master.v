@@ -1,0 +1,410 @@
+// AXI4 write master: every block beat and every queue word is one single-beat write.
+// Block beats are read from the staging macros, one read request a cycle while a
+// landing slot is free, and each read goes straight to the W register when it lands
+// or waits in a two-entry beat buffer. Queue words are formatted into writes in two
+// stages and fill the cycles between block beats. AW and W of a write are loaded
+// together and handshaken apart, and the next write loads once both are taken.
+module axi_write_master (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    output reg          m_axi_awvalid,
+    input  wire         m_axi_awready,
+    output wire [39:0]  m_axi_awaddr,
+    output wire [7:0]   m_axi_awlen,
+    output wire [2:0]   m_axi_awsize,
+    output wire [1:0]   m_axi_awburst,
+    output reg          m_axi_wvalid,
+    input  wire         m_axi_wready,
+    output reg  [511:0] m_axi_wdata,
+    output wire [63:0]  m_axi_wstrb,
+    output wire         m_axi_wlast,
+    input  wire         m_axi_bvalid,
+    output reg          m_axi_bready,
+    input  wire [1:0]   m_axi_bresp,
+
+    input  wire         block_ready,
+    input  wire [2:0]   block_ready_tag,
+    input  wire [4:0]   block_ready_records,
+
+    output reg          stage_read,
+    output wire [5:0]   stage_read_addr,
+    input  wire         stage_read_grant,
+    input  wire [511:0] stage_data,
+
+    output wire [2:0]   lookup_tag,
+    input  wire [39:9]  lookup_addr,
+    output wire         data_done,
+    output wire [2:0]   data_done_tag,
+
+    input  wire         pop_valid,
+    input  wire [63:0]  pop_data,
+    output wire         pop_ready,
+    output reg          word_pop,
+    output reg  [2:0]   word_pop_tag,
+
+    input  wire [39:6]  chunk_base,
+    input  wire [39:6]  head_base,
+
+    output reg  [4:0]   outstanding,
+    output wire         idle,
+    output reg          write_error_set,
+    output reg  [39:6]  error_addr_set,
+    output reg  [1:0]   error_resp_set
+);
+
+    // Single beats of 64 bytes, incrementing, always last
+    assign m_axi_awlen = 8'd0;
+    assign m_axi_awsize = 3'd6;
+    assign m_axi_awburst = 2'd1;
+    assign m_axi_wlast = 1'b1;
+
+    reg  [39:6] write_address;
+    reg  [7:0]  write_lanes;
+
+    assign m_axi_awaddr = {write_address, 6'd0};
+    assign m_axi_wstrb = {{8{write_lanes[7]}}, {8{write_lanes[6]}}, {8{write_lanes[5]}}, {8{write_lanes[4]}},
+                          {8{write_lanes[3]}}, {8{write_lanes[2]}}, {8{write_lanes[1]}}, {8{write_lanes[0]}}};
+
+    // ------------------------------------------------------------------
+    // Output handshakes
+
+    reg        landing;
+    reg  [1:0] beat_count;
+    reg  [1:0] word_count;
+
+    wire beat_waiting = beat_count != 2'd0;
+    wire word_waiting = word_count != 2'd0;
+    wire have_write = beat_waiting | landing | word_waiting;
+    wire response = m_axi_bvalid & m_axi_bready;
+    wire below_limit = (outstanding != 5'd16) | response;
+    wire channels_free = (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready);
+    wire load = have_write & below_limit & channels_free;
+
+    // Source of the next write: buffered beat, landing beat, queue word
+    wire send_beat = load & beat_waiting;
+    wire send_landing = load & ~beat_waiting & landing;
+    wire send_word = load & ~beat_waiting & ~landing;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            m_axi_awvalid <= 1'b0;
+            m_axi_wvalid <= 1'b0;
+            m_axi_bready <= 1'b0;
+            outstanding <= 5'd0;
+        end else begin
+            m_axi_awvalid <= load | (m_axi_awvalid & ~m_axi_awready);
+            m_axi_wvalid <= load | (m_axi_wvalid & ~m_axi_wready);
+            m_axi_bready <= 1'b1;
+            outstanding <= outstanding + {4'd0, load} - {4'd0, response};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Block beats: staging read requests
+
+    reg         block_active;
+    reg  [2:0]  block_tag;
+    reg  [2:0]  beat_index;
+    reg  [2:0]  last_beat;
+    reg         odd_records;
+    reg  [39:9] block_address;
+
+    wire granted = stage_read & stage_read_grant;
+    wire final_grant = granted & (beat_index == last_beat);
+    wire block_start = ~block_active & block_ready;
+
+    // Landing slots: the request, the beat in flight and the beat buffer
+    wire       beat_pop = send_beat;
+    wire       beat_push = landing & ~send_landing;
+    wire [1:0] beat_count_next = beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
+    wire       slot_free = ({1'b0, beat_count_next} + {2'd0, granted}) < 3'd2;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block_active <= 1'b0;
+            stage_read <= 1'b0;
+        end else begin
+            if (block_start)
+                block_active <= 1'b1;
+            else if (final_grant)
+                block_active <= 1'b0;
+            if (block_start)
+                stage_read <= slot_free;
+            else
+                stage_read <= block_active & ~final_grant & (slot_free | (stage_read & ~granted));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (block_start) begin
+            block_tag <= block_ready_tag;
+            beat_index <= 3'd0;
+            last_beat <= block_ready_records[3:1] - {2'd0, ~block_ready_records[0]};
+            odd_records <= block_ready_records[0];
+            block_address <= lookup_addr;
+        end else if (granted) begin
+            beat_index <= beat_index + 3'd1;
+        end
+    end
+
+    assign stage_read_addr = {block_tag, beat_index};
+    assign data_done = final_grant;
+    assign data_done_tag = block_tag;
+
+    // Beat in flight: the macros give its data in the cycle after the grant
+    reg  [39:6] landing_address;
+    reg         landing_half;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            landing <= 1'b0;
+        else
+            landing <= granted;
+    end
+
+    always @(posedge clk) begin
+        if (granted) begin
+            landing_address <= {block_address, beat_index};
+            landing_half <= odd_records & (beat_index == last_beat);
+        end
+    end
+
+    // Beat buffer
+    reg          beat_in;
+    reg          beat_out;
+    wire [511:0] beat_data [0:1];
+    wire [34:0]  beat_tag [0:1];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_in <= 1'b0;
+            beat_out <= 1'b0;
+            beat_count <= 2'd0;
+        end else begin
+            if (beat_push)
+                beat_in <= ~beat_in;
+            if (beat_pop)
+                beat_out <= ~beat_out;
+            beat_count <= beat_count_next;
+        end
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : beat_slot
+            wire slot_clock;
+            clock_gate u_beat_gate (
+                .clk         (clk),
+                .enable      (beat_push & (beat_in == slot)),
+                .test_enable (test_mode),
+                .gclk        (slot_clock)
+            );
+
+            reg [511:0] data;
+            reg [34:0]  info;
+            always @(posedge slot_clock) begin
+                data <= stage_data;
+                info <= {landing_half, landing_address};
+            end
+
+            assign beat_data[slot] = data;
+            assign beat_tag[slot] = info;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Queue words: stage 1 holds the word, stage 2 the formatted write
+
+    reg         word_held;
+    reg  [63:0] word;
+
+    wire word_advance = word_held & (word_count != 2'd2) & ~block_start;
+    assign pop_ready = ~word_held | word_advance;
+    wire word_taken = pop_valid & pop_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            word_held <= 1'b0;
+        else if (pop_ready)
+            word_held <= pop_valid;
+    end
+
+    wire word_clock;
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_taken),
+        .test_enable (test_mode),
+        .gclk        (word_clock)
+    );
+
+    always @(posedge word_clock)
+        word <= pop_data;
+
+    // The block start needs the one lookup port, so the word waits that cycle.
+    assign lookup_tag = block_start ? block_ready_tag : word[2:0];
+
+    // Word fields
+    wire        is_new_chunk = word[63];
+    wire        is_head = ~word[63] & word[62];
+    wire [21:0] chunk = is_new_chunk ? word[62:41] : word[61:40];
+    wire [2:0]  entry_slot = word[39:37];
+    wire [21:0] previous_chunk = word[40:19];
+    wire [11:0] tile = word[61:50];
+    wire [63:0] entry = {8'd0, lookup_addr, 9'd0, word[18:3]};
+
+    wire [39:6] base = is_head ? head_base : chunk_base;
+    wire [33:0] offset = is_head ? {25'd0, tile[11:3]} : {12'd0, chunk};
+    wire [39:6] word_address = base + offset;
+    wire [2:0]  lane = is_head ? tile[2:0] : entry_slot;
+    wire [7:0]  word_lanes = is_new_chunk ? 8'b0000_0011 : (8'd1 << lane);
+    wire [63:0] low_lane = is_new_chunk ? {42'd0, previous_chunk} : (is_head ? {38'd0, word[25:0]} : entry);
+    wire [63:0] high_lane = is_new_chunk ? entry : low_lane;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            word_pop <= 1'b0;
+        else
+            word_pop <= word_advance & ~is_head;
+    end
+
+    always @(posedge clk) begin
+        if (word_advance)
+            word_pop_tag <= word[2:0];
+    end
+
+    // Formatted words
+    reg          formatted_in;
+    reg          formatted_out;
+    wire [169:0] formatted [0:1];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            formatted_in <= 1'b0;
+            formatted_out <= 1'b0;
+            word_count <= 2'd0;
+        end else begin
+            if (word_advance)
+                formatted_in <= ~formatted_in;
+            if (send_word)
+                formatted_out <= ~formatted_out;
+            word_count <= word_count + {1'b0, word_advance} - {1'b0, send_word};
+        end
+    end
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : word_slot
+            wire slot_clock;
+            clock_gate u_formatted_gate (
+                .clk         (clk),
+                .enable      (word_advance & (formatted_in == slot)),
+                .test_enable (test_mode),
+                .gclk        (slot_clock)
+            );
+
+            reg [169:0] value;
+            always @(posedge slot_clock)
+                value <= {word_lanes, word_address, high_lane, low_lane};
+
+            assign formatted[slot] = value;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // AW and W registers
+
+    wire [511:0] buffered_beat = beat_data[beat_out];
+    wire [34:0]  buffered_tag = beat_tag[beat_out];
+    wire [169:0] next_word = formatted[formatted_out];
+
+    reg  [511:0] next_data;
+    reg  [39:6]  next_address;
+    reg  [7:0]   next_lanes;
+    always @(*) begin
+        if (beat_waiting) begin
+            next_data = buffered_beat;
+            next_address = buffered_tag[33:0];
+            next_lanes = buffered_tag[34] ? 8'h0F : 8'hFF;
+        end else if (landing) begin
+            next_data = stage_data;
+            next_address = landing_address;
+            next_lanes = landing_half ? 8'h0F : 8'hFF;
+        end else begin
+            next_data = {4{next_word[127:0]}};
+            next_address = next_word[161:128];
+            next_lanes = next_word[169:162];
+        end
+    end
+
+    wire write_clock;
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gclk        (write_clock)
+    );
+
+    always @(posedge write_clock) begin
+        m_axi_wdata <= next_data;
+        write_address <= next_address;
+        write_lanes <= next_lanes;
+    end
+
+    // ------------------------------------------------------------------
+    // Addresses of writes owed a response, for the error capture
+
+    reg  [3:0] owed_in;
+    reg  [3:0] owed_out;
+    wire [33:0] owed [0:15];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            owed_in <= 4'd0;
+            owed_out <= 4'd0;
+        end else begin
+            if (load)
+                owed_in <= owed_in + 4'd1;
+            if (response)
+                owed_out <= owed_out + 4'd1;
+        end
+    end
+
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : owed_slot
+            wire slot_clock;
+            clock_gate u_owed_gate (
+                .clk         (clk),
+                .enable      (load & (owed_in == slot)),
+                .test_enable (test_mode),
+                .gclk        (slot_clock)
+            );
+
+            reg [39:6] address;
+            always @(posedge slot_clock)
+                address <= next_address;
+
+            assign owed[slot] = address;
+        end
+    endgenerate
+
+    wire failed = response & (m_axi_bresp != 2'b00);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            write_error_set <= 1'b0;
+        else
+            write_error_set <= failed;
+    end
+
+    always @(posedge clk) begin
+        if (failed) begin
+            error_addr_set <= owed[owed_out];
+            error_resp_set <= m_axi_bresp;
+        end
+    end
+
+    assign idle = ~block_active & ~landing & ~beat_waiting & ~word_held & ~word_waiting
+                & ~m_axi_awvalid & ~m_axi_wvalid & (outstanding == 5'd0);
+
+endmodule

@@ -1,0 +1,119 @@
+// Block tag table: the block address behind each of the eight staging areas.
+// Tags are allocated, closed and read out in order 0 to 7, so three pointers
+// follow them. A tag is freed once its block's staging reads are all issued,
+// its walk has ended in every slice and no queue word with that tag is left
+// in the merge, the queue or the write master's format stage.
+module tag_table (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    input  wire        alloc,
+    input  wire [39:9] alloc_addr,
+    output wire [2:0]  alloc_tag,
+    output wire        tag_available,
+
+    input  wire        close,
+    input  wire [2:0]  close_tag,
+    input  wire [4:0]  close_records,
+    input  wire        walk_done,
+    input  wire [2:0]  walk_done_tag,
+    input  wire        data_done,
+    input  wire [2:0]  data_done_tag,
+
+    input  wire        word_push,
+    input  wire [2:0]  word_push_tag,
+    input  wire        word_pop,
+    input  wire [2:0]  word_pop_tag,
+    input  wire [7:0]  held_tags,
+
+    input  wire [2:0]  lookup_tag,
+    output wire [39:9] lookup_addr,
+
+    output wire        all_free,
+    output wire        block_ready,
+    output wire [2:0]  block_ready_tag,
+    output wire [4:0]  block_ready_records
+);
+
+    reg [2:0]  alloc_pointer;
+    reg [2:0]  read_pointer;
+    reg [7:0]  allocated;
+    reg [7:0]  closed;
+    reg [7:0]  walked;
+    reg [7:0]  read_out;
+    reg [39:0] records;
+
+    wire [31 * 8 - 1:0] addresses;
+    wire [7:0] release_tag;
+
+    // Per-tag state
+    genvar tag;
+    generate
+        for (tag = 0; tag < 8; tag = tag + 1) begin : entry
+            wire address_clock;
+            clock_gate u_address_gate (
+                .clk         (clk),
+                .enable      (alloc & (alloc_pointer == tag)),
+                .test_enable (test_mode),
+                .gclk        (address_clock)
+            );
+
+            reg [39:9] address;
+            always @(posedge address_clock)
+                address <= alloc_addr;
+
+            // Words of this tag in the queue and the format stage
+            wire count_up = word_push & (word_push_tag == tag);
+            wire count_down = word_pop & (word_pop_tag == tag);
+            reg  [9:0] count;
+            always @(posedge clk) begin
+                if (!rst_n)
+                    count <= 10'd0;
+                else if (count_up != count_down)
+                    count <= count_up ? count + 10'd1 : count - 10'd1;
+            end
+
+            assign addresses[31 * tag +: 31] = address;
+            assign release_tag[tag] = allocated[tag] & closed[tag] & walked[tag] & read_out[tag]
+                                    & (count == 10'd0) & ~held_tags[tag];
+        end
+    endgenerate
+
+    // Tag life cycle
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            alloc_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            allocated <= 8'd0;
+            closed <= 8'd0;
+            walked <= 8'd0;
+            read_out <= 8'd0;
+        end else begin
+            if (alloc)
+                alloc_pointer <= alloc_pointer + 3'd1;
+            if (data_done)
+                read_pointer <= read_pointer + 3'd1;
+            allocated <= (allocated & ~release_tag) | ({7'd0, alloc} << alloc_pointer);
+            closed <= (closed & ~release_tag) | ({7'd0, close} << close_tag);
+            walked <= (walked & ~release_tag) | ({7'd0, walk_done} << walk_done_tag);
+            read_out <= (read_out & ~release_tag) | ({7'd0, data_done} << data_done_tag);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (close)
+            records[5 * close_tag +: 5] <= close_records;
+    end
+
+    assign alloc_tag = alloc_pointer;
+    assign tag_available = ~allocated[alloc_pointer];
+    assign lookup_addr = addresses[31 * lookup_tag +: 31];
+    assign all_free = allocated == 8'd0;
+
+    // Oldest closed block with staging reads still to issue
+    assign block_ready = closed[read_pointer] & ~read_out[read_pointer];
+    assign block_ready_tag = read_pointer;
+    assign block_ready_records = records[5 * read_pointer +: 5];
+
+endmodule
