@@ -152,8 +152,12 @@ module coverage_engine (
             wire signed [15:0] b;
             wire               a_positive;
             wire               b_positive;
-            wire signed [11:0] x0;
-            wire signed [11:0] y0;
+            wire signed [20:0] a_quad;
+            wire signed [22:0] b_row;
+            wire signed [27:0] a_wide;
+            wire signed [27:0] b_wide;
+            wire signed [27:0] a_corner;
+            wire signed [27:0] b_corner;
             wire signed [27:0] ax;
             wire signed [27:0] by;
 
@@ -163,10 +167,14 @@ module coverage_engine (
             assign b_positive = !b[15] & (|b[14:0]);
 
             // corner pixel of the first tile: x0 = 128 q_min (+31), y0 = 32 ty_min (+31)
-            assign x0 = {1'b0, tx_min[5:2], 2'b00, {5{a_positive}}};
-            assign y0 = {1'b0, ty_min, {5{b_positive}}};
-            assign ax = a * x0;
-            assign by = b * y0;
+            assign a_quad = a * $signed({1'b0, tx_min[5:2]});
+            assign b_row = b * $signed({1'b0, ty_min});
+            assign a_wide = {{12{a[15]}}, a};
+            assign b_wide = {{12{b[15]}}, b};
+            assign a_corner = a_positive ? (a_wide <<< 5) - a_wide : 28'sd0;
+            assign b_corner = b_positive ? (b_wide <<< 5) - b_wide : 28'sd0;
+            assign ax = (a_quad <<< 7) + a_corner;
+            assign by = (b_row <<< 5) + b_corner;
 
             assign product_a[28 * e +: 28] = ax;
             assign product_b[28 * e +: 28] = by;
@@ -306,19 +314,22 @@ module coverage_engine (
     reg  [107:0] st_value;
     reg  [107:0] st_row_value;
 
-    wire [107:0] quad_value;
-    wire [107:0] row_value;
+    // one adder an edge: the next quad adds 128 A, the next row adds 32 B to the row start
+    wire [107:0] step_value;
 
     generate
         for (e = 0; e < 3; e = e + 1) begin : g_walk
             wire [35:0] a128;
             wire [35:0] b32;
+            wire [35:0] base;
+            wire [35:0] increment;
 
             assign a128 = {{13{st_a[16 * e + 15]}}, st_a[16 * e +: 16], 7'b0};
             assign b32 = {{15{st_b[16 * e + 15]}}, st_b[16 * e +: 16], 5'b0};
+            assign base = st_final_quad ? st_row_value[36 * e +: 36] : st_value[36 * e +: 36];
+            assign increment = st_final_quad ? b32 : a128;
 
-            assign quad_value[36 * e +: 36] = st_value[36 * e +: 36] + a128;
-            assign row_value[36 * e +: 36] = st_row_value[36 * e +: 36] + b32;
+            assign step_value[36 * e +: 36] = base + increment;
         end
     endgenerate
 
@@ -354,15 +365,15 @@ module coverage_engine (
             first_quad_d = 1'b1;
             final_quad_d = st_single_quad;
             final_row_d = ty_next == st_ty_max;
-            value_d = row_value;
-            row_value_d = row_value;
+            value_d = step_value;
+            row_value_d = step_value;
         end else begin
             q_d = q_next;
             ty_d = st_ty;
             first_quad_d = 1'b0;
             final_quad_d = q_next == st_q_max;
             final_row_d = st_final_row;
-            value_d = quad_value;
+            value_d = step_value;
             row_value_d = st_row_value;
         end
     end
