@@ -1,0 +1,1 @@
+# Settings of the place-and-route tool for every slice stage
