@@ -13,55 +13,47 @@ module slice_output (
     input  wire        word_ready,
     output reg         word_valid,
     output reg  [63:0] word_data,
-    output reg  [2:0]  count,
+    output wire [2:0]  count,
     output wire [1:0]  walk_words,
     output wire        flush_words
 );
 
     localparam DEPTH = 4;
 
-    reg [1:0]       write_pointer;
-    reg [1:0]       read_pointer;
+    reg [1:0]         write_pointer;
+    reg [1:0]         read_pointer;
     reg [DEPTH - 1:0] entry_valid;
-    reg             output_flush;
-    reg             output_buffer;
+    reg               output_flush;
+    reg               output_buffer;
 
     wire [66 * DEPTH - 1:0] entries;
     wire [65:0] oldest = entries[66 * read_pointer +: 66];
 
     // The ready input is used here directly, because a word taken on this edge
-    // must not be shown again. Both next states are formed from registers and
-    // word_ready only selects between them, to keep its path short.
-    wire any_buffered = count != 3'd0;
-    wire load_taken = any_buffered;
-    wire load_held = any_buffered & ~word_valid;
-    wire load = word_ready ? load_taken : load_held;
-
-    wire [2:0] count_taken = count + {2'd0, push_valid} - {2'd0, load_taken};
-    wire [2:0] count_held = count + {2'd0, push_valid} - {2'd0, load_held};
-    wire [1:0] read_taken = read_pointer + {1'b0, load_taken};
-    wire [1:0] read_held = read_pointer + {1'b0, load_held};
+    // must not be shown again. It reaches only the output register's enable,
+    // the read pointer and the entry valid bits.
+    wire any_buffered = |entry_valid;
+    wire load = any_buffered & (~word_valid | word_ready);
     wire [DEPTH - 1:0] pushed = {{(DEPTH - 1){1'b0}}, push_valid} << write_pointer;
-    wire [DEPTH - 1:0] loaded = {{(DEPTH - 1){1'b0}}, 1'b1} << read_pointer;
-    wire [DEPTH - 1:0] valid_taken = (entry_valid & ~(loaded & {DEPTH{load_taken}})) | pushed;
-    wire [DEPTH - 1:0] valid_held = (entry_valid & ~(loaded & {DEPTH{load_held}})) | pushed;
+    wire [DEPTH - 1:0] loaded = {{(DEPTH - 1){1'b0}}, load} << read_pointer;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
-            count <= 3'd0;
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             entry_valid <= {DEPTH{1'b0}};
         end else begin
-            word_valid <= word_ready ? any_buffered : (any_buffered | word_valid);
-            count <= word_ready ? count_taken : count_held;
-            read_pointer <= word_ready ? read_taken : read_held;
-            entry_valid <= word_ready ? valid_taken : valid_held;
+            word_valid <= any_buffered | (word_valid & ~word_ready);
+            entry_valid <= (entry_valid & ~loaded) | pushed;
             if (push_valid)
                 write_pointer <= write_pointer + 2'd1;
+            if (load)
+                read_pointer <= read_pointer + 2'd1;
         end
     end
+
+    assign count = {2'd0, entry_valid[0]} + {2'd0, entry_valid[1]} + {2'd0, entry_valid[2]} + {2'd0, entry_valid[3]};
 
     // Buffer entries
     genvar slot;
