@@ -147,6 +147,8 @@ module bin_slice (
 
     // Reserve chunks
     wire [2:0]  reserve_available;
+    wire [2:0]  reserve_expected;
+    wire        reserve_present;
     wire [21:0] reserve_chunk;
     wire        reserve_take;
 
@@ -161,6 +163,8 @@ module bin_slice (
         .take        (reserve_take),
         .chunk_req   (chunk_req),
         .available   (reserve_available),
+        .expected    (reserve_expected),
+        .present     (reserve_present),
         .chunk       (reserve_chunk)
     );
 
@@ -189,6 +193,8 @@ module bin_slice (
         .mask_raddr        (mask_raddr),
         .mask_rdata        (mask_rdata),
         .reserve_available (reserve_available),
+        .reserve_expected  (reserve_expected),
+        .reserve_present   (reserve_present),
         .reserve_chunk     (reserve_chunk),
         .reserve_take      (reserve_take),
         .output_count      (output_count),

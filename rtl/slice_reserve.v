@@ -1,8 +1,9 @@
 // Reserve of granted chunks for new-chunk words.
 // From START the slice asks for chunks one pulse at a time until held and
-// requested chunks make four, and every chunk taken by the walker asks for one
-// more on the same edge. FLUSH drops the held chunks and the count of requests, and grants are
-// ignored until the next START.
+// requested chunks make four, and every chunk the walker takes asks for one
+// more on the same edge. A grant in the port register can be taken at once, so
+// a chunk goes round in four cycles. FLUSH drops the held chunks and the count
+// of requests, and grants are ignored until the next START.
 module slice_reserve (
     input  wire        clk,
     input  wire        rst_n,
@@ -14,6 +15,8 @@ module slice_reserve (
     input  wire        take,
     output reg         chunk_req,
     output wire [2:0]  available,
+    output wire [2:0]  expected,
+    output wire        present,
     output wire [21:0] chunk
 );
 
@@ -27,12 +30,21 @@ module slice_reserve (
     wire [22 * DEPTH - 1:0] entries;
 
     wire accept = grant & active & (requested != 3'd0);
-    wire [3:0] kept = {1'b0, count} + {1'b0, requested} - {3'd0, take};
-    wire request = active & (kept < DEPTH);
+    wire held = count != 3'd0;
 
-    // A grant in the port register counts as held, since its tile reaches
-    // the word stage after the chunk is written.
     assign available = count + {2'd0, accept};
+    assign expected = count + requested;
+    assign present = held | accept;
+
+    // take comes late from the head read, so it only selects between next
+    // states formed without it. A take always leaves room for a request.
+    wire request_kept = active & (expected < DEPTH);
+    wire request = take ? active : request_kept;
+    wire [2:0] requested_taken = requested + {2'd0, active} - {2'd0, accept};
+    wire [2:0] requested_kept = requested + {2'd0, request_kept} - {2'd0, accept};
+    wire [2:0] count_kept = count + {2'd0, accept};
+    wire [2:0] count_taken = count_kept - 3'd1;
+    wire [1:0] read_next = read_pointer + 2'd1;
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -46,12 +58,12 @@ module slice_reserve (
             if (start)
                 active <= 1'b1;
             chunk_req <= request;
-            requested <= requested + {2'd0, request} - {2'd0, accept};
-            count <= count + {2'd0, accept} - {2'd0, take};
+            requested <= take ? requested_taken : requested_kept;
+            count <= take ? count_taken : count_kept;
             if (accept)
                 write_pointer <= write_pointer + 2'd1;
             if (take)
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= read_next;
         end
     end
 
@@ -75,6 +87,6 @@ module slice_reserve (
         end
     endgenerate
 
-    assign chunk = entries[22 * read_pointer +: 22];
+    assign chunk = held ? entries[22 * read_pointer +: 22] : grant_index;
 
 endmodule

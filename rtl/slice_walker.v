@@ -4,8 +4,9 @@
 // mask arrive in the cycle after the read edge, and the queue word and the new
 // head are formed there and written back, so a bank is busy for a read and a
 // write while the other banks go on. A tile is issued only when the word buffer
-// and the reserve can take whatever its word will need, so nothing after the
-// issue ever stalls.
+// has room for its word, so nothing after the issue ever stalls. A tile that
+// finds no reserve chunk at the word stage leaves its head as it was and waits
+// in a retry queue, which is issued before any new candidate.
 
 `include "binner_config.vh"
 
@@ -24,6 +25,8 @@ module slice_walker (
     output reg  [6:0]                                mask_raddr,
     input  wire [64 * `TILES_PER_SLICE / 256 - 1:0]  mask_rdata,
     input  wire [2:0]                                reserve_available,
+    input  wire [2:0]                                reserve_expected,
+    input  wire                                      reserve_present,
     input  wire [21:0]                               reserve_chunk,
     output wire                                      reserve_take,
     input  wire [2:0]                                output_count,
@@ -80,18 +83,28 @@ module slice_walker (
     wire [BANKS - 1:0] candidate_valid;
     wire [8 * BANKS - 1:0] candidate_address;
 
+    reg [2:0] retry_count;
+    reg       starved;
+    wire      retry;
+
+    wire [1:0] walk_in_flight = {1'b0, stage1_valid & ~stage1_flush} + {1'b0, stage2_valid & ~stage2_flush};
     wire pipeline_empty = ~stage1_valid & ~stage2_valid;
     wire idle = ~walk_active & ~flush_active & ~init_active & pipeline_empty;
     wire walk_start = pending_valid & idle;
-    wire walk_done = walk_active & (&finder_empty);
+    wire walk_done = walk_active & (&finder_empty) & (retry_count == 3'd0) & (walk_in_flight == 2'd0);
     wire flush_start = flush_pending & ~pending_valid & idle;
     wire flush_last = (flush_bank == LAST_BANK) & (flush_address == 8'd255);
 
-    // Credits: room in the word buffer and a reserve chunk for every tile in flight
+    // Word credit: room in the word buffer for every tile in flight
     wire [2:0] words_in_flight = output_count + {2'd0, stage1_valid} + {2'd0, stage2_valid};
-    wire [1:0] walk_in_flight = {1'b0, stage1_valid & ~stage1_flush} + {1'b0, stage2_valid & ~stage2_flush};
     wire word_credit = words_in_flight < OUTPUT_DEPTH;
-    wire chunk_credit = reserve_available > {1'b0, walk_in_flight};
+
+    // Chunk credit counts chunks still on their way from the allocator, so that
+    // a walk of new heads runs at one tile a cycle. After a retry only held
+    // chunks count, until there is one for every tile in flight.
+    wire held_credit = reserve_available > {1'b0, walk_in_flight};
+    wire expected_credit = reserve_expected > {1'b0, walk_in_flight};
+    wire chunk_credit = starved ? held_credit : expected_credit;
 
     wire issue_flush = flush_active & word_credit;
 
@@ -99,6 +112,7 @@ module slice_walker (
         if (!rst_n) begin
             pending_valid <= 1'b0;
             walk_active <= 1'b0;
+            starved <= 1'b0;
             flush_pending <= 1'b0;
             flush_active <= 1'b0;
             init_active <= 1'b1;
@@ -128,6 +142,11 @@ module slice_walker (
                 init_address <= init_address + 8'd1;
             if (init_active & (init_address == 8'd255))
                 init_active <= 1'b0;
+
+            if (retry)
+                starved <= 1'b1;
+            else if (held_credit)
+                starved <= 1'b0;
         end
     end
 
@@ -156,7 +175,7 @@ module slice_walker (
     genvar bank;
     genvar address;
     generate
-        for (bank = 0; bank < BANKS; bank = bank + 1) begin : walk_bank
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : finder_bank
             wire [255:0] bank_bits;
             wire [255:0] bank_clear;
             for (address = 0; address < 256; address = address + 1) begin : route
@@ -182,17 +201,28 @@ module slice_walker (
     // Issue, round robin over banks whose pins are free
     reg [1:0] last_bank;
     reg [1:0] choice;
-    reg       issue_walk;
+    reg       issue_candidate;
     reg [2:0] rotated;
     reg [1:0] probe;
     integer step;
+
+    // Retry queue
+    reg [1:0]  retry_write;
+    reg [1:0]  retry_read;
+    wire [39:0] retry_entries;
+    wire [9:0] retry_head = retry_entries[10 * retry_read +: 10];
+    wire [1:0] retry_bank = retry_head[9:8];
+    wire [7:0] retry_address = retry_head[7:0];
+    wire       retry_waiting = retry_count != 3'd0;
+    wire       issue_allowed = word_credit & chunk_credit & ~init_active;
+    wire       issue_retry = retry_waiting & ~(stage2_valid & (stage2_bank == retry_bank)) & issue_allowed;
 
     wire [BANKS - 1:0] eligible;
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : eligibility
             assign eligible[bank] = candidate_valid[bank] & ~(stage2_valid & (stage2_bank == bank))
-                                  & word_credit & chunk_credit & ~init_active;
-            assign consume[bank] = issue_walk & (choice == bank);
+                                  & ~retry_waiting & issue_allowed;
+            assign consume[bank] = issue_candidate & (choice == bank);
         end
     endgenerate
 
@@ -221,19 +251,21 @@ module slice_walker (
 
     always @* begin
         choice = last_bank;
-        issue_walk = 1'b0;
+        issue_candidate = 1'b0;
         for (step = 1; step <= BANKS; step = step + 1) begin
             rotated = {1'b0, last_bank} + step[2:0];
             probe = (rotated > {1'b0, LAST_BANK}) ? rotated[1:0] - BANKS[1:0] : rotated[1:0];
-            if (!issue_walk && eligible_padded[probe]) begin
+            if (!issue_candidate && eligible_padded[probe]) begin
                 choice = probe;
-                issue_walk = 1'b1;
+                issue_candidate = 1'b1;
             end
         end
     end
 
-    wire [7:0] walk_address = candidate_padded[8 * choice +: 8];
-    wire [1:0] issue_bank = flush_active ? flush_bank : choice;
+    wire issue_walk = issue_candidate | issue_retry;
+    wire [1:0] walk_bank = retry_waiting ? retry_bank : choice;
+    wire [7:0] walk_address = retry_waiting ? retry_address : candidate_padded[8 * choice +: 8];
+    wire [1:0] issue_bank = flush_active ? flush_bank : walk_bank;
     wire [7:0] issue_address = flush_active ? flush_address : walk_address;
     wire [9:0] issue_index = tile_index(issue_bank, issue_address);
     wire issue = issue_walk | issue_flush;
@@ -241,17 +273,37 @@ module slice_walker (
     always @(posedge clk) begin
         if (!rst_n) begin
             last_bank <= 2'd0;
+            retry_count <= 3'd0;
+            retry_write <= 2'd0;
+            retry_read <= 2'd0;
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             mask_ren <= {BANKS{1'b0}};
         end else begin
-            if (issue_walk)
+            if (issue_candidate)
                 last_bank <= choice;
+            retry_count <= retry_count + {2'd0, retry} - {2'd0, issue_retry};
+            if (retry)
+                retry_write <= retry_write + 2'd1;
+            if (issue_retry)
+                retry_read <= retry_read + 2'd1;
             stage1_valid <= issue;
             stage2_valid <= stage1_valid;
             mask_ren <= {{(BANKS - 1){1'b0}}, issue_walk} << issue_index[9:8];
         end
     end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : retry_slot
+            reg [9:0] value;
+            always @(posedge clk)
+                if (retry & (retry_write == slot))
+                    value <= {stage2_bank, stage2_address};
+
+            assign retry_entries[10 * slot +: 10] = value;
+        end
+    endgenerate
 
     wire stage1_clock;
     clock_gate u_stage1_gate (
@@ -300,14 +352,19 @@ module slice_walker (
     wire [63:0] head_word = {2'b01, stage2_index, 26'd0, head};
     wire [25:0] next_head = need_chunk ? {1'b1, 3'd1, reserve_chunk} : {1'b1, next_fill, head_chunk};
 
-    assign push_valid = stage2_valid;
+    // A tile that needs a chunk when none is there is retried
+    wire chunk_wanted = stage2_valid & ~stage2_flush & need_chunk;
+    assign retry = chunk_wanted & ~reserve_present;
+    wire complete = stage2_valid & ~retry;
+
+    assign push_valid = complete;
     assign push_flush = stage2_flush;
     assign push_buffer = walk_buffer;
     assign push_word = stage2_flush ? head_word : (need_chunk ? chunk_word : append_word);
-    assign reserve_take = stage2_valid & ~stage2_flush & need_chunk;
+    assign reserve_take = chunk_wanted & reserve_present;
 
     // Head pins: initialisation, then write-back, then read
-    wire write_back = stage2_valid;
+    wire write_back = complete;
     reg [25:0] head_wdata;
 
     wire wdata_clock;
@@ -325,7 +382,8 @@ module slice_walker (
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : head_bank
             wire write_here = write_back & (stage2_bank == bank);
             wire read_here = issue & (issue_bank == bank);
-            wire [7:0] read_address = flush_active ? flush_address : candidate_address[8 * bank +: 8];
+            wire [7:0] walk_read = retry_waiting ? retry_address : candidate_address[8 * bank +: 8];
+            wire [7:0] read_address = flush_active ? flush_address : walk_read;
             wire enable = init_active | write_here | read_here;
             reg       head_ce;
             reg       head_we;
@@ -370,7 +428,7 @@ module slice_walker (
     endgenerate
 
     // Status for buffer_free and busy
-    wire walk_in_stages = (stage1_valid & ~stage1_flush) | (stage2_valid & ~stage2_flush);
+    wire walk_in_stages = walk_in_flight != 2'd0;
     assign buffer_busy[0] = (pending_valid & ~pending_buffer) | ((walk_active | walk_in_stages) & ~walk_buffer);
     assign buffer_busy[1] = (pending_valid & pending_buffer) | ((walk_active | walk_in_stages) & walk_buffer);
     assign flush_busy = flush_pending | flush_active | (stage1_valid & stage1_flush) | (stage2_valid & stage2_flush);
