@@ -61,24 +61,38 @@ module axi_write_master (
     assign m_axi_wlast = 1'b1;
 
     reg  [39:6] write_address;
-    reg  [7:0]  write_lanes;
+    reg  [63:0] write_strobe;
 
     assign m_axi_awaddr = {write_address, 6'd0};
-    assign m_axi_wstrb = {{8{write_lanes[7]}}, {8{write_lanes[6]}}, {8{write_lanes[5]}}, {8{write_lanes[4]}},
-                          {8{write_lanes[3]}}, {8{write_lanes[2]}}, {8{write_lanes[1]}}, {8{write_lanes[0]}}};
+    assign m_axi_wstrb = write_strobe;
 
     // ------------------------------------------------------------------
     // Output handshakes
 
     reg        landing;
+    // The buffer counts take the last cycle's pushes and pops from flags, so
+    // that no count waits on the fabric's ready inputs.
+    reg        beat_pushed;
+    reg        beat_popped;
+    reg        word_sent;
     reg  [1:0] beat_count;
     reg  [1:0] word_count;
+    wire [1:0] beat_count_now = beat_count + {1'b0, beat_pushed} - {1'b0, beat_popped};
+    wire [1:0] word_count_now = word_count - {1'b0, word_sent};
 
-    wire beat_waiting = beat_count != 2'd0;
-    wire word_waiting = word_count != 2'd0;
+    wire beat_waiting = beat_count_now != 2'd0;
+    wire word_waiting = word_count_now != 2'd0;
     wire have_write = beat_waiting | landing | word_waiting;
-    wire response = m_axi_bvalid & m_axi_bready;
-    wire below_limit = (outstanding != 5'd16) | response;
+    // The response is registered before use, because the fabric's inputs
+    // arrive late in the cycle and bready never falls outside reset.
+    reg        response;
+    reg  [1:0] response_code;
+    // A loaded write is counted one cycle later, so the count sees no ready
+    // input; the limit looks at the write loaded last cycle as well.
+    reg        loaded;
+    wire below_limit = (outstanding != 5'd16) & ~((outstanding == 5'd15) & loaded);
+    wire [4:0] outstanding_loaded = response ? outstanding : outstanding + 5'd1;
+    wire [4:0] outstanding_held = response ? outstanding - 5'd1 : outstanding;
     wire channels_free = (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready);
     wire load = have_write & below_limit & channels_free;
 
@@ -92,12 +106,16 @@ module axi_write_master (
             m_axi_awvalid <= 1'b0;
             m_axi_wvalid <= 1'b0;
             m_axi_bready <= 1'b0;
+            response <= 1'b0;
+            loaded <= 1'b0;
             outstanding <= 5'd0;
         end else begin
+            response <= m_axi_bvalid & m_axi_bready;
             m_axi_awvalid <= load | (m_axi_awvalid & ~m_axi_awready);
             m_axi_wvalid <= load | (m_axi_wvalid & ~m_axi_wready);
             m_axi_bready <= 1'b1;
-            outstanding <= outstanding + {4'd0, load} - {4'd0, response};
+            loaded <= load;
+            outstanding <= loaded ? outstanding_loaded : outstanding_held;
         end
     end
 
@@ -115,11 +133,12 @@ module axi_write_master (
     wire final_grant = granted & (beat_index == last_beat);
     wire block_start = ~block_active & block_ready;
 
-    // Landing slots: the request, the beat in flight and the beat buffer
+    // Landing slots: the request, the beat in flight and the beat buffer. A
+    // beat that leaves in this cycle frees its slot only in the next, so the
+    // request does not wait on the fabric's ready inputs.
     wire       beat_pop = send_beat;
     wire       beat_push = landing & ~send_landing;
-    wire [1:0] beat_count_next = beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
-    wire       slot_free = ({1'b0, beat_count_next} + {2'd0, granted}) < 3'd2;
+    wire       slot_free = ({1'b0, beat_count_now} + {2'd0, landing} + {2'd0, granted}) < 3'd2;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -182,12 +201,16 @@ module axi_write_master (
             beat_in <= 1'b0;
             beat_out <= 1'b0;
             beat_count <= 2'd0;
+            beat_pushed <= 1'b0;
+            beat_popped <= 1'b0;
         end else begin
             if (beat_push)
                 beat_in <= ~beat_in;
             if (beat_pop)
                 beat_out <= ~beat_out;
-            beat_count <= beat_count_next;
+            beat_count <= beat_count_now;
+            beat_pushed <= beat_push;
+            beat_popped <= beat_pop;
         end
     end
 
@@ -220,7 +243,7 @@ module axi_write_master (
     reg         word_held;
     reg  [63:0] word;
 
-    wire word_advance = word_held & (word_count != 2'd2) & ~block_start;
+    wire word_advance = word_held & (word_count_now != 2'd2) & ~block_start;
     assign pop_ready = ~word_held | word_advance;
     wire word_taken = pop_valid & pop_ready;
 
@@ -275,6 +298,7 @@ module axi_write_master (
     end
 
     // Formatted words
+
     reg          formatted_in;
     reg          formatted_out;
     wire [169:0] formatted [0:1];
@@ -284,12 +308,14 @@ module axi_write_master (
             formatted_in <= 1'b0;
             formatted_out <= 1'b0;
             word_count <= 2'd0;
+            word_sent <= 1'b0;
         end else begin
             if (word_advance)
                 formatted_in <= ~formatted_in;
             if (send_word)
                 formatted_out <= ~formatted_out;
-            word_count <= word_count + {1'b0, word_advance} - {1'b0, send_word};
+            word_count <= word_count_now + {1'b0, word_advance};
+            word_sent <= send_word;
         end
     end
 
@@ -348,11 +374,14 @@ module axi_write_master (
     always @(posedge write_clock) begin
         m_axi_wdata <= next_data;
         write_address <= next_address;
-        write_lanes <= next_lanes;
+        write_strobe <= {{8{next_lanes[7]}}, {8{next_lanes[6]}}, {8{next_lanes[5]}}, {8{next_lanes[4]}},
+                         {8{next_lanes[3]}}, {8{next_lanes[2]}}, {8{next_lanes[1]}}, {8{next_lanes[0]}}};
     end
 
     // ------------------------------------------------------------------
-    // Addresses of writes owed a response, for the error capture
+    // Addresses of writes owed a response, for the error capture. An address
+    // is stored from the AW register in the cycle after its load, well before
+    // the registered response to it can arrive.
 
     reg  [3:0] owed_in;
     reg  [3:0] owed_out;
@@ -363,7 +392,7 @@ module axi_write_master (
             owed_in <= 4'd0;
             owed_out <= 4'd0;
         end else begin
-            if (load)
+            if (loaded)
                 owed_in <= owed_in + 4'd1;
             if (response)
                 owed_out <= owed_out + 4'd1;
@@ -375,20 +404,23 @@ module axi_write_master (
             wire slot_clock;
             clock_gate u_owed_gate (
                 .clk         (clk),
-                .enable      (load & (owed_in == slot)),
+                .enable      (loaded & (owed_in == slot)),
                 .test_enable (test_mode),
                 .gclk        (slot_clock)
             );
 
             reg [39:6] address;
             always @(posedge slot_clock)
-                address <= next_address;
+                address <= write_address;
 
             assign owed[slot] = address;
         end
     endgenerate
 
-    wire failed = response & (m_axi_bresp != 2'b00);
+    always @(posedge clk)
+        response_code <= m_axi_bresp;
+
+    wire failed = response & (response_code != 2'b00);
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -400,7 +432,7 @@ module axi_write_master (
     always @(posedge clk) begin
         if (failed) begin
             error_addr_set <= owed[owed_out];
-            error_resp_set <= m_axi_bresp;
+            error_resp_set <= response_code;
         end
     end
 
