@@ -21,6 +21,7 @@ module chunk_allocator (
 );
 
     reg        active;
+    reg        pool_has_chunk;
     reg [3:0]  request;
     reg [11:0] pending;
     reg [1:0]  last_served;
@@ -60,26 +61,33 @@ module chunk_allocator (
     wire [1:0] chosen = first_slice + offset;
 
     wire serving = active & ~frame_start & (waiting != 4'd0);
-    wire pool_has_chunk = pool_next <= live_limit;
     wire grant_now = serving & pool_has_chunk;
     wire [3:0] grant_slice = grant_now ? (4'd1 << chosen) : 4'd0;
 
     wire [21:0] first_chunk = (pool_base == 22'd0) ? 22'd1 : pool_base;
 
-    // Pool pointer and limit
+    // Pool pointer and limit. Whether the next chunk is within the limit is
+    // kept in a register, found for the pointer after this cycle's grant; a
+    // raised limit shows one cycle late, which only delays a grant.
     always @(posedge clk) begin
         if (!rst_n) begin
             active <= 1'b0;
+            pool_has_chunk <= 1'b0;
             pool_next <= 22'd0;
             live_limit <= 22'd0;
             last_served <= 2'd3;
         end else if (frame_start) begin
             active <= 1'b1;
+            pool_has_chunk <= first_chunk <= pool_limit;
             pool_next <= first_chunk;
             live_limit <= pool_limit;
         end else if (frame_end) begin
             active <= 1'b0;
         end else begin
+            if (grant_now)
+                pool_has_chunk <= pool_next < live_limit;
+            else
+                pool_has_chunk <= pool_next <= live_limit;
             if (grant_now) begin
                 pool_next <= pool_next + 22'd1;
                 last_served <= chosen;
