@@ -54,6 +54,9 @@ module entry_queue (
 
     assign push_ready = ~write_buffer_full;
 
+    wire [9:0] count_plus = count + 10'd1;
+    wire [9:0] count_minus = count - 10'd1;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             write_buffer_in <= 2'd0;
@@ -84,7 +87,10 @@ module entry_queue (
             if (pop_taken)
                 prefetch_out <= prefetch_out + 2'd1;
             prefetch_count <= prefetch_count + {2'd0, read_landing} - {2'd0, pop_taken};
-            count <= count + {9'd0, push_taken} - {9'd0, pop_taken};
+            if (push_taken & ~pop_taken)
+                count <= count_plus;
+            else if (pop_taken & ~push_taken)
+                count <= count_minus;
         end
     end
 

@@ -43,6 +43,7 @@ module tag_table (
     reg [7:0]  walked;
     reg [7:0]  read_out;
     reg [39:0] records;
+    reg        ready;
 
     wire [31 * 8 - 1:0] addresses;
     wire [7:0] release_tag;
@@ -63,22 +64,34 @@ module tag_table (
             always @(posedge address_clock)
                 address <= alloc_addr;
 
-            // Words of this tag in the queue and the format stage
-            wire count_up = word_push & (word_push_tag == tag);
-            wire count_down = word_pop & (word_pop_tag == tag);
-            reg  [9:0] count;
+            // Words of this tag in the queue and the format stage, as the
+            // difference of two running counts, which keeps the late push
+            // pulse off any carry chain
+            reg [9:0] pushed;
+            reg [9:0] popped;
             always @(posedge clk) begin
-                if (!rst_n)
-                    count <= 10'd0;
-                else if (count_up != count_down)
-                    count <= count_up ? count + 10'd1 : count - 10'd1;
+                if (!rst_n) begin
+                    pushed <= 10'd0;
+                    popped <= 10'd0;
+                end else begin
+                    if (word_push & (word_push_tag == tag))
+                        pushed <= pushed + 10'd1;
+                    if (word_pop & (word_pop_tag == tag))
+                        popped <= popped + 10'd1;
+                end
             end
 
             assign addresses[31 * tag +: 31] = address;
             assign release_tag[tag] = allocated[tag] & closed[tag] & walked[tag] & read_out[tag]
-                                    & (count == 10'd0) & ~held_tags[tag];
+                                    & (pushed == popped) & ~held_tags[tag];
         end
     endgenerate
+
+    // A tag released this cycle has been read out, so the release does not
+    // change whether the block at the read pointer is ready.
+    wire [2:0] read_pointer_next = read_pointer + {2'd0, data_done};
+    wire [7:0] closed_next = closed | ({7'd0, close} << close_tag);
+    wire [7:0] read_out_next = read_out | ({7'd0, data_done} << data_done_tag);
 
     // Tag life cycle
     always @(posedge clk) begin
@@ -89,15 +102,17 @@ module tag_table (
             closed <= 8'd0;
             walked <= 8'd0;
             read_out <= 8'd0;
+            ready <= 1'b0;
         end else begin
             if (alloc)
                 alloc_pointer <= alloc_pointer + 3'd1;
             if (data_done)
                 read_pointer <= read_pointer + 3'd1;
             allocated <= (allocated & ~release_tag) | ({7'd0, alloc} << alloc_pointer);
-            closed <= (closed & ~release_tag) | ({7'd0, close} << close_tag);
+            closed <= closed_next & ~release_tag;
             walked <= (walked & ~release_tag) | ({7'd0, walk_done} << walk_done_tag);
-            read_out <= (read_out & ~release_tag) | ({7'd0, data_done} << data_done_tag);
+            read_out <= read_out_next & ~release_tag;
+            ready <= closed_next[read_pointer_next] & ~read_out_next[read_pointer_next];
         end
     end
 
@@ -112,7 +127,7 @@ module tag_table (
     assign all_free = allocated == 8'd0;
 
     // Oldest closed block with staging reads still to issue
-    assign block_ready = closed[read_pointer] & ~read_out[read_pointer];
+    assign block_ready = ready;
     assign block_ready_tag = read_pointer;
     assign block_ready_records = records[5 * read_pointer +: 5];
 
