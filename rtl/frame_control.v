@@ -103,7 +103,12 @@ module frame_control (
 
     assign walk_end[0] = walk_pending[0] & (close_settle[0] == 3'd0) & free_all[0];
     assign walk_end[1] = walk_pending[1] & (close_settle[1] == 3'd0) & free_all[1];
-    assign buffer_ok = ~walk_pending & free_all;
+    // A buffer may take a new block in the cycle its walk ends, ahead of walk_done.
+    wire [1:0] closing;
+
+    assign closing[0] = close_next & !close_next_buffer;
+    assign closing[1] = close_next & close_next_buffer;
+    assign buffer_ok = free_all & ~closing & (~walk_pending | walk_end);
 
     genvar b;
     generate
@@ -111,7 +116,7 @@ module frame_control (
             wire close_here;
             wire end_here;
 
-            assign close_here = close_next & (close_next_buffer == b);
+            assign close_here = closing[b];
             assign end_here = walk_end[b] & ((b == 0) | !walk_end[0]);
 
             always @(posedge clk) begin
