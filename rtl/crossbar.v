@@ -19,32 +19,30 @@ module crossbar (
 );
 
     // slice s takes lane (s - ty) mod 4
-    wire [3:0] slice_hit;
+    reg [3:0] slice_hit;
 
-    genvar s;
-    generate
-        for (s = 0; s < 4; s = s + 1) begin : g_slice
-            wire [1:0] slice_number;
-            wire [1:0] lane;
+    always @(*) begin
+        case (result_ty[1:0])
+            2'd0: slice_hit = result_hit;
+            2'd1: slice_hit = {result_hit[2:0], result_hit[3]};
+            2'd2: slice_hit = {result_hit[1:0], result_hit[3:2]};
+            default: slice_hit = {result_hit[0], result_hit[3:1]};
+        endcase
+    end
 
-            assign slice_number = s;
-            assign lane = slice_number - result_ty[1:0];
-            assign slice_hit[s] = result_hit[lane];
-
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    upd_valid[s] <= 1'b0;
-                end else begin
-                    upd_valid[s] <= result_valid & slice_hit[s];
-                end
-            end
-
-            always @(posedge clk) begin
-                upd_index[10 * s +: 10] <= {result_ty, result_q};
-                upd_slot[4 * s +: 4] <= result_slot;
-                upd_buffer[s] <= result_buffer;
-            end
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            upd_valid <= 4'b0;
+        end else begin
+            upd_valid <= {4{result_valid}} & slice_hit;
         end
-    endgenerate
+    end
+
+    // One register set a slice, placed near that slice's ports
+    always @(posedge clk) begin
+        upd_index <= {4{result_ty, result_q}};
+        upd_slot <= {4{result_slot}};
+        upd_buffer <= {4{result_buffer}};
+    end
 
 endmodule

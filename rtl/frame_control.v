@@ -95,55 +95,55 @@ module frame_control (
     assign free_all[1] = free_copy[1] & free_copy[3] & free_copy[5] & free_copy[7];
 
     // Walk tracking, one closed block a buffer at most
-    reg [1:0] walk_pending;
-    reg [2:0] walk_tag [0:1];
-    reg [2:0] close_settle [0:1];
-
-    wire [1:0] walk_end;
-
-    assign walk_end[0] = walk_pending[0] & (close_settle[0] == 3'd0) & free_all[0];
-    assign walk_end[1] = walk_pending[1] & (close_settle[1] == 3'd0) & free_all[1];
-    // A buffer may take a new block in the cycle its walk ends, ahead of walk_done.
+    reg  [1:0] walk_pending;
+    reg  [2:0] walk_tag0;
+    reg  [2:0] walk_tag1;
+    reg  [2:0] close_settle0;
+    reg  [2:0] close_settle1;
     wire [1:0] closing;
+    wire [1:0] settled;
+    wire [1:0] walk_end;
+    wire [1:0] walk_clear;
 
     assign closing[0] = close_next & !close_next_buffer;
     assign closing[1] = close_next & close_next_buffer;
+    assign settled[0] = close_settle0 == 3'd0;
+    assign settled[1] = close_settle1 == 3'd0;
+    assign walk_end = walk_pending & settled & free_all;
+    assign walk_clear[0] = walk_end[0];
+    assign walk_clear[1] = walk_end[1] & !walk_end[0];
+
+    // A buffer may take a new block in the cycle its walk ends, ahead of walk_done.
     assign buffer_ok = free_all & ~closing & (~walk_pending | walk_end);
 
-    genvar b;
-    generate
-        for (b = 0; b < 2; b = b + 1) begin : g_buffer
-            wire close_here;
-            wire end_here;
-
-            assign close_here = closing[b];
-            assign end_here = walk_end[b] & ((b == 0) | !walk_end[0]);
-
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    walk_pending[b] <= 1'b0;
-                    close_settle[b] <= 3'd0;
-                end else begin
-                    if (close_here) begin
-                        walk_pending[b] <= 1'b1;
-                    end else if (end_here) begin
-                        walk_pending[b] <= 1'b0;
-                    end
-                    if (close_here) begin
-                        close_settle[b] <= SETTLE_CYCLES;
-                    end else if (close_settle[b] != 3'd0) begin
-                        close_settle[b] <= close_settle[b] - 3'd1;
-                    end
-                end
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walk_pending <= 2'b00;
+            close_settle0 <= 3'd0;
+            close_settle1 <= 3'd0;
+        end else begin
+            walk_pending <= closing | (walk_pending & ~walk_clear);
+            if (closing[0]) begin
+                close_settle0 <= SETTLE_CYCLES;
+            end else if (!settled[0]) begin
+                close_settle0 <= close_settle0 - 3'd1;
             end
-
-            always @(posedge clk) begin
-                if (close_here) begin
-                    walk_tag[b] <= close_next_tag;
-                end
+            if (closing[1]) begin
+                close_settle1 <= SETTLE_CYCLES;
+            end else if (!settled[1]) begin
+                close_settle1 <= close_settle1 - 3'd1;
             end
         end
-    endgenerate
+    end
+
+    always @(posedge clk) begin
+        if (closing[0]) begin
+            walk_tag0 <= close_next_tag;
+        end
+        if (closing[1]) begin
+            walk_tag1 <= close_next_tag;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -154,7 +154,7 @@ module frame_control (
     end
 
     always @(posedge clk) begin
-        walk_done_tag <= walk_end[0] ? walk_tag[0] : walk_tag[1];
+        walk_done_tag <= walk_end[0] ? walk_tag0 : walk_tag1;
     end
 
     // Busy tracking: reset counts as a flush, since the slices leave reset later
