@@ -14,8 +14,12 @@ set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x34}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# Port drive and load (fF)
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Port drive and load (fF). The slice's timing views for the top are written
+# without the driver (slice_views set), since a view would count it into
+# every arc and the top's own cells drive the ports.
+if {![info exists ::slice_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the slice registers
