@@ -1,0 +1,222 @@
+# Junglefowl-TE build: synthesis and physical flow of the binning slice and
+# the binner top. Programs and their options are named in tools/tools.mk,
+# and flow/top.mk adds the top's stages.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD ?= build
+
+# ----------------------------------------------------------------------------
+# ASAP7 kit, slow corner (SS, 0.63 V, 100 C)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB      := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF      := $(PLATFORM_DIR)/lef
+
+vt_logic = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+           $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+           $(KIT_LIB)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+           $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+vt_seq   = $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+
+# LVT comes first and gives the flops, clock gates and tree buffers. SLVT
+# brings logic cells only, which synthesis and repair take where time is
+# short. RVT flops are read for the kit cells that the wrappers name and are
+# kept out of synthesis and repair by the dont-use lists.
+CELL_LIBS := $(call vt_logic,LVT) $(call vt_seq,LVT) \
+             $(call vt_logic,RVT) $(call vt_seq,RVT) \
+             $(call vt_logic,SLVT)
+TECH_LEF  := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach t,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+
+# Small cells crowd the pins, DFFHQx4 has no scan twin, scan flops come in
+# by the swap after the floorplan, and clock gates only where the RTL puts them.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* \
+                  DHL* DLL* DFF*_ASAP7_75t_R
+PNR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* \
+                  DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R
+TAP_CELL       := TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Binning slice
+
+SLICE         := bin_slice
+SLICE_BUILD   := $(BUILD)/$(SLICE)
+SLICE_RTL_DIR ?= rtl
+SLICE_RTL     ?= $(SLICE_RTL_DIR)/bin_slice.v $(wildcard $(SLICE_RTL_DIR)/slice_*.v) \
+                 $(SLICE_RTL_DIR)/mask_ram.v $(SLICE_RTL_DIR)/head_ram.v $(SLICE_RTL_DIR)/clock_gate.v
+SLICE_INCLUDE ?= $(SLICE_RTL_DIR)
+
+SLICE_MACROS     := fakeregfile_128x64 fakeram7_256x34
+SLICE_MACRO_LIBS  = $(foreach m,$(SLICE_MACROS),$(KIT_LIB)/$(m).lib)
+SLICE_MACRO_LEFS  = $(foreach m,$(SLICE_MACROS),$(KIT_LEF)/$(m).lef)
+
+# The first Liberty file sets the units (ps, fF), so the macros' views,
+# which are in ns and pF, come last.
+SYNTH_LIBS = $(CELL_LIBS) $(SLICE_MACRO_LIBS)
+
+SLICE_SDC_FUNC  := constraints/bin_slice_func.sdc
+SLICE_SDC_SHIFT := constraints/bin_slice_shift.sdc
+SLICE_SDC_ALL   := $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) constraints/bin_slice_common.sdc
+
+# Synthesis
+
+.PHONY: synth-slice synth-slice-768
+synth-slice: $(SLICE_BUILD)/synth.v
+
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(@D)
+	@echo "synthesis $(SLICE)"
+	@$(call synth_run,$(SLICE),$(SLICE_RTL),$(SLICE_INCLUDE),$(SLICE_SDC_FUNC),$@,$(SLICE_BUILD)/stages,rst_n) \
+	  > $(SLICE_BUILD)/synth.log 2>&1 || { tail -30 $(SLICE_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(SLICE_BUILD)/synth.log
+
+# Trial count at 768 tiles a slice, from a private copy of the RTL whose
+# configuration says 768. The committed setting stays as it is.
+SLICE_768 := $(BUILD)/bin_slice_768
+synth-slice-768: $(SLICE_768)/synth.v
+
+$(SLICE_768)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk
+	@rm -rf $(SLICE_768)/rtl && mkdir -p $(SLICE_768)/rtl
+	@cp $(SLICE_RTL) $(SLICE_768)/rtl/
+	@sed 's/^`define TILES_PER_SLICE .*/`define TILES_PER_SLICE 768/' $(SLICE_INCLUDE)/binner_config.vh \
+	  > $(SLICE_768)/rtl/binner_config.vh
+	@echo "synthesis $(SLICE) at 768 tiles"
+	@$(call synth_run,$(SLICE),$(addprefix $(SLICE_768)/rtl/,$(notdir $(SLICE_RTL))),$(SLICE_768)/rtl,$(SLICE_SDC_FUNC),$@,$(SLICE_768)/stages,rst_n) \
+	  > $(SLICE_768)/synth.log 2>&1 || { tail -30 $(SLICE_768)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(SLICE_768)/synth.log
+
+# Layout
+#
+# The outline comes from the trial placement, for 53% in the final layout
+# (the plan, Slice outline). Every stage script reads the database of the
+# stage before it and saves its own as .odb and .def.
+
+SLICE_WIDTH   ?= 128
+SLICE_HEIGHT  ?= 86
+PLACE_DENSITY ?= 0.60
+SCAN_CHAINS   := 3
+
+slice_env = PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_TOP=$(SLICE) FLOW_LIBS='$(SYNTH_LIBS)' FLOW_TECH_LEF=$(TECH_LEF) \
+  FLOW_LEFS='$(CELL_LEFS) $(SLICE_MACRO_LEFS)' FLOW_SDC=$(SLICE_SDC_FUNC) \
+  FLOW_DONT_USE='$(PNR_DONT_USE)' FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 \
+  FLOW_OUT_DIR=$(SLICE_BUILD) SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT) \
+  SLICE_MACROS='$(SLICE_MACROS)' TAP_CELL=$(TAP_CELL) SCAN_ENABLE_PORT=scan_en \
+  SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY)
+
+# slice_stage STAGE: runs flow/slice_STAGE.tcl, with its log beside its results
+define slice_stage
+	@echo "$(1) $(SLICE)"
+	@$(slice_env) $(2) $(PNR_RUN) flow/slice_$(1).tcl > $(SLICE_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/$(1).log; exit 1; }
+endef
+
+.PHONY: floorplan-slice place-slice
+floorplan-slice: $(SLICE_BUILD)/floorplan.odb
+place-slice: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.png
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice_floorplan.tcl flow/slice_setup.tcl \
+    flow/slice_pdn.tcl flow/scan_swap.tcl $(PNR_HOOKS) Makefile
+	$(call slice_stage,floorplan,FLOW_NETLIST=$<)
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice_place.tcl flow/scan_stitch.tcl
+	$(call slice_stage,place,FLOW_IN_DB=$<)
+
+# Later stages (cts, route, finish) go the same way: flow/slice_STAGE.tcl
+# reads the database before it, a rule here names the two, and
+# STAGE-slice is the target:
+#
+#   $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice_cts.tcl
+#   	$(call slice_stage,cts,FLOW_IN_DB=$<)
+
+$(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.odb flow/slice_image.tcl
+	@$(slice_env) IMAGE_DEF=$(SLICE_BUILD)/$*.def IMAGE_FILE=$(abspath $@) $(VIEWER_RUN) flow/slice_image.tcl \
+	  > $(SLICE_BUILD)/$*_image.log 2>&1 || { tail -20 $(SLICE_BUILD)/$*_image.log; exit 1; }
+
+# Views for the top: the abstract and a timing view for each corner, each
+# corner in a session of its own
+SLICE_VIEW_SOURCE ?= place
+.PHONY: views-slice
+views-slice: $(SLICE_BUILD)/views/bin_slice_slow.lib $(SLICE_BUILD)/views/bin_slice_fast.lib
+
+$(SLICE_BUILD)/views/bin_slice.lef: $(SLICE_BUILD)/views/bin_slice_slow.lib
+$(SLICE_BUILD)/views/bin_slice_slow.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
+	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=slow)
+$(SLICE_BUILD)/views/bin_slice_fast.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
+	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=fast \
+	  FLOW_LIBS='$(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)')
+
+# Any script against a saved stage: make run-slice SCRIPT=file.tcl [STAGE=place] [SDC=file]
+STAGE ?= place
+SDC   ?= $(SLICE_SDC_FUNC)
+.PHONY: run-slice
+run-slice:
+	@$(slice_env) FLOW_SDC=$(SDC) FLOW_IN_DB=$(SLICE_BUILD)/$(STAGE).odb $(PNR_RUN) $(SCRIPT)
+
+# Checks of the continuous integration run
+#
+# The placed slice in both modes: SDC names that match nothing, endpoints
+# without a constraint, illegal placement and open supplies.
+$(SLICE_BUILD)/checks_%.log: $(SLICE_BUILD)/place.odb flow/slice_checks.tcl $(SLICE_SDC_ALL)
+	@$(slice_env) FLOW_SDC=constraints/bin_slice_$*.sdc FLOW_IN_DB=$< \
+	  $(PNR_RUN) flow/slice_checks.tcl > $@.part 2>&1 || { grep -E "MISS|Error" $@.part; exit 1; }
+	@mv $@.part $@ && grep "flow checks" $@
+
+# The placed netlist against the RTL, with the scan outputs taken off both
+# and the scan enable held low
+SLICE_EQUIV := $(SLICE_BUILD)/equiv
+
+$(SLICE_EQUIV)/pass: $(SLICE_BUILD)/place.odb scripts/netlist_drop_outputs.py
+	@rm -rf $(SLICE_EQUIV) && mkdir -p $(SLICE_EQUIV)/in
+	@echo "equivalence $(SLICE)"
+	@$(call ref_run,$(SLICE),$(SLICE_RTL),$(SLICE_INCLUDE),scan_out,$(SLICE_EQUIV)/in/ref.v) \
+	  > $(SLICE_EQUIV)/ref.log 2>&1 || { tail -20 $(SLICE_EQUIV)/ref.log; exit 1; }
+	@python3 scripts/netlist_drop_outputs.py $(SLICE_BUILD)/place.v $(SLICE_EQUIV)/in/net.v --port scan_out
+	@cp -r $(SLICE_BUILD)/stages $(SLICE_EQUIV)/in/stages
+	@$(call equiv_job,$(SLICE_EQUIV)/job.yaml,$(SLICE),clk,scan_en: 0)
+	@$(call equiv_run,$(SLICE_EQUIV)) || { tail -20 $(SLICE_EQUIV)/run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*[^:]*" $(SLICE_EQUIV)/run.log && touch $@
+
+# Floorplan and scan targets of the placed slice, and a bad layout that the
+# check must refuse
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(SLICE_MACRO_LEFS) \
+  --signal-layers M2-M6 --chains $(SCAN_CHAINS)
+
+.PHONY: equiv-slice check-floorplan-slice test-check-floorplan ci-slice
+equiv-slice: $(SLICE_EQUIV)/pass
+
+check-floorplan-slice: $(SLICE_BUILD)/place.odb scripts/check_floorplan.py
+	@$(FLOORPLAN_CHECK) -- $(SLICE) $(SLICE_BUILD)/place.def
+
+test-check-floorplan: scripts/check_floorplan.py tests/cases/floorplan/bad_slice.def
+	@if $(FLOORPLAN_CHECK) --signal-layers M2-M7 --chains 2 -- $(SLICE) tests/cases/floorplan/bad_slice.def; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; \
+	else echo "check_floorplan refused the bad layout, as it must"; fi
+
+ci-slice: $(SLICE_BUILD)/checks_func.log $(SLICE_BUILD)/checks_shift.log $(SLICE_EQUIV)/pass \
+    check-floorplan-slice test-check-floorplan
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf $(SLICE_BUILD) $(SLICE_768)
+
+# ----------------------------------------------------------------------------
+# Binner top
+
+-include flow/top.mk
+
+.PHONY: help
+help:
+	@echo "synth-slice        synthesis of the slice (synth-slice-768: trial count at 768 tiles)"
+	@echo "floorplan-slice    outline, scan flops, macros, pins, taps and power grid"
+	@echo "place-slice        placement, scan chains, repair, and a picture"
+	@echo "views-slice        abstract and timing views of the placed slice for the top"
+	@echo "ci-slice           flow checks, equivalence and floorplan targets of the placed slice"
+	@echo "run-slice          SCRIPT=file.tcl against a saved stage (STAGE=place)"
