@@ -128,6 +128,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice_floorplan.tcl fl
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice_place.tcl flow/scan_stitch.tcl
 	$(call slice_stage,place,FLOW_IN_DB=$<)
+	@grep -E "^(Design area|worst slack|tns|threshold)" $(SLICE_BUILD)/place.log
 
 # Later stages (cts, route, finish) go the same way: flow/slice_STAGE.tcl
 # reads the database before it, a rule here names the two, and
@@ -203,6 +204,12 @@ test-check-floorplan: scripts/check_floorplan.py tests/cases/floorplan/bad_slice
 ci-slice: $(SLICE_BUILD)/checks_func.log $(SLICE_BUILD)/checks_shift.log $(SLICE_EQUIV)/pass \
     check-floorplan-slice test-check-floorplan
 
+# Sign-off's early run on the placed slice: constraints against the locked
+# limits in every mode, and the taps
+.PHONY: early-slice
+early-slice: $(SLICE_BUILD)/place.odb
+	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/place.def
+
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_BUILD) $(SLICE_768)
@@ -219,4 +226,5 @@ help:
 	@echo "place-slice        placement, scan chains, repair, and a picture"
 	@echo "views-slice        abstract and timing views of the placed slice for the top"
 	@echo "ci-slice           flow checks, equivalence and floorplan targets of the placed slice"
+	@echo "early-slice        sign-off's early run on the placed slice"
 	@echo "run-slice          SCRIPT=file.tcl against a saved stage (STAGE=place)"
