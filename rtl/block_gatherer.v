@@ -9,7 +9,7 @@ module block_gatherer (
     input  wire         test_mode,
 
     // frame
-    input  wire         frame_start_load,
+    input  wire         frame_start,
     input  wire [39:9]  block_base,
 
     // link
@@ -20,7 +20,8 @@ module block_gatherer (
     output wire [2:0]   assign_tag,
     output wire         assign_buffer,
     output wire         assign_last,
-    output wire         gather_ready_next,
+    output wire         gather_ready_none,
+    output wire         gather_ready_record,
 
     // block start conditions
     input  wire         tag_available,
@@ -68,12 +69,18 @@ module block_gatherer (
     wire       next_buffer_d;
 
     assign open_count_d = marker ? 4'd0 : record ? open_count + 4'd1 : open_count;
-    assign next_buffer_d = frame_start_load ? 1'b0 : block_start ? !next_buffer : next_buffer;
+
+    // the frame's first block takes buffer 0, so the frame-end marker resets it
+    assign next_buffer_d = marker ? 1'b0 : block_start ? !next_buffer : next_buffer;
 
     // A record that opens a block needs a free tag and its buffer free in every slice.
     // Both only become freer without a block start, so the present values may decide
-    // for the next cycle.
-    assign gather_ready_next = (open_count_d != 4'd0) | (tag_available & buffer_ok[next_buffer_d]);
+    // for the next cycle, with no record accepted now or with one.
+    wire start_ok;
+
+    assign start_ok = tag_available & buffer_ok[next_buffer];
+    assign gather_ready_none = !open_empty | start_ok;
+    assign gather_ready_record = (open_count != 4'd15) | start_ok;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -96,7 +103,7 @@ module block_gatherer (
 
     // Block address: BLOCK_BASE + 512 n
     always @(posedge clk) begin
-        if (frame_start_load) begin
+        if (frame_start) begin
             alloc_addr <= block_base;
         end else if (alloc) begin
             alloc_addr <= alloc_addr + 31'd1;

@@ -1,8 +1,9 @@
 // Coverage engine: tests a primitive's three edges against four tiles a cycle.
-// Setup 1 forms the products A*x0 and B*y0 at the first tile corner, setup 2 adds
-// them to C, and the step register then walks the bounding box one quad row a cycle,
-// adding 128 A per quad and 32 B per row. A record with several steps holds the step
-// register and stalls the stages above it; the result register never stalls.
+// Setup 1 forms the products of A and B with the first tile's position, setup 2
+// the edge values at its corner, and the step register then walks the bounding
+// box one quad row a cycle, adding 128 A per quad and 32 B per row. A record with
+// several steps holds the step register and stalls the stages above it; the
+// result register never stalls.
 `include "binner_config.vh"
 
 module coverage_engine (
@@ -136,48 +137,39 @@ module coverage_engine (
     reg  [5:0]  s1_ty_max;
     reg  [1:0]  s1_lane_min;
     reg  [1:0]  s1_lane_max;
-    reg  [83:0] s1_product_a;
-    reg  [83:0] s1_product_b;
+    reg  [62:0] s1_product_a;
+    reg  [68:0] s1_product_b;
+    reg  [2:0]  s1_a_positive;
+    reg  [2:0]  s1_b_positive;
     reg  [95:0] s1_c;
     reg  [47:0] s1_a;
     reg  [47:0] s1_b;
 
-    wire [83:0] product_a;
-    wire [83:0] product_b;
+    wire [62:0] product_a;
+    wire [68:0] product_b;
+    wire [2:0]  a_positive;
+    wire [2:0]  b_positive;
 
+    // The corner of the first tile is x0 = 128 q_min (+31 when A > 0) and
+    // y0 = 32 ty_min (+31 when B > 0). Setup 1 forms A q_min and B ty_min, and
+    // setup 2 adds the shifted products, the 31 A and 31 B terms and C.
     genvar e;
     generate
         for (e = 0; e < 3; e = e + 1) begin : g_setup1
             wire signed [15:0] a;
             wire signed [15:0] b;
-            wire               a_positive;
-            wire               b_positive;
             wire signed [20:0] a_quad;
             wire signed [22:0] b_row;
-            wire signed [27:0] a_wide;
-            wire signed [27:0] b_wide;
-            wire signed [27:0] a_corner;
-            wire signed [27:0] b_corner;
-            wire signed [27:0] ax;
-            wire signed [27:0] by;
 
             assign a = link_edges[64 * e +: 16];
             assign b = link_edges[64 * e + 16 +: 16];
-            assign a_positive = !a[15] & (|a[14:0]);
-            assign b_positive = !b[15] & (|b[14:0]);
-
-            // corner pixel of the first tile: x0 = 128 q_min (+31), y0 = 32 ty_min (+31)
+            assign a_positive[e] = !a[15] & (|a[14:0]);
+            assign b_positive[e] = !b[15] & (|b[14:0]);
             assign a_quad = a * $signed({1'b0, tx_min[5:2]});
             assign b_row = b * $signed({1'b0, ty_min});
-            assign a_wide = {{12{a[15]}}, a};
-            assign b_wide = {{12{b[15]}}, b};
-            assign a_corner = a_positive ? (a_wide <<< 5) - a_wide : 28'sd0;
-            assign b_corner = b_positive ? (b_wide <<< 5) - b_wide : 28'sd0;
-            assign ax = (a_quad <<< 7) + a_corner;
-            assign by = (b_row <<< 5) + b_corner;
 
-            assign product_a[28 * e +: 28] = ax;
-            assign product_b[28 * e +: 28] = by;
+            assign product_a[21 * e +: 21] = a_quad;
+            assign product_b[23 * e +: 23] = b_row;
         end
     endgenerate
 
@@ -196,6 +188,8 @@ module coverage_engine (
         s1_lane_max <= tx_max[1:0];
         s1_product_a <= product_a;
         s1_product_b <= product_b;
+        s1_a_positive <= a_positive;
+        s1_b_positive <= b_positive;
         s1_c <= {link_edges[191:160], link_edges[127:96], link_edges[63:32]};
         s1_a <= {link_edges[143:128], link_edges[79:64], link_edges[15:0]};
         s1_b <= {link_edges[159:144], link_edges[95:80], link_edges[31:16]};
@@ -228,17 +222,25 @@ module coverage_engine (
         for (e = 0; e < 3; e = e + 1) begin : g_setup2
             wire [35:0] ax;
             wire [35:0] by;
+            wire [35:0] a_wide;
+            wire [35:0] b_wide;
+            wire [35:0] a_corner;
+            wire [35:0] b_corner;
             wire [35:0] c;
             wire [22:0] a32;
             wire [22:0] a64;
 
-            assign ax = {{8{s1_product_a[28 * e + 27]}}, s1_product_a[28 * e +: 28]};
-            assign by = {{8{s1_product_b[28 * e + 27]}}, s1_product_b[28 * e +: 28]};
+            assign ax = {{8{s1_product_a[21 * e + 20]}}, s1_product_a[21 * e +: 21], 7'b0};
+            assign by = {{8{s1_product_b[23 * e + 22]}}, s1_product_b[23 * e +: 23], 5'b0};
+            assign a_wide = {{20{s1_a[16 * e + 15]}}, s1_a[16 * e +: 16]};
+            assign b_wide = {{20{s1_b[16 * e + 15]}}, s1_b[16 * e +: 16]};
+            assign a_corner = s1_a_positive[e] ? (a_wide << 5) - a_wide : 36'd0;
+            assign b_corner = s1_b_positive[e] ? (b_wide << 5) - b_wide : 36'd0;
             assign c = {{4{s1_c[32 * e + 31]}}, s1_c[32 * e +: 32]};
             assign a32 = {{2{s1_a[16 * e + 15]}}, s1_a[16 * e +: 16], 5'b0};
             assign a64 = {s1_a[16 * e + 15], s1_a[16 * e +: 16], 6'b0};
 
-            assign start_value[36 * e +: 36] = ax + by + c;
+            assign start_value[36 * e +: 36] = ax + by + a_corner + b_corner + c;
             assign a96[23 * e +: 23] = a32 + a64;
         end
     endgenerate

@@ -13,23 +13,19 @@ module frame_control (
     input  wire         enable,
     input  wire [39:6]  config_chunk_base,
     input  wire [39:6]  config_head_base,
-    input  wire [21:0]  config_pool_base,
-    input  wire [21:0]  config_pool_limit,
 
-    // frame copy
+    // frame copy of the write bases; the pool bases are taken by the allocator
     output reg  [39:6]  chunk_base,
     output reg  [39:6]  head_base,
-    output reg  [21:0]  pool_base,
-    output reg  [21:0]  pool_limit,
 
     // prim_ link
     input  wire         prim_valid,
     input  wire         prim_end,
     input  wire         accept,
-    output wire         accepting_next,
+    output wire         frame_running,
+    output wire         frame_startable,
 
     // frame events
-    output wire         frame_start_load,
     output reg          frame_start,
     output reg          frame_end,
     output reg          flush_request,
@@ -177,6 +173,7 @@ module frame_control (
     reg  [2:0] state;
     reg  [2:0] state_d;
     reg  [2:0] quiet_count;
+    wire       frame_start_load;
     wire       quiet;
     wire       drained;
     wire       frame_finish;
@@ -187,7 +184,7 @@ module frame_control (
     assign drained = quiet & (quiet_count == 3'd7);
     assign frame_finish = (state == STATE_FLUSH) & drained;
 
-    assign frame_start_load = (state == STATE_IDLE) & enable & prim_valid;
+    assign frame_start_load = frame_startable & prim_valid;
 
     always @(*) begin
         state_d = state;
@@ -223,7 +220,8 @@ module frame_control (
         endcase
     end
 
-    assign accepting_next = state_d == STATE_RUN;
+    assign frame_running = state == STATE_RUN;
+    assign frame_startable = (state == STATE_IDLE) & enable;
     assign frame_active = (state == STATE_RUN) | (state == STATE_DRAIN) | (state == STATE_FLUSH);
     assign init_busy = state == STATE_INIT;
 
@@ -247,12 +245,13 @@ module frame_control (
         end
     end
 
-    // Frame copy of the configuration
+    // Frame copy of the configuration, taken at the edge that ends the frame_start
+    // pulse, where the allocator and the gatherer take theirs
     wire copy_clk;
 
     clock_gate u_gate_copy (
         .clk         (clk),
-        .enable      (frame_start_load),
+        .enable      (frame_start),
         .test_enable (test_mode),
         .gclk        (copy_clk)
     );
@@ -260,15 +259,13 @@ module frame_control (
     always @(posedge copy_clk) begin
         chunk_base <= config_chunk_base;
         head_base <= config_head_base;
-        pool_base <= config_pool_base;
-        pool_limit <= config_pool_limit;
     end
 
     // Block count of the running or last frame
     always @(posedge clk) begin
         if (!rst_n) begin
             block_count <= 32'd0;
-        end else if (frame_start_load) begin
+        end else if (frame_start) begin
             block_count <= 32'd0;
         end else if (close_next) begin
             block_count <= block_count + 32'd1;

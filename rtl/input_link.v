@@ -1,7 +1,8 @@
 // Input link register of the prim_ link, with prim_ready driven from a register.
 // prim_ready for the next cycle is decided one edge ahead: the frame must still be
 // accepting, a record must not need a block start that cannot happen, and the link
-// register must be empty then or be taken by setup 1 in that cycle.
+// register must be empty then or be taken by setup 1 in that cycle. Each case is
+// prepared from registers alone, so prim_valid and prim_end only choose among them.
 module input_link (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,8 +22,10 @@ module input_link (
     input  wire         assign_last,
 
     // ready conditions for the next cycle
-    input  wire         accepting_next,
-    input  wire         gather_ready_next,
+    input  wire         frame_running,
+    input  wire         frame_startable,
+    input  wire         gather_ready_none,
+    input  wire         gather_ready_record,
     input  wire         pipe_ready_next,
 
     // link register
@@ -36,19 +39,29 @@ module input_link (
     output reg  [255:0] link_data
 );
 
-    wire link_valid_d;
     wire link_clk;
+    wire room_none;
+    wire ready_stay;
+    wire ready_start;
+    wire ready_record;
+    wire prim_ready_d;
 
     assign accept = prim_valid & prim_ready;
-    assign link_valid_d = accept | (link_valid & !link_take);
+
+    // next-cycle ready with no transfer, a frame start, or a record accepted now
+    assign room_none = !link_valid | link_take | pipe_ready_next;
+    assign ready_stay = frame_running & gather_ready_none & room_none;
+    assign ready_start = frame_startable & gather_ready_none & room_none;
+    assign ready_record = frame_running & gather_ready_record & pipe_ready_next;
+    assign prim_ready_d = !prim_valid ? ready_stay : !prim_ready ? ready_stay | ready_start : !prim_end & ready_record;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             link_valid <= 1'b0;
             prim_ready <= 1'b0;
         end else begin
-            link_valid <= link_valid_d;
-            prim_ready <= accepting_next & gather_ready_next & (!link_valid_d | pipe_ready_next);
+            link_valid <= accept | (link_valid & !link_take);
+            prim_ready <= prim_ready_d;
         end
     end
 
