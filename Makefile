@@ -102,11 +102,13 @@ SLICE_WIDTH   ?= 128
 SLICE_HEIGHT  ?= 86
 PLACE_DENSITY ?= 0.60
 SCAN_CHAINS   := 3
+SLICE_SIGNAL_LAYERS := M2-M6
+SLICE_CLOCK_LAYERS  := M4-M6
 
 slice_env = PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_TOP=$(SLICE) FLOW_LIBS='$(SYNTH_LIBS)' FLOW_TECH_LEF=$(TECH_LEF) \
   FLOW_LEFS='$(CELL_LEFS) $(SLICE_MACRO_LEFS)' FLOW_SDC=$(SLICE_SDC_FUNC) \
-  FLOW_DONT_USE='$(PNR_DONT_USE)' FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 \
+  FLOW_DONT_USE='$(PNR_DONT_USE)' FLOW_SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   FLOW_OUT_DIR=$(SLICE_BUILD) SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT) \
   SLICE_MACROS='$(SLICE_MACROS)' TAP_CELL=$(TAP_CELL) SCAN_ENABLE_PORT=scan_en \
   SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY)
@@ -188,7 +190,7 @@ $(SLICE_EQUIV)/pass: $(SLICE_BUILD)/place.odb scripts/netlist_drop_outputs.py
 # Floorplan and scan targets of the placed slice, and a bad layout that the
 # check must refuse
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(SLICE_MACRO_LEFS) \
-  --signal-layers M2-M6 --chains $(SCAN_CHAINS)
+  --signal-layers $(SLICE_SIGNAL_LAYERS) --clock-layers $(SLICE_CLOCK_LAYERS) --chains $(SCAN_CHAINS)
 
 .PHONY: equiv-slice check-floorplan-slice test-check-floorplan ci-slice
 equiv-slice: $(SLICE_EQUIV)/pass

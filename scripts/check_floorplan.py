@@ -5,7 +5,7 @@ Reads the level's DEF and the kit's LEF files, and checks utilization, keep-out
 regions, pin edges, macro orientations, scan chains and routing layers. Every
 miss is printed, and any miss gives exit status 1.
 
-    check_floorplan.py LEVEL DEF --lef FILE.. --signal-layers M2-M6 --chains 3
+    check_floorplan.py LEVEL DEF --lef FILE.. --signal-layers M2-M6 --clock-layers M4-M6 --chains 3
 """
 import argparse
 import fnmatch
@@ -14,11 +14,11 @@ import sys
 from collections import defaultdict
 
 # Targets of each level. Utilization is over the core, with taps and macros,
-# as placed: the clock tree, hold buffers and repair after placement add about
-# ten points on the way to the 53% of the slice's final layout.
+# as placed. The clock tree, hold buffers and repair after placement add
+# about five points on the way to the 53% of the slice's final layout.
 LEVELS = {
     "bin_slice": {
-        "utilization": (0.40, 0.50),
+        "utilization": (0.45, 0.50),
         "top_layer": "M6",
         "chains": 3,
         "first_chain": 0,
@@ -138,7 +138,7 @@ def box_of(place, size):
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MXR90", "FW": "MYR90"}
 
 
-def check(level, design, sizes, signal_layers, chains_setting):
+def check(level, design, sizes, layer_ranges, chains_setting):
     target = LEVELS[level]
     misses = []
     components, pins, nets = design["components"], design["pins"], design["nets"]
@@ -147,8 +147,9 @@ def check(level, design, sizes, signal_layers, chains_setting):
 
     # Routing layers of the flow and of the layout
     top = layer_number(target["top_layer"])
-    if layer_number(signal_layers.split("-")[-1]) > top:
-        misses.append(f"flow routes signals up to {signal_layers}, above {target['top_layer']}")
+    for kind, layers in layer_ranges.items():
+        if layers and layer_number(layers.split("-")[-1]) > top:
+            misses.append(f"flow routes {kind} on {layers}, above {target['top_layer']}")
     used = set(design["special_layers"])
     for pin in pins.values():
         used |= pin["layers"]
@@ -317,12 +318,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--signal-layers", required=True)
+    parser.add_argument("--clock-layers")
     parser.add_argument("--chains", type=int, required=True)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
-    misses = check(args.level, design, sizes, args.signal_layers, args.chains)
+    layer_ranges = {"signals": args.signal_layers, "clocks": args.clock_layers}
+    misses = check(args.level, design, sizes, layer_ranges, args.chains)
     for miss in misses:
         print(f"MISS {miss}")
     print(f"{args.level}: {'floorplan checks pass' if not misses else f'{len(misses)} floorplan checks fail'}")
