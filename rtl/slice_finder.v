@@ -26,7 +26,7 @@ module slice_finder (
         end
     endfunction
 
-    // First bit of each group and first group
+    // First bit of each group and first group, as x & -x
     wire [15:0] group_any;
     wire [15:0] group_first;
     wire [255:0] lane_first;
@@ -34,19 +34,17 @@ module slice_finder (
     wire [63:0] lane_code;
 
     genvar group;
-    genvar lane;
     generate
         for (group = 0; group < 16; group = group + 1) begin : search
             wire [15:0] group_bits = bits[16 * group +: 16];
             assign group_any[group] = |group_bits;
-            assign group_first[group] = group_any[group] & ~|(group_any & ((16'd1 << group) - 16'd1));
-            for (lane = 0; lane < 16; lane = lane + 1) begin : scan
-                assign lane_first[16 * group + lane] = group_bits[lane] & ~|(group_bits & ((16'd1 << lane) - 16'd1));
-                assign first[16 * group + lane] = lane_first[16 * group + lane] & group_first[group];
-            end
+            assign lane_first[16 * group +: 16] = group_bits & (~group_bits + 16'd1);
+            assign first[16 * group +: 16] = lane_first[16 * group +: 16] & {16{group_first[group]}};
             assign lane_code[4 * group +: 4] = encode16(lane_first[16 * group +: 16]) & {4{group_first[group]}};
         end
     endgenerate
+
+    assign group_first = group_any & (~group_any + 16'd1);
 
     wire found = |group_any;
 

@@ -30,16 +30,13 @@ module slice_touched (
     wire [1023:0] lookup0;
     wire [1023:0] lookup1;
 
-    genvar tile;
     generate
-        for (tile = 0; tile < 1024; tile = tile + 1) begin : lookup
-            if (tile < TILES) begin : present
-                assign lookup0[tile] = touched0[tile];
-                assign lookup1[tile] = touched1[tile];
-            end else begin : absent
-                assign lookup0[tile] = 1'b0;
-                assign lookup1[tile] = 1'b0;
-            end
+        if (TILES < 1024) begin : padded
+            assign lookup0 = {{(1024 - TILES){1'b0}}, touched0};
+            assign lookup1 = {{(1024 - TILES){1'b0}}, touched1};
+        end else begin : full
+            assign lookup0 = touched0;
+            assign lookup1 = touched1;
         end
     endgenerate
 
