@@ -31,8 +31,8 @@ other checks are runs of the flow and of sign-off.
        in one head bank. Two cycles a tile for the head and one reserve chunk with a four-cycle
        refill give one tile every four cycles at frame start (39%).
      - high
-     - Head bank (ty + q) mod 4, one next-tile finder a bank so that the walk alternates banks,
-       and four reserve chunks a slice.
+     - Head bank (ty + ty / 4 + q) mod 4 (second review case 6), one next-tile finder a bank so
+       that the walk alternates banks, and four reserve chunks a slice.
      - ``test=diagonal``, anti-diagonal and main-diagonal blocks at frame start and in mid-frame
    * - 3
      - A tile touched by 300 blocks in a frame shows an 8-bit entry count of 44.
@@ -172,3 +172,12 @@ fixed in the specification.
      - Frame end is a marker on the ``prim_`` link (``prim_end`` = 1), accepted in order with
        the records, and the frame closes only after every earlier record's coverage.
      - ``test=frame_end``, a marker behind records held by back-pressure
+   * - 6
+     - Slice 0 holds column 0 at ty = 0, 4, 8 and so on up to 60, and with a head bank of
+       (ty + q) mod 4 all of them fall in bank 0. Blocks of 16 small records, one in each of
+       these tiles, need a read and a write of bank 0 for every tile, 32 cycles against a bound
+       of 24, so throughput falls to 75%.
+     - high
+     - Head bank (ty + ty / 4 + q) mod 4 with the address unchanged, so a column uses all four
+       banks and rows and diagonals still give one tile a cycle.
+     - ``test=diagonal``, blocks confined to one column

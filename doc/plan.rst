@@ -95,8 +95,8 @@ Memories
    * - head
      - fakeram7_256x34 (256 x 34, single port)
      - 4 a slice (3 at 768)
-     - Bank (ty + q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank idx mod 3 and
-       address idx / 3.
+     - Bank (ty + ty / 4 + q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank idx mod 3
+       and address idx / 3.
 
 Each macro stands behind a wrapper (``staging_ram``, ``queue_ram``, ``mask_ram``, ``head_ram``),
 and the project writes the simulation models with the pins of the kit's LEF. The design drives the
@@ -124,8 +124,12 @@ Along a row the slice holds one tile of each quad, and the bank steps through al
 Along the main and the anti-diagonal the banks rotate as well, and each bank takes a quarter of
 the tiles. The walker keeps one next-tile finder for each bank and alternates between banks, so it
 places one tile a cycle when consecutive tiles lie in different banks. Along a column a slice
-holds every fourth tile with the same quad, and (ty + q) mod 4 is then the same for all of them,
-so a block confined to one column falls in one bank and walks at one tile every two cycles.
+holds every fourth tile with the same quad, so ty steps by four. A bank of (ty + q) mod 4 would
+then be the same for all of them, and a block confined to one column would walk at one tile every
+two cycles. The term ty / 4 turns the bank once for each such step, so a column also spreads over
+all four banks. For example, slice 0 holds the tiles of column 0 at ty = 0, 4, 8 and 12, and they
+fall in banks 0, 1, 2 and 3. Within one address (one ty and one group of four quads) the four quads
+still fall in four different banks, so the address ty * 4 + q / 4 stays unique in each bank.
 
 
 Formats
