@@ -3,7 +3,7 @@
 // A frame starts when the core is idle, ENABLE is set and a transfer is offered; it
 // ends after the frame-end marker once every tag is free, the slices have flushed
 // their heads and every write has its response. The slices' buffer_free and busy are
-// registered here and ignored for five cycles after each close or flush command.
+// ignored for five cycles after each close or flush command.
 module frame_control (
     input  wire         clk,
     input  wire         rst_n,
@@ -109,8 +109,14 @@ module frame_control (
     assign walk_clear[0] = walk_end[0];
     assign walk_clear[1] = walk_end[1] & !walk_end[0];
 
-    // A buffer may take a new block in the cycle its walk ends, ahead of walk_done.
-    assign buffer_ok = free_all & ~closing & (~walk_pending | walk_end);
+    // The block start decision reads the slices' output registers directly, a cycle
+    // ahead of the copies, and is registered in prim_ready. This path carries logic
+    // after the spine wire, so it is timed against the slices' output budget.
+    wire [1:0] free_now;
+
+    assign free_now[0] = slice_buffer_free[0] & slice_buffer_free[2] & slice_buffer_free[4] & slice_buffer_free[6];
+    assign free_now[1] = slice_buffer_free[1] & slice_buffer_free[3] & slice_buffer_free[5] & slice_buffer_free[7];
+    assign buffer_ok = free_now & ~closing & (~walk_pending | settled);
 
     always @(posedge clk) begin
         if (!rst_n) begin
