@@ -1,0 +1,42 @@
+#!/bin/sh
+# Build the testbench with Verilator and run every test, printing each run's last line
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/tb
+kit=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
+threads=${BENCH_THREADS:-4}
+tests=${BENCH_TESTS:-"workload latency random registers frame_end resets diagonal pile pool axi_reset frames ctrl_reset"}
+period=${BENCH_PERIOD_NS:-0.889}
+
+mkdir -p $build
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    -Irtl -Itb -j $threads --build-jobs $threads \
+    --top-module binner_tb -Mdir $build/obj -o binner_tb \
+    $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    $kit/asap7sc7p5t_AO_RVT_TT_201020.v \
+    tb/macros/macro_trace_pkg.sv tb/macros/*.v rtl/*.v \
+    tb/bench_pkg.sv tb/prim_source.sv tb/axi_fabric.sv tb/axil_host.sv \
+    tb/latency_monitor.sv tb/binner_tb.sv > $build/verilate.log 2>&1
+if [ $? -ne 0 ]; then
+    grep -A4 "%Error" $build/verilate.log | head -40
+    echo "build failed, see $build/verilate.log"
+    exit 1
+fi
+
+failed=0
+start=$(date +%s.%N)
+for test in $tests; do
+    log=$build/$test.log
+    run_start=$(date +%s.%N)
+    $build/obj/binner_tb +test=$test +period_ns=$period > $log 2>&1
+    run_end=$(date +%s.%N)
+    last=$(grep -v '^- ' $log | tail -n 1)
+    printf '%-11s %6.1f s  %s\n' "$test" "$(echo "$run_end - $run_start" | bc)" "$last"
+    grep '^FIGURE' $log | sed 's/^/            /'
+    [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
+done
+end=$(date +%s.%N)
+printf 'all runs %.1f s, %d failed\n' "$(echo "$end - $start" | bc)" "$failed"
+[ $failed -eq 0 ]
