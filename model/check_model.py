@@ -25,6 +25,8 @@ expect([geometry.slice_of(tx, 5) for tx in range(4, 8)] == [1, 2, 3, 0], "row 5 
 expect(geometry.local_index(13, 5) == 83, "local index of (13, 5)")
 expect(geometry.tile_number(13, 5) == 333, "tile number of (13, 5)")
 expect({geometry.slice_of(t, 15 - t) for t in range(16)} == {3}, "anti-diagonal lies in slice 3")
+expect({geometry.head_bank(0, ty) for ty in range(0, 64, 4)} == {0, 1, 2, 3}, "a column of one slice uses every head bank")
+expect({geometry.head_bank(t, 15 - t) for t in range(16)} == {0, 1, 2, 3}, "an anti-diagonal uses every head bank")
 expect(Geometry(768).rows == 48 and Geometry(768).tiles == 3072, "768 tiles a slice")
 
 # record format
