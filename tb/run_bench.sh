@@ -8,9 +8,12 @@ kit=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/veril
 threads=${BENCH_THREADS:-4}
 tests=${BENCH_TESTS:-"workload latency random registers frame_end resets diagonal pile pool axi_reset frames ctrl_reset"}
 period=${BENCH_PERIOD_NS:-0.889}
+# BENCH_SEED=N starts every register, memory and bench variable from random values
+start=${BENCH_SEED:+"+verilator+rand+reset+2 +verilator+seed+$BENCH_SEED"}
 
 mkdir -p $build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique \
     -Irtl -Itb -j $threads --build-jobs $threads \
     --top-module binner_tb -Mdir $build/obj -o binner_tb \
     $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -26,11 +29,11 @@ if [ $? -ne 0 ]; then
 fi
 
 failed=0
-start=$(date +%s.%N)
+begin=$(date +%s.%N)
 for test in $tests; do
     log=$build/$test.log
     run_start=$(date +%s.%N)
-    $build/obj/binner_tb +test=$test +period_ns=$period > $log 2>&1
+    $build/obj/binner_tb $start +test=$test +period_ns=$period > $log 2>&1
     run_end=$(date +%s.%N)
     last=$(grep -v '^- ' $log | tail -n 1)
     printf '%-11s %6.1f s  %s\n' "$test" "$(echo "$run_end - $run_start" | bc)" "$last"
@@ -38,5 +41,5 @@ for test in $tests; do
     [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
 done
 end=$(date +%s.%N)
-printf 'all runs %.1f s, %d failed\n' "$(echo "$end - $start" | bc)" "$failed"
+printf 'all runs %.1f s, %d failed\n' "$(echo "$end - $begin" | bc)" "$failed"
 [ $failed -eq 0 ]
