@@ -105,7 +105,12 @@ module slice_output (
         end
     end
 
-    assign walk_words = buffered_walk | ({1'b0, word_valid & ~output_flush} << output_buffer);
+    // The output register's kind and buffer have no reset, so they are decoded
+    // under word_valid: a shift by the unknown buffer bit would leave walk_words,
+    // and with it buffer_free, unknown after reset.
+    wire output_walk = word_valid & ~output_flush;
+
+    assign walk_words = buffered_walk | {output_walk & output_buffer, output_walk & ~output_buffer};
     assign flush_words = buffered_flush | (word_valid & output_flush);
 
 endmodule

@@ -59,7 +59,7 @@ module slice_update (
         if (!rst_n)
             mask_wen <= {BANKS{1'b0}};
         else
-            mask_wen <= {{(BANKS - 1){1'b0}}, update_valid} << update_index[9:8];
+            mask_wen <= {BANKS{update_valid}} & ({{(BANKS - 1){1'b0}}, 1'b1} << update_index[9:8]);
     end
 
     wire pin_clock;

@@ -291,7 +291,7 @@ module slice_walker (
                 retry_read <= retry_read + 2'd1;
             stage1_valid <= issue;
             stage2_valid <= stage1_valid;
-            mask_ren <= {{(BANKS - 1){1'b0}}, issue_walk} << issue_index[9:8];
+            mask_ren <= {BANKS{issue_walk}} & ({{(BANKS - 1){1'b0}}, 1'b1} << issue_index[9:8]);
         end
     end
 

@@ -87,11 +87,17 @@ module tag_table (
         end
     endgenerate
 
+    // The event tags come from registers without reset, so each decode is gated
+    // by its pulse and stays known after reset.
+    wire [7:0] close_bit = {8{close}} & (8'd1 << close_tag);
+    wire [7:0] walk_done_bit = {8{walk_done}} & (8'd1 << walk_done_tag);
+    wire [7:0] data_done_bit = {8{data_done}} & (8'd1 << data_done_tag);
+
     // A tag released this cycle has been read out, so the release does not
     // change whether the block at the read pointer is ready.
     wire [2:0] read_pointer_next = read_pointer + {2'd0, data_done};
-    wire [7:0] closed_next = closed | ({7'd0, close} << close_tag);
-    wire [7:0] read_out_next = read_out | ({7'd0, data_done} << data_done_tag);
+    wire [7:0] closed_next = closed | close_bit;
+    wire [7:0] read_out_next = read_out | data_done_bit;
 
     // Tag life cycle
     always @(posedge clk) begin
@@ -110,7 +116,7 @@ module tag_table (
                 read_pointer <= read_pointer + 3'd1;
             allocated <= (allocated & ~release_tag) | ({7'd0, alloc} << alloc_pointer);
             closed <= closed_next & ~release_tag;
-            walked <= (walked & ~release_tag) | ({7'd0, walk_done} << walk_done_tag);
+            walked <= (walked & ~release_tag) | walk_done_bit;
             read_out <= read_out_next & ~release_tag;
             ready <= closed_next[read_pointer_next] & ~read_out_next[read_pointer_next];
         end
