@@ -278,16 +278,25 @@ module frame_control (
         end
     end
 
-    // Sticky status; a set wins over a clear in the same cycle
+    // Sticky status, where a set wins over a clear. The clear is a control-domain
+    // level of two clk cycles, so it acts in its first cycle only, and a set in
+    // that cycle is not wiped in the next.
+    reg  [2:0] clear_seen;
+    wire [2:0] clear_first;
+
+    assign clear_first = status_clear & ~clear_seen;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            clear_seen <= 3'b000;
             frame_done <= 1'b0;
             pool_empty <= 1'b0;
             write_error <= 1'b0;
         end else begin
-            frame_done <= frame_finish | (frame_done & !status_clear[0]);
-            pool_empty <= pool_empty_set | (pool_empty & !status_clear[1]);
-            write_error <= write_error_set | (write_error & !status_clear[2]);
+            clear_seen <= status_clear;
+            frame_done <= frame_finish | (frame_done & !clear_first[0]);
+            pool_empty <= pool_empty_set | (pool_empty & !clear_first[1]);
+            write_error <= write_error_set | (write_error & !clear_first[2]);
         end
     end
 
