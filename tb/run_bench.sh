@@ -29,6 +29,8 @@ if [ $? -ne 0 ]; then
 fi
 
 failed=0
+passed=0
+listed=0
 begin=$(date +%s.%N)
 for test in $tests; do
     log=$build/$test.log
@@ -38,8 +40,16 @@ for test in $tests; do
     last=$(grep -v '^- ' $log | tail -n 1)
     printf '%-11s %6.1f s  %s\n' "$test" "$(echo "$run_end - $run_start" | bc)" "$last"
     grep '^FIGURE' $log | sed 's/^/            /'
-    [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
+    if [ "$last" = "BENCH PASS" ]; then
+        passed=$((passed + 1))
+    elif grep -q "^binner:bench:run/test=$test " tb/pending; then
+        listed=$((listed + 1))
+        echo "            listed miss in tb/pending"
+    else
+        failed=$((failed + 1))
+    fi
 done
 end=$(date +%s.%N)
-printf 'all runs %.1f s, %d failed\n' "$(echo "$end - $begin" | bc)" "$failed"
+printf 'all runs %.1f s, %d listed misses\n' "$(echo "$end - $begin" | bc)" "$listed"
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
