@@ -1,0 +1,80 @@
+# Binner top: synthesis, floorplan, placement and global route. The Makefile
+# includes this file after tools/tools.mk.
+
+TOP       := binner
+TOP_BUILD := $(BUILD)/top
+
+TOP_RTL := rtl/binner.v rtl/input_link.v rtl/block_gatherer.v rtl/coverage_engine.v \
+           rtl/crossbar.v rtl/close_sequencer.v rtl/frame_control.v rtl/chunk_allocator.v \
+           rtl/tag_table.v rtl/entry_merge.v rtl/entry_queue.v rtl/axi_write_master.v \
+           rtl/reg_block.v rtl/reset_sync.v rtl/clock_gate.v rtl/clock_mux.v \
+           rtl/staging_ram.v rtl/queue_ram.v
+TOP_SDC_FUNC  := constraints/binner_func.sdc
+TOP_SDC_SHIFT := constraints/binner_shift.sdc
+
+# Slice views: the abstract and a timing view for each corner
+SLICE_VIEWS    ?= $(SLICE_BUILD)/views
+SLICE_LEF      ?= $(SLICE_VIEWS)/bin_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/bin_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/bin_slice_fast.lib
+
+# The SRAM macros have one typical view, which serves both corners.
+TOP_MACROS     := fakeram7_64x256 fakeram_256x64
+TOP_MACRO_LIBS  = $(foreach m,$(TOP_MACROS),$(KIT_LIB)/$(m).lib)
+TOP_MACRO_LEFS  = $(foreach m,$(TOP_MACROS),$(KIT_LEF)/$(m).lef)
+TOP_LIBS_SLOW   = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+TOP_LIBS_FAST   = $(subst _SS_,_FF_,$(CELL_LIBS)) $(TOP_MACRO_LIBS) $(SLICE_LIB_FAST)
+TOP_LEFS        = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_LEF)
+
+# Heavy top runs share the machine with the slice's.
+TOP_THREADS ?= 4
+# Settings of the place-and-route tool for the top's stages, if any, are kept
+# with the tools and sourced after each stage's constraints.
+TOP_HOOKS   := $(wildcard tools/top_hooks.tcl)
+
+top_env = TOP_THREADS=$(TOP_THREADS) TOP_HOOKS='$(TOP_HOOKS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+  TOP_LIBS_SLOW='$(TOP_LIBS_SLOW)' TOP_LIBS_FAST='$(TOP_LIBS_FAST)' TOP_LEFS='$(TOP_LEFS)' \
+  TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC_FUNC) TOP_DONT_USE='$(PNR_DONT_USE)' TOP_OUT=$(TOP_BUILD)
+
+# run_top STAGE: one stage script, its log kept beside its results
+define run_top
+	@mkdir -p $(TOP_BUILD); echo "$(1) $(TOP)"; $(top_env) $(PNR_RUN) flow/top_$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+.PHONY: synth-top floorplan-top place-top groute-top
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
+groute-top: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/congestion.png
+
+# The slices stand as cells of their slow view.
+$(TOP_BUILD)/synth.v: SYNTH_LIBS = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+$(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) $(SLICE_LIB_SLOW) \
+    $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk
+	@mkdir -p $(@D)
+	$(call synth_run,$(TOP),$(TOP_RTL),rtl,$(TOP_SDC_FUNC),$@,$(TOP_BUILD)/stages) \
+	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(TOP_BUILD)/synth.log | tail -1
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    flow/top_floorplan.tcl flow/top_setup.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl \
+    $(TOP_HOOKS)
+	$(call run_top,floorplan)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top_place.tcl flow/top_pins.tcl flow/scan_stitch.tcl
+	$(call run_top,place)
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/top_groute.tcl
+	$(call run_top,groute)
+
+# Pictures come from the open tools, which read the DEF.
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top_image.tcl
+	@$(top_env) IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_FILE=$(abspath $@) \
+	  $(VIEWER_RUN) flow/top_image.tcl > $(TOP_BUILD)/place_image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/place_image.log; exit 1; }
+
+$(TOP_BUILD)/congestion.png: $(TOP_BUILD)/groute.odb flow/top_congestion.tcl
+	@$(top_env) IMAGE_DEF=$(TOP_BUILD)/groute.def IMAGE_FILE=$(abspath $@) \
+	  $(VIEWER_RUN) flow/top_congestion.tcl > $(TOP_BUILD)/congestion_image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/congestion_image.log; exit 1; }

@@ -1,0 +1,149 @@
+# Top floorplan: die, slices, SRAMs, keep-out, rows, taps, pins and power grid
+
+source [file join [file dirname [info script]] top_setup.tcl]
+
+foreach file $::env(TOP_LEFS) {
+    read_lef $file
+}
+read_verilog $::env(TOP_NETLIST)
+link_design binner
+read_sdc $::env(TOP_SDC)
+set top_stage floorplan
+foreach hook $::env(TOP_HOOKS) {
+    source $hook
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# die
+# 6334 sites by 904 rows of 0.054 x 0.27 um give 342.036 x 244.08 um (1.40:1)
+# with nothing lost to snapping. The core fills the die, so the slices of the
+# west column stand flush with its edge.
+set die_width [expr {6334 * 0.054}]
+set die_height [expr {904 * 0.27}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# slices
+set keepout 30.0
+set channel 12.0
+set slice_master [[ord::get_db] findMaster bin_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set north_row_y [expr {$die_height - $slice_height}]
+place_macro -macro_name u_slice0 -orientation R0 -location [list $keepout 0]
+place_macro -macro_name u_slice1 -orientation MY \
+    -location [list [expr {$keepout + $slice_width + $channel}] 0]
+place_macro -macro_name u_slice2 -orientation MX -location [list 0 $north_row_y]
+place_macro -macro_name u_slice3 -orientation R180 \
+    -location [list [expr {$slice_width + $channel}] $north_row_y]
+
+# SRAMs, found by their masters in name order
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -index 0 $found] {lindex $entry 1}]
+}
+
+# The staging pair stands in one column at the east end of the spine and the
+# north-east strip. Both pin edges face east, and the lower macro is turned so
+# that the read data pins of the two meet at the middle of the column, next to
+# the write master between the column and the east edge, with a gap of 6 um
+# between the two for the read wires that meet there. The column stands
+# 20 um above the south row: every wire from the spine to the east of the
+# column must cross it, and only M6 crosses a macro, so the channel under it
+# adds M2 and M4 to that crossing and holds the write master's own cells.
+set spine_bottom $slice_height
+set spine_top $north_row_y
+set macro_gap 2.0
+set column_lift 20.0
+set read_gap 6.0
+lassign [instances_of fakeram7_64x256] staging_low staging_high
+set staging_height [ord::dbu_to_microns [[$staging_low getMaster] getHeight]]
+set staging_width [ord::dbu_to_microns [[$staging_low getMaster] getWidth]]
+set staging_x [expr {2 * $slice_width + $channel + $macro_gap}]
+set staging_low_y [expr {$spine_bottom + $column_lift}]
+place_macro -macro_name [$staging_low getName] -orientation R180 \
+    -location [list $staging_x $staging_low_y]
+place_macro -macro_name [$staging_high getName] -orientation MY \
+    -location [list $staging_x [expr {$staging_low_y + $staging_height + $read_gap}]]
+
+# The queue pair stands in the spine just west of the staging column, pins
+# facing east. Each pin edge keeps a channel for its wires to climb to M5 and M6.
+set pin_channel 5.0
+lassign [instances_of fakeram_256x64] queue_west queue_east
+set queue_width [ord::dbu_to_microns [[$queue_west getMaster] getWidth]]
+set queue_height [ord::dbu_to_microns [[$queue_west getMaster] getHeight]]
+set queue_y [expr {($spine_bottom + $spine_top - $queue_height) / 2}]
+set queue_east_x [expr {$staging_x - $pin_channel - $queue_width}]
+set queue_west_x [expr {$queue_east_x - $pin_channel - $queue_width}]
+place_macro -macro_name [$queue_west getName] -orientation MY -location [list $queue_west_x $queue_y]
+place_macro -macro_name [$queue_east getName] -orientation MY -location [list $queue_east_x $queue_y]
+
+# keep-out for the thermal and process monitor: no cells, no wires on M1 to M7
+create_blockage -region [list 0 0 $keepout $keepout]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer 0 0 [expr {round($keepout * $dbu)}] [expr {round($keepout * $dbu)}]
+}
+
+# The rows in the keep-out are cut back to its east edge, so that neither taps
+# nor rails enter it.
+set keepout_dbu [expr {round($keepout * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keepout_dbu || [$box xMin] >= $keepout_dbu} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set skipped [expr {($keepout_dbu - [$box xMin] + $site_width - 1) / $site_width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [expr {[$row getSiteCount] - $skipped}]
+    set x [expr {[$box xMin] + $skipped * $site_width}]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_width
+}
+
+# rows and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+
+# scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# The register block is held to the strip above the staging column, under
+# the AXI4-Lite pins. Synthesis keeps the names of registers alone, so the
+# region takes the block's registers, and the other cells may not enter it.
+set staging_top [expr {$staging_low_y + 2 * $staging_height + $read_gap}]
+set strip_x [expr {2 * $slice_width + $channel}]
+set registers [odb::dbRegion_create $block registers]
+$registers setRegionType INCLUSIVE
+odb::dbBox_create $registers [expr {round($strip_x * $dbu)}] [expr {round(($staging_top + $macro_gap) * $dbu)}] \
+    [[$block getDieArea] xMax] [[$block getDieArea] yMax]
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match u_reg_block.* [$inst getName]]} {
+        $registers addInst $inst
+        incr count
+    }
+}
+puts "register block region: $count cells"
+
+# pins
+source [file join [file dirname [info script]] top_pins.tcl]
+
+# power grid
+source [file join [file dirname [info script]] top_pdn.tcl]
+
+write_db $::env(TOP_OUT)/floorplan.odb
+write_def $::env(TOP_OUT)/floorplan.def

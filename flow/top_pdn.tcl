@@ -1,0 +1,63 @@
+# Top power grid: cell rails, M5 and M6 straps among the top's cells, M7 straps
+# over the whole die joined to the slices' M6 supply pins, and an M8 and M9 mesh
+# under the bumps.
+#
+# Bumps stand on a 40 um array in a checkerboard of VDD and VSS, centred at
+# x = 11 + 40 i (i = 0 to 8) and y = 22 + 40 j (j = 0 to 5). A bump is VDD where
+# i + j is even. Under each bump column runs one M9 strap of each net (VDD 4 um
+# west of the column, VSS 4 um east), so every 16 um pad covers a strap of its
+# own net, and a second pair runs midway between columns. M8 pairs follow the
+# bump rows in the same way.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M6 straps stand at half the stock density, because M6 is the one layer on
+# which buses cross the SRAMs.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 20 -offset 17.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 20 -offset 6.2 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The default vias between M6 and M7 stand 34 nm apart, under the 45 nm that
+# the rule deck asks for, and those between M8 and M9 break the GDS check.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices: the M7 straps take each slice's M6 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells bin_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 supply pins meet the M5 straps that cross them
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} -halo 2
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# M6 over the SRAMs is left free of straps for the buses that cross them. A
+# blockage there while the grid is built cuts the straps, and goes after. The
+# M5 straps over each SRAM reach M6 beyond its edges.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set crossings {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend crossings [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+pdngen
+
+foreach obstruction $crossings {
+    odb::dbObstruction_destroy $obstruction
+}

@@ -1,0 +1,53 @@
+# Top placement: scan chains, timing-driven global placement, repair and legal
+# placement
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $::env(TOP_OUT)/floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set top_stage place
+foreach hook $::env(TOP_HOOKS) {
+    source $hook
+}
+
+# first placement, for the chains
+global_placement -skip_io -density 0.6
+
+# The top's four chains run on scan ports 12 to 15.
+set scan_chains {}
+for {set chain 12} {$chain < 16} {incr chain} {
+    lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# The slices' own chains reach scan ports 0 to 11 through the RTL, three a
+# slice.
+
+# Pins again, now that the cells have places to face
+source [file join [file dirname [info script]] top_pins.tcl]
+
+# timing-driven placement
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+set reports $::env(TOP_OUT)/reports
+file mkdir $reports
+report_worst_slack -max -digits 1 > $reports/place_wns.rpt
+report_tns -max -digits 1 > $reports/place_tns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+
+write_db $::env(TOP_OUT)/place.odb
+write_def $::env(TOP_OUT)/place.def
+write_verilog $::env(TOP_OUT)/place.v
