@@ -77,21 +77,34 @@ place_column [lrange $head_banks 2 end] $head_east_x 0 1 R0
 
 foreach inst [concat $mask_banks $head_banks] { $inst setPlacementStatus FIRM }
 
-# Pins
-#
-# Every port lies on the north edge, in a cluster at its east end, on the
-# vertical M5 tracks. The mirrored copies in the top see the same edge.
-set pin_cluster 44.0
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
-    -corner_avoidance 1.0 \
-    -exclude left:* -exclude right:* -exclude bottom:* \
-    -exclude top:0-[expr {$width - $pin_cluster}]
-
 # Taps, with endcaps at every row end beside the macros
 tapcell -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -distance 25 -halo_width_x 2 -halo_width_y 2
 
 source [file join [file dirname [info script]] slice_pdn.tcl]
+
+# Pins
+#
+# Every port lies on the north edge, in a cluster at its east end, on the
+# vertical M5 tracks. The mirrored copies in the top see the same edge. The
+# M5 straps run up to that edge, so the tracks beside them are closed to
+# pins, or the router cannot reach a pin without breaking spacing to a strap.
+set pin_cluster 44.0
+set strap_clearance 0.1
+set pin_excludes [list -exclude left:* -exclude right:* -exclude bottom:* \
+    -exclude top:0-[expr {$width - $pin_cluster}]]
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            set left [expr {[ord::dbu_to_microns [$wire xMin]] - $strap_clearance}]
+            set right [expr {[ord::dbu_to_microns [$wire xMax]] + $strap_clearance}]
+            if {$right > $width - $pin_cluster} { lappend pin_excludes -exclude top:$left-$right }
+        }
+    }
+}
+place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
+    -corner_avoidance 1.0 {*}$pin_excludes
 
 report_design_area
 save_stage floorplan
