@@ -2,7 +2,15 @@
 
 set_thread_count $::env(PNR_THREADS)
 
-foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+# Timing corners: the slow one alone, or slow and fast for the stages that
+# repair hold. The macros' typical views serve both corners.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FLOW_FAST_LIBS) { read_liberty -corner fast $lib }
+} else {
+    foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+}
 
 if {[info exists ::env(FLOW_IN_DB)]} {
     read_db $::env(FLOW_IN_DB)
