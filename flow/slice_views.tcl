@@ -1,10 +1,18 @@
-# Views of the placed slice for the top: its abstract and the timing view of
-# one corner. Each corner has a session of its own, because with several
+# Views of the slice for the top: its abstract and the timing view of one
+# corner. Each corner has a session of its own, because with several
 # loaded every view gets the slow clock-to-output.
 
 set ::slice_views 1
+if {[info exists ::env(FLOW_SPEF)]} { set ::clock_tree_built 1 }
 source [file join [file dirname [info script]] slice_setup.tcl]
-estimate_parasitics -placement
+
+# A routed slice is timed on its extracted wires, a placed one on estimates
+if {[info exists ::env(FLOW_SPEF)]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set views $::env(FLOW_OUT_DIR)/views
 file mkdir $views
