@@ -113,11 +113,12 @@ slice_env = PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) PLATFORM_DIR=$(PLA
   SLICE_MACROS='$(SLICE_MACROS)' TAP_CELL=$(TAP_CELL) SCAN_ENABLE_PORT=scan_en \
   SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY)
 
-# slice_stage STAGE: runs flow/slice_STAGE.tcl, with its log beside its results
+# slice_stage STAGE,SETTINGS[,LOG]: runs flow/slice_STAGE.tcl, with its log
+# beside its results
 define slice_stage
-	@echo "$(1) $(SLICE)"
-	@$(slice_env) $(2) $(PNR_RUN) flow/slice_$(1).tcl > $(SLICE_BUILD)/$(1).log 2>&1 \
-	  || { tail -30 $(SLICE_BUILD)/$(1).log; exit 1; }
+	@echo "$(or $(3),$(1)) $(SLICE)"
+	@$(slice_env) $(2) $(PNR_RUN) flow/slice_$(1).tcl > $(SLICE_BUILD)/$(or $(3),$(1)).log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/$(or $(3),$(1)).log; exit 1; }
 endef
 
 .PHONY: floorplan-slice place-slice
@@ -132,29 +133,64 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice_place.tcl flow
 	$(call slice_stage,place,FLOW_IN_DB=$<)
 	@grep -E "^(Design area|worst slack|tns|threshold)" $(SLICE_BUILD)/place.log
 
-# Later stages (cts, route, finish) go the same way: flow/slice_STAGE.tcl
-# reads the database before it, a rule here names the two, and
-# STAGE-slice is the target:
-#
-#   $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice_cts.tcl
-#   	$(call slice_stage,cts,FLOW_IN_DB=$<)
+# Clock tree, routing and the finished slice. From the clock tree on, the
+# stages time the slow and fast corners together.
+SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
+slice_corners   = FLOW_FAST_LIBS='$(SLICE_FAST_LIBS)'
+
+.PHONY: cts-slice route-slice finish-slice gds-slice
+cts-slice: $(SLICE_BUILD)/cts.odb
+route-slice: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.png
+finish-slice: $(SLICE_BUILD)/final.odb
+gds-slice: $(SLICE_BUILD)/final.gds
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice_cts.tcl
+	$(call slice_stage,cts,FLOW_IN_DB=$< $(slice_corners))
+	@grep -E "^(Design area|worst slack|tns)" $(SLICE_BUILD)/cts.log | tail -4
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice_route.tcl
+	$(call slice_stage,route,FLOW_IN_DB=$< $(slice_corners))
+	@grep -E "^(router violations|Design area)" $(SLICE_BUILD)/route.log
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb flow/slice_finish.tcl
+	$(call slice_stage,finish,FLOW_IN_DB=$< $(slice_corners))
+	@grep -E "^(Design area|worst slack|tns)" $(SLICE_BUILD)/finish.log | tail -4
+
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/views/bin_slice.spef: $(SLICE_BUILD)/final.odb
+
+# The stream holds the kit's cell layouts. The macros have none and stay
+# empty, taken by their LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_CELL_GDS := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/slice_gds.py
+	@echo "gds $(SLICE)"
+	@$(KLAYOUT_PYTHON) flow/slice_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) --cells $(SLICE_CELL_GDS) \
+	  --allow-empty 'fake(ram|regfile).*' --top $(SLICE) $< $@ \
+	  > $(SLICE_BUILD)/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
+	@tail -1 $(SLICE_BUILD)/gds.log
 
 $(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.odb flow/slice_image.tcl
 	@$(slice_env) IMAGE_DEF=$(SLICE_BUILD)/$*.def IMAGE_FILE=$(abspath $@) $(VIEWER_RUN) flow/slice_image.tcl \
 	  > $(SLICE_BUILD)/$*_image.log 2>&1 || { tail -20 $(SLICE_BUILD)/$*_image.log; exit 1; }
 
 # Views for the top: the abstract and a timing view for each corner, each
-# corner in a session of its own
-SLICE_VIEW_SOURCE ?= place
+# corner in a session of its own. They come from the finished slice and its
+# extracted parasitics; SLICE_VIEW_SOURCE=place gives early ones on estimates.
+SLICE_VIEW_SOURCE ?= final
+slice_view_spef    = $(if $(filter final,$(SLICE_VIEW_SOURCE)),FLOW_SPEF=$(SLICE_BUILD)/views/bin_slice.spef)
+view_libs_slow     = $(CELL_LIBS) $(SLICE_MACRO_LIBS)
+view_libs_typical  = $(subst _SS_,_TT_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
+view_libs_fast     = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
+
 .PHONY: views-slice
-views-slice: $(SLICE_BUILD)/views/bin_slice_slow.lib $(SLICE_BUILD)/views/bin_slice_fast.lib
+views-slice: $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/bin_slice_$(corner).lib) \
+    $(SLICE_BUILD)/views/bin_slice.lef
 
 $(SLICE_BUILD)/views/bin_slice.lef: $(SLICE_BUILD)/views/bin_slice_slow.lib
-$(SLICE_BUILD)/views/bin_slice_slow.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
-	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=slow)
-$(SLICE_BUILD)/views/bin_slice_fast.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
-	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=fast \
-	  FLOW_LIBS='$(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)')
+$(SLICE_BUILD)/views/bin_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
+	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=$* FLOW_LIBS='$(view_libs_$*)' $(slice_view_spef),views_$*)
 
 # Any script against a saved stage: make run-slice SCRIPT=file.tcl [STAGE=place] [SDC=file]
 STAGE ?= place
@@ -212,6 +248,11 @@ ci-slice: $(SLICE_BUILD)/checks_func.log $(SLICE_BUILD)/checks_shift.log $(SLICE
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/place.def
 
+# Sign-off of the finished slice, with its views for the top
+.PHONY: signoff-slice
+signoff-slice: $(SLICE_BUILD)/final.gds views-slice
+	signoff run signoff/bin_slice.toml
+
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_BUILD) $(SLICE_768)
@@ -226,7 +267,12 @@ help:
 	@echo "synth-slice        synthesis of the slice (synth-slice-768: trial count at 768 tiles)"
 	@echo "floorplan-slice    outline, scan flops, macros, pins, taps and power grid"
 	@echo "place-slice        placement, scan chains, repair, and a picture"
-	@echo "views-slice        abstract and timing views of the placed slice for the top"
+	@echo "cts-slice          clock tree, with repair at the slow and fast corners"
+	@echo "route-slice        global and detailed route, and a picture"
+	@echo "finish-slice       fill, final database, netlist and parasitics"
+	@echo "gds-slice          the slice's stream with the kit's cells"
+	@echo "views-slice        abstract and timing views of the finished slice for the top"
 	@echo "ci-slice           flow checks, equivalence and floorplan targets of the placed slice"
 	@echo "early-slice        sign-off's early run on the placed slice"
+	@echo "signoff-slice      sign-off of the finished slice"
 	@echo "run-slice          SCRIPT=file.tcl against a saved stage (STAGE=place)"
