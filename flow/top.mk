@@ -78,3 +78,8 @@ $(TOP_BUILD)/congestion.png: $(TOP_BUILD)/groute.odb flow/top_congestion.tcl
 	@$(top_env) IMAGE_DEF=$(TOP_BUILD)/groute.def IMAGE_FILE=$(abspath $@) \
 	  $(VIEWER_RUN) flow/top_congestion.tcl > $(TOP_BUILD)/congestion_image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/congestion_image.log; exit 1; }
+
+# Sign-off's early run on the placed top: constraints and taps in every mode
+.PHONY: early-top
+early-top: $(TOP_BUILD)/place.odb
+	signoff run signoff/binner.toml --early $(TOP_BUILD)/place.def

@@ -40,6 +40,16 @@ sdc = ["constraints/binner_func.sdc"]
 name = "shift"
 sdc = ["constraints/binner_shift.sdc"]
 
+# Clocks, resets and test ports in functional mode: the budget of the
+# primitive link, the tightest of the die's edges
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
