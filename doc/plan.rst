@@ -573,9 +573,9 @@ test enable on ``test_mode``, so all gated clocks run in test mode.
 Floorplan
 =========
 
-The die is about 342 x 244 um (1.40:1). A horizontal spine about 56 um tall runs west to east
-through the middle and holds the top's logic. Two slices sit above it and two below, each about
-140 x 94 um, with a channel of 12 um between the two of a row. The slice's ports lie on its
+The die is 342.0 x 244.1 um (1.40:1). A horizontal spine 71.8 um tall runs west to east
+through the middle and holds the top's logic. Two slices sit above it and two below, each
+128.0 x 86.1 um, with a channel of 12 um between the two of a row. The slice's ports lie on its
 spine-facing edge, clustered at the end nearest the die's vertical centre line.
 
 .. list-table::
@@ -592,22 +592,22 @@ spine-facing edge, clustered at the end nearest the die's vertical centre line.
      - north edge, east end
    * - ``u_slice1``
      - MY
-     - (182, 0), south row, east
+     - (170.0, 0), south row, east
      - north edge, west end
    * - ``u_slice2``
      - MX
-     - (0, 150), north row, west
+     - (0, 158.0), north row, west
      - south edge, east end
    * - ``u_slice3``
      - R180
-     - (152, 150), north row, east
+     - (140.0, 158.0), north row, east
      - south edge, west end
 
-The corners follow from the outlines and are adjusted by the floorplan script once the trial
-placement has fixed the slice's outline. The keep-out for the die's thermal and process monitor is
+The corners follow from the slice outline that the trial placement set (see Slice outline).
+The die keeps the planned 342 x 244 um, so the smaller slices leave a taller spine. The keep-out for the die's thermal and process monitor is
 30 x 30 um at the south-west corner, with no cells and no routing on M1 to M7. It pushes the south
 row 30 um east, while the north row stays flush with the west edge, so a strip about 50 um wide
-remains east of the north row and one about 20 um wide east of the south row.
+remains east of the north row and one about 44 um wide east of the south row.
 
 Top placement
 -------------
@@ -811,20 +811,26 @@ final layout the outline needs
 
    area = (1.4 * synthesized cell area + 2,624 um2) / 0.53
 
-An outline of 140 x 94 um (13,160 um2) holds about 3,100 um2 of synthesized cells, which is 22,000
-cells at an average of 0.14 um2. That average is an assumption until the first synthesis, and the
-trial placement of the slice, with scan flops and repair, sets the final outline.
+The planned outline of 140 x 94 um (13,160 um2) assumed 22,000 cells at an average of
+0.14 um2. The first synthesis gave 18,225 cells and 2,291 um2 of cells besides the macros, so the
+formula asks for about 11,000 um2. The trial placement, with scan flops, taps and repair, reached
+48.5% in an outline of 128.0 x 86.1 um (11,023 um2), and the tree, hold buffers and the final
+repair are expected to bring it to about 53%. That outline is now the slice's. The run records
+give the measured figures of each layout.
 
 Die and top area
 ----------------
 
-The die's height is two slices and the spine, 2 * 94 + 56 = 244 um. The spine holds a queue macro
-(42 um tall) with rows and the buses beside it. The width is the keep-out, two slices and a
-channel and the south-east strip, 30 + 140 + 12 + 140 + 20 = 342 um, which leaves the 50 um strip
-east of the north row for the staging column (33.25 um wide) and the master. The top's own area,
-83,448 um2 less 52,640 um2 of slices and the 900 um2 keep-out, is about 29,900 um2. Its four
-macros take 4,517 um2, and 16,000 cells at the same assumed average and growth take about 3,200
-um2, so the top is about a quarter full, and the slices and the keep-out set the die.
+The die was sized from the planned slices. Its height is two slices and the spine,
+2 * 94 + 56 = 244 um, and its width is the keep-out, two slices, a channel and the south-east
+strip, 30 + 140 + 12 + 140 + 20 = 342 um. With the measured slice outline of 128.0 x 86.1 um the
+die stays at 342 x 244 um, so the spine grows to 71.8 um and the strips east of the rows to about
+74 um (north) and 44 um (south). The staging column (33.25 um wide) and the master fill the
+north-east strip and the spine's east end. The top's own area, 83,482 um2 less 44,092 um2 of
+slices and the 900 um2 keep-out, is about 38,500 um2. Its four macros take 4,517 um2 and its
+22,100 cells about 4,500 um2 after growth, so the top is about a quarter full. A smaller die was
+not tried, because the 1.4:1 aspect, the keep-out and the staging column fix most of it, and the
+spare spine gives the 512-bit buses room.
 
 Cell estimates
 --------------
@@ -845,15 +851,27 @@ Cell estimates
      - 44,000 cells
      - 32,000 cells
      - 768 to 1,024 allowed
-   * - first synthesis
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+   * - first synthesis at 1,024 tiles
+     - 18,225 cells
+     - 22,139 cells
+     - 1,024 chosen
+   * - first synthesis at 768 tiles
+     - 13,055 cells
+     - not run (the top's logic does not depend on it)
+     -
+   * - corrected plan
+     - 18,200 cells
+     - 22,100 cells
+     - 1,024
 
 The cells limit is a ceiling at twice the estimate, because synthesis settings alone move a count
 by half. The cells are counted at the first synthesis of each level, ``TILES_PER_SLICE`` is then
 set within its range to come nearest the planned size, and the planned size is corrected from that
-count, never padded or cut.
+count, never padded or cut. At 1,024 tiles the slice is 3,800 cells under its estimate and at 768
+tiles 8,900 under, so 1,024 stays. The top is 6,100 cells over its estimate, most of it in the
+write master (about 6,200 cells, with its 512-bit beat buffers) and the coverage engine (about
+6,200 cells). The slice counts come from its synthesis at commit 16303bd and the top's from its
+synthesis at commit f8007fc, both with the flow's synthesis settings.
 
 
 Verification figures
