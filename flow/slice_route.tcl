@@ -32,6 +32,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1 \
 save_stage route
 
 # Reports
-set violations [detailed_route -check_only]
-puts "router violations $violations"
+set drc_report [open $::env(FLOW_OUT_DIR)/route_drc.rpt]
+puts "router violations [regexp -all {violation type:} [read $drc_report]]"
+close $drc_report
 report_design_area
