@@ -7,24 +7,73 @@
 set block [ord::get_db_block]
 set band [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 
-set flops {}
-foreach inst [$block getInsts] {
+# A caller may name the flops of these chains in scan_members, a list of
+# instances, for chains that must keep to one clock domain.
+if {[info exists scan_members]} {
+    set candidates $scan_members
+} else {
+    set candidates [$block getInsts]
+}
+
+# A caller may also group the flops in scan_clusters, a dict from instance
+# name to cluster, such as the leaf buffer of the clock tree. Clusters are
+# then taken whole, in the serpentine of their centres, so that neighbours
+# in a chain mostly share a clock leaf and need no hold buffer.
+set members {}
+foreach inst $candidates {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
+    set name [$inst getName]
+    if {[info exists scan_clusters] && [dict exists $scan_clusters $name]} {
+        set cluster [dict get $scan_clusters $name]
+    } else {
+        set cluster $name
+    }
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    dict lappend members $cluster [list $x $y $inst]
 }
-set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+
+proc scan_serpentine {entries band} {
+    set keyed [lmap entry $entries {
+        lassign $entry x y
+        set row [expr {$y / $band}]
+        list $row [expr {$row % 2 ? -$x : $x}] $entry
+    }]
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+set centres [dict values [dict map {cluster entries} $members {
+    set count [llength $entries]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double($count))}]
+    list $x $y $cluster
+}]]
+set flops {}
+foreach centre [scan_serpentine $centres $band] {
+    foreach entry [scan_serpentine [dict get $members [lindex $centre 2]] $band] {
+        lappend flops [lindex $entry 2]
+    }
+}
 
 # A raw input must not be the last flop of a chain, because the first stage of
-# a synchronizer then drives a scan output. Such a flop trades places with the
-# one before it.
+# a synchronizer then drives a scan output. Such a flop, found through any
+# buffers after its port, trades places with the one before it.
 proc scan_raw_input {inst} {
     set net [[$inst findITerm D] getNet]
-    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    return [expr {$net ne "NULL"}]
 }
 
 proc scan_port_net {block name} {

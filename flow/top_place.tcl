@@ -15,12 +15,33 @@ foreach hook $::env(TOP_HOOKS) {
 # first placement, for the chains
 global_placement -skip_io -density 0.6
 
-# The top's four chains run on scan ports 12 to 15.
+# The top's four chains run on scan ports 12 to 15. The control domain's
+# flops take chain 15 alone: in shift its clock comes through the clock mux,
+# on a branch of its own, so a chain that changed domain would need a lockup
+# latch at each change.
+set control_flops [lmap cell [all_registers -clock ctrl_clk -cells] {sta::sta_to_db_inst $cell}]
+set control_names [dict create]
+foreach inst $control_flops {
+    dict set control_names [$inst getName] 1
+}
+set core_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $control_names [$inst getName]]} {
+        lappend core_flops $inst
+    }
+}
+
+set scan_members $core_flops
 set scan_chains {}
-for {set chain 12} {$chain < 16} {incr chain} {
+for {set chain 12} {$chain < 15} {incr chain} {
     lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+set scan_members $control_flops
+set scan_chains [list {scan_in[15] scan_out[15]}]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+unset scan_members
 
 # The slices' own chains reach scan ports 0 to 11 through the RTL, three a
 # slice.
