@@ -261,6 +261,7 @@ clean-slice:
 # Binner top
 
 -include flow/top.mk
+-include flow/own.mk
 
 .PHONY: help
 help:

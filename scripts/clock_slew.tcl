@@ -17,9 +17,12 @@ proc set_max_transition {args} {
 
 source [file join [file dirname [info script]] timing_session.tcl]
 
-sta::worst_slack_cmd max
+# Pins of the cells, not the blocks' own ports, whose cells are timed inside
 set clock_pins {}
 foreach pin [get_pins -hierarchical *] {
+    if {[file dirname [get_full_name $pin]] in $blocks} {
+        continue
+    }
     if {[sta::is_clock $pin]} {
         lappend clock_pins $pin
     }

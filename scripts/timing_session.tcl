@@ -87,3 +87,26 @@ set_propagated_clock [all_clocks]
 if {[file exists $::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
 }
+
+# Drivers whose loads have no parasitics, which would time as ideal wires
+sta::worst_slack_cmd max
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+puts "loaded nets without parasitics: [llength $unannotated]"
+if {[llength $unannotated]} {
+    miss "[llength $unannotated] loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
+}

@@ -1,0 +1,158 @@
+# Sign-off checks of our own, beside the sign-off command: scan shift, reset
+# outputs, flat timing, clock-path slew and the targets that the command
+# does not judge. The Makefile includes this file after flow/top.mk.
+#
+# Every input is the final file of its level by default, and any of them can
+# be given on the command line, for example
+#   make signoff-own SIGNOFF_TOP_NETLIST=build/top/place.v
+
+SIGNOFF_THREADS ?= 3
+SIGNOFF_OUT     ?= $(BUILD)/own
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
+
+SIGNOFF_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+SIGNOFF_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
+SIGNOFF_SLICE_SPEF    ?= $(SLICE_BUILD)/views/bin_slice.spef
+SIGNOFF_SLICE_LEF     ?= $(SLICE_BUILD)/views/bin_slice.lef
+SIGNOFF_TOP_NETLIST   ?= $(TOP_BUILD)/final.v
+SIGNOFF_TOP_DEF       ?= $(TOP_BUILD)/final.def
+SIGNOFF_TOP_SPEF      ?= $(TOP_BUILD)/final.spef
+
+# Simulation: the kit's cell models and the macro models of the testbench
+SIGNOFF_SIM         ?= $(SIM_RUN) +nospecify --threads $(SIGNOFF_THREADS)
+SIGNOFF_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+SIGNOFF_MACROS      := tb/macros/macro_trace_pkg.sv $(sort $(wildcard tb/macros/*.v))
+SIGNOFF_RTL         := $(sort $(TOP_RTL) $(SLICE_RTL))
+
+# Timing sessions. The place-and-route tool times the flat design about
+# sixty times faster than the open timer, with the same slack.
+SIGNOFF_STA        ?= $(PNR_RUN) -no_init -no_splash -threads $(SIGNOFF_THREADS)
+SIGNOFF_MACRO_LIBS  = $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
+signoff_libs_slow   = $(CELL_LIBS) $(SIGNOFF_MACRO_LIBS)
+signoff_libs_fast   = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SIGNOFF_MACRO_LIBS)
+SIGNOFF_SLICE_SDC_func  ?= $(SLICE_SDC_FUNC)
+SIGNOFF_SLICE_SDC_shift ?= $(SLICE_SDC_SHIFT)
+SIGNOFF_TOP_SDC_func    ?= $(TOP_SDC_FUNC)
+SIGNOFF_TOP_SDC_shift   ?= $(TOP_SDC_SHIFT)
+SIGNOFF_SLICES          := u_slice0 u_slice1 u_slice2 u_slice3
+
+# signoff_timing_env SCRIPT,LEVEL,MODE,CORNER,SDC: the settings of one
+# session. The binner is timed flat, with every slice's netlist and parasitics.
+signoff_timing_env = TIMING_CHECK=$(1) TIMING_TOP=$(2) TIMING_MODE=$(3) TIMING_CORNER=$(4) TIMING_SDC=$(strip $(5)) \
+  TIMING_LIBS='$(signoff_libs_$(4))' TIMING_THREADS=$(SIGNOFF_THREADS) \
+  $(if $(filter binner,$(2)),TIMING_NETLISTS='$(SIGNOFF_TOP_NETLIST) $(SIGNOFF_SLICE_NETLIST)' \
+    TIMING_SPEF=$(SIGNOFF_TOP_SPEF) TIMING_BLOCKS='$(SIGNOFF_SLICES)' TIMING_BLOCK_SPEF=$(SIGNOFF_SLICE_SPEF), \
+    TIMING_NETLISTS=$(SIGNOFF_SLICE_NETLIST) TIMING_SPEF=$(SIGNOFF_SLICE_SPEF) TIMING_BLOCKS= TIMING_BLOCK_SPEF=)
+
+# signoff_timing SCRIPT,LEVEL,MODE,CORNER,SDC: runs the session with its log
+# in SIGNOFF_OUT/SCRIPT/LEVEL_MODE_CORNER.log, and prints its findings
+define signoff_timing
+$(call signoff_timing_env,$(1),$(2),$(3),$(4),$(5)) \
+  $(SIGNOFF_STA) scripts/$(1).tcl > $(SIGNOFF_OUT)/$(1)/$(2)_$(3)_$(4).log 2>&1 || status=1; \
+  grep -E "^(MISS|worst|crossbar to|clock |over:|$(1) )" $(SIGNOFF_OUT)/$(1)/$(2)_$(3)_$(4).log;
+endef
+
+SIGNOFF_CHECKS := signoff-scan-shift signoff-reset-outputs signoff-flat-timing signoff-clock-slew signoff-targets
+SIGNOFF_TESTS  := test-scan-shift test-reset-outputs test-flat-timing test-clock-slew test-check-targets
+
+.PHONY: signoff-own $(SIGNOFF_CHECKS) test-own $(SIGNOFF_TESTS)
+
+# All of them, each run whatever the others gave
+signoff-own:
+	@passed=0; failed=0; missed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "--- $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "signoff-own: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Scan shift through every chain, the slice's alone and the top's through
+# the slices
+signoff-scan-shift:
+	@mkdir -p $(SIGNOFF_OUT)/scan_shift; status=0; \
+	python3 scripts/scan_shift.py --level bin_slice --netlist $(SIGNOFF_SLICE_NETLIST) --chains 3 \
+	  --models $(SIGNOFF_CELL_MODELS) --macros $(SIGNOFF_MACROS) --sim "$(SIGNOFF_SIM)" \
+	  --out $(SIGNOFF_OUT)/scan_shift/bin_slice || status=1; \
+	python3 scripts/scan_shift.py --level binner --netlist $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_SLICE_NETLIST) --chains 16 \
+	  --models $(SIGNOFF_CELL_MODELS) --macros $(SIGNOFF_MACROS) --sim "$(SIGNOFF_SIM)" \
+	  --out $(SIGNOFF_OUT)/scan_shift/binner || status=1; \
+	exit $$status
+
+# Control outputs after both resets, on the RTL and the top's netlist
+signoff-reset-outputs:
+	@python3 scripts/reset_outputs.py --rtl $(SIGNOFF_RTL) -I rtl \
+	  --netlist $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_SLICE_NETLIST) \
+	  --models $(SIGNOFF_CELL_MODELS) --macros $(SIGNOFF_MACROS) --sim "$(SIGNOFF_SIM)" \
+	  --out $(SIGNOFF_OUT)/reset_outputs
+
+# Flat timing of the binner in both modes at the slow and fast corners
+signoff-flat-timing:
+	@mkdir -p $(SIGNOFF_OUT)/flat_timing; status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call signoff_timing,flat_timing,binner,$(mode),$(corner),$(SIGNOFF_TOP_SDC_$(mode))))) \
+	exit $$status
+
+# Clock-path slew of each level in both modes at both corners
+signoff-clock-slew:
+	@mkdir -p $(SIGNOFF_OUT)/clock_slew; status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call signoff_timing,clock_slew,bin_slice,$(mode),$(corner),$(SIGNOFF_SLICE_SDC_$(mode))) \
+	  $(call signoff_timing,clock_slew,binner,$(mode),$(corner),$(SIGNOFF_TOP_SDC_$(mode))))) \
+	exit $$status
+
+# Utilization, aspect, channels, keep-out, SLVT share and IR drop
+SIGNOFF_TARGET_LEFS = $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS)
+signoff_targets = python3 scripts/check_targets.py --tech-lef $(TECH_LEF)
+
+signoff-targets:
+	@$(signoff_targets) --slice-def $(SIGNOFF_SLICE_DEF) --top-def $(SIGNOFF_TOP_DEF) \
+	  --lef $(SIGNOFF_TARGET_LEFS) $(SIGNOFF_SLICE_LEF) --reports $(SIGNOFF_REPORTS)
+
+# Bad cases that each check must refuse, for the reason given. A refusal for
+# another reason, or a pass, fails the test.
+SIGNOFF_TEST_OUT := $(SIGNOFF_OUT)/tests
+
+# signoff_refuses NAME,COMMAND,PATTERNS: runs COMMAND, which must fail and
+# print a line that starts with each pattern
+define signoff_refuses
+	@mkdir -p $(SIGNOFF_TEST_OUT); log=$(SIGNOFF_TEST_OUT)/$(1).log; \
+	if $(2) > $$log 2>&1; then cat $$log; echo "$(1) passed a bad case"; exit 1; fi; \
+	for pattern in $(3); do \
+	  grep -q "^$$pattern" $$log || { cat $$log; echo "$(1) did not find: $$pattern"; exit 1; }; \
+	done; \
+	grep -E "^MISS|: FAIL" $$log; echo "$(1) refused the bad case, as it must"
+endef
+
+test-own: $(SIGNOFF_TESTS)
+
+test-scan-shift:
+	$(call signoff_refuses,scan_shift,python3 scripts/scan_shift.py --level bin_slice \
+	  --netlist tests/cases/scan_shift/bad_slice.v --chains 3 --models $(SIGNOFF_CELL_MODELS) \
+	  --sim "$(SIGNOFF_SIM)" --out $(SIGNOFF_TEST_OUT)/scan_shift,'MISS.scan_in.1.' 'MISS.scan_in.2.')
+
+test-reset-outputs:
+	$(call signoff_refuses,reset_outputs,python3 scripts/reset_outputs.py \
+	  --rtl tests/cases/reset_outputs/binner_unreset.v --models $(SIGNOFF_CELL_MODELS) \
+	  --sim "$(SIGNOFF_SIM)" --out $(SIGNOFF_TEST_OUT)/reset_outputs,'MISS.rtl:.prim_ready' 'MISS.rtl:.irq')
+
+# These two time the final design, with constraints that it cannot meet
+SIGNOFF_LATE_SDC  := tests/cases/flat_timing/late_func.sdc
+SIGNOFF_TIGHT_SDC := tests/cases/clock_slew/tight_clock_path.sdc
+
+test-flat-timing:
+	$(call signoff_refuses,flat_timing,env $(call signoff_timing_env,flat_timing,binner,func,slow,$(SIGNOFF_LATE_SDC)) \
+	  $(SIGNOFF_STA) scripts/flat_timing.tcl,'MISS.setup.slack')
+
+test-clock-slew:
+	$(call signoff_refuses,clock_slew,env $(call signoff_timing_env,clock_slew,bin_slice,func,slow,$(SIGNOFF_TIGHT_SDC)) \
+	  $(SIGNOFF_STA) scripts/clock_slew.tcl,'MISS.[0-9]*.clock.network.pins.over')
+
+test-check-targets:
+	$(call signoff_refuses,check_targets,$(signoff_targets) \
+	  --slice-def tests/cases/check_targets/bad_slice.def --top-def tests/cases/check_targets/bad_top.def \
+	  --lef $(CELL_LEFS) tests/cases/check_targets/bin_slice.lef --reports tests/cases/check_targets/reports,\
+	  'MISS.bin_slice:.utilization' 'MISS.bin_slice:.SLVT' 'MISS.binner:.aspect' 'MISS.binner:.channel' \
+	  'MISS.binner:.1.cells.in.the.keep-out' 'MISS.binner:.2.M7' 'MISS.IR:.both')
