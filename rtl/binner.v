@@ -113,8 +113,11 @@ module binner (
     wire [1:0]   error_resp;
 
     // Frame
+    wire [39:9]  block_base;
     wire [39:6]  chunk_base;
     wire [39:6]  head_base;
+    wire [21:0]  pool_base;
+    wire [21:0]  pool_limit;
     wire         frame_running;
     wire         frame_startable;
     wire         frame_start;
@@ -274,10 +277,16 @@ module binner (
         .rst_n             (core_rst_n),
         .test_mode         (test_mode),
         .enable            (enable),
+        .config_block_base (config_block_base),
         .config_chunk_base (config_chunk_base),
         .config_head_base  (config_head_base),
+        .config_pool_base  (config_pool_base),
+        .config_pool_limit (config_pool_limit),
+        .block_base        (block_base),
         .chunk_base        (chunk_base),
         .head_base         (head_base),
+        .pool_base         (pool_base),
+        .pool_limit        (pool_limit),
         .prim_valid        (prim_valid),
         .prim_end          (prim_end),
         .accept            (accept),
@@ -349,7 +358,7 @@ module binner (
         .rst_n               (core_rst_n),
         .test_mode           (test_mode),
         .frame_start         (frame_start),
-        .block_base          (config_block_base),
+        .block_base          (block_base),
         .accept              (accept),
         .prim_end            (prim_end),
         .link_data           (link_data),
@@ -489,8 +498,8 @@ module binner (
         .rst_n           (core_rst_n),
         .frame_start     (frame_start),
         .frame_end       (frame_end),
-        .pool_base       (config_pool_base),
-        .pool_limit      (config_pool_limit),
+        .pool_base       (pool_base),
+        .pool_limit      (pool_limit),
         .extend_valid    (extend_valid),
         .extend_value    (extend_value),
         .chunk_req       (chunk_req),

@@ -11,12 +11,18 @@ module frame_control (
 
     // configuration registers
     input  wire         enable,
+    input  wire [39:9]  config_block_base,
     input  wire [39:6]  config_chunk_base,
     input  wire [39:6]  config_head_base,
+    input  wire [21:0]  config_pool_base,
+    input  wire [21:0]  config_pool_limit,
 
-    // frame copy of the write bases; the pool bases are taken by the allocator
+    // frame copy of the configuration
+    output reg  [39:9]  block_base,
     output reg  [39:6]  chunk_base,
     output reg  [39:6]  head_base,
+    output reg  [21:0]  pool_base,
+    output reg  [21:0]  pool_limit,
 
     // prim_ link
     input  wire         prim_valid,
@@ -251,20 +257,25 @@ module frame_control (
         end
     end
 
-    // Frame copy of the configuration, taken at the edge that ends the frame_start
-    // pulse, where the allocator and the gatherer take theirs
+    // Frame copy of the configuration. It follows the registers while the core is
+    // idle and holds from the edge that decides a frame start, because a control
+    // reset can clear the registers on the very next edge, where the allocator
+    // and the gatherer take their start values.
     wire copy_clk;
 
     clock_gate u_gate_copy (
         .clk         (clk),
-        .enable      (frame_start),
+        .enable      (state == STATE_IDLE),
         .test_enable (test_mode),
         .gclk        (copy_clk)
     );
 
     always @(posedge copy_clk) begin
+        block_base <= config_block_base;
         chunk_base <= config_chunk_base;
         head_base <= config_head_base;
+        pool_base <= config_pool_base;
+        pool_limit <= config_pool_limit;
     end
 
     // Block count of the running or last frame
