@@ -1,7 +1,7 @@
 // AXI4 write master: every block beat and every queue word is one single-beat write.
 // Block beats are read from the staging macros, one read request a cycle while a
 // landing slot is free, and each read goes straight to the W register when it lands
-// or waits in a two-entry beat buffer. Queue words are formatted into writes in two
+// or waits in a three-entry beat buffer. Queue words are formatted into writes in two
 // stages and fill the cycles between block beats. AW and W of a write are loaded
 // together and handshaken apart, and the next write loads once both are taken.
 module axi_write_master (
@@ -27,6 +27,7 @@ module axi_write_master (
     input  wire         block_ready,
     input  wire [2:0]   block_ready_tag,
     input  wire [4:0]   block_ready_records,
+    input  wire [39:9]  block_ready_addr,
 
     output reg          stage_read,
     output wire [5:0]   stage_read_addr,
@@ -135,10 +136,11 @@ module axi_write_master (
 
     // Landing slots: the request, the beat in flight and the beat buffer. A
     // beat that leaves in this cycle frees its slot only in the next, so the
-    // request does not wait on the fabric's ready inputs.
+    // request does not wait on the fabric's ready inputs. Three buffer entries
+    // let a read go every cycle while the beats before it still land.
     wire       beat_pop = send_beat;
     wire       beat_push = landing & ~send_landing;
-    wire       slot_free = ({1'b0, beat_count_now} + {2'd0, landing} + {2'd0, granted}) < 3'd2;
+    wire       slot_free = ({1'b0, beat_count_now} + {2'd0, landing} + {2'd0, granted}) < 3'd3;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -162,7 +164,7 @@ module axi_write_master (
             beat_index <= 3'd0;
             last_beat <= block_ready_records[3:1] - {2'd0, ~block_ready_records[0]};
             odd_records <= block_ready_records[0];
-            block_address <= lookup_addr;
+            block_address <= block_ready_addr;
         end else if (granted) begin
             beat_index <= beat_index + 3'd1;
         end
@@ -172,7 +174,9 @@ module axi_write_master (
     assign data_done = final_grant;
     assign data_done_tag = block_tag;
 
-    // Beat in flight: the macros give its data in the cycle after the grant
+    // Beat in flight: the macros give its data in the cycle after the grant. Its
+    // address is taken with every request, granted or not, which keeps the late
+    // grant off the register enables.
     reg  [39:6] landing_address;
     reg         landing_half;
 
@@ -184,30 +188,30 @@ module axi_write_master (
     end
 
     always @(posedge clk) begin
-        if (granted) begin
+        if (stage_read) begin
             landing_address <= {block_address, beat_index};
             landing_half <= odd_records & (beat_index == last_beat);
         end
     end
 
     // Beat buffer
-    reg          beat_in;
-    reg          beat_out;
-    wire [511:0] beat_data [0:1];
-    wire [34:0]  beat_tag [0:1];
+    reg  [1:0]   beat_in;
+    reg  [1:0]   beat_out;
+    wire [511:0] beat_data [0:2];
+    wire [34:0]  beat_tag [0:2];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            beat_in <= 1'b0;
-            beat_out <= 1'b0;
+            beat_in <= 2'd0;
+            beat_out <= 2'd0;
             beat_count <= 2'd0;
             beat_pushed <= 1'b0;
             beat_popped <= 1'b0;
         end else begin
             if (beat_push)
-                beat_in <= ~beat_in;
+                beat_in <= (beat_in == 2'd2) ? 2'd0 : beat_in + 2'd1;
             if (beat_pop)
-                beat_out <= ~beat_out;
+                beat_out <= (beat_out == 2'd2) ? 2'd0 : beat_out + 2'd1;
             beat_count <= beat_count_now;
             beat_pushed <= beat_push;
             beat_popped <= beat_pop;
@@ -216,7 +220,7 @@ module axi_write_master (
 
     genvar slot;
     generate
-        for (slot = 0; slot < 2; slot = slot + 1) begin : beat_slot
+        for (slot = 0; slot < 3; slot = slot + 1) begin : beat_slot
             wire slot_clock;
             clock_gate u_beat_gate (
                 .clk         (clk),
@@ -243,7 +247,7 @@ module axi_write_master (
     reg         word_held;
     reg  [63:0] word;
 
-    wire word_advance = word_held & (word_count_now != 2'd2) & ~block_start;
+    wire word_advance = word_held & (word_count_now != 2'd2);
     assign pop_ready = ~word_held | word_advance;
     wire word_taken = pop_valid & pop_ready;
 
@@ -265,8 +269,7 @@ module axi_write_master (
     always @(posedge word_clock)
         word <= pop_data;
 
-    // The block start needs the one lookup port, so the word waits that cycle.
-    assign lookup_tag = block_start ? block_ready_tag : word[2:0];
+    assign lookup_tag = word[2:0];
 
     // Word fields
     wire        is_new_chunk = word[63];
@@ -340,8 +343,8 @@ module axi_write_master (
     // ------------------------------------------------------------------
     // AW and W registers
 
-    wire [511:0] buffered_beat = beat_data[beat_out];
-    wire [34:0]  buffered_tag = beat_tag[beat_out];
+    wire [511:0] buffered_beat = beat_out[1] ? beat_data[2] : beat_out[0] ? beat_data[1] : beat_data[0];
+    wire [34:0]  buffered_tag = beat_out[1] ? beat_tag[2] : beat_out[0] ? beat_tag[1] : beat_tag[0];
     wire [169:0] next_word = formatted[formatted_out];
 
     reg  [511:0] next_data;

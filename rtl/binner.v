@@ -174,6 +174,7 @@ module binner (
     wire         block_ready;
     wire [2:0]   block_ready_tag;
     wire [4:0]   block_ready_records;
+    wire [39:9]  block_ready_addr;
     wire [2:0]   lookup_tag;
     wire [39:9]  lookup_addr;
     wire         data_done;
@@ -490,7 +491,8 @@ module binner (
         .all_free            (all_free),
         .block_ready         (block_ready),
         .block_ready_tag     (block_ready_tag),
-        .block_ready_records (block_ready_records)
+        .block_ready_records (block_ready_records),
+        .block_ready_addr    (block_ready_addr)
     );
 
     chunk_allocator u_chunk_allocator (
@@ -560,6 +562,7 @@ module binner (
         .block_ready         (block_ready),
         .block_ready_tag     (block_ready_tag),
         .block_ready_records (block_ready_records),
+        .block_ready_addr    (block_ready_addr),
         .stage_read          (stage_read),
         .stage_read_addr     (stage_read_addr),
         .stage_read_grant    (stage_read_grant),

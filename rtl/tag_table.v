@@ -33,7 +33,8 @@ module tag_table (
     output wire        all_free,
     output wire        block_ready,
     output wire [2:0]  block_ready_tag,
-    output wire [4:0]  block_ready_records
+    output wire [4:0]  block_ready_records,
+    output wire [39:9] block_ready_addr
 );
 
     reg [2:0]  alloc_pointer;
@@ -94,10 +95,14 @@ module tag_table (
     wire [7:0] data_done_bit = {8{data_done}} & (8'd1 << data_done_tag);
 
     // A tag released this cycle has been read out, so the release does not
-    // change whether the block at the read pointer is ready.
-    wire [2:0] read_pointer_next = read_pointer + {2'd0, data_done};
+    // change whether the block at the read pointer is ready. The data-done pulse
+    // arrives late and only chooses between the present block and the next one,
+    // which is never the one just read out.
+    wire [2:0] read_pointer_plus = read_pointer + 3'd1;
     wire [7:0] closed_next = closed | close_bit;
     wire [7:0] read_out_next = read_out | data_done_bit;
+    wire       ready_present = closed_next[read_pointer] & ~read_out[read_pointer];
+    wire       ready_following = closed_next[read_pointer_plus] & ~read_out[read_pointer_plus];
 
     // Tag life cycle
     always @(posedge clk) begin
@@ -118,7 +123,7 @@ module tag_table (
             closed <= closed_next & ~release_tag;
             walked <= (walked & ~release_tag) | walk_done_bit;
             read_out <= read_out_next & ~release_tag;
-            ready <= closed_next[read_pointer_next] & ~read_out_next[read_pointer_next];
+            ready <= data_done ? ready_following : ready_present;
         end
     end
 
@@ -136,5 +141,6 @@ module tag_table (
     assign block_ready = ready;
     assign block_ready_tag = read_pointer;
     assign block_ready_records = records[5 * read_pointer +: 5];
+    assign block_ready_addr = addresses[31 * read_pointer +: 31];
 
 endmodule
