@@ -2,6 +2,8 @@
 // command register two cycles after the coverage result of its last step, so each
 // slice port register sees it one cycle after the block's last update. START and
 // FLUSH from the frame control use the same registers; they never meet a close.
+// The tag table takes the close a cycle earlier, so that the block's staging reads
+// start as soon as possible.
 module close_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -27,10 +29,10 @@ module close_sequencer (
     output reg  [3:0]  cmd_buffer,
     output reg  [11:0] cmd_tag,
 
-    // tag table
-    output reg         close,
-    output reg  [2:0]  close_tag,
-    output reg  [4:0]  close_records
+    // tag table (cycle 1)
+    output wire        close,
+    output wire [2:0]  close_tag,
+    output wire [4:0]  close_records
 );
 
     localparam OP_START = 2'd0;
@@ -64,10 +66,8 @@ module close_sequencer (
     always @(posedge clk) begin
         if (!rst_n) begin
             cmd_valid <= 4'b0;
-            close <= 1'b0;
         end else begin
             cmd_valid <= {4{command}};
-            close <= close_next;
         end
     end
 
@@ -75,8 +75,10 @@ module close_sequencer (
         cmd_op <= {4{op}};
         cmd_buffer <= {4{close_next_buffer}};
         cmd_tag <= {4{close_next_tag}};
-        close_tag <= close_next_tag;
-        close_records <= close_next_records;
     end
+
+    assign close = close_next;
+    assign close_tag = close_next_tag;
+    assign close_records = close_next_records;
 
 endmodule
