@@ -2,7 +2,9 @@
 // and odd words in u_queue1. Pushed words wait in a write buffer and are read
 // ahead into a prefetch buffer, so that a bank wanted by both sides serves the
 // read and the write goes one cycle later, after which the two pointers stay on
-// different banks and one push and one pop go through every cycle.
+// different banks and one push and one pop go through every cycle. A word pushed
+// while nothing waits in the banks or on the way to the prefetch buffer goes
+// straight into the prefetch buffer.
 module entry_queue (
     input  wire        clk,
     input  wire        rst_n,
@@ -45,6 +47,10 @@ module entry_queue (
 
     // Bank choice
     wire [2:0] prefetch_slots = prefetch_count + {2'd0, read_issued} + {2'd0, read_landing};
+    wire bypass = push_taken & (write_buffer_count == 3'd0) & (stored == 10'd0) & ~read_issued & ~read_landing
+                & (prefetch_count != BUFFER_DEPTH);
+    wire buffer_push = push_taken & ~bypass;
+    wire prefetch_load = read_landing | bypass;
     wire write_wanted = (write_buffer_count != 3'd0) & ~stored[9];
     wire read_wanted = (stored != 10'd0) & ((prefetch_slots < 3'd4) | pop_taken);
     wire same_bank = write_pointer[0] == read_pointer[0];
@@ -71,22 +77,22 @@ module entry_queue (
             prefetch_count <= 3'd0;
             count <= 10'd0;
         end else begin
-            if (push_taken)
+            if (buffer_push)
                 write_buffer_in <= write_buffer_in + 2'd1;
             if (write_now) begin
                 write_buffer_out <= write_buffer_out + 2'd1;
                 write_pointer <= write_pointer + 10'd1;
             end
-            write_buffer_count <= write_buffer_count + {2'd0, push_taken} - {2'd0, write_now};
+            write_buffer_count <= write_buffer_count + {2'd0, buffer_push} - {2'd0, write_now};
             if (read_now)
                 read_pointer <= read_pointer + 10'd1;
             read_issued <= read_now;
             read_landing <= read_issued;
-            if (read_landing)
+            if (prefetch_load)
                 prefetch_in <= prefetch_in + 2'd1;
             if (pop_taken)
                 prefetch_out <= prefetch_out + 2'd1;
-            prefetch_count <= prefetch_count + {2'd0, read_landing} - {2'd0, pop_taken};
+            prefetch_count <= prefetch_count + {2'd0, prefetch_load} - {2'd0, pop_taken};
             if (push_taken & ~pop_taken)
                 count <= count_plus;
             else if (pop_taken & ~push_taken)
@@ -110,7 +116,7 @@ module entry_queue (
             wire write_buffer_clock;
             clock_gate u_write_buffer_gate (
                 .clk         (clk),
-                .enable      (push_taken & (write_buffer_in == slot)),
+                .enable      (buffer_push & (write_buffer_in == slot)),
                 .test_enable (test_mode),
                 .gclk        (write_buffer_clock)
             );
@@ -122,14 +128,14 @@ module entry_queue (
             wire prefetch_clock;
             clock_gate u_prefetch_gate (
                 .clk         (clk),
-                .enable      (read_landing & (prefetch_in == slot)),
+                .enable      (prefetch_load & (prefetch_in == slot)),
                 .test_enable (test_mode),
                 .gclk        (prefetch_clock)
             );
 
             reg [63:0] prefetch_entry;
             always @(posedge prefetch_clock)
-                prefetch_entry <= landed_word;
+                prefetch_entry <= bypass ? push_data : landed_word;
 
             assign write_buffer[64 * slot +: 64] = write_entry;
             assign prefetch[64 * slot +: 64] = prefetch_entry;
