@@ -123,7 +123,9 @@ module binner (
     wire         frame_start;
     wire         frame_end;
     wire         flush_request;
-    wire [1:0]   buffer_ok;
+    wire [1:0]   buffer_closed;
+    wire [7:0]   slice_ok;
+    wire [1:0]   buffer_claim;
     wire         walk_done;
     wire [2:0]   walk_done_tag;
     wire         front_end_active;
@@ -301,7 +303,9 @@ module binner (
         .close_next        (close_next),
         .close_next_tag    (close_next_tag),
         .close_next_buffer (close_next_buffer),
-        .buffer_ok         (buffer_ok),
+        .buffer_closed     (buffer_closed),
+        .slice_ok          (slice_ok),
+        .buffer_claim      (buffer_claim),
         .walk_done         (walk_done),
         .walk_done_tag     (walk_done_tag),
         .all_free          (all_free),
@@ -371,7 +375,6 @@ module binner (
         .gather_ready_record (gather_ready_record),
         .tag_available       (tag_available),
         .alloc_tag           (alloc_tag),
-        .buffer_ok           (buffer_ok),
         .alloc               (alloc),
         .alloc_addr          (alloc_addr),
         .stage_ce0           (stage_ce0),
@@ -400,6 +403,9 @@ module binner (
         .link_take       (link_take),
         .pipe_ready_next (pipe_ready_next),
         .pipe_active     (pipe_active),
+        .buffer_closed   (buffer_closed),
+        .slice_ok        (slice_ok),
+        .buffer_claim    (buffer_claim),
         .result_valid    (result_valid),
         .result_last     (result_last),
         .result_ty       (result_ty),

@@ -26,7 +26,6 @@ module block_gatherer (
     // block start conditions
     input  wire         tag_available,
     input  wire [2:0]   alloc_tag,
-    input  wire [1:0]   buffer_ok,
     output reg          alloc,
     output reg  [39:9]  alloc_addr,
 
@@ -73,12 +72,13 @@ module block_gatherer (
     // the frame's first block takes buffer 0, so the frame-end marker resets it
     assign next_buffer_d = marker ? 1'b0 : block_start ? !next_buffer : next_buffer;
 
-    // A record that opens a block needs a free tag and its buffer free in every slice.
-    // Both only become freer without a block start, so the present values may decide
-    // for the next cycle, with no record accepted now or with one.
+    // A record that opens a block needs a free tag. Tags only become freer without a
+    // block start, so the present value may decide for the next cycle, with no record
+    // accepted now or with one. The block's mask buffer is waited for at the step
+    // register instead, so the records behind the first one still come in.
     wire start_ok;
 
-    assign start_ok = tag_available & buffer_ok[next_buffer];
+    assign start_ok = tag_available;
     assign gather_ready_none = !open_empty | start_ok;
     assign gather_ready_record = (open_count != 4'd15) | start_ok;
 

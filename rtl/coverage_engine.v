@@ -2,8 +2,9 @@
 // Setup 1 forms the products of A and B with the first tile's position, setup 2
 // the edge values at its corner, and the step register then walks the bounding
 // box one quad row a cycle, adding 128 A per quad and 32 B per row. A record with
-// several steps holds the step register and stalls the stages above it; the
-// result register never stalls.
+// several steps holds the step register and stalls the stages above it, and so
+// does a record whose tiles lie in a slice that still walks the block's mask
+// buffer. The result register never stalls.
 `include "binner_config.vh"
 
 module coverage_engine (
@@ -24,6 +25,12 @@ module coverage_engine (
     output wire         pipe_ready_next,
     output wire         pipe_active,
 
+    // mask buffer state: previous block closed, free in each slice {s3, s2, s1, s0}
+    // of 2 bits each, and the buffer a block's first step takes
+    input  wire [1:0]   buffer_closed,
+    input  wire [7:0]   slice_ok,
+    output wire [1:0]   buffer_claim,
+
     // coverage result (cycle 0)
     output reg          result_valid,
     output reg          result_last,
@@ -41,6 +48,9 @@ module coverage_engine (
     reg  s1_valid;
     reg  s2_valid;
     reg  st_valid;
+    reg  st_check;
+    wire st_hold;
+    wire st_final_step;
     wire st_last;
     wire st_take;
     wire s2_advance;
@@ -57,7 +67,7 @@ module coverage_engine (
     assign s1_load = link_take;
     assign s2_load = s1_valid & s2_advance;
     assign st_load = s2_valid & st_take;
-    assign st_run = st_valid | s2_valid;
+    assign st_run = st_load | (st_valid & !st_hold);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -124,6 +134,21 @@ module coverage_engine (
     assign ty_min = link_box[17:12];
     assign ty_max = link_box[23:18];
 
+    // Slices the box can touch. Tile (tx, ty) lies in slice (tx + ty) mod 4, so a
+    // box covers a run of (width + height - 1) slices from (tx_min + ty_min) mod 4.
+    wire [6:0] box_span;
+    wire [1:0] box_base;
+    wire [3:0] box_run;
+    wire [3:0] box_slices;
+
+    assign box_span = {1'b0, tx_max - tx_min} + {1'b0, ty_max - ty_min};
+    assign box_base = tx_min[1:0] + ty_min[1:0];
+    assign box_run = (box_span > 7'd2) ? 4'b1111 : (box_span == 7'd2) ? 4'b0111 : (box_span == 7'd1) ? 4'b0011 : 4'b0001;
+    assign box_slices = (box_base == 2'd0) ? box_run
+                      : (box_base == 2'd1) ? {box_run[2:0], box_run[3]}
+                      : (box_base == 2'd2) ? {box_run[1:0], box_run[3:2]}
+                      : {box_run[0], box_run[3:1]};
+
     // Setup 1: box decode and products
     reg         s1_marker;
     reg         s1_last;
@@ -131,6 +156,7 @@ module coverage_engine (
     reg  [2:0]  s1_tag;
     reg         s1_buffer;
     reg         s1_empty;
+    reg  [3:0]  s1_slices;
     reg  [3:0]  s1_q_min;
     reg  [3:0]  s1_q_max;
     reg  [5:0]  s1_ty_min;
@@ -180,6 +206,7 @@ module coverage_engine (
         s1_tag <= link_tag;
         s1_buffer <= link_buffer;
         s1_empty <= link_marker | (tx_min > tx_max) | (ty_min > ty_max);
+        s1_slices <= box_slices;
         s1_q_min <= tx_min[5:2];
         s1_q_max <= tx_max[5:2];
         s1_ty_min <= ty_min;
@@ -202,6 +229,7 @@ module coverage_engine (
     reg  [2:0]  s2_tag;
     reg         s2_buffer;
     reg         s2_empty;
+    reg  [3:0]  s2_slices;
     reg         s2_single_quad;
     reg         s2_single_row;
     reg  [3:0]  s2_q_min;
@@ -252,6 +280,7 @@ module coverage_engine (
         s2_tag <= s1_tag;
         s2_buffer <= s1_buffer;
         s2_empty <= s1_empty;
+        s2_slices <= s1_slices & {4{!s1_empty}};
         s2_single_quad <= s1_q_min == s1_q_max;
         s2_single_row <= s1_ty_min == s1_ty_max;
         s2_q_min <= s1_q_min;
@@ -267,12 +296,18 @@ module coverage_engine (
     end
 
     // Step register, record constants
+    wire        s2_opens;
+
+    assign s2_opens = !s2_marker & (s2_slot == 4'd0);
+
     reg         st_marker;
     reg         st_block_last;
     reg  [3:0]  st_slot;
     reg  [2:0]  st_tag;
     reg         st_buffer;
     reg         st_empty;
+    reg         st_opens;
+    reg  [3:0]  st_slices;
     reg         st_single_quad;
     reg  [3:0]  st_q_min;
     reg  [3:0]  st_q_max;
@@ -296,6 +331,8 @@ module coverage_engine (
         st_tag <= s2_tag;
         st_buffer <= s2_buffer;
         st_empty <= s2_empty;
+        st_opens <= s2_opens;
+        st_slices <= s2_slices;
         st_single_quad <= s2_single_quad;
         st_q_min <= s2_q_min;
         st_q_max <= s2_q_max;
@@ -335,7 +372,42 @@ module coverage_engine (
         end
     endgenerate
 
-    assign st_last = st_empty | (st_final_quad & st_final_row);
+    assign st_final_step = st_empty | (st_final_quad & st_final_row);
+    assign st_last = st_final_step & !st_hold;
+
+    // Buffer check. A record waits in the step register before its first step
+    // until every slice its box can touch has ended the walk of the buffer's
+    // previous block, so no update reaches a slice for a buffer that is not free.
+    // The first record of a block (slot 0) also waits until that previous block
+    // has closed, and claims the buffer. The last record waits for the walk to end
+    // in all four slices, so that the block's close never meets the previous walk.
+    function record_ok;
+        input       opens;
+        input [3:0] slices;
+        input       last;
+        input       closed;
+        input [3:0] ok;
+        begin
+            record_ok = (!opens | closed) & !(|(slices & ~ok)) & (!last | (&ok));
+        end
+    endfunction
+
+    wire [3:0] buffer0_ok;
+    wire [3:0] buffer1_ok;
+
+    assign buffer0_ok = {slice_ok[6], slice_ok[4], slice_ok[2], slice_ok[0]};
+    assign buffer1_ok = {slice_ok[7], slice_ok[5], slice_ok[3], slice_ok[1]};
+    assign st_hold = st_check & !record_ok(st_opens, st_slices, st_block_last, buffer_closed[st_buffer],
+                                           st_buffer ? buffer1_ok : buffer0_ok);
+    assign buffer_claim = {2{st_check & st_opens & !st_hold}} & {st_buffer, !st_buffer};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            st_check <= 1'b0;
+        end else begin
+            st_check <= st_load | st_hold;
+        end
+    end
 
     wire [3:0] q_next;
     wire [5:0] ty_next;
@@ -392,17 +464,26 @@ module coverage_engine (
 
     // Ready prediction for the link register: the next cycle has room if a stage
     // below the link will be empty or the step register will take its last step.
+    // A record that may go now may still go in the next cycle, so only a record
+    // held by the buffer check now counts as held then.
     wire s1_valid_d;
     wire s2_valid_d;
     wire st_valid_d;
     wire empty_d;
+    wire final_d;
+    wire s2_record_ok;
+    wire held_d;
     wire st_hold_d;
 
     assign s1_valid_d = s1_advance ? link_valid : s1_valid;
     assign s2_valid_d = s2_advance ? s1_valid : s2_valid;
     assign st_valid_d = st_take ? s2_valid : st_valid;
     assign empty_d = st_load ? s2_empty : st_empty;
-    assign st_hold_d = st_valid_d & !empty_d & !(final_quad_d & final_row_d);
+    assign final_d = st_hold ? st_final_quad & st_final_row : final_quad_d & final_row_d;
+    assign s2_record_ok = record_ok(s2_opens, s2_slices, s2_last, buffer_closed[s2_buffer],
+                                    s2_buffer ? buffer1_ok : buffer0_ok);
+    assign held_d = st_load ? !s2_record_ok : st_hold;
+    assign st_hold_d = st_valid_d & ((!empty_d & !final_d) | held_d);
     assign pipe_ready_next = !s1_valid_d | !s2_valid_d | !st_hold_d;
 
     // Lane tests: the largest edge value over a tile is at its chosen corner
@@ -446,7 +527,7 @@ module coverage_engine (
             result_valid <= 1'b0;
             result_last <= 1'b0;
         end else begin
-            result_valid <= st_valid & !st_marker;
+            result_valid <= st_valid & !st_marker & !st_hold;
             result_last <= st_valid & st_last & st_block_last;
         end
     end

@@ -3,7 +3,7 @@
 // A frame starts when the core is idle, ENABLE is set and a transfer is offered; it
 // ends after the frame-end marker once every tag is free, the slices have flushed
 // their heads and every write has its response. The slices' buffer_free and busy are
-// ignored for five cycles after each close or flush command.
+// registered here and ignored for five cycles after each close or flush command.
 module frame_control (
     input  wire         clk,
     input  wire         rst_n,
@@ -42,7 +42,9 @@ module frame_control (
     input  wire         close_next,
     input  wire [2:0]   close_next_tag,
     input  wire         close_next_buffer,
-    output wire [1:0]   buffer_ok,
+    output wire [1:0]   buffer_closed,
+    output wire [7:0]   slice_ok,
+    input  wire [1:0]   buffer_claim,
     output reg          walk_done,
     output reg  [2:0]   walk_done_tag,
 
@@ -90,12 +92,6 @@ module frame_control (
         end
     end
 
-    // buffer b free in all four slices ({s3, s2, s1, s0} of 2 bits each)
-    wire [1:0] free_all;
-
-    assign free_all[0] = free_copy[0] & free_copy[2] & free_copy[4] & free_copy[6];
-    assign free_all[1] = free_copy[1] & free_copy[3] & free_copy[5] & free_copy[7];
-
     // Walk tracking, one closed block a buffer at most
     reg  [1:0] walk_pending;
     reg  [2:0] walk_tag0;
@@ -111,25 +107,41 @@ module frame_control (
     assign closing[1] = close_next & close_next_buffer;
     assign settled[0] = close_settle0 == 3'd0;
     assign settled[1] = close_settle1 == 3'd0;
-    assign walk_end = walk_pending & settled & free_all;
+
+    // Walk end in each slice, {s3, s2, s1, s0} of 2 bits each. Once a slice shows a
+    // walked buffer free, the next block may update that slice although others
+    // still walk, so the slice's end is kept until the buffer's next close.
+    reg  [7:0] slice_walked;
+    wire [7:0] pending_bits;
+    wire [7:0] settled_bits;
+    wire [7:0] closing_bits;
+
+    assign pending_bits = {4{walk_pending}};
+    assign settled_bits = {4{settled}};
+    assign closing_bits = {4{closing}};
+    assign slice_ok = ~pending_bits | (settled_bits & (slice_walked | free_copy));
+    assign walk_end[0] = walk_pending[0] & slice_ok[0] & slice_ok[2] & slice_ok[4] & slice_ok[6];
+    assign walk_end[1] = walk_pending[1] & slice_ok[1] & slice_ok[3] & slice_ok[5] & slice_ok[7];
     assign walk_clear[0] = walk_end[0];
     assign walk_clear[1] = walk_end[1] & !walk_end[0];
 
-    // The block start decision reads the slices' output registers directly, a cycle
-    // ahead of the copies, and is registered in prim_ready. This path carries logic
-    // after the spine wire, so it is timed against the slices' output budget.
-    wire [1:0] free_now;
+    // A buffer is in use from its block's first coverage step, which claims it, to
+    // the block's close. Every condition here only becomes freer until the waiting
+    // block claims the buffer, which lets the coverage engine predict its stalls.
+    reg  [1:0] in_use;
 
-    assign free_now[0] = slice_buffer_free[0] & slice_buffer_free[2] & slice_buffer_free[4] & slice_buffer_free[6];
-    assign free_now[1] = slice_buffer_free[1] & slice_buffer_free[3] & slice_buffer_free[5] & slice_buffer_free[7];
-    assign buffer_ok = free_now & ~closing & (~walk_pending | settled);
+    assign buffer_closed = ~in_use;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            in_use <= 2'b00;
+            slice_walked <= 8'b0;
             walk_pending <= 2'b00;
             close_settle0 <= 3'd0;
             close_settle1 <= 3'd0;
         end else begin
+            in_use <= buffer_claim | (in_use & ~closing);
+            slice_walked <= ~closing_bits & (slice_walked | (pending_bits & settled_bits & free_copy));
             walk_pending <= closing | (walk_pending & ~walk_clear);
             if (closing[0]) begin
                 close_settle0 <= SETTLE_CYCLES;
