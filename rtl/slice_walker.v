@@ -92,9 +92,14 @@ module slice_walker (
     wire [1:0] walk_in_flight = {1'b0, stage1_valid & ~stage1_flush} + {1'b0, stage2_valid & ~stage2_flush};
     wire pipeline_empty = ~stage1_valid & ~stage2_valid;
     wire idle = ~walk_active & ~flush_active & ~init_active & pipeline_empty;
-    wire walk_start = pending_valid & idle;
+
+    // A close that finds the walker idle starts its walk at once, without the
+    // pending register. Its first mask read then comes four cycles after the port
+    // register captured the close, one more than the last update needs.
+    wire direct_start = close_valid & ~pending_valid & idle;
+    wire walk_start = (pending_valid & idle) | direct_start;
     wire walk_done = walk_active & (&finder_empty) & (retry_count == 3'd0) & (walk_in_flight == 2'd0);
-    wire flush_start = flush_pending & ~pending_valid & idle;
+    wire flush_start = flush_pending & ~pending_valid & ~close_valid & idle;
     wire flush_last = (flush_bank == LAST_BANK) & (flush_address == 8'd255);
 
     // Word credit: room in the word buffer for every tile in flight
@@ -120,7 +125,7 @@ module slice_walker (
             init_active <= 1'b1;
             init_address <= 8'd0;
         end else begin
-            if (close_valid)
+            if (close_valid & ~direct_start)
                 pending_valid <= 1'b1;
             else if (walk_start)
                 pending_valid <= 1'b0;
@@ -158,8 +163,8 @@ module slice_walker (
             pending_tag <= close_tag;
         end
         if (walk_start) begin
-            walk_buffer <= pending_buffer;
-            walk_tag <= pending_tag;
+            walk_buffer <= direct_start ? close_buffer : pending_buffer;
+            walk_tag <= direct_start ? close_tag : pending_tag;
         end
         if (flush_start) begin
             flush_bank <= 2'd0;
