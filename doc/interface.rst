@@ -257,8 +257,9 @@ sends START, and only then accepts. The source must not wait for ``prim_ready`` 
 
 ``prim_ready`` is 0 in core reset, during head initialisation, while no frame can start (core idle
 and ENABLE = 0), from the acceptance of a marker until FRAME_DONE is set, and while the front end
-is stalled. A stalled front end has no free tag, no free buffer for the next block, a record of
-several coverage steps in the step register, or a full input link register. With the pipeline idle
+is stalled. A stalled front end has no free tag, a record held at the step register until its
+buffer is free in the slices it reaches, a record of several coverage steps in the step register,
+or a full input link register. With the pipeline idle
 and ``prim_ready`` high, the link takes one record a cycle.
 
 
@@ -698,11 +699,13 @@ with ``prim_ready`` at 0 and start the next frame once FRAME_DONE is set, provid
 Buffers, tags and the queue
 ---------------------------
 
-A block cannot start in a buffer that is still being walked, because its start waits until
-``buffer_free`` shows the buffer free in all four slices. A close that arrives while the other
+No record reaches a buffer that is still being walked. Each record waits at the step register
+until ``buffer_free`` shows its buffer free in every slice that its box can reach, and a block's
+last record waits for all four. A close that arrives while the other
 buffer is walked waits in the slice and is walked next, so walks follow block order. When the
 queue is full the merge stops taking words, ``word_ready`` falls, the walks stall, their buffers
-and tags stay taken, and the gatherer stops at the next block start with ``prim_ready`` at 0.
+and tags stay taken, and the front end stops at the next record that needs a busy buffer, or
+at the next block start without a free tag, with ``prim_ready`` at 0.
 Coverage results already in the pipeline still reach the masks. A fabric that holds
 ``m_axi_awready`` or ``m_axi_wready`` low fills the queue in the same way, and no word or record
 is lost.

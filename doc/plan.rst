@@ -355,8 +355,16 @@ Blocks and tags
 A block holds up to 16 records in slots 0 to 15, in order of acceptance. It gets a tag t from 0 to
 7, which names its staging area (addresses t * 8 to t * 8 + 7) and its entry in the tag table, a
 block number n, counted from 0 in each frame, and a mask buffer b = n mod 2. Its address is
-BLOCK_BASE + 512 n. A block starts when its first record enters the gatherer, which needs a free
-tag and buffer b free in all four slices.
+BLOCK_BASE + 512 n. A block starts when its first record enters the gatherer, which needs only a
+free tag. Its records are accepted at once, and each waits at the step register, before its first
+coverage step, until every slice that its bounding box can reach has ended the walk of block
+n - 2, which used the same buffer. The top reads this from its own registered copies of the
+slices' ``buffer_free``. The block's first record also waits until block n - 2 has closed, and
+its last record waits until that walk has ended in all four slices, so the block's close never
+meets it. No update reaches a buffer that is still being walked, and the update path after the
+coverage result register still never stalls. Holding a record at the step register rather than
+at the input saves the front end's four cycles at each turn of a buffer, which the bound of 16
+cycles for a block of 16 one-step records needs.
 
 A block closes after 16 records, or when the frame-end marker arrives while the open block is not
 empty. In memory it takes 512 bytes, with record slot i at the block address + 32 i. Its data goes
@@ -364,13 +372,15 @@ out as ceil(records/2) single-beat writes. Beat k lies at the block address + 64
 record 2k + 1 in bytes 32 to 63 and record 2k in bytes 0 to 31, with all 64 strobes, except that
 the last beat of a block with an odd count has strobes [31:0] only.
 
-A tag is freed when each beat of its block has been accepted on W, the walk of its block has ended
-in all four slices, and no queue word with that tag remains in the merge or the queue. Tags are
+A tag is freed when the last staging read of its block has been granted (each beat then carries
+its own address in the master), the walk of its block has ended in all four slices, and no queue
+word with that tag remains in the merge or the queue. Tags are
 taken and freed in turn, 0 to 7 and then 0 again, and the tag table holds each block's address for
 the master, which formats entries with it.
 
-Blocks n and n + 2 share a buffer. Block n + 2 cannot start until block n's buffer is free, so a
-block never closes into a buffer that is still being walked. Block n + 1 can close while block n
+Blocks n and n + 2 share a buffer. Block n + 2's records reach the buffer only after block n's
+walk has ended in the slices they touch, and its close only after that walk has ended everywhere,
+so a block never closes into a buffer that is still being walked. Block n + 1 can close while block n
 is still walked, and the slice then keeps its close pending (at most one) and starts that walk
 once block n's head write-backs are done.
 
