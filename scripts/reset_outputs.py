@@ -29,8 +29,8 @@ def simulate(view, sources, args, models):
     print(f"{view}: {' '.join(sources)}")
     if view == "netlist":
         copies = []
-        for path in sources:
-            copy = os.path.join(folder, os.path.basename(path).replace(".v", "_sim.v"))
+        for number, path in enumerate(sources):
+            copy = os.path.join(folder, f"netlist{number}_sim.v")
             gate_netlist.simulation_copy(path, copy)
             copies.append(copy)
         sources = copies

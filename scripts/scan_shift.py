@@ -224,6 +224,10 @@ def run(args):
     for chain in chains:
         polarity = "inverted" if chain["parity"] else "same"
         print(f"{chain['start']:<14}{chain['end']:<14}{chain['length']:>7}  {polarity}")
+    for chain in chains:
+        if chain["length"] == 0:
+            print(f"MISS {chain['start']} reaches {chain['end']} through no flop")
+            ok = False
     members = [m for chain in chains for m in chain["members"]]
     flops = tracer.flop_count(top)
     print(f"flops {flops}, on chains {len(members)}")
@@ -241,10 +245,8 @@ def run(args):
 
     # Simulation copies and the harness
     sources = []
-    for path in args.netlist:
-        copy = os.path.join(args.out, os.path.basename(path).replace(".v", "_sim.v"))
-        if os.path.abspath(copy) == os.path.abspath(path):
-            copy += ".v"
+    for number, path in enumerate(args.netlist):
+        copy = os.path.join(args.out, f"netlist{number}_sim.v")
         gate_netlist.simulation_copy(path, copy)
         sources.append(copy)
     edges = max(chain["length"] for chain in chains) + EXTRA_EDGES
