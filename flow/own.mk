@@ -49,7 +49,8 @@ signoff_timing_env = TIMING_CHECK=$(1) TIMING_TOP=$(2) TIMING_MODE=$(3) TIMING_C
 define signoff_timing
 $(call signoff_timing_env,$(1),$(2),$(3),$(4),$(5)) \
   $(SIGNOFF_STA) scripts/$(1).tcl > $(SIGNOFF_OUT)/$(1)/$(2)_$(3)_$(4).log 2>&1 || status=1; \
-  grep -E "^(MISS|worst|crossbar to|clock |over:|$(1) )" $(SIGNOFF_OUT)/$(1)/$(2)_$(3)_$(4).log;
+  grep -E "^(read (netlist|parasitics)|loaded nets|MISS|worst|crossbar to|clock |over:|$(1) )" \
+    $(SIGNOFF_OUT)/$(1)/$(2)_$(3)_$(4).log;
 endef
 
 SIGNOFF_CHECKS := signoff-scan-shift signoff-reset-outputs signoff-flat-timing signoff-clock-slew signoff-targets
