@@ -24,8 +24,8 @@ SIGNOFF_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SIGNOFF_MACROS      := tb/macros/macro_trace_pkg.sv $(sort $(wildcard tb/macros/*.v))
 SIGNOFF_RTL         := $(sort $(TOP_RTL) $(SLICE_RTL))
 
-# Timing sessions. The place-and-route tool times the flat design about
-# sixty times faster than the open timer, with the same slack.
+# Timing sessions. The place-and-route tool timed the placed binner flat in
+# 11 s against 10 minutes in the open timer, with setup slack within 1 ps.
 SIGNOFF_STA        ?= $(PNR_RUN) -no_init -no_splash -threads $(SIGNOFF_THREADS)
 SIGNOFF_MACRO_LIBS  = $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
 signoff_libs_slow   = $(CELL_LIBS) $(SIGNOFF_MACRO_LIBS)
