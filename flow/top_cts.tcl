@@ -1,0 +1,269 @@
+# Top clock trees: clk with the slices and the SRAMs, ctrl_clk behind its
+# mux, and the repair behind them at the slow and fast corners
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $::env(TOP_OUT)/groute.odb
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set top_stage cts
+foreach hook $::env(TOP_HOOKS) {
+    source $hook
+}
+
+# The trunks run on M5, which has 19 ohm/um against the 51 of the
+# platform's average.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+#
+# The tree builder puts the SRAMs on the slices' macro tree, which then
+# clocks them well ahead of the registers around them. Their clock pins are
+# taken off the clock net for the tree and hung on its leaf level after it.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sram_clock_pins $iterm
+    }
+}
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Trees
+#
+# The slices' clock pins stay on the tree. Their views carry the slice's
+# own insertion delay (max_clock_tree_path), which the builder takes into
+# account, so the slices' port registers fall in line with the top's
+# registers that talk to them. The ctrl_clk tree is balanced against clk,
+# because the two are timed as one synchronous pair.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 25
+
+# Leaf buffers: the buffers that drive register clock pins with no clock
+# gate above them
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    string match BUF* [[$inst getMaster] getName]
+}
+
+proc ungated_leaves {clock} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set net [[$block findITerm [get_full_name $pin]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [is_buffer $driver]} {
+            dict set leaves $driver 1
+        }
+    }
+    set ungated {}
+    foreach leaf [dict keys $leaves] {
+        set upstream $leaf
+        while {$upstream ne "NULL" && [is_buffer $upstream]} {
+            set upstream [driver_of [input_net $upstream]]
+        }
+        if {$upstream eq "NULL"} {
+            lappend ungated $leaf
+        }
+    }
+    return $ungated
+}
+
+# Each SRAM clock pin gets a buffer of its own, of the master of the
+# nearest ungated leaf buffer and fed from that buffer's input net, so that
+# the pin sits at the depth of the registers around it.
+set leaves [ungated_leaves clk]
+set index 0
+foreach iterm $sram_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest NULL
+    set best Inf
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    $iterm connect [input_net $nearest]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set macro_box [[$iterm getInst] getBBox]
+    set outward [ord::microns_to_dbu 2.0]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set outward [expr {-$outward}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$pin_x + $outward}]] [ord::dbu_to_microns $pin_y]]
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $pin_name] \
+        -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+    puts "SRAM clock pin $pin_name at the leaf level of [$nearest getName]"
+    incr index
+}
+
+# Scan chains again, by clock leaf
+#
+# Chains stitched by location alone join flops of different leaves at
+# almost every step, and 3,100 scan inputs then took hold buffers for the
+# skew between the leaves. The top's chains are cut and stitched again with
+# the flops of one leaf buffer kept together, in the same chains as before.
+set scan_clusters [dict create]
+set control_names [dict create]
+foreach cell [all_registers -clock ctrl_clk -cells] {
+    dict set control_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_flops {}
+set control_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set leaf [driver_of [[$inst findITerm CLK] getNet]]
+    dict set scan_clusters [$inst getName] [expr {$leaf eq "NULL" ? "" : [$leaf getName]}]
+    if {[dict exists $control_names [$inst getName]]} {
+        lappend control_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+    [$inst findITerm SI] disconnect
+}
+for {set chain 12} {$chain < 16} {incr chain} {
+    [$block findBTerm "scan_out\[$chain\]"] disconnect
+}
+
+# Buffers that served the old chains alone now drive nothing and go.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "scan: $removed buffers of the old chains removed"
+
+set scan_members $core_flops
+set scan_chains {}
+for {set chain 12} {$chain < 15} {incr chain} {
+    lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+set scan_members $control_flops
+set scan_chains [list {scan_in[15] scan_out[15]}]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+unset scan_members scan_clusters
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again with the
+# tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# Control clock
+#
+# The tree builder hangs the control domain under the clock mux as a branch
+# of clk, and gives ctrl_clk a single buffer up to the mux, so the control
+# registers were clocked 70 ps ahead of the core's at the slow corner. The
+# mux's clk input moves to the root of clk, behind a copy of that buffer,
+# and both its clock inputs get the same chain of tree buffers until the
+# two domains meet: ctrl_clk's input times the functional mode, clk's input
+# the shift mode.
+set mux u_ctrl_clock.u_mux
+set control_input [get_pins $mux/B1]
+set core_input [get_pins $mux/A1]
+set mux_inst [$block findInst $mux]
+lassign [$mux_inst getLocation] mux_x mux_y
+set mux_location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+set first_buffer [driver_of [[$mux_inst findITerm B1] getNet]]
+[$mux_inst findITerm A1] disconnect
+[$mux_inst findITerm A1] connect [[$block findBTerm clk] getNet]
+insert_buffer -buffer_cell [[$first_buffer getMaster] getName] -load_pins $core_input \
+    -location $mux_location -buffer_name clkbuf_mux_core_0 -net_name clknet_mux_core_0
+set chain_buffer BUFx4_ASAP7_75t_L
+for {set step 1} {$step <= 8} {incr step} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ctrl_clk slow]}]
+    puts [format "control clock: %d buffers, control registers %.1f ps ahead of the core's" [expr {$step - 1}] $gap]
+    if {$gap < 8.0} {
+        break
+    }
+    insert_buffer -buffer_cell $chain_buffer -load_pins $control_input -location $mux_location \
+        -buffer_name clkbuf_mux_control_$step -net_name clknet_mux_control_$step
+    insert_buffer -buffer_cell $chain_buffer -load_pins $core_input -location $mux_location \
+        -buffer_name clkbuf_mux_core_$step -net_name clknet_mux_core_$step
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair at both corners. Hold keeps a margin over the SRAM inputs, which
+# missed hold by 11 ps with ideal clocks.
+repair_design -case_ports -slew_margin 20
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+write_db $::env(TOP_OUT)/cts.odb
+write_def $::env(TOP_OUT)/cts.def
+
+# reports
+estimate_parasitics -placement
+set reports $::env(TOP_OUT)/reports
+file mkdir $reports
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max -digits 1 > $reports/cts_wns.rpt
+report_worst_slack -min -digits 1 > $reports/cts_hold.rpt
+report_tns -max -digits 1 > $reports/cts_tns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_design_area
