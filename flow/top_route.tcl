@@ -1,0 +1,66 @@
+# Top routing: global route with no overflow, repair on its wires at both
+# corners, antenna repair, and the detailed route on M2 to M7
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $::env(TOP_OUT)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(TOP_DONT_USE)
+set top_stage route
+foreach hook $::env(TOP_HOOKS) {
+    source $hook
+}
+
+# Signals use M2 to M7, within the specification's M1 to M7. M1 holds the
+# cell pins and rails, and M8 and M9 carry the supply mesh alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route. Overflow stops the stage.
+set reports $::env(TOP_OUT)/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the global routes, at both corners
+global_route -start_incremental
+repair_design -case_ports -slew_margin 20
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Antennas, by the technology LEF's rules
+repair_antennas
+check_placement
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Repair on the extracted wires. Each round that changes cells is routed
+# and extracted again, and a round that loses is undone. The estimates of
+# the global routes left the coverage engine's products 8 ps short once
+# extracted.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+check_antennas -report_file $reports/route_antenna.rpt
+drt::check_drc -output_file $reports/route_drc.rpt
+
+write_db $::env(TOP_OUT)/route.odb
+write_def $::env(TOP_OUT)/route.def
+
+# reports
+set drc_report [open $reports/route_drc.rpt]
+puts "router violations [regexp -all {violation type:} [read $drc_report]]"
+close $drc_report
+report_design_area
