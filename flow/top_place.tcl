@@ -52,7 +52,12 @@ source [file join [file dirname [info script]] top_pins.tcl]
 # timing-driven placement
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
-repair_design
+
+# Every port that switches gets a buffer of its own. The enables under case
+# analysis keep their loads unless asked, and the scan enable reaches every
+# flop, so its net is buffered too, with slew in hand.
+buffer_ports
+repair_design -case_ports -slew_margin 20
 repair_timing -setup
 detailed_placement
 check_placement
