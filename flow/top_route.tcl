@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 read_db $::env(TOP_OUT)/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc -mode func $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -45,6 +45,15 @@ check_placement
 
 # Detailed route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Shift mode joins the repair at the fast corner. Its input budgets count
+# from the mean arrival over both domains, which the control registers'
+# inputs missed by 4 ps of hold while functional mode met.
+set_mode shift
+define_scene shift_fast -mode shift -liberty $::env(TOP_LIBS_FAST)
+read_sdc -mode shift $::env(TOP_SDC_SHIFT)
+set_propagated_clock [all_clocks]
+set_mode func
 
 # Repair on the extracted wires. Each round that changes cells is routed
 # and extracted again, and a round that loses is undone. The estimates of
