@@ -24,17 +24,29 @@ TOP_MACRO_LIBS  = $(foreach m,$(TOP_MACROS),$(KIT_LIB)/$(m).lib)
 TOP_MACRO_LEFS  = $(foreach m,$(TOP_MACROS),$(KIT_LEF)/$(m).lef)
 TOP_LIBS_SLOW   = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
 TOP_LIBS_FAST   = $(subst _SS_,_FF_,$(CELL_LIBS)) $(TOP_MACRO_LIBS) $(SLICE_LIB_FAST)
-TOP_LEFS        = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_LEF)
+TOP_LEFS        = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
-# Heavy top runs share the machine with the slice's.
-TOP_THREADS ?= 4
+# The top's router takes a copy of the slice's abstract whose pins can be
+# reached from outside, cut to the slice's own shapes at its edges.
+SLICE_GDS      ?= $(SLICE_BUILD)/final.gds
+TOP_SLICE_LEF  := $(TOP_BUILD)/bin_slice.lef
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_SLICE_LEF): $(SLICE_LEF) $(SLICE_GDS) flow/top_slice_lef.py
+	@mkdir -p $(@D)
+	@$(KLAYOUT_PYTHON) flow/top_slice_lef.py --gds $(SLICE_GDS) $(SLICE_LEF) $@
+
+# Heavy top runs share the machine with the slice's: six threads for the
+# top's stages and its synthesis.
+TOP_THREADS ?= 6
 # Settings of the place-and-route tool for the top's stages, if any, are kept
 # with the tools and sourced after each stage's constraints.
 TOP_HOOKS   := $(wildcard tools/top_hooks.tcl)
 
 top_env = TOP_THREADS=$(TOP_THREADS) TOP_HOOKS='$(TOP_HOOKS)' PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_LIBS_SLOW='$(TOP_LIBS_SLOW)' TOP_LIBS_FAST='$(TOP_LIBS_FAST)' TOP_LEFS='$(TOP_LEFS)' \
-  TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC_FUNC) TOP_DONT_USE='$(PNR_DONT_USE)' TOP_OUT=$(TOP_BUILD)
+  TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) \
+  TOP_DONT_USE='$(PNR_DONT_USE)' TOP_OUT=$(TOP_BUILD)
 
 # run_top STAGE: one stage script, its log kept beside its results
 define run_top
@@ -50,6 +62,7 @@ groute-top: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/congestion.png
 
 # The slices stand as cells of their slow view.
 $(TOP_BUILD)/synth.v: SYNTH_LIBS = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+$(TOP_BUILD)/synth.v: SYNTH_THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) $(SLICE_LIB_SLOW) \
     $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk
 	@mkdir -p $(@D)
@@ -57,7 +70,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) $(SLICE_LI
 	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(TOP_BUILD)/synth.log | tail -1
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
     flow/top_floorplan.tcl flow/top_setup.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl \
     $(TOP_HOOKS)
 	$(call run_top,floorplan)
@@ -83,3 +96,74 @@ $(TOP_BUILD)/congestion.png: $(TOP_BUILD)/groute.odb flow/top_congestion.tcl
 .PHONY: early-top
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/binner.toml --early $(TOP_BUILD)/place.def
+
+# Clock trees, routing and the finished top, timed at the slow and fast
+# corners from the tree on
+.PHONY: cts-top route-top finish-top gds-top clock-report-top test-clock-report
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png clock-report-top
+gds-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/groute.odb flow/top_cts.tcl $(TOP_SDC_FUNC)
+	$(call run_top,cts)
+	@grep -E "^(worst slack|tns)" $(TOP_BUILD)/cts.log | tail -3
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top_route.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	$(call run_top,route)
+	@grep -E "^(router violations|Design area)" $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top_finish.tcl $(TOP_SDC_FUNC)
+	$(call run_top,finish)
+	@grep -E "^(worst slack|tns)" $(TOP_BUILD)/finish.log | tail -3
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+    $(TOP_BUILD)/reports/clock_arrivals.rpt: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top_image.tcl
+	@$(top_env) IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(abspath $@) \
+	  $(VIEWER_RUN) flow/top_image.tcl > $(TOP_BUILD)/final_image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/final_image.log; exit 1; }
+
+# Clock insertion and skew at the top, by group of clock pins
+CLOCK_REPORT = python3 scripts/clock_report.py --slice-lib slow=$(SLICE_LIB_SLOW) --slice-lib fast=$(SLICE_LIB_FAST)
+
+$(TOP_BUILD)/reports/clock.txt: $(TOP_BUILD)/reports/clock_arrivals.rpt scripts/clock_report.py
+	@$(CLOCK_REPORT) $< > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@ && cat $@
+
+clock-report-top: $(TOP_BUILD)/reports/clock.txt
+
+# The report script must refuse a missing report
+test-clock-report: scripts/clock_report.py
+	@if $(CLOCK_REPORT) $(TOP_BUILD)/reports/no_such_report.rpt > /dev/null 2>&1; then \
+	  echo "clock_report passed without a report"; exit 1; \
+	else echo "clock_report refused a missing report, as it must"; fi
+
+# The stream: the kit's cell layouts and each slice's own GDS in place of
+# their LEF views. The SRAMs have no layout and stay empty, taken by their
+# LEF pins.
+TOP_CELL_GDS := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_GDS) flow/top_gds.py
+	@echo "gds $(TOP)"
+	@$(KLAYOUT_PYTHON) flow/top_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --cells $(TOP_CELL_GDS) --blocks $(SLICE_GDS) \
+	  --allow-empty 'fake(ram|regfile).*' --top $(TOP) $< $@ \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	@tail -2 $(TOP_BUILD)/gds.log
+
+# Sign-off of the assembled design, and its timing alone between layouts
+SIGNOFF_CORES ?= $(TOP_THREADS)
+.PHONY: signoff-top slack-top
+signoff-top: $(TOP_BUILD)/final.gds clock-report-top
+	signoff run signoff/binner.toml -j $(SIGNOFF_CORES)
+
+slack-top: $(TOP_BUILD)/final.odb
+	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/top_slack
+
+# Any script against a saved stage: make run-top SCRIPT=file.tcl [TOP_STAGE=cts]
+TOP_STAGE ?= place
+.PHONY: run-top
+run-top:
+	@$(top_env) TOP_IN_DB=$(TOP_BUILD)/$(TOP_STAGE).odb $(PNR_RUN) $(SCRIPT)
