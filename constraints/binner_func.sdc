@@ -44,6 +44,19 @@ set_load 10 $axi_outputs
 set_load 5 $axil_outputs
 set_load 5 [get_ports {scan_out[*]}]
 
+# Outputs leave with sharp edges for the neighbours beyond them, whose
+# budgets count from the port. The tied outputs (the fixed burst fields, the
+# aligned low address bits and the OKAY responses) never switch and are left
+# out, since their tie cells have no arc to time a slew from.
+set tied_outputs [get_ports {m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wlast
+    m_axi_awaddr[0] m_axi_awaddr[1] m_axi_awaddr[2] m_axi_awaddr[3] m_axi_awaddr[4] m_axi_awaddr[5]
+    s_axil_bresp[*] s_axil_rresp[*]}]
+set tied_names [lmap port $tied_outputs {get_full_name $port}]
+set switching_outputs [lmap port [all_outputs] {
+    expr {[get_full_name $port] in $tied_names ? [continue] : $port}
+}]
+set_max_transition 80 $switching_outputs
+
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
