@@ -48,7 +48,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Shift mode joins the repair at the fast corner. Its input budgets count
 # from the mean arrival over both domains, which the control registers'
-# inputs missed by 4 ps of hold while functional mode met.
+# inputs missed by 4 ps of hold while functional mode met. The margin covers
+# the few picoseconds by which sign-off's extraction reads hold worse.
 set_mode shift
 define_scene shift_fast -mode shift -liberty $::env(TOP_LIBS_FAST)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
@@ -60,7 +61,7 @@ set_mode func
 # the global routes left the coverage engine's products 8 ps short once
 # extracted.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin 5 -hold_margin 15 -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 check_antennas -report_file $reports/route_antenna.rpt
 drt::check_drc -output_file $reports/route_drc.rpt
