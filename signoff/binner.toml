@@ -10,9 +10,11 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# The layout takes a copy of the slice's abstract whose pins can be reached
+# from outside (flow/top_slice_lef.py), cut to the slice's own shapes.
 [[macro]]
 name = "bin_slice"
-lef = "build/bin_slice/views/bin_slice.lef"
+lef = "build/top/bin_slice.lef"
 gds = "build/bin_slice/final.gds"
 lib = { slow = "build/bin_slice/views/bin_slice_slow.lib", fast = "build/bin_slice/views/bin_slice_fast.lib", typical = "build/bin_slice/views/bin_slice_typical.lib" }
 
@@ -31,6 +33,26 @@ model = ["tb/macros/macro_trace_pkg.sv", "tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/macros/fakeram7_256x34.v"]
+
+# Supply bumps: 40 um apart in a checkerboard of VDD and VSS, each fed
+# into the M9 strap of its own net under the pad (the top's power grid)
+[power]
+sources.VDD = [
+    ["M9", 7.0, 22.0], ["M9", 7.0, 102.0], ["M9", 7.0, 182.0], ["M9", 47.0, 62.0], ["M9", 47.0, 142.0],
+    ["M9", 47.0, 222.0], ["M9", 87.0, 22.0], ["M9", 87.0, 102.0], ["M9", 87.0, 182.0], ["M9", 127.0, 62.0],
+    ["M9", 127.0, 142.0], ["M9", 127.0, 222.0], ["M9", 167.0, 22.0], ["M9", 167.0, 102.0], ["M9", 167.0, 182.0],
+    ["M9", 207.0, 62.0], ["M9", 207.0, 142.0], ["M9", 207.0, 222.0], ["M9", 247.0, 22.0], ["M9", 247.0, 102.0],
+    ["M9", 247.0, 182.0], ["M9", 287.0, 62.0], ["M9", 287.0, 142.0], ["M9", 287.0, 222.0], ["M9", 327.0, 22.0],
+    ["M9", 327.0, 102.0], ["M9", 327.0, 182.0],
+]
+sources.VSS = [
+    ["M9", 15.0, 62.0], ["M9", 15.0, 142.0], ["M9", 15.0, 222.0], ["M9", 55.0, 22.0], ["M9", 55.0, 102.0],
+    ["M9", 55.0, 182.0], ["M9", 95.0, 62.0], ["M9", 95.0, 142.0], ["M9", 95.0, 222.0], ["M9", 135.0, 22.0],
+    ["M9", 135.0, 102.0], ["M9", 135.0, 182.0], ["M9", 175.0, 62.0], ["M9", 175.0, 142.0], ["M9", 175.0, 222.0],
+    ["M9", 215.0, 22.0], ["M9", 215.0, 102.0], ["M9", 215.0, 182.0], ["M9", 255.0, 62.0], ["M9", 255.0, 142.0],
+    ["M9", 255.0, 222.0], ["M9", 295.0, 22.0], ["M9", 295.0, 102.0], ["M9", 295.0, 182.0], ["M9", 335.0, 62.0],
+    ["M9", 335.0, 142.0], ["M9", 335.0, 222.0],
+]
 
 [[mode]]
 name = "func"
