@@ -35,3 +35,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
 report_design_area
+
+# Slew and load limits as sign-off reads them, with the held inputs free
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators

@@ -17,8 +17,17 @@ report_worst_slack -min
 # Repair on the global routes, at both corners
 global_route -start_incremental
 repair_design
+
+# Scan enable and test mode are held constant in both modes, so repair passes
+# their buffer trees by, though sign-off still holds those nets to the slew
+# limit. Their cases are lifted while the trees are repaired, with a margin
+# for the detailed routes, and the constraints are read again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement
 global_route -end_incremental
