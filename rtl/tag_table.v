@@ -43,8 +43,9 @@ module tag_table (
     reg [7:0]  closed;
     reg [7:0]  walked;
     reg [7:0]  read_out;
-    reg [39:0] records;
     reg        ready;
+
+    wire [5 * 8 - 1:0] records;
 
     wire [31 * 8 - 1:0] addresses;
     wire [7:0] release_tag;
@@ -82,7 +83,18 @@ module tag_table (
                 end
             end
 
+            // Record count of the closed block, in a register of its own. A
+            // part-select store at the tag's offset comes out of the synthesis
+            // front end as a select with a negative base, which the simulator
+            // reads wrongly for every tag but 0.
+            reg [4:0] record_count;
+            always @(posedge clk) begin
+                if (close & (close_tag == tag))
+                    record_count <= close_records;
+            end
+
             assign addresses[31 * tag +: 31] = address;
+            assign records[5 * tag +: 5] = record_count;
             assign release_tag[tag] = allocated[tag] & closed[tag] & walked[tag] & read_out[tag]
                                     & (pushed == popped) & ~held_tags[tag];
         end
@@ -125,11 +137,6 @@ module tag_table (
             read_out <= read_out_next & ~release_tag;
             ready <= data_done ? ready_following : ready_present;
         end
-    end
-
-    always @(posedge clk) begin
-        if (close)
-            records[5 * close_tag +: 5] <= close_records;
     end
 
     assign alloc_tag = alloc_pointer;
