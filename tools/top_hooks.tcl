@@ -1,0 +1,17 @@
+# Settings of laypnr for the top's stages, sourced after each stage's
+# constraints with top_stage naming the stage
+
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it.
+set top_tree_options {-max_skew 25}
+
+# laypnr's repair_design leaves the nets of ports under case analysis alone
+# unless -case_ports asks for them, and the scan enable is one.
+set top_repair_design_options {-case_ports}
+
+# Repair on extracted wires: repair_routed_timing routes and extracts again
+# after each round, and undoes a round that loses.
+proc top_repair_routed {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
