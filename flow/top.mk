@@ -75,7 +75,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF) $(SLICE_LIB_SL
     $(TOP_HOOKS)
 	$(call run_top,floorplan)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top_place.tcl flow/top_pins.tcl flow/scan_stitch.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top_place.tcl flow/top_pins.tcl flow/scan_stitch.tcl $(TOP_HOOKS)
 	$(call run_top,place)
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/top_groute.tcl
@@ -105,11 +105,11 @@ route-top: $(TOP_BUILD)/route.odb
 finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png clock-report-top
 gds-top: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/groute.odb flow/top_cts.tcl $(TOP_SDC_FUNC)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/groute.odb flow/top_cts.tcl flow/scan_stitch.tcl $(TOP_SDC_FUNC) $(TOP_HOOKS)
 	$(call run_top,cts)
 	@grep -E "^(worst slack|tns)" $(TOP_BUILD)/cts.log | tail -3
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top_route.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top_route.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HOOKS)
 	$(call run_top,route)
 	@grep -E "^(router violations|Design area)" $(TOP_BUILD)/route.log
 

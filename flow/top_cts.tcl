@@ -8,6 +8,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set top_stage cts
+set top_tree_options {}
+set top_repair_design_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
@@ -44,7 +46,7 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # because the two are timed as one synchronous pair.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 25
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$top_tree_options
 
 # Leaf buffers: the buffers that drive register clock pins with no clock
 # gate above them
@@ -243,7 +245,7 @@ estimate_parasitics -placement
 
 # Repair at both corners. Hold keeps a margin over the SRAM inputs, which
 # missed hold by 11 ps with ideal clocks.
-repair_design -case_ports -slew_margin 20
+repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -8,6 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set top_stage place
+set top_repair_design_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
@@ -53,11 +54,10 @@ source [file join [file dirname [info script]] top_pins.tcl]
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 
-# Every port that switches gets a buffer of its own. The enables under case
-# analysis keep their loads unless asked, and the scan enable reaches every
-# flop, so its net is buffered too, with slew in hand.
+# Every port that switches gets a buffer of its own. The scan enable reaches
+# every flop, so its net is buffered too, with slew in hand.
 buffer_ports
-repair_design -case_ports -slew_margin 20
+repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup
 detailed_placement
 check_placement

@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(TOP_DONT_USE)
 set top_stage route
+set top_repair_design_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
@@ -29,7 +30,7 @@ report_worst_slack -min
 
 # Repair on the global routes, at both corners
 global_route -start_incremental
-repair_design -case_ports -slew_margin 20
+repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -56,13 +57,14 @@ read_sdc -mode shift $::env(TOP_SDC_SHIFT)
 set_propagated_clock [all_clocks]
 set_mode func
 
-# Repair on the extracted wires. Each round that changes cells is routed
-# and extracted again, and a round that loses is undone. The estimates of
-# the global routes left the coverage engine's products 8 ps short once
-# extracted.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 15 -extract_args [list -ext_model_file $rules] \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+# Repair on the extracted wires, where the tools give a step that routes
+# and extracts the changes again. The estimates of the global routes left
+# the coverage engine's products 8 ps short once extracted.
+if {[info commands top_repair_routed] ne ""} {
+    top_repair_routed 5 15
+} else {
+    puts "route: the tools give no repair on extracted wires"
+}
 check_antennas -report_file $reports/route_antenna.rpt
 drt::check_drc -output_file $reports/route_drc.rpt
 
