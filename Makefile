@@ -263,6 +263,27 @@ clean-slice:
 -include flow/top.mk
 -include flow/own.mk
 
+# ----------------------------------------------------------------------------
+# Project tests: every bench run on the RTL, and the floorplan check refusing
+# its bad case
+
+.PHONY: test bench
+test: bench test-check-floorplan
+
+bench:
+	tb/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean checkout: the slice first, since the
+# top's run needs the slice's passed run on the same GDS, then the project's
+# own scripts
+
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) signoff-own
+
 .PHONY: help
 help:
 	@echo "synth-slice        synthesis of the slice (synth-slice-768: trial count at 768 tiles)"
