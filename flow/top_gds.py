@@ -1,6 +1,7 @@
 """Stream the finished top: the routed DEF, with the kit's cell layouts and the slices' own GDS in place of their LEF views."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -20,12 +21,17 @@ parser.add_argument("def_file")
 parser.add_argument("gds_file")
 args = parser.parse_args()
 
-# The technology file names its LEF relative to the DEF's folder, so the
-# LEFs are given here with their full paths, or the vias would be lost.
+# The reader takes a relative LEF path from the DEF's folder, and a macro
+# whose LEF it does not find keeps no size, so that every turned instance of
+# it lands off its place. The LEFs are given with their full paths.
+lef_files = [os.path.abspath(path) for path in args.lef]
+missing = [path for path in lef_files if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"no such LEF: {', '.join(missing)}")
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
