@@ -191,6 +191,25 @@ def column_block(rng, geometry, ids, tx):
     return [tile_record(rng, tx, rows[step % len(rows)], ids()) for step in range(16)]
 
 
+def whole_target_record(geometry, prim_id):
+    """A box over every tile row of the target, so it touches every tile of every slice."""
+    return box_record(0, 63, 0, geometry.rows - 1, prim_id)
+
+
+def bank_tiles(rng, geometry, target_slice):
+    """One tile of the slice in each head bank (two share one when the slice has three)."""
+    tiles = []
+    while len(tiles) < 4:
+        tx, ty = rng.randrange(64), rng.randrange(geometry.rows)
+        banks = [geometry.head_bank(*tile) for tile in tiles]
+        if geometry.slice_of(tx, ty) != target_slice or (tx, ty) in tiles:
+            continue
+        if geometry.head_bank(tx, ty) in banks and len(set(banks)) < geometry.tiles_per_slice // 256:
+            continue
+        tiles.append((tx, ty))
+    return tiles
+
+
 def probe(quad, ty, ids, gap=0):
     return Transfer(quad_record(quad, ty, ids()), gap=gap, probe=True)
 
@@ -337,6 +356,12 @@ def case_frame_end(geometry):
     case.add_frame([marker(rng)], "marker alone")
     transfers = [Transfer(tile_record(rng, 63, geometry.rows - 1, ids())), marker(rng, gap=3)]
     case.add_frame(transfers, "one record")
+    transfers = [Transfer(whole_target_record(geometry, ids()))]
+    transfers += plain([tile_record(rng, tx, ty, ids()) for tx, ty in random_tiles(rng, geometry, 26)])
+    transfers.append(Transfer(whole_target_record(geometry, ids())))
+    transfers.append(marker(rng))
+    result = case.add_frame(transfers, "every tile in both buffers, the second time in the last record before the marker")
+    assert len(result.lists) == geometry.tiles and len(result.blocks) == 2
     return case
 
 
@@ -361,7 +386,7 @@ def case_resets(geometry):
 def case_diagonal(geometry):
     rng = random.Random(1007)
     ids = Ids(0x70000)
-    case = Case("diagonal", geometry, "anti-diagonal, main-diagonal and column blocks at frame start and mid-frame")
+    case = Case("diagonal", geometry, "anti-diagonal, main-diagonal, column and one-slice blocks at frame start and mid-frame")
     last_origin = geometry.rows - 16
 
     transfers = []
@@ -392,6 +417,17 @@ def case_diagonal(geometry):
         transfers += plain(column_block(rng, geometry, ids, 4 * (number % 3)))
     transfers.append(marker(rng))
     case.add_frame(transfers, "column blocks, tiles (tx, 4k) of one slice")
+
+    # Four tiles of one slice a block walk in just the 16 cycles of the next block
+    for target_slice in range(4):
+        transfers = []
+        for number in range(48):
+            tiles = bank_tiles(rng, geometry, target_slice)
+            records = [tile_record(rng, *tiles[slot % 4], ids()) for slot in range(16)]
+            rng.shuffle(records)
+            transfers += plain(records)
+        transfers.append(marker(rng))
+        case.add_frame(transfers, f"blocks of four tiles of slice {target_slice}, one in each head bank")
     return case
 
 

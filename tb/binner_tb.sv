@@ -710,20 +710,20 @@ module binner_tb;
 
     task automatic test_frame_end();
         config_t settings = standard_config();
-        int ids [4];
+        int count = frames.size();
         load_registers(settings);
         fork
-            for (int frame = 0; frame < 4; frame++) begin
-                ids[frame] = start_run(frame, settings);
-                send(ids[frame]);
+            for (int frame = 0; frame < count; frame++) begin
+                int id = start_run(frame, settings);
+                send(id);
             end
-            for (int frame = 0; frame < 4; frame++) begin
+            for (int frame = 0; frame < count; frame++) begin
                 wait (runs.size() > frame);
                 wait_complete(frame, FRAME_TIMEOUT);
                 collect_frame_done(frame);
             end
         join
-        expect_reg(REG_BLOCK_COUNT, frames[3].block_count, '1, "BLOCK_COUNT of the last frame");
+        expect_reg(REG_BLOCK_COUNT, frames[count - 1].block_count, '1, "BLOCK_COUNT of the last frame");
     endtask
 
     // A core reset in mid-traffic, then a frame on the same pool with the same tiles
@@ -882,16 +882,20 @@ module binner_tb;
 
     task automatic test_diagonal();
         config_t settings = standard_config();
-        int ids [4];
-        string labels [4] = '{"anti-diagonal at frame start", "main diagonal at frame start",
-                              "diagonals mid-frame", "one column of one slice"};
+        int ids [8];
+        string labels [8] = '{"anti-diagonal at frame start", "main diagonal at frame start",
+                              "diagonals mid-frame", "one column of one slice",
+                              "four tiles of slice 0", "four tiles of slice 1",
+                              "four tiles of slice 2", "four tiles of slice 3"};
+        if (frames.size() != 8)
+            fail($sformatf("diagonal case has %0d frames, the run labels 8", frames.size()));
         load_registers(settings);
-        for (int frame = 0; frame < 4; frame++) begin
+        for (int frame = 0; frame < 8 && frame < frames.size(); frame++) begin
             int id;
             run_frame(frame, settings, id);
             ids[frame] = id;
         end
-        for (int frame = 0; frame < 4; frame++)
+        for (int frame = 0; frame < 8 && frame < frames.size(); frame++)
             check_throughput(ids[frame], labels[frame], 0, 1);
     endtask
 
