@@ -20,7 +20,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 straps stand at half the stock density, because M6 is the one layer on
-# which buses cross the SRAMs.
+# which buses cross the SRAMs. They cross the SRAMs too: left off there, the
+# SRAMs and the spine around them drew their supply through the M5 straps
+# alone and dropped 82 mV (11.7%) at the staging macros.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 20 -offset 17.2 -starts_with POWER
@@ -43,21 +45,4 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} -halo 2
 add_pdn_connect -grid srams -layers {M4 M5}
 
-# M6 over the SRAMs is left free of straps for the buses that cross them. A
-# blockage there while the grid is built cuts the straps, and goes after. The
-# M5 straps over each SRAM reach M6 beyond its edges.
-set block [ord::get_db_block]
-set m6 [[ord::get_db_tech] findLayer M6]
-set crossings {}
-foreach inst [$block getInsts] {
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        lappend crossings [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
 pdngen
-
-foreach obstruction $crossings {
-    odb::dbObstruction_destroy $obstruction
-}
