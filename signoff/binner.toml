@@ -78,14 +78,24 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "each reset pin is sampled by the three plain flops of its own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan flops of a chain, and the reset pins are held"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the four top chains are put in by the layout flow after the floorplan"
+
+# Outputs that the protocol fixes: single 64-byte beats (length 0, size 6,
+# incremental burst, last always set) at 64-byte aligned addresses, and
+# register responses that are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wlast", "m_axi_awaddr[0]", "m_axi_awaddr[1]",
+         "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "s_axil_bresp", "s_axil_rresp"]
+reason = "fixed by the AXI4 use of the write master and the AXI4-Lite register map"
+
+# Registers are 32-bit words, so the two low address bits are not decoded.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "word-aligned register addresses"
