@@ -8,3 +8,4 @@ slice-02,2026-12-23,7cfbaf7,bin_slice,signoff,0.0454,0,0.0115,0,0,5547,18365,fir
 slice-03,2026-12-24,f9946a5,bin_slice,power ir,0.0503,0,0.0085,0,0,5584,,grid as committed in 4ee9cfd; ir 1.15% on the 5.4 um grid and 0.28% on M5 2.16 um and M6 2.7 um with test=random activity; slack from --only slack electrical clocks (run 03)
 slice-04,2026-12-24,4ee9cfd,bin_slice,signoff,0.0485,0,0.0048,0,0,5553,21238,whole sign-off; electrical fails on the scan_en tree (335 ps against 320); ir 0.28% (run 06)
 slice-05,2026-12-24,1b1338a,bin_slice,signoff slack,0.0415,0,0.0137,0,0,5709,,scan_en and test_mode trees repaired with their cases lifted; hold margin 25 ps; slack electrical clocks pass (run 06)
+top-05,2026-12-24,91f05ab,binner,signoff,0.0290,0,0.0148,0,0,54594,38373,first whole sign-off from synthesis; slack clocks routing pass; slices misplaced in the stream (lvs and drc); drop 13.9% at the SRAMs; structure and crossings entries; mutants on RTL (run 06)
