@@ -34,4 +34,4 @@ Design area            5553 um2    5709 um2
 =====================  ==========  ==========
 
 The figures after the fix come from ``--only slack,electrical,clocks`` on the
-new layout. The whole run follows in run 07.
+new layout. The whole run follows in run 08.

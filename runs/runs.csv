@@ -3,9 +3,10 @@ top-01,2026-12-24,9e4ef3b,binner,final,0.0306,0,-0.0108,0,0,5567,,first routed t
 top-02,2026-12-24,9e4ef3b,binner,final,-0.0080,-0.0494,0.0067,0,0,5409,,finishing stage's own extraction; repair on global routes only (run 05)
 top-03,2026-12-24,9e4ef3b,binner,final,0.0184,0,-0.0035,0,0,5442,,repair on extracted wires; sign-off slack and electrical; 3 tied outputs over the slew limit; shift hold (run 05)
 top-04,2026-12-24,9e4ef3b,binner,final,0.0184,0,0.0013,0,0,5478,,shift mode in the routed repair and tied outputs out of the slew limit; slack and electrical pass (run 05)
-slice-01,2026-12-23,210102e,bin_slice,route,0.0381,0,0.0150,0,5,5551,,flow figures after the tree; pins beside the M5 straps left 5 router violations and a short that stopped extraction (run 01)
-slice-02,2026-12-23,7cfbaf7,bin_slice,signoff,0.0454,0,0.0115,0,0,5547,18365,first whole sign-off; layout and timing pass; bench throughput under 95% stopped coverage mutants gatesim power and ir; cells from synthesis (run 02)
-slice-03,2026-12-24,f9946a5,bin_slice,power ir,0.0503,0,0.0085,0,0,5584,,grid as committed in 4ee9cfd; ir 1.15% on the 5.4 um grid and 0.28% on M5 2.16 um and M6 2.7 um with test=random activity; slack from --only slack electrical clocks (run 03)
-slice-04,2026-12-24,4ee9cfd,bin_slice,signoff,0.0485,0,0.0048,0,0,5553,21238,whole sign-off; electrical fails on the scan_en tree (335 ps against 320); ir 0.28% (run 07)
-slice-05,2026-12-24,1b1338a,bin_slice,signoff slack,0.0415,0,0.0137,0,0,5709,,scan_en and test_mode trees repaired with their cases lifted; hold margin 25 ps; slack electrical clocks pass (run 07)
+slice-01,2026-12-23,210102e,bin_slice,route,0.0381,0,0.0150,0,5,2927,,flow figures after the tree; pins beside the M5 straps left 5 router violations and a short that stopped extraction (run 01)
+slice-02,2026-12-23,7cfbaf7,bin_slice,signoff,0.0454,0,0.0115,0,0,2923,18365,first whole sign-off; layout and timing pass; bench throughput under 95% stopped coverage mutants gatesim power and ir; cells from synthesis (run 02)
+slice-03,2026-12-24,f9946a5,bin_slice,power ir,0.0503,0,0.0085,0,0,2960,,grid as committed in 4ee9cfd; ir 1.15% on the 5.4 um grid and 0.28% on M5 2.16 um and M6 2.7 um with test=random activity; slack from --only slack electrical clocks (run 03)
+slice-04,2026-12-24,4ee9cfd,bin_slice,signoff,0.0485,0,0.0048,0,0,2929,21238,whole sign-off; electrical fails on the scan_en tree (335 ps against 320); ir 0.28% (run 06)
+slice-05,2026-12-24,1b1338a,bin_slice,signoff slack,0.0415,0,0.0137,0,0,3085,,scan_en and test_mode trees repaired with their cases lifted; hold margin 25 ps; slack electrical clocks pass (run 06)
 top-05,2026-12-24,91f05ab,binner,signoff,0.0290,0,0.0148,0,0,5799,38373,first whole sign-off from synthesis; slack clocks routing pass; slices misplaced in the stream (lvs and drc); drop 13.9% at the SRAMs; structure and crossings entries; mutants on RTL (run 07)
+slice-06,2026-12-24,5469df4,bin_slice,signoff,0.0415,0,0.0137,0,0,3085,23402,SIGNOFF PASS; layout rebuilt from synthesis at 594b26c (same slice RTL); ir 0.28%; power 62.8 mW; recorded in runs/signoff.csv (run 08)
