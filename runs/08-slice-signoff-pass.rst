@@ -17,9 +17,9 @@ The run was made with ``--record``, and ``runs/signoff.csv`` holds its main
 figures for the record check of later runs.
 
 The macros' clock pins hang on the leaf level of the register tree. On the
-extracted slice they reach their clock 10 to 19 ps after the registers' mean
-at the slow corner (midway between early and late arrival) and up to 10 ps
-after it at the fast corner.
+extracted slice they reach their clock 6 to 20 ps after the registers' mean
+at the slow corner (midway between early and late arrival) and 4 to 13 ps
+after it at the fast corner, as the flow's own timer reads them.
 
 =========================  ============  ============
 Figure                     Run 06        This run
