@@ -42,7 +42,7 @@ for test in $tests; do
     grep '^FIGURE' $log | sed 's/^/            /'
     if [ "$last" = "BENCH PASS" ]; then
         passed=$((passed + 1))
-    elif grep -q "^binner:bench:run/test=$test " tb/pending; then
+    elif [ -f tb/pending ] && grep -q "^binner:bench:run/test=$test " tb/pending; then
         listed=$((listed + 1))
         echo "            listed miss in tb/pending"
     else
