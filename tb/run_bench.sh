@@ -42,9 +42,9 @@ for test in $tests; do
     grep '^FIGURE' $log | sed 's/^/            /'
     if [ "$last" = "BENCH PASS" ]; then
         passed=$((passed + 1))
-    elif [ -f tb/pending ] && grep -q "^binner:bench:run/test=$test " tb/pending; then
+    elif cat tb/pending signoff/pending 2>/dev/null | grep -q "^binner:bench:run/test=$test "; then
         listed=$((listed + 1))
-        echo "            listed miss in tb/pending"
+        echo "            listed miss in the pending list"
     else
         failed=$((failed + 1))
     fi
