@@ -10,3 +10,4 @@ slice-04,2026-12-24,4ee9cfd,bin_slice,signoff,0.0485,0,0.0048,0,0,2929,21238,who
 slice-05,2026-12-24,1b1338a,bin_slice,signoff slack,0.0415,0,0.0137,0,0,3085,,scan_en and test_mode trees repaired with their cases lifted; hold margin 25 ps; slack electrical clocks pass (run 06)
 top-05,2026-12-24,91f05ab,binner,signoff,0.0290,0,0.0148,0,0,5799,38373,first whole sign-off from synthesis; slack clocks routing pass; slices misplaced in the stream (lvs and drc); drop 13.9% at the SRAMs; structure and crossings entries; mutants on RTL (run 07)
 slice-06,2026-12-24,5469df4,bin_slice,signoff,0.0415,0,0.0137,0,0,3085,23402,SIGNOFF PASS; layout rebuilt from synthesis at 594b26c (same slice RTL); ir 0.28%; power 62.8 mW; recorded in runs/signoff.csv (run 08)
+top-06,2026-12-24,6ebeda6,binner,signoff,0.0371,0,0.0145,0,16,5799,37721,whole sign-off on the routed top (RTL a3a702e); all checks pass but ir (12.9% VDD and 4.9% VSS against 2.4%) and drc (16 M4.S.2 markers); levels passes on the signed-off slice; power 289 mW (run 09)

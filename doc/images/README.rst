@@ -9,4 +9,6 @@ Picture                         Made by                                     Layo
 ==============================  ==========================================  ===================
 bin_slice_final.png             ``make route-slice`` (route.png)            run slice-06, the
                                                                             signed-off slice
+binner_final.png                ``make finish-top`` (final.png)             run top-06, the
+                                                                            routed top
 ==============================  ==========================================  ===================
