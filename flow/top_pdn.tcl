@@ -4,10 +4,10 @@
 #
 # Bumps stand on a 40 um array in a checkerboard of VDD and VSS, centred at
 # x = 11 + 40 i (i = 0 to 8) and y = 22 + 40 j (j = 0 to 5). A bump is VDD where
-# i + j is even. Under each bump column runs one M9 strap of each net (VDD 4 um
-# west of the column, VSS 4 um east), so every 16 um pad covers a strap of its
-# own net, and a second pair runs midway between columns. M8 pairs follow the
-# bump rows in the same way.
+# i + j is even. M9 straps alternate VDD and VSS every 5 um, VDD centred at
+# x = 6.2 + 10 k, so every 16 um pad covers two VDD straps and one VSS strap
+# (at x = 11.2 + 40 i) and takes those of its own net. M8 straps follow the
+# bump rows in the same way, VDD centred at y = 17.2 + 10 k.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -25,8 +25,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # alone and dropped 82 mV (11.7%) at the staging macros.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 20 -offset 17.2 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 20 -offset 6.2 -starts_with POWER
+# M8 and M9 carry no signals, so each takes straps of the widest size the
+# rules allow (2 um) at twice the bump pitch. With 1.6 um straps every 20 um
+# the slices' 63 mW each dropped VDD by 13%.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10 -offset 17.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 6.2 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
