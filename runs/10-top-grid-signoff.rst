@@ -26,8 +26,14 @@ commit ``e0d53d2`` and judged whole (57 minutes on six cores)::
 
 The drop itself passed (VDD 1.69%, 11.8 mV at ``u_slice1``; VSS 2.26%,
 15.8 mV at ``u_slice0``), so the two pending rows of run 09 were removed, and
-the remaining failure was those rows alone. The verdict with them removed is
-open on the DRC markers only.
+the remaining failure was those rows alone. A second whole run on the same
+layout with the new pending list (59 minutes) confirmed it, with the record
+check now compared::
+
+    PASS  ir           2 of 2 items passed, 1788 s
+    OPEN  drc          3 of 4 items passed, 3502 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN binner (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
 
 The 16 M4 markers were read from the merged GDS. They lie inside ``u_slice3``
 (R180), at slice coordinates x 119.26 to 119.29 and y 19.8 to 38.3, every

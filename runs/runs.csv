@@ -12,3 +12,4 @@ top-05,2026-12-24,91f05ab,binner,signoff,0.0290,0,0.0148,0,0,5799,38373,first wh
 slice-06,2026-12-24,5469df4,bin_slice,signoff,0.0415,0,0.0137,0,0,3085,23402,SIGNOFF PASS; layout rebuilt from synthesis at 594b26c (same slice RTL); ir 0.28%; power 62.8 mW; recorded in runs/signoff.csv (run 08)
 top-06,2026-12-24,6ebeda6,binner,signoff,0.0371,0,0.0145,0,16,5799,37721,whole sign-off on the routed top (RTL a3a702e); all checks pass but ir (12.9% VDD and 4.9% VSS against 2.4%) and drc (16 M4.S.2 markers); levels passes on the signed-off slice; power 289 mW (run 09)
 top-07,2026-12-24,e0d53d2,binner,signoff,0.0370,0,0.0145,0,16,5772,37759,M8 and M9 straps of 2 um every 10 um and bump points along the straps under each pad: drop 1.7% VDD and 2.3% VSS; all checks pass but 16 DRC markers inside u_slice3 (run 10)
+top-08,2026-12-24,e0d53d2,binner,signoff,0.0370,0,0.0145,0,16,5772,37759,same layout as top-07 with the drop rows off the pending list; SIGNOFF OPEN on the 16 DRC markers inside u_slice3 (run 10)
