@@ -1,7 +1,7 @@
 # Junglefowl-TE binning slice: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 36400
 
 [limits]
 ir_drop_pct = 0.6
@@ -25,3 +25,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 53% utilization (cells, taps and macros over the die, which is the core)
+[[goal]]
+figure = "die_area_um2"
+min = 10550
+max = 10980

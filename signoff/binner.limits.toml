@@ -1,7 +1,7 @@
 # Junglefowl-TE binner, assembled design: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 44200
 
 [limits]
 ir_drop_pct = 2.4
@@ -84,3 +84,8 @@ min = 95
 [[goal]]
 figure = "bench_max_mask_latency_cycles"
 max = 5
+
+# outline from the slices at 53%, the spine, the keep-out and 12 um channels, about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 73000
