@@ -583,10 +583,11 @@ test enable on ``test_mode``, so all gated clocks run in test mode.
 Floorplan
 =========
 
-The die is 342.0 x 244.1 um (1.40:1). A horizontal spine 71.8 um tall runs west to east
-through the middle and holds the top's logic. Two slices sit above it and two below, each
-128.0 x 86.1 um, with a channel of 12 um between the two of a row. The slice's ports lie on its
-spine-facing edge, clustered at the end nearest the die's vertical centre line.
+The die is set by the slices and is about 316 x 226 um (1.40:1), derived in section Die and top
+area. A horizontal spine 55 um tall runs west to east through the middle and holds the top's
+logic. Two slices sit above it and two below, each 126.1 x 85.3 um, with a channel of 12 um
+between the two of a row. The slice's ports lie on its spine-facing edge, clustered at the end
+nearest the die's vertical centre line.
 
 .. list-table::
    :header-rows: 1
@@ -602,22 +603,23 @@ spine-facing edge, clustered at the end nearest the die's vertical centre line.
      - north edge, east end
    * - ``u_slice1``
      - MY
-     - (170.0, 0), south row, east
+     - (168.1, 0), south row, east
      - north edge, west end
    * - ``u_slice2``
      - MX
-     - (0, 158.0), north row, west
+     - (0, 140.4), north row, west
      - south edge, east end
    * - ``u_slice3``
      - R180
-     - (140.0, 158.0), north row, east
+     - (138.1, 140.4), north row, east
      - south edge, west end
 
-The corners follow from the slice outline that the trial placement set (see Slice outline).
-The die keeps the planned 342 x 244 um, so the smaller slices leave a taller spine. The keep-out for the die's thermal and process monitor is
-30 x 30 um at the south-west corner, with no cells and no routing on M1 to M7. It pushes the south
-row 30 um east, while the north row stays flush with the west edge, so a strip about 50 um wide
-remains east of the north row and one about 44 um wide east of the south row.
+The corners follow from the slice outline and the channel (w and h are the slice's width and
+height, and the die is H tall): ``u_slice1`` stands at (30 + w + 12, 0), ``u_slice2`` at
+(0, H - h) and ``u_slice3`` at (w + 12, H - h). The keep-out for the die's thermal and process
+monitor is 30 x 30 um at the south-west corner, with no cells and no routing on M1 to M7. It
+pushes the south row 30 um east, while the north row stays flush with the west edge, so the strip
+east of the north row is 30 um wider than the one east of the south row.
 
 Top placement
 -------------
@@ -814,33 +816,50 @@ design checks the sum on each of the four slices.
 Slice outline
 -------------
 
+Utilization is the area of the standard cells (taps included, fill and decap left out) and the
+macros over the core. The slice's floorplan makes its core the whole outline, so the slice is
+sized on its die, and the target is 53%. The sign-off command's own utilisation figure divides
+by the bounding box of the rows, which leaves out the mask column at the east edge, so it reads
+about 5 points high here and is not the measure of this target. The project's target check uses
+the definition above and holds the final slice to 52 to 54%.
+
 The slice holds four mask macros (8.36 x 33.6 um) and four head macros (8.93 x 42.0 um), 2,624 um2
-in all. Utilisation counts cells, taps and macros over the core. Scan, the clock tree, hold
-buffers at the macros and repair add about 40% to the synthesized cell area, so for 53% in the
-final layout the outline needs
+in all. The first full pass placed 3,038 um2 of cells and 43 um2 of taps beside them, 5,705 um2
+in all, in an outline of 128.0 x 86.1 um (11,023 um2), which is 51.8%. At 53% that area asks for
 
-   area = (1.4 * synthesized cell area + 2,624 um2) / 0.53
+   outline = 5,705 um2 / 0.53 = 10,764 um2
 
-The planned outline of 140 x 94 um (13,160 um2) assumed 22,000 cells at an average of
-0.14 um2. The first synthesis gave 18,225 cells and 2,291 um2 of cells besides the macros, so the
-formula asks for about 11,000 um2. The trial placement, with scan flops, taps and repair, reached
-48.5% in an outline of 128.0 x 86.1 um (11,023 um2), and the tree, hold buffers and the final
-repair are expected to bring it to about 53%. That outline is now the slice's. The run records
-give the measured figures of each layout.
+Two head macros stand in a column on 2.16 um steps, so the outline must be at least 85.2 um
+tall, which gives 316 rows of 0.27 um, 85.32 um. The width is then 10,764 / 85.32 = 126.2 um,
+on whole sites 126.144 um (2,336 sites of 0.054 um), and the outline 126.144 x 85.32 um
+(10,763 um2). The limits hold the slice's die to 10,550 to 10,980 um2, 52% to 54% at that cell
+area, which leaves room for a few percent of change in the cells.
 
 Die and top area
 ----------------
 
-The die was sized from the planned slices. Its height is two slices and the spine,
-2 * 94 + 56 = 244 um, and its width is the keep-out, two slices, a channel and the south-east
-strip, 30 + 140 + 12 + 140 + 20 = 342 um. With the measured slice outline of 128.0 x 86.1 um the
-die stays at 342 x 244 um, so the spine grows to 71.8 um and the strips east of the rows to about
-74 um (north) and 44 um (south). The staging column (33.25 um wide) and the master fill the
-north-east strip and the spine's east end. The top's own area, 83,482 um2 less 44,092 um2 of
-slices and the 900 um2 keep-out, is about 38,500 um2. Its four macros take 4,517 um2 and its
-22,100 cells about 4,500 um2 after growth, so the top is about a quarter full. A smaller die was
-not tried, because the 1.4:1 aspect, the keep-out and the staging column fix most of it, and the
-spare spine gives the 512-bit buses room.
+The die follows from the slices, and the floorplan script computes it from the slice's outline
+(w x h) rather than typing it in. Its width is the longer of the two rows. The north row holds two
+slices, a 12 um channel and the north-east strip, which takes the staging column (33.25 um wide
+after a 2 um gap) and a strip of 16 um for the write master east of it. The south row holds the
+keep-out, two slices and a channel, which is 17 um shorter. The height is two slices and the
+spine, which must hold the queue pair (42 um tall) with room for the buses that run along it
+above and below, so 55 um is taken.
+
+   width = 2 w + 12 + 2 + 33.25 + 16 = 315.54 um
+
+   height = 2 h + 55 = 225.64 um, on whole rows 225.72 um
+
+This makes a die of 315.54 x 225.72 um (71,224 um2) at 1.398:1. The first full pass kept the
+planned die of 342 x 244 um (83,484 um2) around smaller slices, and its top area outside the slices
+and the keep-out was about a quarter full. The limits hold the die to at most 73,000 um2. The
+top's own area is now 71,224 um2 less 43,052 um2 of slices and the 900 um2 keep-out, about
+27,300 um2, for 4,517 um2 of macros and about 6,000 um2 of cells after growth.
+
+The supply bumps follow the die. The points of the drop analysis are generated from the bump
+rule (40 um pitch, a checkerboard of VDD and VSS centred on the die, 16 um pads, three points
+along each M9 strap of the pad's own net under it) and the floorplan's straps, by a script whose
+output sign-off compares with the committed copy.
 
 Cell estimates
 --------------
@@ -858,8 +877,8 @@ Cell estimates
      - 16,000 cells
      - 1,024
    * - limit in the sign-off configuration
-     - 44,000 cells
-     - 32,000 cells
+     - 36,400 cells
+     - 44,200 cells
      - 768 to 1,024 allowed
    * - first synthesis at 1,024 tiles
      - 18,225 cells
@@ -874,8 +893,8 @@ Cell estimates
      - 22,100 cells
      - 1,024
 
-The cells limit is a ceiling at twice the estimate, because synthesis settings alone move a count
-by half. The cells are counted at the first synthesis of each level, ``TILES_PER_SLICE`` is then
+The cells limit is a ceiling at twice the corrected estimate, because synthesis settings alone
+move a count by half. The cells are counted at the first synthesis of each level, ``TILES_PER_SLICE`` is then
 set within its range to come nearest the planned size, and the planned size is corrected from that
 count, never padded or cut. At 1,024 tiles the slice is 3,800 cells under its estimate and at 768
 tiles 8,900 under, so 1,024 stays. The top is 6,100 cells over its estimate, most of it in the

@@ -113,7 +113,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top_route.tcl $(TOP_SDC_FUNC) 
 	$(call run_top,route)
 	@grep -E "^(router violations|Design area)" $(TOP_BUILD)/route.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top_finish.tcl $(TOP_SDC_FUNC)
+# Repair on extracted wires and an incremental route of the touched nets
+.PHONY: eco-top
+eco-top: $(TOP_BUILD)/eco.odb
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top_eco.tcl flow/eco_steps.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+    $(TOP_HOOKS)
+	$(call run_top,eco)
+	@grep -E "^(gap [a-z_]+ [a-z]+:|router violations|worst slack|tns)" $(TOP_BUILD)/eco.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top_finish.tcl $(TOP_SDC_FUNC)
 	$(call run_top,finish)
 	@grep -E "^(worst slack|tns)" $(TOP_BUILD)/finish.log | tail -3
 
@@ -155,9 +164,18 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_GDS) flow/top_gds.py
 
 # Sign-off of the assembled design, and its timing alone between layouts
 SIGNOFF_CORES ?= $(TOP_THREADS)
-.PHONY: signoff-top slack-top
-signoff-top: $(TOP_BUILD)/final.gds clock-report-top
-	signoff run signoff/binner.toml -j $(SIGNOFF_CORES)
+.PHONY: signoff-top slack-top bumps-top
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml clock-report-top
+	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# Supply points of the drop analysis, from the bump rule and the floorplan's
+# M9 straps. Sign-off compares them with the committed copy, which
+# 'make bumps-top' renews after the floorplan changes.
+bumps-top: $(TOP_BUILD)/bumps.toml
+	cp $< signoff/binner_bumps.toml
+
+$(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/floorplan.def scripts/bump_points.py
+	python3 scripts/bump_points.py $< $@
 
 slack-top: $(TOP_BUILD)/final.odb
 	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/top_slack

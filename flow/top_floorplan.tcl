@@ -17,22 +17,37 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # die
-# 6334 sites by 904 rows of 0.054 x 0.27 um give 342.036 x 244.08 um (1.40:1)
-# with nothing lost to snapping. The core fills the die, so the slices of the
-# west column stand flush with its edge.
-set die_width [expr {6334 * 0.054}]
-set die_height [expr {904 * 0.27}]
+#
+# The die follows from the slice master. Its width is the longer row: the
+# north row holds two slices, a channel and the north-east strip with the
+# staging column and the write master beside it, the south row the keep-out,
+# two slices and a channel. Its height is two slices and the spine, which
+# holds the queue pair with room for the wires that run along it. The core
+# fills the die, so the slices of the west column stand flush with its edge.
+set keepout 30.0
+set channel 12.0
+set macro_gap 2.0
+set master_strip 16.0
+set spine 55.0
+set site_width 0.054
+set row_height 0.27
+
+set slice_master [[ord::get_db] findMaster bin_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set staging_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_64x256] getWidth]]
+set north_row [expr {2 * $slice_width + $channel + $macro_gap + $staging_width + $master_strip}]
+set south_row [expr {$keepout + 2 * $slice_width + $channel}]
+set die_width [expr {ceil(max($north_row, $south_row) / $site_width) * $site_width}]
+set die_height [expr {ceil((2 * $slice_height + $spine) / $row_height) * $row_height}]
+puts [format "die %.3f x %.3f um, %.0f um2, aspect %.3f:1" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # slices
-set keepout 30.0
-set channel 12.0
-set slice_master [[ord::get_db] findMaster bin_slice]
-set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
-set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set north_row_y [expr {$die_height - $slice_height}]
 place_macro -macro_name u_slice0 -orientation R0 -location [list $keepout 0]
 place_macro -macro_name u_slice1 -orientation MY \
@@ -62,12 +77,10 @@ proc instances_of {master_name} {
 # adds M2 and M4 to that crossing and holds the write master's own cells.
 set spine_bottom $slice_height
 set spine_top $north_row_y
-set macro_gap 2.0
 set column_lift 20.0
 set read_gap 6.0
 lassign [instances_of fakeram7_64x256] staging_low staging_high
 set staging_height [ord::dbu_to_microns [[$staging_low getMaster] getHeight]]
-set staging_width [ord::dbu_to_microns [[$staging_low getMaster] getWidth]]
 set staging_x [expr {2 * $slice_width + $channel + $macro_gap}]
 set staging_low_y [expr {$spine_bottom + $column_lift}]
 place_macro -macro_name [$staging_low getName] -orientation R180 \

@@ -16,9 +16,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import box_of, read_lef_sizes  # noqa: E402
 
-# Targets. The slice's 53% may move by three points either way, and the
+# Targets. The slice's 53% may move by one point either way, and the
 # top's 1.4:1 by 0.05.
-SLICE_UTILIZATION = (50.0, 56.0)
+SLICE_UTILIZATION = (52.0, 54.0)
 TOP_ASPECT = (1.35, 1.45)
 CHANNEL_MAX_UM = 12.0
 KEEPOUT = (0.0, 0.0, 30.0, 30.0)
@@ -255,20 +255,23 @@ def slvt_share(design, level):
 
 
 def slice_utilization(design, sizes):
-    spans = [(x0, y, x1, y + 0.27) for x0, y, x1 in design.rows]
-    macros = [box_of(p, sizes[m]) for m, p in design.components.values() if p and m in sizes and m.startswith("fake")]
-    if not spans:
-        return ["bin_slice: no rows, so no core"]
-    boxes = spans + macros
-    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
-    area = sum(sizes[m][0] * sizes[m][1] for m, _ in design.components.values() if m in sizes and not UNCOUNTED.match(m))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # The slice's core is its whole outline, so the die is the core. Sign-off's
+    # own figure divides by the rows' bounding box instead, which leaves out the
+    # mask column at the east edge.
+    if len(design.die_points) != 2:
+        return [f"bin_slice: the die is a polygon of {len(design.die_points)} points, not a rectangle"]
+    x0, y0, x1, y1 = design.die()
+    core_area = (x1 - x0) * (y1 - y0)
+    missing = sorted({m for m, _ in design.components.values() if m not in sizes})
+    if missing:
+        return [f"bin_slice: no LEF size for {', '.join(missing[:5])}"]
+    area = sum(sizes[m][0] * sizes[m][1] for m, _ in design.components.values() if not UNCOUNTED.match(m))
     utilization = 100.0 * area / core_area
     low, high = SLICE_UTILIZATION
-    print(f"bin_slice: utilization {utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
-          f"(cells, taps and macros; {low:g} to {high:g}%)")
+    print(f"bin_slice: utilization {utilization:.2f}% of a {x1 - x0:.3f} x {y1 - y0:.3f} um core, {core_area:.0f} um2 "
+          f"(standard cells with taps and macros, {area:.0f} um2; {low:g} to {high:g}%)")
     if not low <= utilization <= high:
-        return [f"bin_slice: utilization {utilization:.1f}%, outside {low:g} to {high:g}%"]
+        return [f"bin_slice: utilization {utilization:.2f}%, outside {low:g} to {high:g}%"]
     return []
 
 

@@ -1,5 +1,5 @@
 # Binner, the assembled design: the top's own logic and four slices
-include = "signoff/binner.limits.toml"
+include = ["signoff/binner.limits.toml", "signoff/binner_bumps.toml"]
 design = "designs/binner.json"
 patience = 3
 # ctrl_clk is clk divided by two, delivered in phase with every second edge
@@ -34,64 +34,11 @@ model = ["tb/macros/macro_trace_pkg.sv", "tb/macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x34"
 model = ["tb/macros/fakeram7_256x34.v"]
 
-# Supply bumps: 40 um apart in a checkerboard of VDD and VSS. Each 16 um pad
-# feeds the M9 straps of its own net under it (two for VDD, one for VSS, the
-# top's power grid), taken at three points along each strap.
-[power]
-sources.VDD = [
-    ["M9", 7.0, 16.0], ["M9", 7.0, 22.0], ["M9", 7.0, 28.0], ["M9", 17.0, 16.0], ["M9", 17.0, 22.0],
-    ["M9", 17.0, 28.0], ["M9", 7.0, 96.0], ["M9", 7.0, 102.0], ["M9", 7.0, 108.0], ["M9", 17.0, 96.0],
-    ["M9", 17.0, 102.0], ["M9", 17.0, 108.0], ["M9", 7.0, 176.0], ["M9", 7.0, 182.0], ["M9", 7.0, 188.0],
-    ["M9", 17.0, 176.0], ["M9", 17.0, 182.0], ["M9", 17.0, 188.0], ["M9", 47.0, 56.0], ["M9", 47.0, 62.0],
-    ["M9", 47.0, 68.0], ["M9", 57.0, 56.0], ["M9", 57.0, 62.0], ["M9", 57.0, 68.0], ["M9", 47.0, 136.0],
-    ["M9", 47.0, 142.0], ["M9", 47.0, 148.0], ["M9", 57.0, 136.0], ["M9", 57.0, 142.0], ["M9", 57.0, 148.0],
-    ["M9", 47.0, 216.0], ["M9", 47.0, 222.0], ["M9", 47.0, 228.0], ["M9", 57.0, 216.0], ["M9", 57.0, 222.0],
-    ["M9", 57.0, 228.0], ["M9", 87.0, 16.0], ["M9", 87.0, 22.0], ["M9", 87.0, 28.0], ["M9", 97.0, 16.0],
-    ["M9", 97.0, 22.0], ["M9", 97.0, 28.0], ["M9", 87.0, 96.0], ["M9", 87.0, 102.0], ["M9", 87.0, 108.0],
-    ["M9", 97.0, 96.0], ["M9", 97.0, 102.0], ["M9", 97.0, 108.0], ["M9", 87.0, 176.0], ["M9", 87.0, 182.0],
-    ["M9", 87.0, 188.0], ["M9", 97.0, 176.0], ["M9", 97.0, 182.0], ["M9", 97.0, 188.0], ["M9", 127.0, 56.0],
-    ["M9", 127.0, 62.0], ["M9", 127.0, 68.0], ["M9", 137.0, 56.0], ["M9", 137.0, 62.0], ["M9", 137.0, 68.0],
-    ["M9", 127.0, 136.0], ["M9", 127.0, 142.0], ["M9", 127.0, 148.0], ["M9", 137.0, 136.0], ["M9", 137.0, 142.0],
-    ["M9", 137.0, 148.0], ["M9", 127.0, 216.0], ["M9", 127.0, 222.0], ["M9", 127.0, 228.0], ["M9", 137.0, 216.0],
-    ["M9", 137.0, 222.0], ["M9", 137.0, 228.0], ["M9", 167.0, 16.0], ["M9", 167.0, 22.0], ["M9", 167.0, 28.0],
-    ["M9", 177.0, 16.0], ["M9", 177.0, 22.0], ["M9", 177.0, 28.0], ["M9", 167.0, 96.0], ["M9", 167.0, 102.0],
-    ["M9", 167.0, 108.0], ["M9", 177.0, 96.0], ["M9", 177.0, 102.0], ["M9", 177.0, 108.0], ["M9", 167.0, 176.0],
-    ["M9", 167.0, 182.0], ["M9", 167.0, 188.0], ["M9", 177.0, 176.0], ["M9", 177.0, 182.0], ["M9", 177.0, 188.0],
-    ["M9", 207.0, 56.0], ["M9", 207.0, 62.0], ["M9", 207.0, 68.0], ["M9", 217.0, 56.0], ["M9", 217.0, 62.0],
-    ["M9", 217.0, 68.0], ["M9", 207.0, 136.0], ["M9", 207.0, 142.0], ["M9", 207.0, 148.0], ["M9", 217.0, 136.0],
-    ["M9", 217.0, 142.0], ["M9", 217.0, 148.0], ["M9", 207.0, 216.0], ["M9", 207.0, 222.0], ["M9", 207.0, 228.0],
-    ["M9", 217.0, 216.0], ["M9", 217.0, 222.0], ["M9", 217.0, 228.0], ["M9", 247.0, 16.0], ["M9", 247.0, 22.0],
-    ["M9", 247.0, 28.0], ["M9", 257.0, 16.0], ["M9", 257.0, 22.0], ["M9", 257.0, 28.0], ["M9", 247.0, 96.0],
-    ["M9", 247.0, 102.0], ["M9", 247.0, 108.0], ["M9", 257.0, 96.0], ["M9", 257.0, 102.0], ["M9", 257.0, 108.0],
-    ["M9", 247.0, 176.0], ["M9", 247.0, 182.0], ["M9", 247.0, 188.0], ["M9", 257.0, 176.0], ["M9", 257.0, 182.0],
-    ["M9", 257.0, 188.0], ["M9", 287.0, 56.0], ["M9", 287.0, 62.0], ["M9", 287.0, 68.0], ["M9", 297.0, 56.0],
-    ["M9", 297.0, 62.0], ["M9", 297.0, 68.0], ["M9", 287.0, 136.0], ["M9", 287.0, 142.0], ["M9", 287.0, 148.0],
-    ["M9", 297.0, 136.0], ["M9", 297.0, 142.0], ["M9", 297.0, 148.0], ["M9", 287.0, 216.0], ["M9", 287.0, 222.0],
-    ["M9", 287.0, 228.0], ["M9", 297.0, 216.0], ["M9", 297.0, 222.0], ["M9", 297.0, 228.0], ["M9", 327.0, 16.0],
-    ["M9", 327.0, 22.0], ["M9", 327.0, 28.0], ["M9", 337.0, 16.0], ["M9", 337.0, 22.0], ["M9", 337.0, 28.0],
-    ["M9", 327.0, 96.0], ["M9", 327.0, 102.0], ["M9", 327.0, 108.0], ["M9", 337.0, 96.0], ["M9", 337.0, 102.0],
-    ["M9", 337.0, 108.0], ["M9", 327.0, 176.0], ["M9", 327.0, 182.0], ["M9", 327.0, 188.0], ["M9", 337.0, 176.0],
-    ["M9", 337.0, 182.0], ["M9", 337.0, 188.0],
-]
-sources.VSS = [
-    ["M9", 12.0, 56.0], ["M9", 12.0, 62.0], ["M9", 12.0, 68.0], ["M9", 12.0, 136.0], ["M9", 12.0, 142.0],
-    ["M9", 12.0, 148.0], ["M9", 12.0, 216.0], ["M9", 12.0, 222.0], ["M9", 12.0, 228.0], ["M9", 52.0, 16.0],
-    ["M9", 52.0, 22.0], ["M9", 52.0, 28.0], ["M9", 52.0, 96.0], ["M9", 52.0, 102.0], ["M9", 52.0, 108.0],
-    ["M9", 52.0, 176.0], ["M9", 52.0, 182.0], ["M9", 52.0, 188.0], ["M9", 92.0, 56.0], ["M9", 92.0, 62.0],
-    ["M9", 92.0, 68.0], ["M9", 92.0, 136.0], ["M9", 92.0, 142.0], ["M9", 92.0, 148.0], ["M9", 92.0, 216.0],
-    ["M9", 92.0, 222.0], ["M9", 92.0, 228.0], ["M9", 132.0, 16.0], ["M9", 132.0, 22.0], ["M9", 132.0, 28.0],
-    ["M9", 132.0, 96.0], ["M9", 132.0, 102.0], ["M9", 132.0, 108.0], ["M9", 132.0, 176.0], ["M9", 132.0, 182.0],
-    ["M9", 132.0, 188.0], ["M9", 172.0, 56.0], ["M9", 172.0, 62.0], ["M9", 172.0, 68.0], ["M9", 172.0, 136.0],
-    ["M9", 172.0, 142.0], ["M9", 172.0, 148.0], ["M9", 172.0, 216.0], ["M9", 172.0, 222.0], ["M9", 172.0, 228.0],
-    ["M9", 212.0, 16.0], ["M9", 212.0, 22.0], ["M9", 212.0, 28.0], ["M9", 212.0, 96.0], ["M9", 212.0, 102.0],
-    ["M9", 212.0, 108.0], ["M9", 212.0, 176.0], ["M9", 212.0, 182.0], ["M9", 212.0, 188.0], ["M9", 252.0, 56.0],
-    ["M9", 252.0, 62.0], ["M9", 252.0, 68.0], ["M9", 252.0, 136.0], ["M9", 252.0, 142.0], ["M9", 252.0, 148.0],
-    ["M9", 252.0, 216.0], ["M9", 252.0, 222.0], ["M9", 252.0, 228.0], ["M9", 292.0, 16.0], ["M9", 292.0, 22.0],
-    ["M9", 292.0, 28.0], ["M9", 292.0, 96.0], ["M9", 292.0, 102.0], ["M9", 292.0, 108.0], ["M9", 292.0, 176.0],
-    ["M9", 292.0, 182.0], ["M9", 292.0, 188.0], ["M9", 332.0, 56.0], ["M9", 332.0, 62.0], ["M9", 332.0, 68.0],
-    ["M9", 332.0, 136.0], ["M9", 332.0, 142.0], ["M9", 332.0, 148.0], ["M9", 332.0, 216.0], ["M9", 332.0, 222.0],
-    ["M9", 332.0, 228.0],
-]
+# Supply bumps: the points come from the bump rule and the top's M9 straps
+# (scripts/bump_points.py), rebuilt with the layout and compared below.
+[[rebuilt]]
+committed = "signoff/binner_bumps.toml"
+built = "build/top/bumps.toml"
 
 [[mode]]
 name = "func"
