@@ -1,0 +1,477 @@
+=================================
+Junglefowl-TE integration notes
+=================================
+
+The binner is delivered as one hard block, ``binner``, in ASAP7. It holds its own logic in a
+horizontal spine and four placed copies of the hardened slice ``bin_slice``, two above the spine
+and two below. It takes primitives on its west edge, writes the binned lists to the L2 fabric on
+its east edge, and is programmed over AXI4-Lite on its north edge. These notes give what the
+engineer who places it in the GPU needs: the outline and pins, what must arrive at each pin, the
+power and routing it assumes, test, and the budgets of the slice ports. The behaviour at the ports
+is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
+
+Every figure below that depends on the layout comes either from a table that a script writes from
+the final databases, or from a named run. The layouts will be built again for a smaller die, about
+310 x 222 um, with a new slice outline. The generated tables then follow the new layouts, and the
+figures taken from runs are replaced by those of the final run.
+
+
+Outline and placement
+=====================
+
+The die is a rectangle of about 1.4:1 whose core fills it, so the slices of the west column stand
+flush with the west edge. The slices stand in two rows with a channel of 12 um between the two of
+a row. The south row starts 30 um from the west edge to leave the keep-out free, while the north
+row stays flush west, so a strip remains east of the north row. That strip and the east end of the
+spine hold the two staging SRAMs, the write master and the register block. Every slice is the same
+master, placed in four orientations so that its port edge faces the spine and its port cluster
+lies near the die's vertical centre line.
+
+.. include:: generated/outline.rst
+
+The keep-out for the die's thermal and process monitor is a square of 30 x 30 um at the
+south-west corner of the die. It holds no cell, no row and no wire on M1 to M7, so the GPU can
+bring the monitor's own wiring in on those layers. The block's M8 and M9 supply straps pass over
+it.
+
+Macros
+------
+
+The block holds 36 SRAMs: two staging macros (fakeram7_64x256) and two entry queue macros
+(fakeram_256x64) in the top, and four mask macros (fakeregfile_128x64) and four head macros
+(fakeram7_256x34) in each slice. The table gives each one in die coordinates, with the lower-left
+corner of its placed outline and its orientation. A slice's macros are taken from the slice's
+own database through the placement and orientation of each copy, so ``u_slice1``, which is
+mirrored (MY), shows its mask macros in MY where the slice has them in R0. The table is written by
+a script from the final databases of the top and the slice.
+
+.. csv-table:: SRAM macros in die coordinates
+   :file: generated/macros.csv
+   :header-rows: 2
+   :widths: 46 18 12 12 12
+
+
+Pins
+====
+
+All signal pins lie on three edges. The primitive link enters on the west edge at the spine, with
+the test ports just north of the keep-out. The AXI4 write master leaves on the east edge beside
+the staging column, and the AXI4-Lite port and the interrupt on the north edge above the register
+block. The clocks and resets enter on the north edge at the channel between ``u_slice2`` and
+``u_slice3``, the one path down to the spine that no slice blocks. The south edge has no signal
+pin. Pins on the west and east edges are on M4 and those on the north edge on M5.
+
+.. include:: generated/pins.rst
+
+
+Clocks
+======
+
+The block has two functional clocks, which the constraints time together as synchronous, and a
+shift clock on the core clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - pin
+     - what integration must deliver
+   * - ``clk``
+     - ``clk``
+     - 0.889 ns (1.125 GHz) in ``func``. The constraints allow 27 ps of setup and 8 ps of hold
+       uncertainty for jitter, and model the pin's driver as BUFx2_ASAP7_75t_R.
+   * - ``ctrl_clk``
+     - ``ctrl_clk``
+     - 1.778 ns, ``clk`` divided by 2 from the same source, with each rising edge in phase with
+       every second rising edge of ``clk`` at the pins. The constraints declare it as generated
+       from the ``clk`` pin with no offset, and the paths between the two domains are single
+       ``clk``-cycle paths without synchronizers. An offset between the two pins therefore comes
+       out of those paths' slack, and must be agreed before the clock controller is placed.
+   * - ``scan_clk``
+     - ``clk``
+     - 10 ns in ``shift``. A clock mux in the top puts the control domain on ``clk`` in test
+       mode, so ``ctrl_clk`` need not run in shift.
+
+The block builds its own trees from the pins. In the final database of run top-08 the mean clock
+arrival at the top's ``clk`` registers is 351.7 ps at SS and 210.4 ps at FF, with 21.8 ps of skew
+at SS. The ``ctrl_clk`` registers arrive 16.6 ps later than the ``clk`` registers at SS. Every
+port budget below counts from the mean arrival at the registers, so the GPU's neighbours see the
+pin budgets as given, and the tree's insertion is the block's own.
+
+
+Resets
+======
+
+``rst_n`` resets the core (top and slices) and ``ctrl_rst_n`` the control domain (register block
+and AXI4-Lite port). Both are active low. Each is asserted asynchronously at the pin and sampled by
+three plain flops in its own domain, so both assertion and release reach the logic on a clock
+edge. The clocks must run while either reset is asserted. The only timing on the pins is a bound
+of 444 ps from each pin to the first synchronizer stage, with no hold requirement.
+
+Each reset must last at least 8 cycles of its own clock: 7.1 ns for ``rst_n`` and 14.2 ns for
+``ctrl_rst_n``. The count covers the first sampling edge, the synchronizer, the top's distribution
+register and the slice port register, as derived in Junglefowl-TE binner, section Minimum lengths.
+The two resets may be asserted together or apart and released in either order. ``rst_n`` is also
+the reset of the AXI4 write port and ``ctrl_rst_n`` that of the AXI4-Lite port, so the L2 fabric
+must reset its side of the write port with ``rst_n``, and the host bridge its side of the register
+port with ``ctrl_rst_n``. Transfers in flight are then abandoned on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - port
+     - during the reset
+     - after release
+   * - ``prim_``
+     - ``prim_ready`` is 0 from the fifth ``clk`` edge after ``rst_n`` falls. Records accepted
+       before then are abandoned with the frame.
+     - ``prim_ready`` stays 0 until every slice has written its heads empty (256 cycles) and
+       INIT_BUSY reads 0. A frame then starts if ENABLE is still 1.
+   * - ``m_axi_``
+     - ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0 from the fifth ``clk``
+       edge. No response is owed after the reset.
+     - ``m_axi_bready`` is 1 from the first cycle out of reset. Nothing is presented before the
+       next frame's first write.
+   * - ``s_axil_``, ``irq``
+     - Under ``rst_n`` alone the port answers as usual and the core's registers read their reset
+       values. Under ``ctrl_rst_n`` the ready and valid outputs and ``irq`` are 0 from the fifth
+       ``ctrl_clk`` edge, and a transfer not yet answered is abandoned.
+     - After ``ctrl_rst_n`` the configuration and ENABLE are 0, so no frame starts until software
+       loads them. A running frame finishes on the core's copy and the status bits survive.
+
+Both resets together act like power-up. Junglefowl-TE interfaces, section Resets, gives the
+cycle-level behaviour that the testbench checks.
+
+
+Port budgets
+============
+
+The budgets are those of the block's constraints in ``func``, counted from the mean clock arrival
+at the registers of the block. Each input is driven in the constraints by BUFx2_ASAP7_75t_R. The
+switching outputs are held to 80 ps of transition at the pin, and the outputs tied by the protocol
+(the burst fields, ``m_axi_awaddr[5:0]``, ``m_axi_wlast`` and the AXI4-Lite responses) never
+switch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 16 16 16
+
+   * - edge
+     - ports
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+     - output load
+   * - west
+     - ``prim_``
+     - ``clk``
+     - 400 ps, 0
+     - 400 ps, 0
+     - 5 fF
+   * - west
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 400 ps, 0
+     - 400 ps, 0
+     - 5 fF
+   * - east
+     - ``m_axi_``
+     - ``clk``
+     - 490 ps, 0
+     - 490 ps, 0
+     - 10 fF
+   * - north
+     - ``s_axil_``, ``irq``
+     - ``ctrl_clk``
+     - 800 ps, 0
+     - 800 ps, 0
+     - 5 fF
+   * - north
+     - ``rst_n``, ``ctrl_rst_n``
+     - none
+     - 444 ps to the synchronizer
+     -
+     -
+
+In ``shift`` every port but the clock and the resets has 2.5 ns of input and output delay against
+``scan_clk``, with 5 fF on every output. The neighbours must therefore deliver each input within
+its budget after their own clock edge, and take each output with the rest of the period.
+
+
+Power
+=====
+
+The block has one supply, VDD and VSS. The grids of the two levels join at the slices' M6 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - layer
+     - direction
+     - slice
+     - top
+   * - M1, M2
+     - rows
+     - rails on every row, 0.018 um
+     - rails on every row, 0.018 um
+   * - M5
+     - vertical
+     - 0.12 um straps, 2.16 um pitch
+     - 0.12 um straps, 5.4 um pitch
+   * - M6
+     - horizontal
+     - 0.288 um straps, 2.7 um pitch, the slice's supply pins
+     - 0.288 um straps, 10.8 um pitch, also over the SRAMs
+   * - M7
+     - vertical
+     - none
+     - 0.544 um straps, 10.8 um pitch, joined to the slices' M6 pins
+   * - M8
+     - horizontal
+     - none
+     - 2 um straps every 5 um, VDD and VSS alternating
+   * - M9
+     - vertical
+     - none
+     - 2 um straps every 5 um, VDD and VSS alternating, the block's supply pins
+
+The slice's straps stand closer than the top's because a slice draws about 6 W/mm2 and keeps only
+0.6% of drop. The SRAMs bring their supply on M4 bars, which the M5 straps cross. The supply pins
+of the block are its M9 straps over the whole height of the die (see the supply rows of the pin
+table), and the GPU feeds them from bumps.
+
+The drop analysis assumed this bump rule: 16 um pads on a 40 um grid in a checkerboard of VDD and
+VSS, with pad centres at x = 11 + 40 i and y = 22 + 40 j and VDD where i + j is even. The M9 straps
+are placed so that every pad covers two straps of VDD and one of VSS, and a pad feeds only the
+straps of its own net, each at three points along the strap under the pad. The points follow from
+the die by this rule, so they are generated again for the new die. If the GPU's bumps lie
+elsewhere, the drop must be analysed again on the GPU's bump map.
+
+The requirements allow 3% of static drop on each rail, and since the drops of the two levels add,
+the slice keeps 0.6% and the top 2.4%. The top takes the larger part because its mesh carries the
+whole die's current down to the slices' M6 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (TT, 0.70 V, workload activity)
+     - one slice
+     - whole block
+     - run
+   * - power
+     - 62.8 mW
+     - 289.4 mW
+     - slice-06, top-08
+   * - current
+     - 90 mA
+     - 413 mA
+     - from the power at 0.70 V
+   * - static drop, limit
+     - 0.6%
+     - 2.4% (top's share)
+     -
+   * - static drop, measured
+     - 0.28%
+     - 1.69% VDD, 2.26% VSS
+     - slice-06, top-08
+
+The power and drop rest on the SRAMs' estimated power (3 mW for each mask and queue macro, 2 mW for
+each head macro and 4.5 mW for each staging macro) and on typical-only SRAM views, so they are
+estimates. Note that the analysis takes its percentages of 0.70 V. The top's 2.26% on VSS is
+15.8 mV, which is 2.5% of the 0.63 V of the slow corner.
+
+
+Routing
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signals
+     - clocks
+   * - slice
+     - M2 to M6
+     - M4 to M6
+   * - top
+     - M2 to M7
+     - M4 to M7
+
+The SRAMs block M1 to M4, so buses cross them on M5 to M7. The slice's abstract blocks M1 to M6
+over its outline, so the top reaches the slice pins on M5 at the slice's port edge and crosses a
+slice only on M7. No signal of the block uses M8 or M9. Those layers carry the block's supply mesh at 2 um
+of every 5 um, so the GPU can route no wire over the block on them. A signal of the GPU must go
+around the block.
+
+
+Test
+====
+
+Scan is full and mux-based, with 16 chains. ``scan_en`` and ``test_mode`` are both 0 in ``func``
+and both 1 in ``shift``. ``test_mode`` opens every clock gate through its test enable and puts the
+control domain on ``clk``. Shift runs at 10 ns on the ``clk`` pin. The chains are stitched by
+location in the layout, so the RTL has none. The kit's scan flops have only an inverted output,
+so a chain inverts at every flop, and the table gives the resulting polarity from ``scan_in`` to
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 34
+
+   * - chains
+     - flops
+     - length
+     - polarity
+   * - 0 to 11
+     - slice s takes chains 3 s to 3 s + 2
+     - 977 each
+     - inverted
+   * - 12 and 13
+     - top, ``clk`` domain
+     - 2,642 each
+     - same
+   * - 14
+     - top, ``clk`` domain
+     - 2,643
+     - inverted
+   * - 15
+     - top, control domain, on a chain of its own
+     - 265
+     - inverted
+
+The control domain's flops take chain 15 alone, because in shift their clock comes through the
+clock mux on a branch of its own, and a chain that changed domain would need a lockup latch. The
+lengths are those of the project's scan shift run on the layouts of runs slice-06 and top-06,
+which shifted a pattern through every chain in 2,707 edges. They follow the stitching, so the final
+run's record gives them for the new layouts.
+
+
+Slice budgets
+=============
+
+Every signal across the slice boundary is registered on both sides, in the top near the crossbar
+and in the slice at its port cluster, so each boundary path runs from flop to flop. The slice's
+constraints give the top 55% of the period and keep 45% for the slice's short hop from its pins
+to its port registers, its clock insertion and the flop. The 27 ps of setup uncertainty comes out
+of the slice's share. The same budgets serve all four copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 8 20 20
+
+   * - group
+     - ports
+     - dir
+     - delay in ``func`` (max, min)
+     - delay in ``shift`` (max, min)
+   * - ``reset``
+     - ``rst_n``
+     - in
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``updates``
+     - ``upd_valid``, ``upd_buffer``, ``upd_index``, ``upd_slot``
+     - in
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``commands``
+     - ``cmd_valid``, ``cmd_op``, ``cmd_buffer``, ``cmd_tag``
+     - in
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``grants``
+     - ``chunk_gnt``, ``chunk_gnt_index``
+     - in
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``word_ready``
+     - ``word_ready``
+     - in
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``status``
+     - ``buffer_free``, ``busy``
+     - out
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``requests``
+     - ``chunk_req``
+     - out
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``words``
+     - ``word_valid``, ``word_data``
+     - out
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``scan_in``
+     - ``scan_in``
+     - in
+     - 489 ps, 0
+     - 2,500 ps, 0
+   * - ``scan_out``
+     - ``scan_out``
+     - out
+     - 489 ps, 0
+     - 2,500 ps, 0
+
+The top's share is the input or output delay itself: 489 ps of the 889 ps period in ``func`` and
+2.5 ns of the 10 ns period in ``shift``. The slice's share is the rest, 400 ps in ``func``.
+
+The flat timing of the assembled design checks the sum. We time the top's and every slice's
+final netlist together with their extracted parasitics, in both modes at SS and FF, and split the
+worst path through each slice pin at the boundary. The reference is the mean clock arrival at that
+slice's registers, measured in the flat design, as the slice's constraints define it.
+
+* For an input, the top's side is the reference plus the input delay, less the arrival at the
+  first cell pin inside the slice (setup), or that arrival less the reference (hold).
+* For an output, the slice's side is the reference plus the period, less the output delay, the
+  uncertainty and the arrival at the slice's output driver (setup), or that arrival less the
+  reference and the hold uncertainty (hold).
+* The other side is the flat slack less this one, so the two add up to the flat slack of the pin.
+
+A positive figure means that the side kept within its share. The table gives the worst pin of each
+group and slice, setup at the worse of the two corners and hold likewise, from ``func`` for the
+functional ports and from ``shift`` for the scan ports.
+
+.. include:: generated/slice_budgets.rst
+
+These figures are from the flat timing of the layouts of runs slice-06 and top-08, and every flat
+slack through a slice pin was positive. Two sides use more than their share, and the other side
+covers them:
+
+* The top's side of the hold check on the ``status`` and ``words`` outputs falls to -12.4 ps
+  (``u_slice3``, ``words``), because the top's capturing registers get their clock later than the
+  slice's mean. The slice's side holds 21.7 ps or more there, so the flat hold slack stays
+  positive.
+* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -160 to -217 ps. The top's
+  own port budget is 2.5 ns as well, so its wire from the die edge to a slice has no share left.
+  The slice's side keeps more than 7 ns, so shift is not at risk, but the slice's shift budget
+  leaves the top nothing for that wire.
+
+The wire cycle of the five-cycle bound, from the crossbar's output registers to each slice's port
+registers, is the ``updates`` group.
+
+
+Estimates and known weaknesses
+==============================
+
+* The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
+  every figure on a path through an SRAM, and the power and drop, are estimates.
+* The DRC run on the merged block found 16 M4 end-of-line spacing markers (37 nm against 40 nm)
+  inside ``u_slice3``, where the slice's own M4 wire ends meet its VIA45 pads (run top-07). They
+  lie in the slice itself, so they need a fix in the slice. The block is not signed off until
+  then.
+* Throughput falls under 95% of the bound when five or more tiles of one block fall in one slice
+  (91.4% at five tiles and 84.7% at eight, seen on the RTL). The bench's workload and diagonal
+  runs spread their tiles and reach 96.3% and above.
+* One mutant of the top (``u_slice0.busy`` stuck at 0) and four of the slice survive the bench.
+* The slice's utilization reads 50.3% in the project's own check and 56.6% in the sign-off's
+  figure, which divides by the rows' box. The target of 53% lies between the two.
+* The die, the slice outline, the bump points and every generated table will change with the
+  layouts for the new die.
