@@ -347,8 +347,9 @@ writes run independently. The write address and write data may arrive in either 
 Address bits [7:2] select the register and bits [1:0] are ignored. A byte lane whose strobe is 0
 keeps the value that the register reads, so in STATUS it clears nothing and in POOL_EXTEND it
 repeats the live limit's byte. Every response is OKAY. An unmapped offset reads 0 and ignores
-writes, and unused bits read 0. A write has taken effect when its response is presented, so a read
-accepted after the response returns the new value.
+writes, a write to a read-only register or field is ignored, and unused bits read 0. A write has
+taken effect when its response is presented, so a read accepted after the response returns the
+new value.
 
 Registers
 ---------
@@ -675,13 +676,24 @@ cycles, and a set in either cycle leaves the bit set, so no event is lost to a c
 clear POOL_EMPTY is set again as soon as a request waits on an empty pool. An error response that
 meets its WRITE_ERROR clear finds the bit at 1 and leaves the earlier capture in place.
 
+Two clears never meet, because the port finishes one write before it accepts the next, and the
+levels of two writes are at least one ``ctrl_clk`` cycle apart. Each clear therefore acts once and
+in order: two writes that clear one bit clear it twice, and a set between them is cleared by the
+second. A write with several bits set clears them all in the same ``clk`` cycle, and the set-wins
+rule applies to each bit on its own.
+
 Register writes during a frame
 ------------------------------
 
 The base registers, POOL_BASE and POOL_LIMIT are stored at once and used at the next frame's
-start, so the running frame keeps its copy. Software loads the next frame's values while a frame
-runs or while ENABLE is 0. A write in the idle gap with ENABLE set may meet the next frame's
-start, and that frame then takes the old or the new value. Clearing ENABLE during a frame stops
+start, so the running frame keeps its copy. While the core is idle its copy follows the registers,
+and it holds from the rising edge of ``clk`` that starts a frame, the first edge at which the core
+is idle, ENABLE is 1 and ``prim_valid`` is 1. A write whose response is presented before that edge
+is in the frame's copy, and one whose response is presented at that edge or later is kept for the
+next frame. Each register is taken on its own, so a write in the idle gap with ENABLE set can give
+the frame a new BLOCK_BASE_LO with an old BLOCK_BASE_HI. Software therefore loads the next frame's
+values while a frame runs or while ENABLE is 0. A write that clears ENABLE in the idle gap either
+stops the start or comes too late for it, with the same rule. Clearing ENABLE during a frame stops
 only the next start. IRQ_ENABLE acts on ``irq`` from the next ``ctrl_clk`` cycle. STATUS clears
 and POOL_EXTEND act at once as above. A read and a write of one register at the same time give the
 read the old or the new value, in either order.
@@ -753,6 +765,9 @@ abandoned with its response. A write accepted just before may or may not have re
 or the core, so software reads STATUS again after a control reset. The configuration registers and
 ENABLE return to 0, so no new frame starts, and the clears and extensions toward the core stay 0.
 A running frame continues on the core's copy and ends with FRAME_DONE, which the status bits keep.
+A control reset that meets a frame's start either clears ENABLE before the start edge, so the
+frame does not start, or finds the frame started on the values loaded before the reset. No frame
+starts on the registers' reset values.
 
 An access presented in the first ``ctrl_clk`` cycle after release waits, because the synchronizer
 keeps the domain in reset for the next three ``ctrl_clk`` edges (four when the release meets an
