@@ -15,3 +15,7 @@ proc top_repair_routed {setup_margin hold_margin} {
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
+
+# The ECO keeps every cell that it does not change where it stands, so
+# repair_timing moves none.
+set eco_repair_options {-skip_cell_moves -skip_placing_again}
