@@ -152,7 +152,15 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice_route.tcl
 	$(call slice_stage,route,FLOW_IN_DB=$< $(slice_corners))
 	@grep -E "^(router violations|Design area)" $(SLICE_BUILD)/route.log
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb flow/slice_finish.tcl
+# Repair on extracted wires and an incremental route of the touched nets
+.PHONY: eco-slice
+eco-slice: $(SLICE_BUILD)/eco.odb
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/slice_eco.tcl flow/eco_steps.tcl
+	$(call slice_stage,eco,FLOW_IN_DB=$< $(slice_corners))
+	@grep -E "^(gap [a-z_]+ [a-z]+:|router violations|worst slack|tns)" $(SLICE_BUILD)/eco.log
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/slice_finish.tcl
 	$(call slice_stage,finish,FLOW_IN_DB=$< $(slice_corners))
 	@grep -E "^(Design area|worst slack|tns)" $(SLICE_BUILD)/finish.log | tail -4
 

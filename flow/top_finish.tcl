@@ -2,7 +2,7 @@
 # parasitics, and the reports of timing and clock arrival at both corners
 
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $::env(TOP_OUT)/route.odb
+read_db $::env(TOP_OUT)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

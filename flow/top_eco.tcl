@@ -1,0 +1,86 @@
+# Top ECO on the routed database: repair on extracted wires at both corners
+# and in shift mode, and an incremental route of the nets it touched
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $::env(TOP_OUT)/route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set top_stage eco
+set top_repair_design_options {}
+set eco_repair_options {}
+foreach hook $::env(TOP_HOOKS) {
+    source $hook
+}
+set eco_corners {slow fast}
+source [file join [file dirname [info script]] eco_steps.tcl]
+set reports $::env(TOP_OUT)/reports
+file mkdir $reports
+
+proc read_constraints {} {
+    set_mode func
+    read_sdc -mode func $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Estimates against extraction, in functional mode
+set placement_slacks [estimated_slacks -placement]
+set global_route_slacks [estimated_slacks -global_routing]
+extract_corners $::env(TOP_OUT)/eco_routed.spef
+set extracted_slacks [endpoint_slacks]
+report_gap placement $placement_slacks $extracted_slacks
+report_gap global_route $global_route_slacks $extracted_slacks
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Shift mode joins the hold repair at the fast corner, as in the route stage
+set_mode shift
+define_scene shift_fast -mode shift -liberty $::env(TOP_LIBS_FAST)
+read_sdc -mode shift $::env(TOP_SDC_SHIFT)
+set_propagated_clock [all_clocks]
+read_spef -corner shift_fast $::env(TOP_OUT)/eco_routed.spef
+set_mode func
+lappend eco_corners shift_fast
+
+# Repair on the extracted wires
+#
+# Nets that the repair changes are priced from their global routes until
+# the next extraction.
+record_layout
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
+repair_timing -setup -setup_margin 3 {*}$eco_repair_options
+repair_timing -hold -hold_margin 3 {*}$eco_repair_options
+legalize_changed
+destroy_touched_wires
+global_route -end_incremental
+
+# Incremental route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+drt::check_drc -output_file $reports/eco_drc.rpt
+write_db $::env(TOP_OUT)/eco.odb
+write_def $::env(TOP_OUT)/eco.def
+
+# Reports on a fresh extraction
+extract_corners $::env(TOP_OUT)/eco.spef
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_checks -path_delay min -scenes shift_fast -format slack_only
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+set drc_report [open $reports/eco_drc.rpt]
+puts "router violations [regexp -all {violation type:} [read $drc_report]]"
+close $drc_report
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
