@@ -105,12 +105,12 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair at both corners. Hold keeps a margin of 25 ps: the extracted slice
-# reads up to 10 ps less than these estimates at the fast corner, and the
-# top's flat timing reads a few picoseconds less again inside the slice.
+# Repair at both corners. Hold keeps a margin of 10 ps, which covers the
+# gap between the estimates and the extracted wires at nine in ten of the
+# worst hold ends. The ECO stage mends the others on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 save_stage cts

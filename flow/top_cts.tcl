@@ -243,11 +243,12 @@ for {set step 1} {$step <= 8} {incr step} {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair at both corners. Hold keeps a margin over the SRAM inputs, which
-# missed hold by 11 ps with ideal clocks.
+# Repair at both corners. Hold keeps a margin of 6 ps, the largest gap
+# between the estimates and the extracted wires at the top's worst hold
+# ends. The ECO stage mends what is left on extracted wires.
 repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement
 

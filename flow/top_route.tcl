@@ -32,7 +32,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -49,8 +49,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Shift mode joins the repair at the fast corner. Its input budgets count
 # from the mean arrival over both domains, which the control registers'
-# inputs missed by 4 ps of hold while functional mode met. The margin covers
-# the few picoseconds by which sign-off's extraction reads hold worse.
+# inputs missed by 4 ps of hold while functional mode met.
 set_mode shift
 define_scene shift_fast -mode shift -liberty $::env(TOP_LIBS_FAST)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
@@ -61,7 +60,7 @@ set_mode func
 # and extracts the changes again. The estimates of the global routes left
 # the coverage engine's products 8 ps short once extracted.
 if {[info commands top_repair_routed] ne ""} {
-    top_repair_routed 5 15
+    top_repair_routed 5 3
 } else {
     puts "route: the tools give no repair on extracted wires"
 }
