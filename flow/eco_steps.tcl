@@ -2,10 +2,9 @@
 
 # Extraction as sign-off runs it
 #
-# The technology LEF gives the cuts no resistance, so the flow's own
-# extraction left every via out. Sign-off sets them before it extracts, and
-# so do we. The values stay in the saved database, so the finishing stage's
-# parasitics and the slice's timing views include them too.
+# The technology LEF gives the cuts no resistance. Sign-off sets them on its
+# copy of the database before it extracts, and so do we. They stay in the
+# saved database.
 set tech [ord::get_db_tech]
 foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [$tech findLayer $layer] setResistance $ohms
