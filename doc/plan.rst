@@ -357,14 +357,41 @@ A block holds up to 16 records in slots 0 to 15, in order of acceptance. It gets
 block number n, counted from 0 in each frame, and a mask buffer b = n mod 2. Its address is
 BLOCK_BASE + 512 n. A block starts when its first record enters the gatherer, which needs only a
 free tag. Its records are accepted at once, and each waits at the step register, before its first
-coverage step, until every slice that its bounding box can reach has ended the walk of block
-n - 2, which used the same buffer. The top reads this from its own registered copies of the
-slices' ``buffer_free``. The block's first record also waits until block n - 2 has closed, and
-its last record waits until that walk has ended in all four slices, so the block's close never
-meets it. No update reaches a buffer that is still being walked, and the update path after the
-coverage result register still never stalls. Holding a record at the step register rather than
-at the input saves the front end's four cycles at each turn of a buffer, which the bound of 16
-cycles for a block of 16 one-step records needs.
+coverage step, until every slice that its bounding box can reach has read the whole buffer for
+the walk of block n - 2, which used the same buffer. The block's first record also waits until
+block n - 2 has closed, and its last record waits until that walk has ended, with its words gone,
+in all four slices, so the block's close never meets it. No update reaches a tile that a walk has
+still to read, and the update path after the coverage result register still never stalls.
+Holding a record at the step register rather than at the input saves the front end's four cycles
+at each turn of a buffer, which the bound of 16 cycles for a block of 16 one-step records needs.
+
+Each slice reports both states of each buffer in ``buffer_free``, and the top reads them from its
+own registered copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bit
+     - 1 when
+   * - b + 2 (read)
+     - no walk of buffer b is pending, and the walk of b, if one runs, has no tile left to issue,
+       none waiting for a retry and none in its stages that can still become one
+   * - b (ended)
+     - no walk of buffer b is pending or running, and none of its words is left in the slice
+
+Neither bit looks at the touched bits, because the next block's updates can reach the buffer
+before the walk's words have left. The top holds each state of a slice, once seen after the
+close has settled, until the buffer's next close. A record waits for the read bit of the slices
+it can reach, and the last record of a block and the tag table wait for the ended bit of all four.
+
+The read bit sets in the cycle the walk's last tile leaves stage 2 (the head and mask data
+register). The top's copy follows two cycles later, and a record released then reaches the
+slice's touched bits four cycles after that and the mask macro two cycles later. By then the
+walk has stopped its finders, so a new touched bit is never taken into the old walk, and the
+walk's last mask read lies at least seven cycles before the new block's first mask write. A tile
+that finds no reserve chunk keeps the read bit clear until it has been issued again, because it
+reads its mask again.
 
 A block closes after 16 records, or when the frame-end marker arrives while the open block is not
 empty. In memory it takes 512 bytes, with record slot i at the block address + 32 i. Its data goes
@@ -378,11 +405,19 @@ word with that tag remains in the merge or the queue. Tags are
 taken and freed in turn, 0 to 7 and then 0 again, and the tag table holds each block's address for
 the master, which formats entries with it.
 
-Blocks n and n + 2 share a buffer. Block n + 2's records reach the buffer only after block n's
-walk has ended in the slices they touch, and its close only after that walk has ended everywhere,
-so a block never closes into a buffer that is still being walked. Block n + 1 can close while block n
-is still walked, and the slice then keeps its close pending (at most one) and starts that walk
-once block n's head write-backs are done.
+Blocks n and n + 2 share a buffer. Block n + 2's records reach the buffer once block n's walk has
+read it in the slices they touch, while that walk may still write back its last heads and hold
+its last words. Its close comes only after that walk has ended everywhere, so a block never closes
+into a buffer that is still being walked. Block n + 1 can close while block n is still walked, and
+the slice then keeps its close pending (at most one) and starts that walk once block n's head
+write-backs are done.
+
+For example, with blocks of 16 one-tile records whose eight tiles all lie in one slice, the last
+result of block n comes at cycle L and the slice captures its close at L + 3. The walk issues its
+first tile at L + 4 and, with the tiles spread over the head banks, its eighth at L + 11, which
+leaves stage 2 at L + 13. The top's copy shows the buffer read at L + 15, in time for block
+n + 2's first coverage step at L + 16. When records waited for the ended bit, block n + 2 waited
+for the write-backs and the words as well, and its first step came at L + 22.
 
 
 Lists and the walk
@@ -398,14 +433,38 @@ word a tile:
   new-chunk word with new chunk c and previous chunk equal to the old head chunk, or 0 when the
   head was not valid. The head becomes valid with fill 1 and chunk c.
 
+The walker issues one tile a cycle from its four finders, one a head bank. A tile's head and
+mask are read in the cycle after its issue (stage 1), and its word and new head are formed in the
+next (stage 2), and the head pins write it back one cycle later. A bank is therefore blocked for
+the two cycles in which its tiles of the last two issues are written back. The walker issues
+from the bank it issued last while that bank has a candidate and is not blocked, and otherwise
+from the next bank in turn. Two reads in a row keep a bank that holds most of a walk's tiles at
+half the rate, where alternating would give it a third.
+
+A close that finds the walker idle starts the walk in the cycle the port register shows it. The
+finders take their first candidates in that cycle, from the closed buffer's touched bits, so the
+first tile is issued one cycle later and its mask is read three cycles after the close was
+captured, one cycle after the last update's write.
+
 The walker writes each head back to its bank and never starts a walk before the previous walk's
-write-backs are done, so it never reads a stale head. A stall for lack of a reserve chunk or of
-``word_ready`` loses nothing. A tile's entries appear in its list in block order, since each slice
-walks its blocks in order, and each chunk behind the head chunk is full.
+write-backs are done, so it never reads a stale head. Within one walk every tile is issued once,
+except for a retry, which leaves its head unwritten, so no head read meets a write-back of the
+same tile. A stall for lack of a reserve chunk or of ``word_ready`` loses nothing. A tile's
+entries appear in its list in block order, since each slice walks its blocks in order, and each
+chunk behind the head chunk is full.
+
+A buffer can take the next block's updates while its walk still writes back its last heads and
+its words wait in the slice, as section Blocks and tags describes. The write-backs go to the head
+banks, which no update touches, and the words keep the walk's tag, which stays taken until the
+ended bit has been seen in all four slices and the words have left the merge and the queue.
 
 Each slice keeps up to four granted chunks in reserve. At START it asks for four, and each chunk
 it takes makes one new request, so its reserve plus the requests still owed never exceeds four. At
 FLUSH it drops the chunks it holds, forgets its requests and ignores grants until the next START.
+A chunk taken in stage 2 is replaced four cycles later: the request register of the slice, the
+allocator's request register, its grant register and the slice's port register. The allocator
+serves a request from its request register in the same cycle, so four chunks in reserve keep a
+walk of new heads at one tile a cycle.
 
 
 Chunk allocator

@@ -18,7 +18,7 @@ module bin_slice (
     input  wire [1:0]  cmd_op,
     input  wire        cmd_buffer,
     input  wire [2:0]  cmd_tag,
-    output reg  [1:0]  buffer_free,
+    output reg  [3:0]  buffer_free,
     output reg         busy,
     output wire        chunk_req,
     input  wire        chunk_gnt,
@@ -88,7 +88,6 @@ module bin_slice (
     wire             walk_buffer;
     wire [TILES - 1:0] walk_bits;
     wire [TILES - 1:0] clear_bits;
-    wire [1:0]       touched_any;
 
     slice_touched u_touched (
         .clk         (clk),
@@ -99,8 +98,7 @@ module bin_slice (
         .first_touch (first_touch),
         .walk_buffer (walk_buffer),
         .walk_bits   (walk_bits),
-        .clear_bits  (clear_bits),
-        .touched_any (touched_any)
+        .clear_bits  (clear_bits)
     );
 
     // Update path to the mask write pins
@@ -176,6 +174,7 @@ module bin_slice (
     wire        push_buffer;
     wire        init_active;
     wire [1:0]  walker_busy;
+    wire [1:0]  walker_unread;
     wire        walker_flush_busy;
 
     slice_walker u_walker (
@@ -186,7 +185,7 @@ module bin_slice (
         .close_buffer      (port_cmd_buffer),
         .close_tag         (port_cmd_tag),
         .flush_valid       (flush),
-        .walk_buffer       (walk_buffer),
+        .walk_select       (walk_buffer),
         .walk_bits         (walk_bits),
         .clear_bits        (clear_bits),
         .mask_ren          (mask_ren),
@@ -204,6 +203,7 @@ module bin_slice (
         .push_buffer       (push_buffer),
         .init_active       (init_active),
         .buffer_busy       (walker_busy),
+        .buffer_unread     (walker_unread),
         .flush_busy        (walker_flush_busy)
     );
 
@@ -228,15 +228,19 @@ module bin_slice (
     );
 
     // Buffer and busy status
-    wire [1:0] port_update_buffer = {2{port_upd_valid}} & {port_upd_buffer, ~port_upd_buffer};
+    // Bits 3:2 open a buffer to the next block's updates once its walk has read
+    // every tile, and bits 1:0 free it for the next close and its tag once the
+    // walk has ended and its words have left. Neither looks at the touched bits,
+    // because the next block's updates may reach them before the words leave.
     wire [1:0] port_close_buffer = {2{close}} & {port_cmd_buffer, ~port_cmd_buffer};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            buffer_free <= 2'b11;
+            buffer_free <= 4'b1111;
             busy <= 1'b1;
         end else begin
-            buffer_free <= ~(touched_any | walker_busy | output_walk_words | port_update_buffer | port_close_buffer);
+            buffer_free[3:2] <= ~(walker_unread | port_close_buffer);
+            buffer_free[1:0] <= ~(walker_busy | output_walk_words | port_close_buffer);
             busy <= init_active | walker_flush_busy | output_flush_words | flush;
         end
     end

@@ -125,6 +125,7 @@ module binner (
     wire         flush_request;
     wire [1:0]   buffer_closed;
     wire [7:0]   slice_ok;
+    wire [7:0]   slice_open;
     wire [1:0]   buffer_claim;
     wire         walk_done;
     wire [2:0]   walk_done_tag;
@@ -223,6 +224,7 @@ module binner (
     wire [3:0]   cmd_buffer;
     wire [11:0]  cmd_tag;
     wire [7:0]   slice_buffer_free;
+    wire [7:0]   slice_buffer_open;
     wire [3:0]   slice_busy;
     wire [3:0]   chunk_req;
     wire [3:0]   chunk_gnt;
@@ -299,12 +301,14 @@ module binner (
         .frame_end         (frame_end),
         .flush_request     (flush_request),
         .slice_buffer_free (slice_buffer_free),
+        .slice_buffer_open (slice_buffer_open),
         .slice_busy        (slice_busy),
         .close_next        (close_next),
         .close_next_tag    (close_next_tag),
         .close_next_buffer (close_next_buffer),
         .buffer_closed     (buffer_closed),
         .slice_ok          (slice_ok),
+        .slice_open        (slice_open),
         .buffer_claim      (buffer_claim),
         .walk_done         (walk_done),
         .walk_done_tag     (walk_done_tag),
@@ -405,6 +409,7 @@ module binner (
         .pipe_active     (pipe_active),
         .buffer_closed   (buffer_closed),
         .slice_ok        (slice_ok),
+        .slice_open      (slice_open),
         .buffer_claim    (buffer_claim),
         .result_valid    (result_valid),
         .result_last     (result_last),
@@ -603,7 +608,7 @@ module binner (
         .cmd_op          (cmd_op[1:0]),
         .cmd_buffer      (cmd_buffer[0]),
         .cmd_tag         (cmd_tag[2:0]),
-        .buffer_free     (slice_buffer_free[1:0]),
+        .buffer_free     ({slice_buffer_open[1:0], slice_buffer_free[1:0]}),
         .busy            (slice_busy[0]),
         .chunk_req       (chunk_req[0]),
         .chunk_gnt       (chunk_gnt[0]),
@@ -628,7 +633,7 @@ module binner (
         .cmd_op          (cmd_op[3:2]),
         .cmd_buffer      (cmd_buffer[1]),
         .cmd_tag         (cmd_tag[5:3]),
-        .buffer_free     (slice_buffer_free[3:2]),
+        .buffer_free     ({slice_buffer_open[3:2], slice_buffer_free[3:2]}),
         .busy            (slice_busy[1]),
         .chunk_req       (chunk_req[1]),
         .chunk_gnt       (chunk_gnt[1]),
@@ -653,7 +658,7 @@ module binner (
         .cmd_op          (cmd_op[5:4]),
         .cmd_buffer      (cmd_buffer[2]),
         .cmd_tag         (cmd_tag[8:6]),
-        .buffer_free     (slice_buffer_free[5:4]),
+        .buffer_free     ({slice_buffer_open[5:4], slice_buffer_free[5:4]}),
         .busy            (slice_busy[2]),
         .chunk_req       (chunk_req[2]),
         .chunk_gnt       (chunk_gnt[2]),
@@ -678,7 +683,7 @@ module binner (
         .cmd_op          (cmd_op[7:6]),
         .cmd_buffer      (cmd_buffer[3]),
         .cmd_tag         (cmd_tag[11:9]),
-        .buffer_free     (slice_buffer_free[7:6]),
+        .buffer_free     ({slice_buffer_open[7:6], slice_buffer_free[7:6]}),
         .busy            (slice_busy[3]),
         .chunk_req       (chunk_req[3]),
         .chunk_gnt       (chunk_gnt[3]),

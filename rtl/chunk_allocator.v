@@ -26,12 +26,13 @@ module chunk_allocator (
     reg [11:0] pending;
     reg [1:0]  last_served;
 
-    // Slices with requests waiting
+    // Slices with requests waiting. A request in its register is served in the
+    // same cycle, which keeps a slice's chunk round trip at four cycles.
     wire [3:0] waiting;
     genvar slice;
     generate
         for (slice = 0; slice < 4; slice = slice + 1) begin : waiting_slice
-            assign waiting[slice] = pending[3 * slice +: 3] != 3'd0;
+            assign waiting[slice] = (pending[3 * slice +: 3] != 3'd0) | request[slice];
         end
     endgenerate
 

@@ -3,8 +3,8 @@
 // the edge values at its corner, and the step register then walks the bounding
 // box one quad row a cycle, adding 128 A per quad and 32 B per row. A record with
 // several steps holds the step register and stalls the stages above it, and so
-// does a record whose tiles lie in a slice that still walks the block's mask
-// buffer. The result register never stalls.
+// does a record whose tiles lie in a slice that still reads the block's mask
+// buffer for a walk. The result register never stalls.
 `include "binner_config.vh"
 
 module coverage_engine (
@@ -29,6 +29,7 @@ module coverage_engine (
     // of 2 bits each, and the buffer a block's first step takes
     input  wire [1:0]   buffer_closed,
     input  wire [7:0]   slice_ok,
+    input  wire [7:0]   slice_open,
     output wire [1:0]   buffer_claim,
 
     // coverage result (cycle 0)
@@ -376,8 +377,8 @@ module coverage_engine (
     assign st_last = st_final_step & !st_hold;
 
     // Buffer check. A record waits in the step register before its first step
-    // until every slice its box can touch has ended the walk of the buffer's
-    // previous block, so no update reaches a slice for a buffer that is not free.
+    // until every slice its box can touch has read the whole buffer for the walk
+    // of its previous block, so no update reaches a tile that walk has to read.
     // The first record of a block (slot 0) also waits until that previous block
     // has closed, and claims the buffer. The last record waits for the walk to end
     // in all four slices, so that the block's close never meets the previous walk.
@@ -387,18 +388,24 @@ module coverage_engine (
         input       last;
         input       closed;
         input [3:0] ok;
+        input [3:0] open;
         begin
-            record_ok = (!opens | closed) & !(|(slices & ~ok)) & (!last | (&ok));
+            record_ok = (!opens | closed) & !(|(slices & ~open)) & (!last | (&ok));
         end
     endfunction
 
     wire [3:0] buffer0_ok;
     wire [3:0] buffer1_ok;
+    wire [3:0] buffer0_open;
+    wire [3:0] buffer1_open;
 
     assign buffer0_ok = {slice_ok[6], slice_ok[4], slice_ok[2], slice_ok[0]};
     assign buffer1_ok = {slice_ok[7], slice_ok[5], slice_ok[3], slice_ok[1]};
+    assign buffer0_open = {slice_open[6], slice_open[4], slice_open[2], slice_open[0]};
+    assign buffer1_open = {slice_open[7], slice_open[5], slice_open[3], slice_open[1]};
     assign st_hold = st_check & !record_ok(st_opens, st_slices, st_block_last, buffer_closed[st_buffer],
-                                           st_buffer ? buffer1_ok : buffer0_ok);
+                                           st_buffer ? buffer1_ok : buffer0_ok,
+                                           st_buffer ? buffer1_open : buffer0_open);
     assign buffer_claim = {2{st_check & st_opens & !st_hold}} & {st_buffer, !st_buffer};
 
     always @(posedge clk) begin
@@ -481,7 +488,8 @@ module coverage_engine (
     assign empty_d = st_load ? s2_empty : st_empty;
     assign final_d = st_hold ? st_final_quad & st_final_row : final_quad_d & final_row_d;
     assign s2_record_ok = record_ok(s2_opens, s2_slices, s2_last, buffer_closed[s2_buffer],
-                                    s2_buffer ? buffer1_ok : buffer0_ok);
+                                    s2_buffer ? buffer1_ok : buffer0_ok,
+                                    s2_buffer ? buffer1_open : buffer0_open);
     assign held_d = st_load ? !s2_record_ok : st_hold;
     assign st_hold_d = st_valid_d & ((!empty_d & !final_d) | held_d);
     assign pipe_ready_next = !s1_valid_d | !s2_valid_d | !st_hold_d;

@@ -38,12 +38,14 @@ module frame_control (
 
     // slice state
     input  wire [7:0]   slice_buffer_free,
+    input  wire [7:0]   slice_buffer_open,
     input  wire [3:0]   slice_busy,
     input  wire         close_next,
     input  wire [2:0]   close_next_tag,
     input  wire         close_next_buffer,
     output wire [1:0]   buffer_closed,
     output wire [7:0]   slice_ok,
+    output wire [7:0]   slice_open,
     input  wire [1:0]   buffer_claim,
     output reg          walk_done,
     output reg  [2:0]   walk_done_tag,
@@ -80,14 +82,17 @@ module frame_control (
 
     // Slice state copies
     reg [7:0] free_copy;
+    reg [7:0] open_copy;
     reg [3:0] busy_copy;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             free_copy <= 8'b0;
+            open_copy <= 8'b0;
             busy_copy <= 4'b1111;
         end else begin
             free_copy <= slice_buffer_free;
+            open_copy <= slice_buffer_open;
             busy_copy <= slice_busy;
         end
     end
@@ -112,6 +117,7 @@ module frame_control (
     // walked buffer free, the next block may update that slice although others
     // still walk, so the slice's end is kept until the buffer's next close.
     reg  [7:0] slice_walked;
+    reg  [7:0] slice_read;
     wire [7:0] pending_bits;
     wire [7:0] settled_bits;
     wire [7:0] closing_bits;
@@ -120,6 +126,10 @@ module frame_control (
     assign settled_bits = {4{settled}};
     assign closing_bits = {4{closing}};
     assign slice_ok = ~pending_bits | (settled_bits & (slice_walked | free_copy));
+
+    // A slice whose walk has read the whole buffer takes the next block's updates
+    // before the walk has ended, and keeps that state until the next close too.
+    assign slice_open = ~pending_bits | (settled_bits & (slice_read | open_copy | slice_walked | free_copy));
     assign walk_end[0] = walk_pending[0] & slice_ok[0] & slice_ok[2] & slice_ok[4] & slice_ok[6];
     assign walk_end[1] = walk_pending[1] & slice_ok[1] & slice_ok[3] & slice_ok[5] & slice_ok[7];
     assign walk_clear[0] = walk_end[0];
@@ -136,12 +146,14 @@ module frame_control (
         if (!rst_n) begin
             in_use <= 2'b00;
             slice_walked <= 8'b0;
+            slice_read <= 8'b0;
             walk_pending <= 2'b00;
             close_settle0 <= 3'd0;
             close_settle1 <= 3'd0;
         end else begin
             in_use <= buffer_claim | (in_use & ~closing);
             slice_walked <= ~closing_bits & (slice_walked | (pending_bits & settled_bits & free_copy));
+            slice_read <= ~closing_bits & (slice_read | (pending_bits & settled_bits & open_copy));
             walk_pending <= closing | (walk_pending & ~walk_clear);
             if (closing[0]) begin
                 close_settle0 <= SETTLE_CYCLES;

@@ -15,8 +15,7 @@ module slice_touched (
     output wire                          first_touch,
     input  wire                          walk_buffer,
     output wire [`TILES_PER_SLICE - 1:0] walk_bits,
-    input  wire [`TILES_PER_SLICE - 1:0] clear_bits,
-    output wire [1:0]                    touched_any
+    input  wire [`TILES_PER_SLICE - 1:0] clear_bits
 );
 
     localparam TILES = `TILES_PER_SLICE;
@@ -61,6 +60,5 @@ module slice_touched (
     end
 
     assign walk_bits = walk_buffer ? touched1 : touched0;
-    assign touched_any = {|touched1, |touched0};
 
 endmodule

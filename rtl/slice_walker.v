@@ -18,7 +18,7 @@ module slice_walker (
     input  wire                                      close_buffer,
     input  wire [2:0]                                close_tag,
     input  wire                                      flush_valid,
-    output reg                                       walk_buffer,
+    output wire                                      walk_select,
     input  wire [`TILES_PER_SLICE - 1:0]             walk_bits,
     output wire [`TILES_PER_SLICE - 1:0]             clear_bits,
     output reg  [`TILES_PER_SLICE / 256 - 1:0]       mask_ren,
@@ -36,6 +36,7 @@ module slice_walker (
     output wire                                      push_buffer,
     output reg                                       init_active,
     output wire [1:0]                                buffer_busy,
+    output wire [1:0]                                buffer_unread,
     output wire                                      flush_busy
 );
 
@@ -63,6 +64,7 @@ module slice_walker (
     reg       pending_buffer;
     reg [2:0] pending_tag;
     reg       walk_active;
+    reg       walk_buffer;
     reg [2:0] walk_tag;
     reg       flush_pending;
     reg       flush_active;
@@ -94,10 +96,11 @@ module slice_walker (
     wire idle = ~walk_active & ~flush_active & ~init_active & pipeline_empty;
 
     // A close that finds the walker idle starts its walk at once, without the
-    // pending register. Its first mask read then comes four cycles after the port
-    // register captured the close, one more than the last update needs.
+    // pending register. Its first mask read then comes three cycles after the
+    // port register captured the close, one after the last update's write.
     wire direct_start = close_valid & ~pending_valid & idle;
     wire walk_start = (pending_valid & idle) | direct_start;
+    wire start_buffer = direct_start ? close_buffer : pending_buffer;
     wire walk_done = walk_active & (&finder_empty) & (retry_count == 3'd0) & (walk_in_flight == 2'd0);
     wire flush_start = flush_pending & ~pending_valid & ~close_valid & idle;
     wire flush_last = (flush_bank == LAST_BANK) & (flush_address == 8'd255);
@@ -163,7 +166,7 @@ module slice_walker (
             pending_tag <= close_tag;
         end
         if (walk_start) begin
-            walk_buffer <= direct_start ? close_buffer : pending_buffer;
+            walk_buffer <= start_buffer;
             walk_tag <= direct_start ? close_tag : pending_tag;
         end
         if (flush_start) begin
@@ -177,7 +180,13 @@ module slice_walker (
     end
 
     // Finders, one a head bank
+    // The finders take their first candidates in the cycle the walk starts,
+    // from the starting buffer's bits, so that a direct start reads its first
+    // mask three cycles after the close was captured.
     wire [BANKS - 1:0] consume;
+    wire finder_active = walk_active | walk_start;
+
+    assign walk_select = walk_start ? start_buffer : walk_buffer;
 
     genvar bank;
     genvar address;
@@ -194,7 +203,7 @@ module slice_walker (
                 .clk               (clk),
                 .rst_n             (rst_n),
                 .test_mode         (test_mode),
-                .active            (walk_active),
+                .active            (finder_active),
                 .bits              (bank_bits),
                 .consume           (consume[bank]),
                 .clear             (bank_clear),
@@ -256,9 +265,12 @@ module slice_walker (
         end
     endgenerate
 
+    // The bank issued last goes again while it can, because a bank that is
+    // written back next is blocked for two cycles, so two reads in a row keep a
+    // bank that holds most of a walk's tiles at half rate rather than a third.
     always @* begin
         choice = last_bank;
-        issue_candidate = 1'b0;
+        issue_candidate = eligible_padded[last_bank];
         for (step = 1; step <= BANKS; step = step + 1) begin
             rotated = {1'b0, last_bank} + step[2:0];
             probe = (rotated > {1'b0, LAST_BANK}) ? rotated[1:0] - BANKS[1:0] : rotated[1:0];
@@ -438,6 +450,15 @@ module slice_walker (
     wire walk_in_stages = walk_in_flight != 2'd0;
     assign buffer_busy[0] = (pending_valid & ~pending_buffer) | ((walk_active | walk_in_stages) & ~walk_buffer);
     assign buffer_busy[1] = (pending_valid & pending_buffer) | ((walk_active | walk_in_stages) & walk_buffer);
+    // A walk stops reading its buffer once no tile is left to issue, none waits for
+    // a retry and none in the stages can still become one. Its tiles' bits are
+    // clear and their masks read from then on, so the top may send the buffer's
+    // next updates while the walk's last write-backs and words go on.
+    wire walk_reading = walk_active & ~(&finder_empty & (retry_count == 3'd0)
+                                        & ~(stage1_valid & ~stage1_flush)
+                                        & ~(stage2_valid & ~stage2_flush & retry));
+    assign buffer_unread[0] = (pending_valid & ~pending_buffer) | (walk_reading & ~walk_buffer);
+    assign buffer_unread[1] = (pending_valid & pending_buffer) | (walk_reading & walk_buffer);
     assign flush_busy = flush_pending | flush_active | (stage1_valid & stage1_flush) | (stage2_valid & stage2_flush);
 
 endmodule
