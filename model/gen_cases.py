@@ -186,6 +186,23 @@ def diagonal_block(rng, geometry, ids, anti, tx0, ty0):
     return records
 
 
+def one_slice_tiles(rng, geometry, target_slice, count):
+    """Tiles of one slice: a run along one anti-diagonal, or two runs on anti-diagonals four apart."""
+    parts = [count] if count < 3 or rng.random() < 0.5 else [count // 2, count - count // 2]
+    while True:
+        first = target_slice + 4 * rng.randrange((63 + geometry.rows) // 4)
+        lines = [[(tx, first + 4 * number - tx) for tx in range(64) if 0 <= first + 4 * number - tx < geometry.rows]
+                 for number in range(len(parts))]
+        if all(len(line) >= length for line, length in zip(lines, parts)):
+            break
+    tiles = []
+    for line, length in zip(lines, parts):
+        start = rng.randrange(len(line) - length + 1)
+        tiles += line[start:start + length]
+    assert len(set(tiles)) == count and all(geometry.slice_of(*tile) == target_slice for tile in tiles)
+    return tiles
+
+
 def column_block(rng, geometry, ids, tx):
     rows = list(range(0, geometry.rows, 4))
     return [tile_record(rng, tx, rows[step % len(rows)], ids()) for step in range(16)]
@@ -362,6 +379,13 @@ def case_frame_end(geometry):
     transfers.append(marker(rng))
     result = case.add_frame(transfers, "every tile in both buffers, the second time in the last record before the marker")
     assert len(result.lists) == geometry.tiles and len(result.blocks) == 2
+    transfers = []
+    for touched in (16, 64, 8):
+        transfers += plain(block_touching(rng, geometry, touched, ids))
+    tiles = one_slice_tiles(rng, geometry, 0, 8)
+    transfers += plain([tile_record(rng, *tiles[slot % 8], ids()) for slot in range(12)])
+    transfers.append(marker(rng))
+    case.add_frame(transfers, "last block on eight tiles of slice 0, whose words come last before the flush")
     return case
 
 
@@ -428,6 +452,20 @@ def case_diagonal(geometry):
             transfers += plain(records)
         transfers.append(marker(rng))
         case.add_frame(transfers, f"blocks of four tiles of slice {target_slice}, one in each head bank")
+
+    # Every tile of a block in one slice, in runs of 16 blocks on each slice
+    transfers = []
+    for kind in ("eight", "five", "mixed"):
+        for target_slice in rng.sample(range(4), 4):
+            for number in range(16):
+                count = {"eight": 8, "five": 5}.get(kind) or rng.randrange(1, 9)
+                tiles = one_slice_tiles(rng, geometry, target_slice, count)
+                records = [tile_record(rng, *tiles[slot % count], ids()) for slot in range(16)]
+                rng.shuffle(records)
+                transfers += plain(records)
+    transfers.append(marker(rng))
+    result = case.add_frame(transfers, "blocks whose tiles all lie in one slice: eight, five and mixed counts")
+    assert all(len({geometry.slice_of(*geometry.tile_of(tile)) for tile in block.masks}) == 1 for block in result.blocks)
     return case
 
 

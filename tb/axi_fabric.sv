@@ -105,6 +105,10 @@ module axi_fabric (
     int head_seen [longint];
     int runs_completed = 0;
 
+    // Head writes of each slice's tiles, keyed {run, slice}
+    int slice_heads [longint];
+    longint slice_heads_at [longint];
+
     function automatic longint run_key(int run, longint item);
         return (longint'(run) << 40) | item;
     endfunction
@@ -158,6 +162,10 @@ module axi_fabric (
         return -1;
     endfunction
 
+    function automatic int heads_of_slice(int id, int slice);
+        return slice_heads.exists(run_key(id, slice)) ? slice_heads[run_key(id, slice)] : 0;
+    endfunction
+
     // Check one write against the frame it belongs to
     function automatic void check_write(int id, logic [39:0] address, logic [511:0] data, logic [63:0] strobe, longint at);
         int frame = runs[id].frame;
@@ -169,6 +177,7 @@ module axi_fabric (
         if (address >= runs[id].head_base && address < head_end) begin
             int lane = lane_of(strobe);
             int tile = int'((address - runs[id].head_base) >> 3) + lane;
+            int slice;
             if (lane < 0) begin
                 fail($sformatf("head write at %h has strobes %h, not one 8-byte lane", address, strobe));
                 return;
@@ -176,6 +185,9 @@ module axi_fabric (
             if (head_seen.exists(run_key(id, tile)))
                 fail($sformatf("head of tile %0d written twice in one frame", tile));
             head_seen[run_key(id, tile)] = 1;
+            slice = (tile % 64 + tile / 64) % 4;
+            slice_heads[run_key(id, slice)] = heads_of_slice(id, slice) + 1;
+            slice_heads_at[run_key(id, slice)] = at;
             return;
         end
 
@@ -342,6 +354,9 @@ module axi_fabric (
             fail($sformatf("frame %0d lists hold %0d entries, the model has %0d", frame, entries_seen, frames[frame].entries));
         note($sformatf("frame %0d checked: %0d blocks, %0d entries in %0d lists, %0d chunks",
                        frame, frames[frame].block_count, entries_seen, frames[frame].list_tiles, visited.size()));
+        note($sformatf("frame %0d last head writes of slices 0 to 3 at cycles %0d %0d %0d %0d, last response at %0d",
+                       frame, slice_heads_at[run_key(id, 0)], slice_heads_at[run_key(id, 1)],
+                       slice_heads_at[run_key(id, 2)], slice_heads_at[run_key(id, 3)], runs[id].last_response));
         forget_run(id);
     endfunction
 
@@ -366,6 +381,10 @@ module axi_fabric (
                 keys.push_back(key);
         foreach (keys[i])
             head_seen.delete(keys[i]);
+        for (int slice = 0; slice < 4; slice++) begin
+            slice_heads.delete(run_key(id, slice));
+            slice_heads_at.delete(run_key(id, slice));
+        end
     endfunction
 
     // Frames cut by a core reset

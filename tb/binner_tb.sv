@@ -484,13 +484,36 @@ module binner_tb;
                  label, frame, frames[frame].steps > frames[frame].write_beats ? frames[frame].steps : frames[frame].write_beats,
                  frames[frame].steps, frames[frame].write_beats, measured, runs[id].first_accept, runs[id].last_block_write,
                  tenths / 10, tenths % 10);
-        if (figure) begin
+        if (figure)
             $display("FIGURE throughput_pct %0d.%0d", tenths / 10, tenths % 10);
-            $display("FIGURE cycles %0d", measured);
-        end
         if (required && tenths < 950)
             fail($sformatf("%s: throughput %0d.%0d%% of the bound, at least 95%% required", label, tenths / 10, tenths % 10));
     endfunction
+
+    // With only FRAME_DONE's interrupt enabled, irq may rise only after the frame's last
+    // response. The ending run is skipped when it started so recently that the rise
+    // belongs to the frame before.
+    bit watch_frame_done = 0;
+    logic irq_before = 0;
+    longint frame_done_gap = -1;
+
+    always @(posedge clk) begin
+        if (watch_frame_done && u_host.irq_seen && !irq_before) begin
+            longint latest = -1;
+            foreach (runs[id]) begin
+                if (runs[id].state == RUN_ENDING && runs[id].first_accept + 4 < longint'(cycle))
+                    fail($sformatf("irq rose on FRAME_DONE before frame run %0d ended: %0d of %0d writes, %0d responses, heads of slices 0 to 3 written %0d %0d %0d %0d",
+                                   id, runs[id].writes, frame_writes(runs[id].frame), runs[id].responses,
+                                   u_fabric.heads_of_slice(id, 0), u_fabric.heads_of_slice(id, 1),
+                                   u_fabric.heads_of_slice(id, 2), u_fabric.heads_of_slice(id, 3)));
+                if (runs[id].state == RUN_COMPLETE && runs[id].last_response > latest)
+                    latest = runs[id].last_response;
+            end
+            if (latest >= 0 && (frame_done_gap < 0 || longint'(cycle) - latest < frame_done_gap))
+                frame_done_gap = longint'(cycle) - latest;
+        end
+        irq_before <= u_host.irq_seen;
+    end
 
     // Runs
 
@@ -500,6 +523,7 @@ module binner_tb;
         load_registers(settings);
         run_frame(0, settings, id);
         check_throughput(id, "workload", 1, 1);
+        $display("FIGURE cycles %0d", runs[id].last_block_write - runs[id].first_accept + 1);
         $display("workload: most writes outstanding %0d", u_fabric.max_outstanding_seen);
     endtask
 
@@ -712,6 +736,7 @@ module binner_tb;
         config_t settings = standard_config();
         int count = frames.size();
         load_registers(settings);
+        watch_frame_done = 1;
         fork
             for (int frame = 0; frame < count; frame++) begin
                 int id = start_run(frame, settings);
@@ -724,6 +749,7 @@ module binner_tb;
             end
         join
         expect_reg(REG_BLOCK_COUNT, frames[count - 1].block_count, '1, "BLOCK_COUNT of the last frame");
+        $display("frame_end: irq rose %0d cycles after a frame's last response at the earliest", frame_done_gap);
     endtask
 
     // A core reset in mid-traffic, then a frame on the same pool with the same tiles
@@ -880,23 +906,26 @@ module binner_tb;
         abandon_after_core_reset();
     endtask
 
+    // The last frame puts every touched tile of a block in one slice, and its figure is
+    // held to the same 95% as the workload's
     task automatic test_diagonal();
         config_t settings = standard_config();
-        int ids [8];
-        string labels [8] = '{"anti-diagonal at frame start", "main diagonal at frame start",
+        int ids [9];
+        string labels [9] = '{"anti-diagonal at frame start", "main diagonal at frame start",
                               "diagonals mid-frame", "one column of one slice",
                               "four tiles of slice 0", "four tiles of slice 1",
-                              "four tiles of slice 2", "four tiles of slice 3"};
-        if (frames.size() != 8)
-            fail($sformatf("diagonal case has %0d frames, the run labels 8", frames.size()));
+                              "four tiles of slice 2", "four tiles of slice 3",
+                              "all tiles of a block in one slice"};
+        if (frames.size() != 9)
+            fail($sformatf("diagonal case has %0d frames, the run labels 9", frames.size()));
         load_registers(settings);
-        for (int frame = 0; frame < 8 && frame < frames.size(); frame++) begin
+        for (int frame = 0; frame < 9 && frame < frames.size(); frame++) begin
             int id;
             run_frame(frame, settings, id);
             ids[frame] = id;
         end
-        for (int frame = 0; frame < 8 && frame < frames.size(); frame++)
-            check_throughput(ids[frame], labels[frame], 0, 1);
+        for (int frame = 0; frame < 9 && frame < frames.size(); frame++)
+            check_throughput(ids[frame], labels[frame], frame == 8, 1);
     endtask
 
     task automatic test_pile();
@@ -1116,6 +1145,7 @@ module binner_tb;
 
         // two frames back to back on one pool
         load_registers(pool_a);
+        watch_frame_done = 1;
         fork
             for (int frame = 0; frame < 2; frame++) begin
                 ids[frame] = start_run(frame, pool_a);
