@@ -270,6 +270,7 @@ clean-slice:
 
 -include flow/top.mk
 -include flow/own.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Project tests: every bench run on the RTL, and the floorplan check refusing
