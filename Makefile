@@ -98,8 +98,8 @@ $(SLICE_768)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC
 # (the plan, Slice outline). Every stage script reads the database of the
 # stage before it and saves its own as .odb and .def.
 
-SLICE_WIDTH   ?= 128
-SLICE_HEIGHT  ?= 86
+SLICE_WIDTH   ?= 126.144
+SLICE_HEIGHT  ?= 85.32
 PLACE_DENSITY ?= 0.60
 SCAN_CHAINS   := 3
 SLICE_SIGNAL_LAYERS := M2-M6
@@ -257,9 +257,10 @@ early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/place.def
 
 # Sign-off of the finished slice, with its views for the top
+# SIGNOFF_ARGS passes --record or --release to both levels' runs
 .PHONY: signoff-slice
 signoff-slice: $(SLICE_BUILD)/final.gds views-slice
-	signoff run signoff/bin_slice.toml
+	signoff run signoff/bin_slice.toml $(SIGNOFF_ARGS)
 
 .PHONY: clean-slice
 clean-slice:
@@ -271,6 +272,7 @@ clean-slice:
 -include flow/top.mk
 -include flow/own.mk
 -include flow/handoff.mk
+-include flow/handoff_docs.mk
 
 # ----------------------------------------------------------------------------
 # Project tests: every bench run on the RTL, and the floorplan check refusing

@@ -27,7 +27,7 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental
