@@ -211,6 +211,23 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_netlist_rule,$(level),$(mode),$(corner))) \
     $(eval HANDOFF_READBACK += $(HANDOFF_WORK)/ports_$(level)_netlist_$(mode)_$(corner).tsv))))
 
+# The project's own flat timing of the binner, whose timer joins the top's
+# parasitics to the slices' at their ports, as the reference of the model
+# comparison. It reads the same hand-off files.
+handoff_flat_env = TIMING_CHECK=handoff_flat TIMING_TOP=binner TIMING_MODE=func TIMING_CORNER=$(1) \
+  TIMING_SDC=$(HANDOFF)/binner/binner_func_$(1).sdc TIMING_LIBS='$(call handoff_flat_libs,$(1))' \
+  TIMING_THREADS=$(HANDOFF_THREADS) TIMING_NETLISTS='$(HANDOFF)/binner/binner.v $(HANDOFF)/bin_slice/bin_slice.v' \
+  TIMING_SPEF=$(HANDOFF)/binner/binner_$(1).spef TIMING_BLOCKS='$(HANDOFF_SLICES)' \
+  TIMING_BLOCK_SPEF=$(HANDOFF)/bin_slice/bin_slice_$(1).spef HANDOFF_PORTS=$(HANDOFF_WORK)/ports_binner_flat_func_$(1).tsv.part
+
+$(HANDOFF_WORK)/ports_binner_flat_func_%.tsv: $(HANDOFF_VIEWS) flow/handoff_flat.tcl flow/handoff_ports.tcl scripts/timing_session.tcl
+	@echo "hand-off flat timing binner func $*"
+	@$(call handoff_flat_env,$*) $(PNR_RUN) -no_init -no_splash flow/handoff_flat.tcl \
+	  > $(HANDOFF_WORK)/flat_binner_func_$*.log 2>&1 || { grep -E "^MISS|Error" $(HANDOFF_WORK)/flat_binner_func_$*.log | head; exit 1; }
+	@mv $@.part $@
+
+HANDOFF_READBACK += $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/ports_binner_flat_func_%.tsv)
+
 # ----------------------------------------------------------------------------
 # Manifest and read-back report
 

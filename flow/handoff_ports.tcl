@@ -8,7 +8,21 @@ proc port_slack {port side} {
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
         return "-"
     }
+
+    # An input that drives nothing, or one held constant, still reads a slack
+    if {$slack <= 0 && ![llength [find_timing_paths -through $port -path_delay $side]]} {
+        return "-"
+    }
     return [format %.1f $slack]
+}
+
+# Ports held by case analysis; the router's timer has no simulation values
+# to ask, and there every port counts as switching.
+proc port_is_constant {port} {
+    if {[info commands sta::pin_sim_logic_value] eq ""} {
+        return 0
+    }
+    expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}
 }
 
 proc write_port_slacks {file} {
@@ -27,7 +41,7 @@ proc write_port_slacks {file} {
             continue
         }
         set port [get_ports $name]
-        if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+        if {[port_is_constant $port]} {
             puts $out "$name\t[get_property $port direction]\t-\t-"
             continue
         }

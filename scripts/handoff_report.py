@@ -123,10 +123,13 @@ def main():
 
     print("What each session read, from the binner's slow-corner logs:")
     print()
-    for job, mode in (("netlist", "func"), ("model", "func")):
-        print(f"{job} session::")
+    logs = [("netlist session", "readback_binner_netlist_func_slow.log"),
+            ("model session", "readback_binner_model_func_slow.log"),
+            ("project's flat timing", "flat_binner_func_slow.log")]
+    for title, name in logs:
+        print(f"{title}::")
         print()
-        for line in read_log(os.path.join(work, f"readback_binner_{job}_{mode}_slow.log")):
+        for line in read_log(os.path.join(work, name)):
             print(f"  {line}")
         print()
 
@@ -136,9 +139,10 @@ def main():
     print("The hand-off SDC files give every port delay as a number against the clock port. The table")
     print("compares the port slacks of the read-back netlist session with those of the session that")
     print("wrote the file, which read the project's own SDC on the final layout (the binner with its")
-    print("slices as cells of their models, as sign-off times it). The port delays of the project's SDC")
-    print("count from a register's clock pin, which gives them credit for the clock path that they share")
-    print("with the capturing register; a number against the clock port has no such credit.")
+    print("slices as cells of their models, as sign-off times it). For the slice both sessions time the")
+    print("same netlist and parasitics, so a difference could only come from the resolved numbers. For")
+    print("the binner the read-back is flat, so differences also come from the slices' models and from")
+    print("the flat session's parasitics at the slice ports (see Not read).")
     print()
     rows = []
     for level in args.levels:
@@ -160,19 +164,35 @@ def main():
     print("Liberty models against flat timing")
     print("----------------------------------")
     print()
-    print("Worst slack of each port group in the model session and in the flat netlist session, with the")
-    print("same constraints (functional mode), and the largest difference at any one port (model minus")
-    print("flat). The constraints' derates apply to the model's arcs as to any cell. Paths through the")
-    print("SRAM macros rest on their typical-only views and are estimates.")
+    print("Worst slack of each port group in the model session and in flat timing, with the same")
+    print("constraints (functional mode), and the largest difference at any one port (model minus flat).")
+    print("The slice's flat timing is its netlist session. The binner's is the project's own flat timing")
+    print("(the timing session of the flat sign-off script) on the hand-off netlists, parasitics and")
+    print("constraints, because its timer joins the top's parasitics to the slices' at their ports. The")
+    print("constraints' derates apply to the model's arcs as to any cell. Paths through the SRAM macros")
+    print("rest on their typical-only views and are estimates.")
     print()
     for level in args.levels:
         for corner in args.corners:
             model = read_ports(os.path.join(work, f"ports_{level}_model_func_{corner}.tsv"))
-            flat = read_ports(os.path.join(work, f"ports_{level}_netlist_func_{corner}.tsv"))
+            reference = "flat" if level == "binner" else "netlist"
+            flat = read_ports(os.path.join(work, f"ports_{level}_{reference}_func_{corner}.tsv"))
             title = f"{level}, {corner} corner"
             print(title)
             print("~" * len(title))
             print()
+            if reference == "flat" and flat is not None:
+                flat_lines = read_log(os.path.join(work, f"flat_{level}_func_{corner}.log"))
+                print("Flat timing: " + "; ".join(line for line in flat_lines
+                                                  if line.startswith(("worst setup", "loaded nets"))) + ".")
+                netlist = read_ports(os.path.join(work, f"ports_{level}_netlist_func_{corner}.tsv"))
+                if netlist is not None:
+                    count, setup, setup_port = compare(netlist, flat, "setup_ps")
+                    _, hold, hold_port = compare(netlist, flat, "hold_ps")
+                    print(f"The OpenROAD read-back differs from it by at most {setup:+.1f} ps of setup slack "
+                          f"({setup_port or '-'}) and {hold:+.1f} ps of hold slack ({hold_port or '-'}) "
+                          f"over {count} ports.")
+                print()
             if model is None or flat is None:
                 print("No port table; the session did not finish.")
                 print()
@@ -204,6 +224,12 @@ def main():
                       + (" and more" if len(untimed) > 8 else ""))
                 print()
 
+    print("The reset inputs (rst_n, ctrl_rst_n) are bounded by a set_max_delay that ignores clock")
+    print("latency. A model holds them as setup arcs to the clock, from which the clock tree's latency is")
+    print("taken off, so their model slack exceeds the flat slack by about that latency. The flat figure")
+    print("is the one that holds for them.")
+    print()
+
     print("Not read")
     print("--------")
     print()
@@ -221,8 +247,10 @@ def main():
     print("OpenROAD links the flat binner with its hierarchy, so that each slice instance takes its")
     print("parasitics by path, and it then leaves the top's parasitics of a net that enters or leaves a")
     print(f"slice apart from the slice's own: {joined} pins on either side of the slice ports are")
-    print("reported without parasitics (slow corner, functional mode). The wire from each slice port to")
-    print("its first cell inside the slice may therefore be timed as an ideal wire in the flat sessions.")
+    print("reported without parasitics (slow corner, functional mode). The wire from a slice input port to")
+    print("its first cell, or from a slice's output to the top's loads, may therefore be timed as an")
+    print("ideal wire in OpenROAD's flat sessions, which is why the model comparison takes the project's")
+    print("own flat timing as its reference for the binner.")
     print()
     if failed:
         print("Failures")
