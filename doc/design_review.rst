@@ -181,3 +181,116 @@ fixed in the specification.
      - Head bank (ty + ty / 4 + q) mod 4 with the address unchanged, so a column uses all four
        banks and rows and diagonals still give one tile a cycle.
      - ``test=diagonal``, blocks confined to one column
+
+
+Review of the buffer turn
+=========================
+
+A review of the buffer-turn change (the read and ended states in ``buffer_free``, the walk's start
+in the cycle its close is captured, a bank issued twice in a row, and the allocator's service of a
+request from its register) worked the cases below through the changed plan text alone. Each case
+was then settled against the RTL, and the plan now gives the counts that the text left open.
+Monitors named below ran on a copy of the bench in all twelve runs without a report, and each was
+seen to fire on a copy of the RTL with the fault put in by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - no.
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - 1
+     - A frame of one two-record block. Until the slices drop the ended bit of buffer 0 it still
+       shows walk n - 2, so tag 0 is freed and FLUSH is sent while the walk runs. With all
+       staging reads granted before a close and AWREADY held low, a tag is reused while its
+       words wait.
+     - high
+     - No fault in the design. The top sets a walk-pending flag for the buffer with the tag at
+       the close command and reports a walk's end only from that flag, after the settle count
+       and with the ended state held for all four slices. A tag also needs its own close, and
+       FLUSH waits for every tag, so neither comes before the block's walk. The plan now states
+       the flag.
+     - ``test=frame_end``, whose frames include a one-record block closed by the marker, and
+       monitors of a tag freed without its close and a later walk end, of a walk end while a slice still walks that tag, and of FLUSH during a
+       walk (they fire with a settle count of 1)
+   * - 2
+     - No settle count is given, so the top may latch the stale read bit of walk n - 2 two
+       cycles after the close, and block n + 2 then writes a tile that walk n has still to
+       read.
+     - high
+     - No fault in the design. The settle count is 5 from the close command at L + 2, so the
+       copies are used from L + 7, while the first copy that shows the close is loaded at L + 5,
+       and the close command clears the held states. Fixed in the text with these edges.
+     - monitor of a mask write to a buffer whose walk has issued and still reads, or is pending
+       (fires with a settle count of 1)
+   * - 3
+     - A tile retried for lack of a chunk lets a pending walk start beside it, hangs the slice
+       when the finders stop first, or lets the read bit set before its mask is read again.
+     - high
+     - No fault in the design. A retry waits in a four-entry queue that is issued ahead of the
+       finders, a walk ends only with its finders, queue and stages empty, a pending walk starts
+       only then, and the read bit stays clear while a retry waits or is in the stages. Fixed in
+       the text.
+     - ``test=pool``, ``test=frame_end`` and ``test=workload``, whose walks retry with a close
+       pending (770 times a slice in ``test=frame_end``), and a monitor of a walk start beside
+       a retry or a tile in flight (fires when a walk ends with a retry queued)
+   * - 4
+     - The example issues the first tile at L + 4 and the eighth at L + 11, one cycle earlier
+       than the walk-start paragraph, which breaks either the mask-read order or the example.
+     - medium
+     - Fixed in the text. The walk's edge table gives the first issue at L + 5, its mask read at
+       L + 6, and the read bit at L + 7 for a one-tile walk. Eight tiles in four banks are issued
+       at L + 5 to L + 12, and the bank rule is given in edges.
+     - mask latency 5 in every run. On a copy of the bench the read bit follows the close's
+       capture by 4 edges for every one-tile walk and by at least 11 for eight tiles
+   * - 5
+     - A low ``word_ready`` holds a tile in stage 2 while a write-back to the same bank changes
+       the macro's read output, so the tile takes the wrong head.
+     - medium
+     - No fault in the design. Nothing after the issue stalls. A tile is issued only when the
+       word buffer has room for it and for every tile in the stages, so stage 2 always uses the
+       read output in the cycle after its read edge. Fixed in the text.
+     - every run, with a monitor of a word pushed into a full buffer (fires with a credit of six
+       words). Stall cycles with a tile of the same bank behind the one in stage 2 number about
+       550 a slice in ``test=frame_end``, and the bench's list checks pass
+   * - 6
+     - The allocator raises and lowers a slice's count in separate updates when it serves a
+       request from its register, and a grant both bypassed and pushed into the reserve is used
+       twice.
+     - medium
+     - No fault in the design. The count follows count + request - grant in one update, and a
+       grant taken from the port register is written into the reserve and passed over on the
+       same edge. The chunk allocator section and the reserve paragraph now say so.
+     - ``test=pool``, and monitors of the reserve plus requests above four, an allocator count
+       above four and a chunk in two new-chunk words of a frame (they fire when a request served
+       from its register is not counted off)
+   * - 7
+     - Blocks of 16 one-tile records on eight tiles of one slice reach 90.3% of the bound, below
+       the 95% goal, while the plan's example says block n + 2 comes in time.
+     - medium
+     - Open, a known weakness. When every block of a frame lies on one anti-diagonal of one
+       slice, three head banks hold its tiles and one of them half, so a walk takes 11 to 16
+       edges from its close's capture to the read bit. The case reads 90.3% at eight tiles and
+       95.0% at seven, and the bench's one-slice frame 98.0%. The plan's head-bank text, which
+       gave each bank a quarter of a diagonal, is corrected.
+     - a case of 40 blocks at each tile count on a copy of the bench, and ``test=diagonal``
+       (``throughput_pct`` 98.0)
+   * - 8
+     - A finder that used a registered summary of the touched bits would miss the bit of the
+       block's last update at L + 3 and lose the tile's entry.
+     - low
+     - No fault in the design. Each finder reads its bank's touched flops directly and loads
+       its candidate at L + 4. Fixed in the text.
+     - every run, in which a block's last update is often its only tile in a slice and a missed
+       tile would fail the bench's list check
+   * - 9
+     - The wider ``buffer_free``, the reset values of its bits and of the top's held states,
+       and a cycle model of the walk are not mentioned.
+     - low
+     - Fixed in the text. ``buffer_free`` has 4 bits, reset to 1111, and a core reset clears the
+       top's flags, settle counts and held states. The project keeps no cycle model of the walk,
+       and the cases above were settled from the RTL and the bench.
+     - ``test=resets`` and ``test=ctrl_reset``

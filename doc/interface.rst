@@ -530,10 +530,11 @@ bin_slice ports
      - tag for the walk's queue words, with CLOSE
    * - ``buffer_free``
      - out
-     - 2
+     - 4
      - ``clk``
-     - bit b is 1 when buffer b holds no touched tile, has no walk pending or running, and all
-       its words have left the slice, 11 after reset
+     - bit b + 2 (read) is 1 when no close of buffer b waits and its walk, if one runs, has
+       read every tile's mask with no retry left, and bit b (ended) is 1 when no walk of b is
+       pending or running and all its words have left the slice, 1111 after reset
    * - ``busy``
      - out
      - 1
@@ -614,9 +615,9 @@ one-cycle ``cmd_valid`` pulse:
 After a reset the slice clears its touched bitmaps and reserves and writes every head address as
 empty, with ``busy`` = 1 until that is done.
 
-``buffer_free`` and ``busy`` show the effect of an update, a close or a flush at most two edges
-after the slice port register captured it. The top therefore ignores them for the five cycles
-after its own command register loads a close or a flush.
+``buffer_free`` shows a close, and ``busy`` a flush, one edge after the slice port register
+captured it, and updates do not change either. The top ignores them for the five cycles after its
+own command register loads a close or a flush.
 
 Chunks and words
 ----------------
@@ -711,9 +712,9 @@ with ``prim_ready`` at 0 and start the next frame once FRAME_DONE is set, provid
 Buffers, tags and the queue
 ---------------------------
 
-No record reaches a buffer that is still being walked. Each record waits at the step register
-until ``buffer_free`` shows its buffer free in every slice that its box can reach, and a block's
-last record waits for all four. A close that arrives while the other
+No record reaches a tile that a walk has still to read. Each record waits at the step register
+until ``buffer_free`` shows its buffer read in every slice that its box can reach, and a block's
+last record waits for the buffer ended in all four. A close that arrives while the other
 buffer is walked waits in the slice and is walked next, so walks follow block order. When the
 queue is full the merge stops taking words, ``word_ready`` falls, the walks stall, their buffers
 and tags stay taken, and the front end stops at the next record that needs a busy buffer, or

@@ -121,10 +121,12 @@ Head banks
 
 The head banks are interleaved so that the walker can read one bank while it writes back another.
 Along a row the slice holds one tile of each quad, and the bank steps through all four as q grows.
-Along the main and the anti-diagonal the banks rotate as well, and each bank takes a quarter of
-the tiles. The walker keeps one next-tile finder for each bank and alternates between banks, so it
-places one tile a cycle when consecutive tiles lie in different banks. Along a column a slice
-holds every fourth tile with the same quad, so ty steps by four. A bank of (ty + q) mod 4 would
+Along a diagonal the shares are uneven. A slice's tiles of the anti-diagonal tx + ty = k fall in
+three banks, one of which takes half of them, unless k mod 4 = 3, where each bank takes a quarter,
+and a slice's tiles of a main diagonal often fall in two banks, half each. The walker keeps one
+next-tile finder for each bank and issues one tile a cycle as long as the bank rule in section
+Lists and the walk leaves a bank with a candidate, which two banks at half each do. Along a
+column a slice holds every fourth tile with the same quad, so ty steps by four. A bank of (ty + q) mod 4 would
 then be the same for all of them, and a block confined to one column would walk at one tile every
 two cycles. The term ty / 4 turns the bank once for each such step, so a column also spreads over
 all four banks. For example, slice 0 holds the tiles of column 0 at ty = 0, 4, 8 and 12, and they
@@ -370,28 +372,48 @@ own registered copies:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 15 70 15
 
    * - bit
      - 1 when
+     - reset
    * - b + 2 (read)
-     - no walk of buffer b is pending, and the walk of b, if one runs, has no tile left to issue,
-       none waiting for a retry and none in its stages that can still become one
+     - no close of buffer b is in the slice's port register or pending, and the walk of b, if one
+       runs, has no candidate or touched bit left in its finders, no tile in its retry queue or
+       in stage 1, and no tile in stage 2 that finds no chunk
+     - 1
    * - b (ended)
-     - no walk of buffer b is pending or running, and none of its words is left in the slice
+     - no close of buffer b is in the port register or pending, no walk of b runs or has a tile
+       in its stages, and none of its words is left in the word buffer or the output register
+     - 1
 
 Neither bit looks at the touched bits, because the next block's updates can reach the buffer
-before the walk's words have left. The top holds each state of a slice, once seen after the
-close has settled, until the buffer's next close. A record waits for the read bit of the slices
-it can reach, and the last record of a block and the tag table wait for the ended bit of all four.
+before the walk's words have left. A record waits for the read bit of the slices it can reach,
+and the last record of a block and the tag table wait for the ended bit of all four.
 
-The read bit sets in the cycle the walk's last tile leaves stage 2 (the head and mask data
-register). The top's copy follows two cycles later, and a record released then reaches the
-slice's touched bits four cycles after that and the mask macro two cycles later. By then the
-walk has stopped its finders, so a new touched bit is never taken into the old walk, and the
-walk's last mask read lies at least seven cycles before the new block's first mask write. A tile
-that finds no reserve chunk keeps the read bit clear until it has been issued again, because it
-reads its mask again.
+The top keeps a walk-pending flag and a settle count for each buffer. Counted from L, the edge
+that loads block n's last coverage result, the close command register is loaded at L + 2, and on
+that edge the flag of buffer b is set with the block's tag, the settle count is loaded with 5 and
+the top's held states of b are cleared. The slice captures the close at L + 3 and clears both bits
+of b at L + 4, and the top's copy shows that at L + 5. The top ignores its copies of b until the
+count has run out at L + 7, so the two copies before L + 5, which can still show walk n - 2, are
+never used. From L + 7 each state that a copy shows for a slice is held until the next close of
+b. While the flag is clear every slice counts as read and ended for b.
+
+When the held ended states show all four slices, the flag is cleared and the walk's end is
+reported to the tag table with the tag stored at the close. A tag is therefore freed only after
+its own close has settled and its walk has ended in every slice, and FLUSH, which waits for every
+tag to be free, never meets a walk. A core reset clears the flags, the settle counts and the held
+states, and the slices' bits reset to 1.
+
+The read bit is set on the edge at which the walk's last tile leaves stage 2 with its word. The
+top's copy follows one edge later, and a record held at the step register then gives its first
+coverage result on the next edge (at L + 8 at the earliest, because of the settle count), which reaches the slice's touched bits three edges later and
+the mask macro two edges after that. The walk's last mask read therefore lies at least eight
+edges before the next block's first mask write. The finders are empty at the read state and the
+walk ends one edge later at most, while the next block's first touched bit comes five edges after
+the read bit, so it is never taken into the old walk. A tile that finds no reserve chunk keeps
+the read bit clear until it leaves stage 2 with one, because it reads its mask again.
 
 A block closes after 16 records, or when the frame-end marker arrives while the open block is not
 empty. In memory it takes 512 bytes, with record slot i at the block address + 32 i. Its data goes
@@ -409,15 +431,17 @@ Blocks n and n + 2 share a buffer. Block n + 2's records reach the buffer once b
 read it in the slices they touch, while that walk may still write back its last heads and hold
 its last words. Its close comes only after that walk has ended everywhere, so a block never closes
 into a buffer that is still being walked. Block n + 1 can close while block n is still walked, and
-the slice then keeps its close pending (at most one) and starts that walk once block n's head
-write-backs are done.
+the slice then keeps its close pending (at most one) and starts that walk once block n's walk
+has no tile left in its finders, its retry queue or its stages. Block n's last head write then
+lands three edges before the new walk's first head read.
 
-For example, with blocks of 16 one-tile records whose eight tiles all lie in one slice, the last
-result of block n comes at cycle L and the slice captures its close at L + 3. The walk issues its
-first tile at L + 4 and, with the tiles spread over the head banks, its eighth at L + 11, which
-leaves stage 2 at L + 13. The top's copy shows the buffer read at L + 15, in time for block
-n + 2's first coverage step at L + 16. When records waited for the ended bit, block n + 2 waited
-for the write-backs and the words as well, and its first step came at L + 22.
+For example, take blocks of 16 one-tile records whose eight tiles all lie in one slice, with
+two tiles in each head bank. Block n's close is captured at L + 3, and the walk issues its tiles
+at L + 5 to L + 12, so the last one leaves stage 2 at L + 14. The top's copy shows the buffer read
+at L + 15, so a record of block n + 2 may give its first coverage result from L + 16. Block
+n + 1's 16 results take L + 1 to L + 16, and block n + 2's first comes at L + 17 without a wait.
+When one bank holds half of the tiles or more, the walk takes longer, as section Lists and the
+walk shows.
 
 
 Lists and the walk
@@ -433,54 +457,131 @@ word a tile:
   new-chunk word with new chunk c and previous chunk equal to the old head chunk, or 0 when the
   head was not valid. The head becomes valid with fill 1 and chunk c.
 
-The walker issues one tile a cycle from its four finders, one a head bank. A tile's head and
-mask are read in the cycle after its issue (stage 1), and its word and new head are formed in the
-next (stage 2), and the head pins write it back one cycle later. A bank is therefore blocked for
-the two cycles in which its tiles of the last two issues are written back. The walker issues
-from the bank it issued last while that bank has a candidate and is not blocked, and otherwise
-from the next bank in turn. Two reads in a row keep a bank that holds most of a walk's tiles at
-half the rate, where alternating would give it a third.
+The walker issues at most one tile a cycle from its four finders, one a head bank. A finder reads
+its bank's touched flops directly, with no registered summary, takes the lowest set bit into its
+candidate register and clears that bit on the same edge. A tile issued at edge e (its head and mask
+read pins loaded) is read at e + 1 (stage 1), has its word and new head formed in the following
+cycle (stage 2, in which the head and mask are taken from the macro outputs), and leaves stage 2
+at e + 2, when its word enters the slice's word buffer and its head write-back pins are loaded.
+The head is written at e + 3. For the first tile of a walk that starts on its close, counted from
+L as in section Blocks and tags:
 
-A close that finds the walker idle starts the walk in the cycle the port register shows it. The
-finders take their first candidates in that cycle, from the closed buffer's touched bits, so the
-first tile is issued one cycle later and its mask is read three cycles after the close was
-captured, one cycle after the last update's write.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
 
-The walker writes each head back to its bank and never starts a walk before the previous walk's
-write-backs are done, so it never reads a stale head. Within one walk every tile is issued once,
-except for a retry, which leaves its head unwritten, so no head read meets a write-back of the
-same tile. A stall for lack of a reserve chunk or of ``word_ready`` loses nothing. A tile's
+   * - edge
+     - walk
+     - updates and top
+   * - L + 2
+     - close in the command register
+     - last update in the slice port register, walk-pending flag and settle count set
+   * - L + 3
+     - close in the slice port register, walk starts, finders search the closed buffer
+     - last update's touched bit set
+   * - L + 4
+     - first candidates loaded and their bits cleared, both bits of b cleared
+     - last update's mask write pins
+   * - L + 5
+     - first tile issued (read pins)
+     - last update's mask write, top's copy shows b cleared
+   * - L + 6
+     - head and mask read, tile in stage 2
+     -
+   * - L + 7
+     - word in the word buffer, head write-back pins, read bit set if this was the last tile
+     - settle count run out
+   * - L + 8
+     - head written
+     - top's copy shows b read
+   * - L + 9
+     -
+     - first coverage result of block n + 2
+   * - L + 14
+     -
+     - block n + 2's first mask write
+
+A bank may not take read pins at edge e when one of its tiles is in stage 2 in the cycle before e,
+because those pins then take that tile's write-back. A tile in stage 2 that is retried blocks its
+bank in the same way. The walker issues from the bank it issued last while that bank has a
+candidate and is not blocked, and otherwise from the next bank in turn. A bank issued at e and
+e + 1 is therefore blocked at e + 2 and e + 3 and may be read again at e + 4, so it takes half of
+the issue cycles, where alternating would give it a third.
+
+A close that finds the walker idle starts the walk in the cycle the port register shows it, as in
+the table, so the first mask read comes three edges after the close was captured and one edge
+after the last update's write. The walker is idle when no walk runs and stages 1 and 2 are
+empty, and a walk ends when its finders are empty, its retry queue is empty and no tile of it is
+in the stages. A close that finds the walker busy waits in the pending register and starts its
+walk in the first idle cycle, so its first head read comes at least three edges after the last
+write-back of the walk before. Within one walk every tile is issued once, except for a retry,
+which leaves its head unwritten, so no head read meets a write-back of the same tile. A tile's
 entries appear in its list in block order, since each slice walks its blocks in order, and each
 chunk behind the head chunk is full.
+
+A tile that needs a chunk in stage 2 when the reserve holds none and no grant is in the slice's
+port register is retried. It emits no word, writes no head and goes into a retry queue of four
+entries. While the queue holds a tile the finders issue nothing, and the oldest retry is issued
+when its bank is not blocked and the credits below allow. It reads its head and mask again and
+leaves stage 2 like any tile once a chunk is there. The queue and the stages hold at most three
+tiles between them, because only the tiles already in the stages can follow the first retry into
+the queue. The read bit stays clear while any tile waits, so no update of the next block reaches
+a retried tile's mask, and the walk does not end, so no pending walk starts beside it.
+
+Nothing after the issue stalls. A tile is issued only when the four-entry word buffer has room
+for the words already in it and for every tile in stages 1 and 2, and only when the reserve's
+chunks, counting those requested and not yet granted, outnumber the walk's tiles in the stages
+(after a retry the chunks held alone count, until they outnumber those tiles). A low
+``word_ready`` therefore stops new issues only, stage 2 always uses the head and mask on the macro
+outputs in the cycle after their read edge, before the bank's next access, and its word always
+enters the word buffer.
 
 A buffer can take the next block's updates while its walk still writes back its last heads and
 its words wait in the slice, as section Blocks and tags describes. The write-backs go to the head
 banks, which no update touches, and the words keep the walk's tag, which stays taken until the
 ended bit has been seen in all four slices and the words have left the merge and the queue.
 
+With blocks of 16 one-tile records whose tiles all lie on one anti-diagonal in one slice, one bank
+often holds half of a block's tiles (section Head banks). At eight tiles a block, the walk from
+the close's capture to the read bit then takes 11 to 16 edges against the 11 that keep block
+n + 2 from waiting, and throughput is 90.3% of the bound (95.0% at seven tiles). These figures
+come from a case of 40 such blocks at each tile count, run on a copy of the bench and not among
+its runs. The bench's one-slice frame in ``test=diagonal`` reads 98.0%, and the case stays open
+as a known weakness.
+
 Each slice keeps up to four granted chunks in reserve. At START it asks for four, and each chunk
 it takes makes one new request, so its reserve plus the requests still owed never exceeds four. At
 FLUSH it drops the chunks it holds, forgets its requests and ignores grants until the next START.
-A chunk taken in stage 2 is replaced four cycles later: the request register of the slice, the
-allocator's request register, its grant register and the slice's port register. The allocator
-serves a request from its request register in the same cycle, so four chunks in reserve keep a
-walk of new heads at one tile a cycle.
+Every grant enters the reserve on the edge after the slice's port register shows it. Stage 2 uses
+the oldest chunk held, or the grant in the port register when none is held, and only a tile that
+leaves stage 2 with its word takes it. A grant taken from the port register is written into the
+reserve and passed over on the same edge, so it is used once. A chunk taken at edge c is replaced
+four edges later: the slice's request register is loaded at c, the allocator's request register
+at c + 1, its grant register at c + 2 and the slice's port register at c + 3, so a tile in stage 2
+in the next cycle can take it. Four chunks in reserve therefore keep a walk of new heads at one
+tile a cycle.
 
 
 Chunk allocator
 ===============
 
-The allocator keeps a pending count (0 to 4) for each slice, raised by each ``chunk_req`` pulse.
-Each cycle it grants at most one chunk, round-robin over the slices with a pending request. When
-the next index is at most the live limit it grants that index, moves the next index on by one and
-lowers the slice's pending count. Otherwise the request waits, and POOL_EMPTY is set in that
-cycle. A set of POOL_EMPTY wins over a clear in the same cycle.
+The allocator registers each slice's ``chunk_req`` pulse in a request register and keeps a
+pending count (0 to 4) for each slice. A slice is eligible when its count is above 0 or its
+request register is set, so a request is served from its register in the cycle it arrives. Each
+cycle the allocator grants at most one chunk, round-robin from the slice after the last one
+served. When the next index is at most the live limit it grants that index and moves the next
+index on by one. The count follows count + request - grant in a single update, so a request
+granted from its register leaves the count as it was. When an eligible slice finds the next
+index above the live limit, its request waits and POOL_EMPTY is set in that cycle. A set of
+POOL_EMPTY wins over a clear in the same cycle.
 
 At frame start the next index becomes max(POOL_BASE, 1) and the live limit becomes POOL_LIMIT. A
 write of POOL_EXTEND while a frame runs raises the live limit to the written value when that is
 higher, and is ignored otherwise. POOL_LIMIT written during a frame applies to the next frame.
 When exhaustion is reported, software extends the pool first and clears POOL_EMPTY second. At
-frame end the allocator stops and clears its pending counts. Each grant is a one-cycle pulse on a
+frame end the allocator stops and clears its pending counts and request registers. A request
+that still waits on an exhausted pool at FLUSH is granted only if the pool is extended before
+frame end, and the slice, which stopped at FLUSH, ignores that grant. Each grant is a one-cycle pulse on a
 register for each slice, with the chunk index beside it.
 
 
