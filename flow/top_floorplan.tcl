@@ -18,17 +18,21 @@ set dbu [$block getDbUnitsPerMicron]
 
 # die
 #
-# The die follows from the slice master. Its width is the longer row: the
-# north row holds two slices, a channel and the north-east strip with the
-# staging column and the write master beside it, the south row the keep-out,
-# two slices and a channel. Its height is two slices and the spine, which
-# holds the queue pair with room for the wires that run along it. The core
-# fills the die, so the slices of the west column stand flush with its edge.
+# The die follows from the slice master. Its height is two slices and the
+# spine, which holds the queue pair (42 um) with a channel of 7.5 um above and
+# below it for the buses that run along the spine. Its width gives the aspect
+# of 1.4:1, and the north row, two slices, a channel and the staging column,
+# leaves the rest east of the column to the write master. The south row is
+# the keep-out, two slices and a channel. The core fills the die, so the
+# slices of the west column stand flush with its edge.
 set keepout 30.0
 set channel 12.0
-set macro_gap 2.0
-set master_strip 16.0
-set spine 55.0
+# The gap between the north-east slice and the staging column is the one way
+# from the spine to the register block on M2 to M4.
+set macro_gap 6.0
+set spine 57.0
+set aspect 1.4
+set master_strip_min 16.0
 set site_width 0.054
 set row_height 0.27
 
@@ -36,12 +40,14 @@ set slice_master [[ord::get_db] findMaster bin_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set staging_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_64x256] getWidth]]
-set north_row [expr {2 * $slice_width + $channel + $macro_gap + $staging_width + $master_strip}]
-set south_row [expr {$keepout + 2 * $slice_width + $channel}]
-set die_width [expr {ceil(max($north_row, $south_row) / $site_width) * $site_width}]
 set die_height [expr {ceil((2 * $slice_height + $spine) / $row_height) * $row_height}]
-puts [format "die %.3f x %.3f um, %.0f um2, aspect %.3f:1" $die_width $die_height \
-    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+set north_row [expr {2 * $slice_width + $channel + $macro_gap + $staging_width + $master_strip_min}]
+set south_row [expr {$keepout + 2 * $slice_width + $channel}]
+set die_width [expr {max($aspect * $die_height, $north_row, $south_row)}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+puts [format "die %.3f x %.3f um, %.0f um2, aspect %.3f:1, %.2f um east of the staging column" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+    [expr {$die_width - $north_row + $master_strip_min}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
