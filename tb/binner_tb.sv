@@ -527,16 +527,22 @@ module binner_tb;
         $display("workload: most writes outstanding %0d", u_fabric.max_outstanding_seen);
     endtask
 
+    // Every record of the latency case is one step that covers its tiles, so the walk
+    // start of each block closed by its 16th record can be timed
     task automatic test_latency();
         config_t settings = standard_config();
         int id;
         load_registers(settings);
+        u_latency.check_walk_start = 1;
         run_frame(0, settings, id);
         if (u_latency.probes_measured < 9)
             fail($sformatf("only %0d of 9 probes measured", u_latency.probes_measured));
-        for (int slice = 0; slice < 4; slice++)
+        for (int slice = 0; slice < 4; slice++) begin
             if (u_latency.slice_latency[slice] < 0)
                 fail($sformatf("no latency measured at u_slice%0d", slice));
+            if (u_latency.walk_start_checks[slice] == 0)
+                fail($sformatf("no walk start from an idle walker timed at u_slice%0d", slice));
+        end
     endtask
 
     task automatic test_random();

@@ -23,8 +23,10 @@ module fakeregfile_128x64 (
 
     // Read port, output holds while idle
     always @(posedge rclk) begin
-        if (ren_in)
+        if (ren_in) begin
             rdata_out <= memory[raddr_in];
+            macro_trace_pkg::note_mask_read($sformatf("%m"), raddr_in);
+        end
     end
 
 endmodule

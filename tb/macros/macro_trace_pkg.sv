@@ -1,11 +1,11 @@
-// Write record of the mask macro models, read by the testbench
+// Write and read record of the mask macro models, read by the testbench
 //
 // Every fakeregfile_128x64 instance updates these variables on each write
-// edge, because a model may not name modules of the bench. The latest_*
-// variables describe the most recent write of any instance, and several
-// instances can write on one edge, so the bench should follow the per-path
-// arrays (keyed by the instance's %m path) to see every bank. Times are
-// $time in the time unit of the model, and counts need no unit.
+// and read edge, because a model may not name modules of the bench. The
+// latest_* variables describe the most recent write of any instance, and
+// several instances can write on one edge, so the bench should follow the
+// per-path arrays (keyed by the instance's %m path) to see every bank. Times
+// are $time in the time unit of the model, and counts need no unit.
 package macro_trace_pkg;
 
     longint unsigned mask_write_count = 0;
@@ -18,6 +18,11 @@ package macro_trace_pkg;
 
     longint unsigned path_count [string];
     longint unsigned path_time [string];
+    logic [6:0]      path_address [string];
+    logic [63:0]     path_data [string];
+
+    longint unsigned path_read_count [string];
+    logic [6:0]      path_read_address [string];
 
     function automatic void note_mask_write(
         input string       path,
@@ -37,6 +42,19 @@ package macro_trace_pkg;
         else
             path_count[path] = 1;
         path_time[path] = now;
+        path_address[path] = address;
+        path_data[path] = data;
+    endfunction
+
+    function automatic void note_mask_read(
+        input string      path,
+        input logic [6:0] address
+    );
+        if (path_read_count.exists(path))
+            path_read_count[path] = path_read_count[path] + 1;
+        else
+            path_read_count[path] = 1;
+        path_read_address[path] = address;
     endfunction
 
 endpackage
