@@ -19,3 +19,9 @@ proc top_repair_routed {setup_margin hold_margin} {
 # The ECO keeps every cell that it does not change where it stands, so
 # repair_timing moves none.
 set eco_repair_options {-skip_cell_moves -skip_placing_again}
+
+# In the ECO, laypnr's setup repair stops where a step costs more area than
+# its default price of a period; the top has room, so near misses may take more.
+if {[info exists top_stage] && $top_stage eq "eco"} {
+    set_opt_config -area_per_period 20
+}
