@@ -11,6 +11,9 @@ docs_macro_table = python3 scripts/macro_table.py --top-def $(TOP_BUILD)/final.d
 .PHONY: handoff-docs slice-budgets doc-tables
 handoff-docs: $(DOCS_OUT)/macros.csv $(DOCS_OUT)/pins.rst
 
+# Sign-off compares the committed macro table with the one rebuilt here.
+signoff-top: $(DOCS_OUT)/macros.csv
+
 $(DOCS_OUT)/macros.csv: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def scripts/macro_table.py
 	@mkdir -p $(@D)
 	@$(docs_macro_table) --outline $(DOCS_OUT)/outline.rst $@

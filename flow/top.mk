@@ -36,9 +36,9 @@ $(TOP_SLICE_LEF): $(SLICE_LEF) $(SLICE_GDS) flow/top_slice_lef.py
 	@mkdir -p $(@D)
 	@$(KLAYOUT_PYTHON) flow/top_slice_lef.py --gds $(SLICE_GDS) $(SLICE_LEF) $@
 
-# Heavy top runs share the machine with the slice's: six threads for the
-# top's stages and its synthesis.
-TOP_THREADS ?= 6
+# Eight threads for the top's stages and its synthesis. A stage repeats
+# exactly only at the same count.
+TOP_THREADS ?= 8
 # Settings of the place-and-route tool for the top's stages, if any, are kept
 # with the tools and sourced after each stage's constraints.
 TOP_HOOKS   := $(wildcard tools/top_hooks.tcl)

@@ -1,9 +1,10 @@
 # Top pins by edge, from where the slices stand
 #
 # West: the primitive link in the spine, the test ports just north of the
-# keep-out. East: the AXI4 write master. North: AXI4-Lite and the interrupt
-# over the north-east strip, and the clocks and resets in the north channel,
-# the one way down to the spine that no slice blocks.
+# keep-out. East: the AXI4 write master, along the whole edge, so that the
+# master also takes the strip east of the south row. North: AXI4-Lite and
+# the interrupt over the north-east strip, and the clocks and resets in the
+# north channel, the one way down to the spine that no slice blocks.
 
 set block [ord::get_db_block]
 proc slice_box {name} {
@@ -22,7 +23,7 @@ set_io_pin_constraint -pin_names {scan_en test_mode scan_in* scan_out*} \
 set_io_pin_constraint -pin_names {prim_*} \
     -region left:[expr {$keepout_edge + 18}]-[expr {$spine_top - 1}]
 set_io_pin_constraint -pin_names {m_axi_*} \
-    -region right:40-[expr {$die_height - 4}]
+    -region right:4-[expr {$die_height - 4}]
 set_io_pin_constraint -pin_names {s_axil_* irq} \
     -region top:[expr {$strip_x + 2}]-[expr {$die_width - 2}]
 set_io_pin_constraint -pin_names {clk ctrl_clk rst_n ctrl_rst_n} \

@@ -14,7 +14,13 @@ foreach hook $::env(TOP_HOOKS) {
 }
 
 # first placement, for the chains
-global_placement -skip_io -density 0.6
+#
+# At a density of 0.6 the write master kept to its 26 um strip east of the
+# staging column and its port and beat paths missed by 41 ps after routing;
+# at 0.5 the deep compare chains of the chunk allocator spread out and missed
+# by 70 ps. 0.55 came within 4 ps of closure before the ECO.
+set place_density 0.55
+global_placement -skip_io -density $place_density
 
 # The top's four chains run on scan ports 12 to 15. The control domain's
 # flops take chain 15 alone: in shift its clock comes through the clock mux,
@@ -51,7 +57,7 @@ unset scan_members
 source [file join [file dirname [info script]] top_pins.tcl]
 
 # timing-driven placement
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own. The scan enable reaches

@@ -40,6 +40,11 @@ model = ["tb/macros/fakeram7_256x34.v"]
 committed = "signoff/binner_bumps.toml"
 built = "build/top/bumps.toml"
 
+# The macro placements of the integration notes, from the final databases
+[[rebuilt]]
+committed = "doc/generated/macros.csv"
+built = "build/handoff/macros.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/binner_func.sdc"]
