@@ -859,8 +859,9 @@ M7 and a mesh on M8 and M9, and joins each slice on its M6 pins. The top is fed 
 bumps about 40 um apart, which the IR analysis models as points on the mesh straps under each
 bump. Nothing of the grid on M7 or below enters the keep-out.
 
-The requirements allow a static drop of 3% a rail, 18.9 mV at 0.63 V. The drops of the two levels
-add, so the limit is shared as 0.6% (3.8 mV) in the slice and 2.4% (15.1 mV) in the top. The top
+The requirements allow a static drop of 3% a rail. The drop analysis takes it against the nominal
+0.7 V supply, so 3% is 21 mV. The drops of the two levels add, so the limit is shared as 0.6%
+(4.2 mV) in the slice and 2.4% (16.8 mV) in the top. The top
 takes the larger part because its mesh carries the current of the whole die from the bumps to the
 slices' M6 pins, while a slice's own grid carries only its own current a few microns down from its
 M6 straps to the rows and macro pins.
@@ -973,6 +974,47 @@ flop's setup or clock-to-output.
 The 27 ps of setup uncertainty comes out of the slice's share. The flat timing of the assembled
 design checks the sum on each of the four slices.
 
+Hold margins
+------------
+
+The layout repairs hold on the flow's wire estimates and then once more, in its ECO stage, on
+wires extracted with the rules and cut resistances that sign-off uses. Each margin before the
+ECO only needs to cover how much better the estimate reads an end than the extraction does. That
+gap was measured on the first full pass's routed databases at the 200 ends that the extraction
+reads worst (values in ps, estimate less extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level and estimate
+     - largest
+     - 90th percentile
+     - mean
+   * - slice, global route
+     - 13.5
+     - 5.1
+     - 1.4
+   * - slice, placement
+     - 19.7
+     - 2.8
+     - 0.5
+   * - top, global route
+     - 6.1
+     - 0.3
+     - 0.0
+   * - top, placement
+     - 10.2
+     - 0.4
+     - 0.0
+
+The slice's tree and global route keep 10 ps, the ECO's 5 ps and the 5 ps that cover nine ends in
+ten, so only a few ends are left to the ECO. The ECO keeps 5 ps in the slice because hold inside
+a block reads a few ps worse in the flat timing of the assembled design. The top keeps 6 ps, its
+largest gap, and its ECO 3 ps. All of this comes on top of the 8 ps hold uncertainty in the
+constraints. The first full pass kept 25 ps in the slice and 15 ps in the top, which placed 3,842
+and 6,592 hold buffers.
+
 Slice outline
 -------------
 
@@ -985,36 +1027,46 @@ the definition above and holds the final slice to 52 to 54%.
 
 The slice holds four mask macros (8.36 x 33.6 um) and four head macros (8.93 x 42.0 um), 2,624 um2
 in all. The first full pass placed 3,038 um2 of cells and 43 um2 of taps beside them, 5,705 um2
-in all, in an outline of 128.0 x 86.1 um (11,023 um2), which is 51.8%. At 53% that area asks for
+in all, in an outline of 128.0 x 86.1 um (11,023 um2), which is 51.8%. Since then the hold margins
+came down to the measured gap between the flow's estimates and the extraction (section Hold
+margins), and the buffer-turn change left the slice's synthesis at 16,917 cells. A trial layout
+at 126.144 x 85.32 um then held 5,486 um2 and one at 123.66 x 85.32 um 5,475 um2 (51.9%). At 53%
+the slice needs
 
-   outline = 5,705 um2 / 0.53 = 10,764 um2
+   outline = 5,460 um2 / 0.53 = 10,300 um2
 
-Two head macros stand in a column on 2.16 um steps, so the outline must be at least 85.2 um
-tall, which gives 316 rows of 0.27 um, 85.32 um. The width is then 10,764 / 85.32 = 126.2 um,
-on whole sites 126.144 um (2,336 sites of 0.054 um), and the outline 126.144 x 85.32 um
-(10,763 um2). The limits hold the slice's die to 10,550 to 10,980 um2, 52% to 54% at that cell
-area, which leaves room for a few percent of change in the cells.
+Two head macros stand in a column on 2.16 um steps, so the outline must be at least 85.2 um tall,
+which gives 316 rows of 0.27 um, 85.32 um. The width is then 10,300 / 85.32 = 120.7 um, on whole
+sites 120.96 um (2,240 sites of 0.054 um), and the outline 120.96 x 85.32 um (10,320 um2).
+
+The limits hold the slice's die to 10,550 to 10,980 um2, which was 52% to 54% at the first full
+pass's cell area. At the present cell area that range gives 49.7% to 51.9%, so no die inside it
+meets 52 to 54%, and 53% cannot be reached. The requirements ask for 53%, so the outline follows
+them and the die-area goal is listed as pending with this reason.
 
 Die and top area
 ----------------
 
 The die follows from the slices, and the floorplan script computes it from the slice's outline
-(w x h) rather than typing it in. Its width is the longer of the two rows. The north row holds two
-slices, a 12 um channel and the north-east strip, which takes the staging column (33.25 um wide
-after a 2 um gap) and a strip of 16 um for the write master east of it. The south row holds the
-keep-out, two slices and a channel, which is 17 um shorter. The height is two slices and the
-spine, which must hold the queue pair (42 um tall) with room for the buses that run along it
-above and below, so 55 um is taken.
+(w x h) rather than typing it in. The height is two slices and the spine, which must hold the
+queue pair (42 um tall) with a channel of 7.5 um above and below it for the buses that run along
+it, so 57 um is taken. The width gives the aspect of 1.4:1. The north row then holds two slices,
+a 12 um channel, a 6 um gap, the staging column (33.25 um) and the write master's strip east of
+it, which takes what is left. The south row holds the keep-out, two slices and a channel and is
+shorter. The gap beside the staging column is the one way from the spine to the register block
+on M2 to M4. At 2 um it held most of the 5,481 tracks of overflow that the first trial's global
+route left, together with a 55 um spine.
 
-   width = 2 w + 12 + 2 + 33.25 + 16 = 315.54 um
+   height = 2 h + 57 = 227.64 um, on whole rows 227.88 um
 
-   height = 2 h + 55 = 225.64 um, on whole rows 225.72 um
+   width = 1.4 x 227.88 = 319.03 um, on whole sites 319.086 um
 
-This makes a die of 315.54 x 225.72 um (71,224 um2) at 1.398:1. The first full pass kept the
-planned die of 342 x 244 um (83,484 um2) around smaller slices, and its top area outside the slices
-and the keep-out was about a quarter full. The limits hold the die to at most 73,000 um2. The
-top's own area is now 71,224 um2 less 43,052 um2 of slices and the 900 um2 keep-out, about
-27,300 um2, for 4,517 um2 of macros and about 6,000 um2 of cells after growth.
+This makes a die of 319.086 x 227.88 um (72,713 um2) at 1.400:1 and a strip of 25.9 um for the
+write master. The first full pass kept the planned die of 342 x 244 um (83,484 um2) around
+smaller slices, and its top area outside the slices and the keep-out was about a quarter full.
+The limits hold the die to at most 73,000 um2. The top's own area is now 72,713 um2 less
+41,280 um2 of slices and the 900 um2 keep-out, about 30,500 um2, for 4,517 um2 of macros and about
+6,000 um2 of cells after growth.
 
 The supply bumps follow the die. The points of the drop analysis are generated from the bump
 rule (40 um pitch, a checkerboard of VDD and VSS centred on the die, 16 um pads, three points
