@@ -294,3 +294,71 @@ seen to fire on a copy of the RTL with the fault put in by hand.
        top's flags, settle counts and held states. The project keeps no cycle model of the walk,
        and the cases above were settled from the RTL and the bench.
      - ``test=resets`` and ``test=ctrl_reset``
+
+Review of the first full pass
+=============================
+
+A reading of the first full pass (both levels to GDS and a whole sign-off) raised the findings
+below. Each was fixed at its cause, or stays open with its reason, and the figures come from the
+closing run named in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - no.
+     - finding
+     - disposition
+     - shown by
+   * - 1
+     - Utilization had two readings (50.3% by the own check over rows and macros, 56.6% by
+       sign-off over the rows alone), and neither was the 53% target.
+     - One definition: standard cells with taps, plus macros, over the core, which is the
+       slice's whole outline. The own target check uses it and holds 52 to 54%. Sign-off's
+       figure leaves out the east mask column and is not this target's measure (the plan,
+       Slice outline). The slice is sized for 53% at its measured cell area, 120.96 x 85.32 um.
+       The locked die-area goal of 10,550 to 10,980 um2 was set at the first pass's cell area
+       and now gives 49.7 to 51.9%, so it stays pending with that reason.
+     - the own target check; sign-off's goal check (pending row)
+   * - 2
+     - The top's die stayed at the planned 342 x 244 um around smaller slices and was a quarter
+       full, and the bump points were typed coordinates of that die.
+     - The floorplan script derives the die from the slice master, the channel, the keep-out,
+       the staging column, a 57 um spine and the 1.4:1 aspect (319.1 x 227.9 um, 72,713 um2). A
+       6 um gap beside the staging column and a placement density of 0.55 took the global
+       route's overflow from 5,481 tracks to a few dozen and the routed slack to within a few
+       ps. The bump points are generated from the bump rule and the floorplan's straps and
+       compared by sign-off.
+     - runs 12 and 14; sign-off's goal, ir and rebuilt checks
+   * - 3
+     - DRC markers (M4.S.2) inside every slice copy, where the slice's own M4 wire ends meet its
+       VIA45 pads beside the mask macros' pins.
+     - The grid's strap vias within 40 nm of a macro signal pin on the same or the next track
+       are removed, and the M5 straps keep one phase against the east mask column. The flow's
+       own deck, read on the whole slice for M3 to M5, went from 48 M4.S.2 markers to none.
+     - run 11; the top's sign-off drc check
+   * - 4
+     - Hold margins of 25 ps in the slice and 15 ps in the top stood in for the gap between
+       the flow's estimates and the extraction, and cells grew 29% and 70%.
+     - A scripted ECO stage repairs on wires extracted as sign-off extracts them, and the
+       margins before it follow the measured gap (the plan, Hold margins).
+     - run 13, with the placed cells by cause before and after
+   * - 5
+     - Blocks whose tiles all fall in one slice ran at 84.7% of the bound at eight tiles.
+     - The buffer turn was changed and reviewed (section Review of the buffer turn). The
+       bench's one-slice frame reads 98.0%. A harder case, every block of a frame on one
+       slice whose anti-diagonal falls into three head banks, reads 90.3% at eight tiles
+       and stays open as a known weakness.
+     - ``test=diagonal``
+   * - 6
+     - Mutant survivors without tests.
+     - A walk-start timing check in ``test=latency`` catches the slice mutant that delays a
+       walk's start, and a FRAME_DONE check in ``test=frame_end`` and ``test=frames`` was
+       added for the top's ``u_slice0.busy``. The survivors left cannot be told apart at the
+       ports, each for the reason the README gives.
+     - sign-off's mutants check at both levels
+   * - 7
+     - The README's figures mixed runs.
+     - Every figure in the README comes from one ``make signoff`` on a clean checkout of one
+       commit, recorded in runs/signoff.csv.
+     - runs/runs.csv
