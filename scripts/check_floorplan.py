@@ -15,10 +15,11 @@ from collections import defaultdict
 
 # Targets of each level. Utilization is over the core, with taps and macros,
 # as placed. The clock tree, hold buffers and repair after placement add
-# about five points on the way to the 53% of the slice's final layout.
+# about one and a half points on the way to the 53% of the slice's final
+# layout, since the hold margins follow the measured extraction gap.
 LEVELS = {
     "bin_slice": {
-        "utilization": (0.45, 0.50),
+        "utilization": (0.50, 0.53),
         "top_layer": "M6",
         "chains": 3,
         "first_chain": 0,
