@@ -185,3 +185,11 @@ TOP_STAGE ?= place
 .PHONY: run-top
 run-top:
 	@$(top_env) TOP_IN_DB=$(TOP_BUILD)/$(TOP_STAGE).odb $(PNR_RUN) $(SCRIPT)
+
+# Picture of the merged stream, with the slices' own cells and wires
+.PHONY: gds-image-top
+gds-image-top: $(TOP_BUILD)/final_gds.png
+
+$(TOP_BUILD)/final_gds.png: $(TOP_BUILD)/final.gds scripts/gds_image.py
+	@$(KLAYOUT_PYTHON) scripts/gds_image.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --width 1000 \
+	  --show M2 M3 M4 M5 M6 M7 -- $< $@
