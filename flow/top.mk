@@ -174,6 +174,8 @@ signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml clock-report-top
 bumps-top: $(TOP_BUILD)/bumps.toml
 	cp $< signoff/binner_bumps.toml
 
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.odb
+
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/floorplan.def scripts/bump_points.py
 	python3 scripts/bump_points.py $< $@
 

@@ -56,6 +56,26 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 3 {*}$eco_repair_options
 repair_timing -hold -hold_margin 3 {*}$eco_repair_options
+
+# Paths from the control clock into the core clock read up to 3 ps better
+# here, with both corners in one session, than in sign-off, which times one
+# corner at a time: the register block's copy into the frame control met by
+# 0.3 ps here and missed by 2.4 ps there, after the reroute below had taken
+# 7.5 ps from it. Each such end that keeps less than 10 ps of hold ahead of
+# the reroute gets one buffer before its pin, where its setup slack allows.
+# A wider hold margin for the whole repair put buffers on the AXI4 ports'
+# narrow windows and on the chunk allocator's inputs instead.
+set control_ends 0
+foreach end [find_timing_paths -path_delay min -from [get_clocks ctrl_clk] -to [get_clocks clk] \
+                 -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    set late [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $late] == 0 || [get_property [lindex $late 0] slack] < 40} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_hold_$control_ends -net_name eco_hold_net_$control_ends
+    incr control_ends
+}
+puts "control clock ends buffered: $control_ends"
 legalize_changed
 destroy_touched_wires
 global_route -end_incremental
