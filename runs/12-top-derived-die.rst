@@ -32,3 +32,25 @@ that it also takes the empty strip east of the south row, the routed top came to
 its ECO. The ECO then repaired shift-mode hold with 147 buffers, several of them on the
 ``m_axi_bvalid`` input path, whose window between the port's setup and hold budgets is narrow,
 and ended at -3.1 ps by the flow's extraction (two endpoints, -4.0 ps in all).
+
+Sign-off's own slack run on that layout (``--only slack``) met setup and missed hold at one
+end::
+
+    FAIL  slack        35 of 36 items passed, 262 s
+            fail hold/func/FF: -0.002358 ns (at least 0), u_reg_block.head_base[13]$_DFFE_PP_/QN
+            to u_frame_control.head_base[13]$_DFF_P_/D; 1 of 17306 endpoints miss
+
+The ECO had read that end at +7.8 ps before its reroute and +0.3 ps after it, so sign-off read it
+2.7 ps worse. A wider hold margin for the whole ECO (6 ps) and an extra 6 ps of hold uncertainty
+from the control clock into the core clock were tried and undone (run 13). The ECO now buffers
+each end from the control clock into the core clock that keeps under 10 ps of hold ahead of its
+reroute, where its setup allows (two ends here), and sign-off's slack run then passed::
+
+    PASS  slack        36 of 36 items passed, 420 s
+    figures: period_ns=0.889 setup_slack_ns=0.003067 hold_slack_ns=0.009636
+
+Sign-off's drop run on the same layout passed VDD and failed VSS at 2.45% (17.2 mV at
+``u_slice0``) against the top's 2.4%. The bump array, centred on the die, put each pad over one
+strap of its own net and two of the other. The generator now moves the columns midway between
+two M9 straps, so that every pad feeds two straps of its own net (144 points a net, against 144
+and 72).

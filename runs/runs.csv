@@ -13,3 +13,15 @@ slice-06,2026-12-24,5469df4,bin_slice,signoff,0.0415,0,0.0137,0,0,3085,23402,SIG
 top-06,2026-12-24,6ebeda6,binner,signoff,0.0371,0,0.0145,0,16,5799,37721,whole sign-off on the routed top (RTL a3a702e); all checks pass but ir (12.9% VDD and 4.9% VSS against 2.4%) and drc (16 M4.S.2 markers); levels passes on the signed-off slice; power 289 mW (run 09)
 top-07,2026-12-24,e0d53d2,binner,signoff,0.0370,0,0.0145,0,16,5772,37759,M8 and M9 straps of 2 um every 10 um and bump points along the straps under each pad: drop 1.7% VDD and 2.3% VSS; all checks pass but 16 DRC markers inside u_slice3 (run 10)
 top-08,2026-12-24,e0d53d2,binner,signoff,0.0370,0,0.0145,0,16,5772,37759,same layout as top-07 with the drop rows off the pending list; SIGNOFF OPEN on the 16 DRC markers inside u_slice3 (run 10)
+slice-07,2026-12-24,d1c82c9,bin_slice,route,,,,0,794,5721,,first layout at 126.144 x 85.32 um: 794 router violations at the east mask column's pins with the M5 straps out of phase; extraction refused the layout (run 11)
+slice-08,2026-12-24,d1c82c9,bin_slice,final,0.0344,0,0.0108,0,0,5486,20177,126.144 x 85.32 um with the strap vias off the mask pins and the ECO stage: 51.0% of the outline (run 11)
+slice-09,2026-12-24,d1c82c9,bin_slice,final,0.0300,0,0.0110,0,0,5475,,123.66 x 85.32 um at the die-area goal's minimum: 51.9% of the outline (run 11)
+slice-10,2026-12-24,eb63623,bin_slice,signoff,0.0358,0,0.0108,0,0,5451,19926,120.96 x 85.32 um for 53% (52.8%); whole sign-off fails on mutants (25 of 30), the die-area goal and the record; every other check passes (run 11)
+top-09,2026-12-24,dad1a74,binner,groute,-0.0005,-0.0005,,5481,,,,derived die 315.6 x 225.7 um with a 55 um spine and a 2 um gap beside the staging column, on early slice views (run 12)
+top-10,2026-12-24,eb63623,binner,groute,0.0292,0,,100,,,,319.1 x 227.9 um: 57 um spine at 1.4:1, 2 um gap (run 12)
+top-11,2026-12-24,eb63623,binner,groute,-0.0326,-0.0544,,163,,,,queue pair moved 3 um above the south row; undone (run 12)
+top-12,2026-12-24,eb63623,binner,final,-0.0410,-0.2786,0.0113,32,0,,,6 um gap beside the staging column, density 0.6: write master's port paths miss (run 12)
+top-13,2026-12-24,eb63623,binner,final,-0.0701,-1.8794,0.0109,60,0,,,density 0.5: the chunk allocator's compare chain spreads and misses (run 12)
+top-14,2026-12-24,eb1eab5,binner,slack,0.0031,0,-0.0024,60,0,,,density 0.55 and the master's pins along the whole east edge; sign-off slack: setup met, one hold end from the control clock at -2.4 ps (run 12)
+top-15,2026-12-24,eb1eab5,binner,ir,,,,,,,,same layout; sign-off drop 2.45% on VSS with one VSS strap under each pad (run 12)
+top-16,2026-12-24,38ec5a5,binner,slack,0.0031,0,0.0096,60,0,,,control-clock ends under 10 ps of hold buffered in the ECO: sign-off slack passes (run 12)
