@@ -1121,6 +1121,7 @@ Verification figures
 The testbench prints ``FIGURE throughput_pct N`` in its sustained workload run. N is 100 times the
 workload's bound in cycles divided by the cycles measured, with the bound computed by the
 reference model as in section Throughput bound and the AXI slave always ready. The goal is at
-least 95. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
+least 95. The diagonal run prints the same figure for its frames of blocks whose tiles all lie
+in one slice, held to 95% too. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
 of cycles seen in that run from a coverage result to its mask write, measured at all four slices.
 The goal is at most 5.
