@@ -11,21 +11,20 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The layouts will be built again for a smaller die, about
-310 x 222 um, with a new slice outline. The generated tables then follow the new layouts, and the
-figures taken from runs are replaced by those of the final run.
+the final databases, or from a named run. The final run is run release-1, on commit 38ec5a5.
 
 
 Outline and placement
 =====================
 
-The die is a rectangle of about 1.4:1 whose core fills it, so the slices of the west column stand
-flush with the west edge. The slices stand in two rows with a channel of 12 um between the two of
+The die is 319.086 x 227.88 um (1.40:1), and its core fills it, so the slices of the west column
+stand flush with the west edge. Each slice is 120.96 x 85.32 um. The slices stand in two rows with a channel of 12 um between the two of
 a row. The south row starts 30 um from the west edge to leave the keep-out free, while the north
 row stays flush west, so a strip remains east of the north row. That strip and the east end of the
 spine hold the two staging SRAMs, the write master and the register block. Every slice is the same
 master, placed in four orientations so that its port edge faces the spine and its port cluster
-lies near the die's vertical centre line.
+lies near the die's vertical centre line. With the placements below, the channels are 12.024 um
+wide, the spine between the rows is 57.24 um tall, and the north-east strip is 65.142 um wide.
 
 .. include:: generated/outline.rst
 
@@ -93,9 +92,12 @@ shift clock on the core clock pin.
      - 10 ns in ``shift``. A clock mux in the top puts the control domain on ``clk`` in test
        mode, so ``ctrl_clk`` need not run in shift.
 
-The block builds its own trees from the pins. In the final database of run top-08 the mean clock
-arrival at the top's ``clk`` registers is 351.7 ps at SS and 210.4 ps at FF, with 21.8 ps of skew
-at SS. The ``ctrl_clk`` registers arrive 16.6 ps later than the ``clk`` registers at SS. Every
+The block builds its own trees from the pins. In the final database of run release-1 the mean
+clock arrival at the top's ``clk`` registers is 364.6 ps at SS and 226.7 ps at FF. Their late
+arrivals spread from 356.6 to 531.2 ps at SS (174.6 ps), while the 476 port registers that talk to
+the slices lie within 8.3 ps of each other, and the slices' registers arrive 9.6 ps before them on
+average. The ``ctrl_clk`` registers arrive 26.2 ps earlier than the ``clk`` registers at SS and
+18.9 ps earlier at FF. Every
 port budget below counts from the mean arrival at the registers, so the GPU's neighbours see the
 pin budgets as given, and the tree's insertion is the block's own.
 
@@ -244,11 +246,14 @@ of the block are its M9 straps over the whole height of the die (see the supply 
 table), and the GPU feeds them from bumps.
 
 The drop analysis assumed this bump rule: 16 um pads on a 40 um grid in a checkerboard of VDD and
-VSS, with pad centres at x = 11 + 40 i and y = 22 + 40 j and VDD where i + j is even. The M9 straps
-are placed so that every pad covers two straps of VDD and one of VSS, and a pad feeds only the
-straps of its own net, each at three points along the strap under the pad. The points follow from
-the die by this rule, so they are generated again for the new die. If the GPU's bumps lie
-elsewhere, the drop must be analysed again on the GPU's bump map.
+VSS, 8 columns by 6 rows centred on the die, with VDD where i + j is even. The M9 straps of each
+net stand 10 um apart and interleave at 5 um, and the columns are moved from the centred position
+to the nearest point midway between two straps. Every pad then covers two straps of each net and
+feeds the two of its own net, each at three points 6 um apart along the strap. On this die the pad
+centres lie at x = 18.7 + 40 i and y = 13.94 + 40 j, which gives 24 pads and 144 points for each
+net. A script derives the points from the die and its M9 straps, and sign-off compares them with
+the committed copy. If the GPU's bumps lie elsewhere, the drop must be analysed again on the GPU's
+bump map.
 
 The requirements allow 3% of static drop on each rail, and since the drops of the two levels add,
 the slice keeps 0.6% and the top 2.4%. The top takes the larger part because its mesh carries the
@@ -264,25 +269,25 @@ whole die's current down to the slices' M6 pins.
      - run
    * - power
      - 62.8 mW
-     - 289.4 mW
-     - slice-06, top-08
+     - 290.0 mW
+     - release-1
    * - current
      - 90 mA
-     - 413 mA
+     - 414 mA
      - from the power at 0.70 V
    * - static drop, limit
      - 0.6%
      - 2.4% (top's share)
      -
    * - static drop, measured
-     - 0.28%
-     - 1.69% VDD, 2.26% VSS
-     - slice-06, top-08
+     - 0.28% VDD, 0.27% VSS
+     - 1.68% VDD, 1.85% VSS
+     - release-1
 
 The power and drop rest on the SRAMs' estimated power (3 mW for each mask and queue macro, 2 mW for
 each head macro and 4.5 mW for each staging macro) and on typical-only SRAM views, so they are
-estimates. Note that the analysis takes its percentages of 0.70 V. The top's 2.26% on VSS is
-15.8 mV, which is 2.5% of the 0.63 V of the slow corner.
+estimates. Note that the analysis takes its percentages of 0.70 V. The top's 1.85% on VSS is
+13.0 mV, which is 2.1% of the 0.63 V of the slow corner.
 
 
 Routing
@@ -347,8 +352,9 @@ so a chain inverts at every flop, and the table gives the resulting polarity fro
 The control domain's flops take chain 15 alone, because in shift their clock comes through the
 clock mux on a branch of its own, and a chain that changed domain would need a lockup latch. The
 lengths are those of the project's scan shift run on the layouts of runs slice-06 and top-06,
-which shifted a pattern through every chain in 2,707 edges. They follow the stitching, so the final
-run's record gives them for the new layouts.
+which shifted a pattern through every chain in 2,707 edges. They follow the stitching, and the
+scan shift was not run on the layouts of run release-1, so the lengths of the final layouts are
+not yet given here.
 
 
 Slice budgets
@@ -441,17 +447,17 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the layouts of runs slice-06 and top-08, and every flat
-slack through a slice pin was positive. Two sides use more than their share, and the other side
-covers them:
+These figures are from the flat timing of the final layouts of run release-1, and every flat
+slack through a slice pin was positive, the least 24.0 ps (hold on ``words`` at FF). Two sides
+use more than their share, and the other side covers them:
 
-* The top's side of the hold check on the ``status`` and ``words`` outputs falls to -12.4 ps
-  (``u_slice3``, ``words``), because the top's capturing registers get their clock later than the
-  slice's mean. The slice's side holds 21.7 ps or more there, so the flat hold slack stays
-  positive.
-* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -160 to -217 ps. The top's
+* The top's side of the hold check on the ``words`` outputs falls to -27.3 ps (``u_slice1``,
+  ``word_data[13]`` at SS), and that on ``status`` to 0.0 ps (``u_slice0``), because the top's
+  capturing registers get their clock later than the slice's mean. The slice's side holds 21.3 ps
+  or more on ``words``, so the flat hold slack stays positive.
+* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -105 to -164 ps. The top's
   own port budget is 2.5 ns as well, so its wire from the die edge to a slice has no share left.
-  The slice's side keeps more than 7 ns, so shift is not at risk, but the slice's shift budget
+  The slice's side keeps more than 7.2 ns, so shift is not at risk, but the slice's shift budget
   leaves the top nothing for that wire.
 
 The wire cycle of the five-cycle bound, from the crossbar's output registers to each slice's port
@@ -463,15 +469,12 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* The DRC run on the merged block found 16 M4 end-of-line spacing markers (37 nm against 40 nm)
-  inside ``u_slice3``, where the slice's own M4 wire ends meet its VIA45 pads (run top-07). They
-  lie in the slice itself, so they need a fix in the slice. The block is not signed off until
-  then.
-* Throughput falls under 95% of the bound when five or more tiles of one block fall in one slice
-  (91.4% at five tiles and 84.7% at eight, seen on the RTL). The bench's workload and diagonal
-  runs spread their tiles and reach 96.3% and above.
-* One mutant of the top (``u_slice0.busy`` stuck at 0) and four of the slice survive the bench.
-* The slice's utilization reads 50.3% in the project's own check and 56.6% in the sign-off's
-  figure, which divides by the rows' box. The target of 53% lies between the two.
-* The die, the slice outline, the bump points and every generated table will change with the
-  layouts for the new die.
+* The block is not signed off. In run release-1 the slice's sign-off is open on its die goal
+  alone (10,320 um2 against at least 10,550 um2), and the binner's fails DRC and LVS because
+  its stream had not been written again after the top's ECO stage, so 74 cells and 12,097 wires
+  of the final database were missing from it. Every other check of both levels passed.
+* The hand-off views and their read-back were not made from run release-1, since that needs the
+  top's stream written again from its final database.
+* The bench passed all 16 of its runs in run release-1, the workload at 99.4% of the bound.
+* Two mutants of the top (``u_slice0.busy`` stuck at 0, and one bit of the coverage engine's box
+  span in ``box_run``) and five of the slice survive the bench in run release-1.
