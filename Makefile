@@ -171,7 +171,7 @@ $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/views/bin_slice.s
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SLICE_CELL_GDS := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/slice_gds.py
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.odb flow/slice_gds.py
 	@echo "gds $(SLICE)"
 	@$(KLAYOUT_PYTHON) flow/slice_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) --cells $(SLICE_CELL_GDS) \

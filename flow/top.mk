@@ -154,7 +154,7 @@ test-clock-report: scripts/clock_report.py
 # LEF pins.
 TOP_CELL_GDS := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_GDS) flow/top_gds.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(SLICE_GDS) flow/top_gds.py
 	@echo "gds $(TOP)"
 	@$(KLAYOUT_PYTHON) flow/top_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TOP_LEFS) --cells $(TOP_CELL_GDS) --blocks $(SLICE_GDS) \

@@ -1,14 +1,14 @@
 Layout pictures
 ===============
 
-The pictures are written by the flow's image steps (OpenROAD's save_image on the stage's DEF)
-and scaled to 800 pixels wide for the repository.
+The pictures are drawn from the final streams by ``scripts/gds_image.py`` (KLayout), on the
+routing layers alone, so that the slices' own cells and wires show rather than their abstracts.
+The supply mesh on M8 and M9 is left out, since it covers the die.
 
 ==============================  ==========================================  ===================
 Picture                         Made by                                     Layout
 ==============================  ==========================================  ===================
-bin_slice_final.png             ``make route-slice`` (route.png)            run slice-06, the
-                                                                            signed-off slice
-binner_final.png                ``make finish-top`` (final.png)             run top-06, the
-                                                                            routed top
+binner_gds.png                  ``make gds-image-top``, M2 to M7            run release-1
+bin_slice_gds.png               ``scripts/gds_image.py --show M2 M3 M4      run release-1
+                                M5 M6`` on the slice's final stream
 ==============================  ==========================================  ===================
