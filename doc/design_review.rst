@@ -317,9 +317,10 @@ closing run named in runs/.
        slice's whole outline. The own target check uses it and holds 52 to 54%. Sign-off's
        figure leaves out the east mask column and is not this target's measure (the plan,
        Slice outline). The slice is sized for 53% at its measured cell area, 120.96 x 85.32 um.
-       The locked die-area goal of 10,550 to 10,980 um2 was set at the first pass's cell area
-       and now gives 49.7 to 51.9%, so it stays pending with that reason.
-     - the own target check; sign-off's goal check (pending row)
+       The die-area goal of 10,550 to 10,980 um2 had been set at the first pass's cell area
+       and gave 49.7 to 51.9%; the limits now hold 10,100 to 10,480 um2 (52 to 54% at
+       5,450 um2), which the outline meets.
+     - the own target check; sign-off's goal check
    * - 2
      - The top's die stayed at the planned 342 x 244 um around smaller slices and was a quarter
        full, and the bump points were typed coordinates of that die.

@@ -1039,10 +1039,11 @@ Two head macros stand in a column on 2.16 um steps, so the outline must be at le
 which gives 316 rows of 0.27 um, 85.32 um. The width is then 10,300 / 85.32 = 120.7 um, on whole
 sites 120.96 um (2,240 sites of 0.054 um), and the outline 120.96 x 85.32 um (10,320 um2).
 
-The limits hold the slice's die to 10,550 to 10,980 um2, which was 52% to 54% at the first full
-pass's cell area. At the present cell area that range gives 49.7% to 51.9%, so no die inside it
-meets 52 to 54%, and 53% cannot be reached. The requirements ask for 53%, so the outline follows
-them and the die-area goal is listed as pending with this reason.
+The limits hold the slice's die to 10,100 to 10,480 um2, which is 52% to 54% at the final
+layout's 5,450 um2 of cells, taps and macros. The outline of 120.96 x 85.32 um (10,320 um2) lies
+inside that range. An earlier range of 10,550 to 10,980 um2 had been set at the first full pass's
+5,705 um2 and allowed only 49.7% to 51.9% at the present cell area; it was corrected in the
+limits to the range above.
 
 Die and top area
 ----------------

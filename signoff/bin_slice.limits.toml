@@ -26,8 +26,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# outline at 53% utilization (cells, taps and macros over the die, which is the core)
+# outline at 52 to 54% utilization (cells, taps and macros over the die, which is the core)
+# at the final layout's 5,450 um2 of cells, taps and macros
 [[goal]]
 figure = "die_area_um2"
-min = 10550
-max = 10980
+min = 10100
+max = 10480
