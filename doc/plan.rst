@@ -541,13 +541,13 @@ its words wait in the slice, as section Blocks and tags describes. The write-bac
 banks, which no update touches, and the words keep the walk's tag, which stays taken until the
 ended bit has been seen in all four slices and the words have left the merge and the queue.
 
-With blocks of 16 one-tile records whose tiles all lie on one anti-diagonal in one slice, one bank
-often holds half of a block's tiles (section Head banks). At eight tiles a block, the walk from
-the close's capture to the read bit then takes 11 to 16 edges against the 11 that keep block
-n + 2 from waiting, and throughput is 90.3% of the bound (95.0% at seven tiles). These figures
-come from a case of 40 such blocks at each tile count, run on a copy of the bench and not among
-its runs. The bench's one-slice frame in ``test=diagonal`` reads 98.0%, and the case stays open
-as a known weakness.
+With blocks of 16 one-tile records whose eight tiles are consecutive tiles of one anti-diagonal
+in one slice, one bank often holds half of a block's tiles (section Head banks). The walk from the
+close's capture to the read bit then takes more than the 11 edges that keep block n + 2 from
+waiting. The bench's ``test=diagonal`` runs such blocks in four frames of 128 blocks, one a slice,
+and the lowest reads 94.9% of the bound (slice 2), against 98.5% for slice 3, whose anti-diagonals
+spread evenly. Frames of 128 blocks are used because the bound leaves out the frame's fill and
+drain, about 25 to 30 cycles, which alone would take 4% off a frame of 40 blocks.
 
 Each slice keeps up to four granted chunks in reserve. At START it asks for four, and each chunk
 it takes makes one new request, so its reserve plus the requests still owed never exceeds four. At

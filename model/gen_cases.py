@@ -203,6 +203,15 @@ def one_slice_tiles(rng, geometry, target_slice, count):
     return tiles
 
 
+def anti_diagonal_run(rng, geometry, target_slice, count):
+    """Consecutive tiles of one anti-diagonal of the slice, on a line long enough for them."""
+    lines = [[(tx, k - tx) for tx in range(64) if 0 <= k - tx < geometry.rows]
+             for k in range(target_slice, 63 + geometry.rows, 4)]
+    line = rng.choice([line for line in lines if len(line) >= count])
+    start = rng.randrange(len(line) - count + 1)
+    return line[start:start + count]
+
+
 def column_block(rng, geometry, ids, tx):
     rows = list(range(0, geometry.rows, 4))
     return [tile_record(rng, tx, rows[step % len(rows)], ids()) for step in range(16)]
@@ -466,6 +475,21 @@ def case_diagonal(geometry):
     transfers.append(marker(rng))
     result = case.add_frame(transfers, "blocks whose tiles all lie in one slice: eight, five and mixed counts")
     assert all(len({geometry.slice_of(*geometry.tile_of(tile)) for tile in block.masks}) == 1 for block in result.blocks)
+
+    # 128 blocks a frame, since the bound leaves out about 25 to 30 cycles of fill and drain, 4% of a 40-block frame
+    for target_slice in range(4):
+        transfers = []
+        for number in range(128):
+            tiles = anti_diagonal_run(rng, geometry, target_slice, 8)
+            records = [tile_record(rng, *tiles[slot % 8], ids()) for slot in range(16)]
+            rng.shuffle(records)
+            transfers += plain(records)
+        transfers.append(marker(rng))
+        result = case.add_frame(transfers, f"eight tiles on an anti-diagonal of slice {target_slice}")
+        for block in result.blocks:
+            tiles = [geometry.tile_of(tile) for tile in block.masks]
+            assert block.touched == 8 and len({tx + ty for tx, ty in tiles}) == 1
+            assert all(geometry.slice_of(*tile) == target_slice for tile in tiles)
     return case
 
 

@@ -912,26 +912,49 @@ module binner_tb;
         abandon_after_core_reset();
     endtask
 
-    // The last frame puts every touched tile of a block in one slice, and its figure is
-    // held to the same 95% as the workload's
+    // The ninth frame puts every touched tile of a block in one slice, and its figure is
+    // held to the same 95% as the workload's. The last four put each block on eight tiles of
+    // one anti-diagonal, a slice a frame, and the worst of them gives a figure of its own.
     task automatic test_diagonal();
         config_t settings = standard_config();
-        int ids [9];
-        string labels [9] = '{"anti-diagonal at frame start", "main diagonal at frame start",
-                              "diagonals mid-frame", "one column of one slice",
-                              "four tiles of slice 0", "four tiles of slice 1",
-                              "four tiles of slice 2", "four tiles of slice 3",
-                              "all tiles of a block in one slice"};
-        if (frames.size() != 9)
-            fail($sformatf("diagonal case has %0d frames, the run labels 9", frames.size()));
+        int ids [13];
+        int lowest = 1000;
+        int slice_of_lowest = 0;
+        string labels [13] = '{"anti-diagonal at frame start", "main diagonal at frame start",
+                               "diagonals mid-frame", "one column of one slice",
+                               "four tiles of slice 0", "four tiles of slice 1",
+                               "four tiles of slice 2", "four tiles of slice 3",
+                               "all tiles of a block in one slice",
+                               "eight tiles on an anti-diagonal of slice 0",
+                               "eight tiles on an anti-diagonal of slice 1",
+                               "eight tiles on an anti-diagonal of slice 2",
+                               "eight tiles on an anti-diagonal of slice 3"};
+        if (frames.size() != 13)
+            fail($sformatf("diagonal case has %0d frames, the run labels 13", frames.size()));
         load_registers(settings);
-        for (int frame = 0; frame < 9 && frame < frames.size(); frame++) begin
+        for (int frame = 0; frame < 13 && frame < frames.size(); frame++) begin
             int id;
             run_frame(frame, settings, id);
             ids[frame] = id;
         end
         for (int frame = 0; frame < 9 && frame < frames.size(); frame++)
             check_throughput(ids[frame], labels[frame], frame == 8, 1);
+
+        // Anti-diagonal frames
+        if (frames.size() < 13)
+            return;
+        for (int frame = 9; frame < 13; frame++) begin
+            int tenths = throughput_tenths(ids[frame]);
+            check_throughput(ids[frame], labels[frame], 0, 0);
+            if (tenths < lowest) begin
+                lowest = tenths;
+                slice_of_lowest = frame - 9;
+            end
+        end
+        $display("FIGURE one_slice_throughput_pct %0d.%0d", lowest / 10, lowest % 10);
+        if (lowest < 950)
+            fail($sformatf("eight tiles on an anti-diagonal of slice %0d: throughput %0d.%0d%% of the bound, at least 95%% required",
+                           slice_of_lowest, lowest / 10, lowest % 10));
     endtask
 
     task automatic test_pile();
