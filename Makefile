@@ -279,10 +279,14 @@ clean-slice:
 # its bad case
 
 .PHONY: test bench
-test: bench test-check-floorplan
+test: model-check bench test-check-floorplan
 
 bench:
 	tb/run_bench.sh
+
+.PHONY: model-check
+model-check:
+	python3 model/check_model.py
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean checkout: the slice first, since the
@@ -320,4 +324,4 @@ help:
 	@echo "signoff-own        the project's own checks of both levels"
 	@echo "signoff            both levels' sign-off and the own checks (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"
-	@echo "test               every bench run, and the floorplan check on its bad case"
+	@echo "test               the model's checks, every bench run, and the floorplan check on its bad case"

@@ -95,7 +95,7 @@ Memories
    * - head
      - fakeram7_256x34 (256 x 34, single port)
      - 4 a slice (3 at 768)
-     - Bank (ty + ty / 4 + q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank idx mod 3
+     - Bank (ty + ty / 4 + 3 q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank idx mod 3
        and address idx / 3.
 
 Each macro stands behind a wrapper (``staging_ram``, ``queue_ram``, ``mask_ram``, ``head_ram``),
@@ -120,19 +120,51 @@ Head banks
 ----------
 
 The head banks are interleaved so that the walker can read one bank while it writes back another.
-Along a row the slice holds one tile of each quad, and the bank steps through all four as q grows.
-Along a diagonal the shares are uneven. A slice's tiles of the anti-diagonal tx + ty = k fall in
-three banks, one of which takes half of them, unless k mod 4 = 3, where each bank takes a quarter,
-and a slice's tiles of a main diagonal often fall in two banks, half each. The walker keeps one
-next-tile finder for each bank and issues one tile a cycle as long as the bank rule in section
-Lists and the walk leaves a bank with a candidate, which two banks at half each do. Along a
-column a slice holds every fourth tile with the same quad, so ty steps by four. A bank of (ty + q) mod 4 would
-then be the same for all of them, and a block confined to one column would walk at one tile every
-two cycles. The term ty / 4 turns the bank once for each such step, so a column also spreads over
-all four banks. For example, slice 0 holds the tiles of column 0 at ty = 0, 4, 8 and 12, and they
-fall in banks 0, 1, 2 and 3. Within one address (one ty and one group of four quads) the four quads
-still fall in four different banks, so the address ty * 4 + q / 4 stays unique in each bank.
+A tile of quad q at row ty lies in bank (ty + ty / 4 + 3 q) mod 4 at address ty * 4 + q / 4.
 
+Along a row the slice holds one tile of each quad, and since 3 is odd the bank steps through all
+four as q grows, so the four quads of one address fall in four banks and the address stays unique
+in each bank. Along a column a slice holds every fourth tile with the same quad, so ty steps by
+four. A bank of (ty + 3 q) mod 4 would then be the same for all of them, and a block confined to
+one column would walk at one tile every two cycles. The term ty / 4 turns the bank once for each
+such step, so any four consecutive tiles of a column fall in four banks. For example, slice 0
+holds the tiles of column 0 at ty = 0, 4, 8 and 12, and they fall in banks 0, 1, 2 and 3.
+
+Along an anti-diagonal tx + ty = k, whose tiles all lie in slice k mod 4, ty falls by one from
+tile to tile and the quad grows by one every four tiles. Within a quad the banks step down by one,
+with an extra step where ty crosses a multiple of four, so four consecutive tiles fall in three
+or four banks. The 3 q term turns the next quad's pattern by two banks, so the two halves of any
+eight consecutive tiles do not pile into the same bank, and no bank holds more than three of
+them. With q in place of 3 q the pattern repeats from quad to quad, and for k mod 4 = 0, 1 or 2
+one bank holds four of every eight consecutive tiles and another none. A slice's tiles of a main
+diagonal step ty by two and fall in two to four banks, at most four of eight in one bank.
+
+The walker can read a bank on at most two of any four edges (section Lists and the walk). Its
+issue rule, applied to every window of eight consecutive tiles of one slice, gives these worst
+cases over all anti-diagonals and main diagonals of the target (``python3 model/check_model.py
+--bank-rules``; the model's checks hold the chosen rule to its row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bank rule
+     - anti-diagonal, worst bank and issue edges
+     - main diagonal, worst bank and issue edges
+   * - (ty + ty / 4 + q) mod 4, the first rule
+     - 4 of 8, 10 edges
+     - 4 of 8, 8 edges
+   * - (ty + ty / 4 + 3 q) mod 4, chosen
+     - 3 of 8, 9 edges
+     - 4 of 8, 8 edges
+   * - q xor ty[1:0] xor ty[3:2] (two-bit fields)
+     - 4 of 8, 10 edges
+     - 4 of 8, 10 edges
+
+A rule that also turns the bank by the slice's number can spread every diagonal evenly, since
+along an anti-diagonal k is fixed and (ty + (tx + ty) / 4) mod 4 steps by one from tile to tile.
+The slice is hardened once and does not know its number, so that rule would need a new port and a
+second routing of the touched bits to the finders. It was not taken.
 
 Formats
 =======
@@ -542,12 +574,13 @@ banks, which no update touches, and the words keep the walk's tag, which stays t
 ended bit has been seen in all four slices and the words have left the merge and the queue.
 
 With blocks of 16 one-tile records whose eight tiles are consecutive tiles of one anti-diagonal
-in one slice, one bank often holds half of a block's tiles (section Head banks). The walk from the
-close's capture to the read bit then takes more than the 11 edges that keep block n + 2 from
-waiting. The bench's ``test=diagonal`` runs such blocks in four frames of 128 blocks, one a slice,
-and the lowest reads 94.9% of the bound (slice 2), against 98.5% for slice 3, whose anti-diagonals
-spread evenly. Frames of 128 blocks are used because the bound leaves out the frame's fill and
-drain, about 25 to 30 cycles, which alone would take 4% off a frame of 40 blocks.
+in one slice, one bank can hold three of a block's tiles (section Head banks), and the walk from
+the close's capture to the read bit can then take one edge more than the 11 that keep block
+n + 2 from waiting. The bench's ``test=diagonal`` runs such blocks in four frames of 128 blocks,
+one a slice. They read 96.5% of the bound for slices 0 and 2 and 98.5% for slices 1 and 3, where
+the first rule of section Head banks gave 94.9% to 98.5%. Frames of 128 blocks are used because
+the bound leaves out the frame's fill and drain, about 25 to 30 cycles, which alone would take 4%
+off a frame of 40 blocks.
 
 Each slice keeps up to four granted chunks in reserve. At START it asks for four, and each chunk
 it takes makes one new request, so its reserve plus the requests still owed never exceeds four. At
@@ -1123,6 +1156,7 @@ The testbench prints ``FIGURE throughput_pct N`` in its sustained workload run. 
 workload's bound in cycles divided by the cycles measured, with the bound computed by the
 reference model as in section Throughput bound and the AXI slave always ready. The goal is at
 least 95. The diagonal run prints the same figure for its frames of blocks whose tiles all lie
-in one slice, held to 95% too. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
+in one slice, held to 95% too, and ``FIGURE one_slice_throughput_pct N``, the lowest of its four
+frames of blocks on eight consecutive tiles of one anti-diagonal, also held to 95%. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
 of cycles seen in that run from a coverage result to its mask write, measured at all four slices.
 The goal is at most 5.

@@ -51,7 +51,7 @@ class Geometry:
     def head_bank(self, tx, ty):
         if self.tiles_per_slice == 768:
             return self.local_index(tx, ty) % 3
-        return (ty + ty // 4 + tx // 4) % 4
+        return (ty + ty // 4 + 3 * (tx // 4)) % 4
 
 
 # Records

@@ -13,6 +13,66 @@ from binner_model import (ALWAYS, Bases, Edge, Geometry, Record, bin_frame,  # n
 failures = []
 
 
+def walk_edges(banks):
+    """Issue edges of the walker for tiles in the given head banks, first to last.
+
+    A bank issued at edge e is blocked at e + 2, the bank issued last goes
+    again while it can, and otherwise the next bank in turn issues.
+    """
+    left = [banks.count(bank) for bank in range(4)]
+    issued = {}
+    last = 0
+    edge = 0
+    while sum(left):
+        ready = [bank for bank in range(4) if left[bank] and issued.get(edge - 2) != bank]
+        order = [last] + [(last + step) % 4 for step in range(1, 4)]
+        choice = next((bank for bank in order if bank in ready), None)
+        if choice is not None:
+            issued[edge] = choice
+            left[choice] -= 1
+            last = choice
+        edge += 1
+    return edge - min(issued)
+
+
+def bank_spread(rule, rows, length=8):
+    """Worst count in one bank and longest walk over windows of consecutive tiles of one slice."""
+    lines = {"anti-diagonal": [], "main diagonal": []}
+    for k in range(64 + rows - 1):
+        lines["anti-diagonal"].append([(tx, k - tx) for tx in range(64) if 0 <= k - tx < rows])
+    for d in range(-rows + 1, 64):
+        tiles = [(ty + d, ty) for ty in range(rows) if 0 <= ty + d < 64]
+        for target in range(4):
+            lines["main diagonal"].append([tile for tile in tiles if sum(tile) % 4 == target])
+    spread = {}
+    for kind, kind_lines in lines.items():
+        worst = edges = 0
+        for line in kind_lines:
+            for start in range(len(line) - length + 1):
+                banks = [rule(tx, ty) for tx, ty in line[start:start + length]]
+                worst = max(worst, max(banks.count(bank) for bank in range(4)))
+                edges = max(edges, walk_edges(banks))
+        spread[kind] = (worst, edges)
+    return spread
+
+
+if "--bank-rules" in sys.argv[1:]:
+    rules = {
+        "(ty + ty/4 + q) mod 4": lambda tx, ty: (ty + ty // 4 + tx // 4) % 4,
+        "(ty + ty/4 + 3q) mod 4": lambda tx, ty: (ty + ty // 4 + 3 * (tx // 4)) % 4,
+        "(3ty + ty/4 + 3q) mod 4": lambda tx, ty: (3 * ty + ty // 4 + 3 * (tx // 4)) % 4,
+        "q[1:0] ^ ty[1:0] ^ ty[3:2]": lambda tx, ty: (tx // 4) % 4 ^ ty % 4 ^ (ty // 4) % 4,
+        "q[1:0] ^ ty[1:0] ^ ty[3:2], each swapped": lambda tx, ty: (
+            (tx // 4) % 4 ^ (ty % 4 >> 1 | (ty % 2) << 1) ^ ((ty // 4) % 4 >> 1 | ((ty // 4) % 2) << 1)),
+    }
+    print(f"{'rule':44} {'anti-diagonal':>14} {'main diagonal':>14}")
+    for name, rule in rules.items():
+        spread = bank_spread(rule, 64)
+        cells = ["%d of 8, %2d edges" % spread[kind] for kind in ("anti-diagonal", "main diagonal")]
+        print(f"{name:44} {cells[0]:>14} {cells[1]:>14}")
+    sys.exit(0)
+
+
 def expect(condition, text):
     if not condition:
         failures.append(text)
@@ -28,6 +88,11 @@ expect({geometry.slice_of(t, 15 - t) for t in range(16)} == {3}, "anti-diagonal 
 expect({geometry.head_bank(0, ty) for ty in range(0, 64, 4)} == {0, 1, 2, 3}, "a column of one slice uses every head bank")
 expect({geometry.head_bank(t, 15 - t) for t in range(16)} == {0, 1, 2, 3}, "an anti-diagonal uses every head bank")
 expect(Geometry(768).rows == 48 and Geometry(768).tiles == 3072, "768 tiles a slice")
+
+# head banks along diagonals: any eight consecutive tiles of one slice
+spread = bank_spread(geometry.head_bank, geometry.rows)
+expect(spread["anti-diagonal"] == (3, 9), f"anti-diagonal windows: worst bank and walk {spread['anti-diagonal']}")
+expect(spread["main diagonal"] == (4, 8), f"main-diagonal windows: worst bank and walk {spread['main diagonal']}")
 
 # record format
 record = Record(3, 9, 4, 6, [Edge(-5, 7, -100000), Edge(1, 0, 2), Edge(0, -1, 70000)], 0xA5, 0xDEADBEEF)

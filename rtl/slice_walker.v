@@ -46,14 +46,16 @@ module slice_walker (
     localparam [1:0] LAST_BANK = BANKS[1:0] - 2'd1;
 
     // Local index of a head bank's address
-    // At 1024 tiles bank = (ty + ty / 4 + q) mod 4, so that the tiles of one
-    // column, which share q and step ty by four in a slice, use every bank.
+    // At 1024 tiles bank = (ty + ty / 4 + 3 q) mod 4. The ty / 4 term turns a
+    // column, which steps ty by four in a slice, through every bank, and 3 q
+    // turns the next quad of an anti-diagonal by two banks, so any eight
+    // consecutive tiles of one take at most three reads of a bank.
     function [9:0] tile_index;
         input [1:0] bank;
         input [7:0] address;
         begin
             if (BANKS == 4)
-                tile_index = {address[7:2], address[1:0], bank - address[3:2] - address[5:4]};
+                tile_index = {address[7:2], address[1:0], address[3:2] + address[5:4] - bank};
             else
                 tile_index = {2'b00, address} + {1'b0, address, 1'b0} + {8'd0, bank};
         end
