@@ -363,3 +363,132 @@ closing run named in runs/.
      - Every figure in the README comes from one ``make signoff`` on a clean checkout of one
        commit, recorded in runs/signoff.csv.
      - runs/runs.csv
+
+Review of the head-bank rule
+============================
+
+The change of the head-bank rule from (ty + ty / 4 + q) mod 4 to (ty + ty / 4 + 3 q) mod 4 was
+read from the requirements and the plan's sections Tiles and interleave, Memories, Head banks,
+Lists and the walk, Resets and Frame sequence, with the changed RTL and model. The mapping was
+checked exhaustively in simulation of the walker for all 1,024 local indices, and the bench was
+run in all twelve runs. The bench at 768 tiles a slice, the layout timing and a choice of eight
+tiles at random from a whole anti-diagonal were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - case
+     - severity
+     - disposition
+     - shown by
+   * - 1
+     - The walker's function from a bank and address back to the local index must be one to
+       one, with q[1:0] = ty[1:0] + ty[3:2] - bank in two-bit arithmetic.
+     - none
+     - No fault. All 1,024 indices map to distinct pairs, each equal to the model's bank and
+       the address ty * 4 + q / 4.
+     - simulation of the walker over every index
+   * - 2
+     - Every finder must see each touched bit once, and its clear must reach the same bit,
+       retries included.
+     - none
+     - No fault. One touched bit reached exactly one finder at the model's bank and address,
+       and the clears equalled the touched bits, for every index.
+     - the same simulation
+   * - 3
+     - The flush and the head clear after reset must still reach every head address of every
+       bank once, with the right tile in each head word.
+     - none
+     - No fault. The flush writes 1,024 head words, one for each index, and the clear writes
+       each of the 4 x 256 addresses once. The flush order within a group of four quads changes
+       from 0, 1, 2, 3 to 0, 3, 2, 1, and the interface leaves the order of head writes free.
+     - simulation of the flush and the clear; the bench's head-table checks
+   * - 4
+     - The 768-tile configuration must be unchanged.
+     - none
+     - No fault. Its routing and flush maps (bank idx mod 3) are the same as before.
+     - comparison of the maps; the bench at 768 was not run
+   * - 5
+     - Rows, columns, the plan's example of column 0 and the table of worst cases.
+     - none
+     - No fault. Any four consecutive tiles of a slice's row or column fall in four banks, and
+       the table is reproduced by the model.
+     - a count over every window; ``model/check_model.py --bank-rules``
+   * - 6
+     - The plan said that four consecutive tiles of an anti-diagonal fall in three or four
+       banks. For k mod 4 = 3, windows that cross a quad fall in two.
+     - low
+     - Fault in the text, fixed: the statement is made for the four tiles of one quad. Every
+       window of eight there is two a bank, so no throughput is lost.
+     - a count over every window
+   * - 7
+     - The plan said that a slice's tiles of a main diagonal fall in two to four banks. Under
+       the new rule every window of eight falls in exactly two banks, four each.
+     - low
+     - Fault in the text, fixed. The walker issues such a window in 8 edges.
+     - a count over every window; a copy of the bench with a walk-length monitor
+   * - 8
+     - The remaining loss comes from the walker's issue rule, which decides one edge at a time,
+       and not from the banks alone. An order chosen with all eight tiles known walks every
+       window in 8 edges under either rule. The model also starts each window at bank 0, while
+       the walker starts from the bank it issued last.
+     - medium
+     - Fault in the text, fixed: Head banks says that the edges are those of the issue rule and
+       where the model starts. The issue rule is left as it is, because the bank rule alone
+       meets the bound.
+     - an exhaustive search for the best issue order; walk lengths logged on a copy of the bench
+   * - 9
+     - The chosen rule still leaves walks of 9 edges, one more than keeps block n + 2 from
+       waiting. At 40 blocks a frame, where fill and drain alone limit a frame to about 95.4%,
+       the slice-0 and slice-2 frames read 93.4% and 94.0%.
+     - medium
+     - No fault against the bound. The bench's frames hold 128 blocks, and the lowest reads
+       96.5%. The margin is 1.5 points.
+     - ``test=diagonal`` (``one_slice_throughput_pct`` 96.5); frames of 40 and 160 blocks on
+       a copy of the bench
+   * - 10
+     - The plan rejected a rule that turns the bank by the slice's number because the slice
+       does not know its number. The top can apply it by renaming the two low quad bits of the
+       index that it sends each slice, and undo it where the merge forms tile numbers.
+     - medium
+     - Fault in the text, fixed: Head banks now describes the renaming and gives its result
+       (98.5% in all four frames on a copy of the RTL). It was not taken, because it changes
+       what the slice's update index means at its ports and adds logic ahead of the crossbar
+       register, and the chosen rule meets the bound.
+     - a copy of the RTL with the renaming in the crossbar and the merge, all twelve runs
+   * - 11
+     - Timing of the changed function.
+     - none
+     - No fault. In the finders the inputs are constants, so the function is wiring, and each
+       address takes its bits from the same flops as before. On the issue path only the two
+       low index bits change, and they feed only the stage-1 index.
+     - synthesis of the function before and after (8 gates, 4 levels both); no layout run
+   * - 12
+     - The plan's paragraph on one-slice blocks in Lists and the walk still gave the first
+       rule's figures.
+     - low
+     - Fault in the text, fixed with the change.
+     - reading
+   * - 13
+     - The bench's mixed one-slice frame moved from 98.0% to 98.5% with the change, because
+       regenerating the case file drew new tiles for that frame, not because of the rule. The
+       former RTL reads 98.5% on the new case file, and the new RTL 98.7% on the old one.
+     - low
+     - Fault in the figure's attribution. The commit of the rule change gives the move as
+       the rule's, and this row corrects it.
+     - the bench on both RTL versions and both case files
+   * - 14
+     - The reviews above still name the first rule as the fix of a column walk and list the
+       one-slice case as open.
+     - low
+     - Those rows record what held when they were written. The current rule and figures stand
+       in this section and in Head banks.
+     - reading
+   * - 15
+     - The layouts of run release-1 were built before the change.
+     - low
+     - A whole run from synthesis on the changed RTL is needed before hand-off. The release
+       run does so.
+     - reading

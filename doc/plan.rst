@@ -132,17 +132,18 @@ holds the tiles of column 0 at ty = 0, 4, 8 and 12, and they fall in banks 0, 1,
 
 Along an anti-diagonal tx + ty = k, whose tiles all lie in slice k mod 4, ty falls by one from
 tile to tile and the quad grows by one every four tiles. Within a quad the banks step down by one,
-with an extra step where ty crosses a multiple of four, so four consecutive tiles fall in three
+with an extra step where ty crosses a multiple of four, so the four tiles of one quad fall in three
 or four banks. The 3 q term turns the next quad's pattern by two banks, so the two halves of any
 eight consecutive tiles do not pile into the same bank, and no bank holds more than three of
 them. With q in place of 3 q the pattern repeats from quad to quad, and for k mod 4 = 0, 1 or 2
 one bank holds four of every eight consecutive tiles and another none. A slice's tiles of a main
-diagonal step ty by two and fall in two to four banks, at most four of eight in one bank.
+diagonal step ty by two, and any eight consecutive ones fall in two banks, four in each, which
+the walker still issues at one a cycle by alternating pairs.
 
 The walker can read a bank on at most two of any four edges (section Lists and the walk). Its
-issue rule, applied to every window of eight consecutive tiles of one slice, gives these worst
-cases over all anti-diagonals and main diagonals of the target (``python3 model/check_model.py
---bank-rules``; the model's checks hold the chosen rule to its row):
+issue rule, applied to every window of eight consecutive tiles of one slice and started at bank 0,
+gives these worst cases over all anti-diagonals and main diagonals of the target (``python3
+model/check_model.py --bank-rules``; the model's checks hold the chosen rule to its row):
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +162,20 @@ cases over all anti-diagonals and main diagonals of the target (``python3 model/
      - 4 of 8, 10 edges
      - 4 of 8, 10 edges
 
-A rule that also turns the bank by the slice's number can spread every diagonal evenly, since
-along an anti-diagonal k is fixed and (ty + (tx + ty) / 4) mod 4 steps by one from tile to tile.
-The slice is hardened once and does not know its number, so that rule would need a new port and a
-second routing of the touched bits to the finders. It was not taken.
+The edges are those of the issue rule, not of the banks alone. An issue order chosen with
+knowledge of all eight tiles walks every such window in 8 edges under either rule, but the walker
+decides one edge at a time from its candidates. In the RTL the walk also starts from the bank the
+previous walk issued last, so many windows that the table rates at 9 edges walk in 8.
+
+A rule that also turns the bank by the slice's number spreads every diagonal evenly, since along
+an anti-diagonal k is fixed and (ty + (tx + ty) / 4) mod 4 steps by one from tile to tile. In the
+slice's own terms it is (ty + ty / 4 + q + [ty mod 4 > s]) mod 4 for slice s. The slice is
+hardened once and does not know s, but the top could apply the extra term by renaming the two low
+quad bits of the index that it sends slice s, and undo it where the merge forms tile numbers. A
+trial of that on a copy of the RTL read 98.5% in all four one-slice anti-diagonal frames of
+``test=diagonal``. It was not taken, because the chosen rule meets the 95% bound, and the renaming
+changes what the slice's update index means at its ports and adds logic ahead of the crossbar
+register, which no layout has timed.
 
 Formats
 =======
