@@ -23,8 +23,10 @@ a row. The south row starts 30 um from the west edge to leave the keep-out free,
 row stays flush west, so a strip remains east of the north row. That strip and the east end of the
 spine hold the two staging SRAMs, the write master and the register block. Every slice is the same
 master, placed in four orientations so that its port edge faces the spine and its port cluster
-lies near the die's vertical centre line. With the placements below, the channels are 12.024 um
-wide, the spine between the rows is 57.24 um tall, and the north-east strip is 65.142 um wide.
+lies near the die's vertical centre line. The floorplan puts each slice's pins on tracks, which
+can move a slice by a few nm, and steps the east slice of a row back until its channel is at most
+12 um. With the placements below, the channels are 11.976 um wide, the spine between the rows is
+57.24 um tall, and the north-east strip is 65.190 um wide.
 
 .. include:: generated/outline.rst
 
@@ -324,37 +326,12 @@ location in the layout, so the RTL has none. The kit's scan flops have only an i
 so a chain inverts at every flop, and the table gives the resulting polarity from ``scan_in`` to
 ``scan_out``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 18 34
-
-   * - chains
-     - flops
-     - length
-     - polarity
-   * - 0 to 11
-     - slice s takes chains 3 s to 3 s + 2
-     - 977 each
-     - inverted
-   * - 12 and 13
-     - top, ``clk`` domain
-     - 2,642 each
-     - same
-   * - 14
-     - top, ``clk`` domain
-     - 2,643
-     - inverted
-   * - 15
-     - top, control domain, on a chain of its own
-     - 265
-     - inverted
+.. include:: generated/scan_chains.rst
 
 The control domain's flops take chain 15 alone, because in shift their clock comes through the
 clock mux on a branch of its own, and a chain that changed domain would need a lockup latch. The
-lengths are those of the project's scan shift run on the layouts of runs slice-06 and top-06,
-which shifted a pattern through every chain in 2,707 edges. They follow the stitching, and the
-scan shift was not run on the layouts of run release-1, so the lengths of the final layouts are
-not yet given here.
+lengths come from the project's scan shift run on the final layouts, which shifts a pattern
+through every chain, and the table is written again by ``make doc-tables`` after that run.
 
 
 Slice budgets

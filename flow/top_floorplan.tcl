@@ -56,11 +56,29 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # slices
 set north_row_y [expr {$die_height - $slice_height}]
 place_macro -macro_name u_slice0 -orientation R0 -location [list $keepout 0]
-place_macro -macro_name u_slice1 -orientation MY \
-    -location [list [expr {$keepout + $slice_width + $channel}] 0]
 place_macro -macro_name u_slice2 -orientation MX -location [list 0 $north_row_y]
-place_macro -macro_name u_slice3 -orientation R180 \
-    -location [list [expr {$slice_width + $channel}] $north_row_y]
+
+# place_macro puts the pins on tracks and can move a slice east by a few nm,
+# which would widen the channel past its limit, so the east slice of each row
+# steps back until the channel holds.
+proc place_east_slice {name orientation west_name y channel} {
+    set block [ord::get_db_block]
+    set west_edge [ord::dbu_to_microns [[[$block findInst $west_name] getBBox] xMax]]
+    set x [expr {$west_edge + $channel}]
+    for {set step 0} {$step < 10} {incr step} {
+        place_macro -macro_name $name -orientation $orientation -location [list $x $y]
+        set gap [expr {[ord::dbu_to_microns [[[$block findInst $name] getBBox] xMin]] - $west_edge}]
+        if {$gap <= $channel + 1e-6} {
+            puts [format "%s: channel %.3f um east of %s" $name $gap $west_name]
+            return
+        }
+        set x [expr {$x - 0.006}]
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    error "$name: no location keeps the channel at $channel um"
+}
+place_east_slice u_slice1 MY u_slice0 0 $channel
+place_east_slice u_slice3 R180 u_slice2 $north_row_y $channel
 
 # SRAMs, found by their masters in name order
 proc instances_of {master_name} {
