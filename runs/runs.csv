@@ -25,3 +25,5 @@ top-13,2026-12-24,eb63623,binner,final,-0.0701,-1.8794,0.0109,60,0,,,density 0.5
 top-14,2026-12-24,eb1eab5,binner,slack,0.0031,0,-0.0024,60,0,,,density 0.55 and the master's pins along the whole east edge; sign-off slack: setup met, one hold end from the control clock at -2.4 ps (run 12)
 top-15,2026-12-24,eb1eab5,binner,ir,,,,,,,,same layout; sign-off drop 2.45% on VSS with one VSS strap under each pad (run 12)
 top-16,2026-12-24,38ec5a5,binner,slack,0.0031,0,0.0096,60,0,,,control-clock ends under 10 ps of hold buffered in the ECO: sign-off slack passes (run 12)
+slice-11,2026-12-24,df197fb,bin_slice,signoff,0.0358,0,0.0108,0,0,5451,19926,whole run from a clean checkout: SIGNOFF PASS on the corrected die goal (run 14)
+top-17,2026-12-24,df197fb,binner,signoff,0.0031,0,0.0096,0,0,5911,39195,whole run: SIGNOFF PASS; own checks fail flat timing (-43.0 ps at an AXI output) and the channels (12.02 um) (run 14)
