@@ -42,8 +42,11 @@ slice-budgets:
 
 # The committed tables that the integration notes include, written again
 # from the final databases and the slice budgets above
-doc-tables: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def scripts/macro_table.py scripts/pin_table.py slice-budgets
+doc-tables: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def scripts/macro_table.py scripts/pin_table.py \
+            scripts/scan_table.py slice-budgets
 	@mkdir -p doc/generated
 	@$(docs_macro_table) --outline doc/generated/outline.rst doc/generated/macros.csv
 	@python3 scripts/pin_table.py $(TOP_BUILD)/final.def doc/generated/pins.rst
 	@cp $(DOCS_OUT)/slice_budgets.rst doc/generated/slice_budgets.rst
+	@python3 scripts/scan_table.py --run "$(DOCS_RUN)" $(SIGNOFF_OUT)/scan_shift/binner/chains.csv \
+	  doc/generated/scan_chains.rst

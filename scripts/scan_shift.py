@@ -289,6 +289,14 @@ def run(args):
             line += f", {len(wrong[number])} wrong from edge {wrong[number][0]}"
         print(("MISS " if early[number] or wrong[number] else "") + line)
         ok = ok and not early[number] and not wrong[number]
+
+    # Chain table of a passing shift, for the integration notes
+    if ok:
+        with open(os.path.join(args.out, "chains.csv"), "w") as out:
+            out.write("scan_in,scan_out,flops,polarity\n")
+            for chain in chains:
+                polarity = "inverted" if chain["parity"] else "same"
+                out.write(f"{chain['in']},{chain['out']},{chain['length']},{polarity}\n")
     return ok
 
 
