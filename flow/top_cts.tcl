@@ -44,9 +44,84 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # account, so the slices' port registers fall in line with the top's
 # registers that talk to them. The ctrl_clk tree is balanced against clk,
 # because the two are timed as one synchronous pair.
+#
+# The tree is balanced on the placement's wire estimates. Clock nets with a
+# pin in the narrow gaps around the queue and staging macros were routed
+# around the crowded gaps, up to five times their length, and the
+# registers east of them came 45 to 150 ps later than balanced. These
+# gaps, all under 10 um wide, are closed to tree cells while the tree is
+# built, so that clock wires only cross them.
+set narrow [ord::microns_to_dbu 10.0]
+set block_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set channels {}
+foreach lower $block_boxes {
+    foreach upper $block_boxes {
+        set gap [expr {[$upper xMin] - [$lower xMax]}]
+        set bottom [expr {max([$lower yMin], [$upper yMin])}]
+        set top [expr {min([$lower yMax], [$upper yMax])}]
+        if {$gap > 0 && $gap < $narrow && $top > $bottom} {
+            lappend channels [list [$lower xMax] $bottom [$upper xMin] $top]
+        }
+        set gap [expr {[$upper yMin] - [$lower yMax]}]
+        set left [expr {max([$lower xMin], [$upper xMin])}]
+        set right [expr {min([$lower xMax], [$upper xMax])}]
+        if {$gap > 0 && $gap < $narrow && $right > $left} {
+            lappend channels [list $left [$lower yMax] $right [$upper yMin]]
+        }
+    }
+}
+set channel_blockages [lmap box $channels {odb::dbBlockage_create $block {*}$box}]
+puts "tree: [llength $channels] gaps between blocks closed to tree cells"
+
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$top_tree_options
+
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Clock gates
+#
+# A gate in one of those gaps, or more than 5 um from the first buffer of
+# its branch, is moved against that buffer. The gates are the smallest of
+# their kind, and one of the write master drove 10 um through the gap
+# above the queue macros, which the router took as 57 um and which put
+# its 170 registers 150 ps behind the rest.
+proc in_channel {inst channels} {
+    lassign [$inst getLocation] x y
+    foreach box $channels {
+        lassign $box left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set first_buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$first_buffer getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set buffer_box [$first_buffer getBBox]
+    set distance [expr {abs($gate_x - [$buffer_box xMax]) + abs($gate_y - [$buffer_box yMin])}]
+    if {[in_channel $inst $channels] || $distance > [ord::microns_to_dbu 5.0]} {
+        $inst setLocation [$buffer_box xMax] [$buffer_box yMin]
+        incr moved_gates
+    }
+}
+detailed_placement
+puts "clock gates: $moved_gates moved against the first buffer of their branch"
 
 # Leaf buffers: the buffers that drive register clock pins with no clock
 # gate above them
