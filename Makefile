@@ -197,6 +197,7 @@ views-slice: $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/bin_slice_$
     $(SLICE_BUILD)/views/bin_slice.lef
 
 $(SLICE_BUILD)/views/bin_slice.lef: $(SLICE_BUILD)/views/bin_slice_slow.lib
+$(SLICE_BUILD)/views/bin_slice_%.insertion: $(SLICE_BUILD)/views/bin_slice_%.lib ;
 $(SLICE_BUILD)/views/bin_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
 	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=$* FLOW_LIBS='$(view_libs_$*)' $(slice_view_spef),views_$*)
 

@@ -16,6 +16,13 @@ if {[info exists ::env(FLOW_SPEF)]} {
 
 set views $::env(FLOW_OUT_DIR)/views
 file mkdir $views
+
+# The top's tree takes the slice as one sink at its latest register, so it
+# also needs the mean arrival of the slice's registers behind the clock pin.
+set insertion [open $views/bin_slice_$::env(VIEW_CORNER).insertion w]
+puts $insertion [format "%.3f" [mean_clock_arrival clk]]
+close $insertion
+
 write_timing_model -library_name bin_slice_$::env(VIEW_CORNER) $views/bin_slice_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/bin_slice.lef

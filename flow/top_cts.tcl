@@ -318,6 +318,48 @@ for {set step 1} {$step <= 8} {incr step} {
 detailed_placement
 estimate_parasitics -placement
 
+# Slice clock pins
+#
+# The tree builder takes each slice as one sink at its latest register (the
+# view's max_clock_tree_path), so in flat timing the slices' registers came
+# 27.6 ps ahead of the top's at the slow corner. The port budgets count from
+# the mean arrival of all registers, and that lead cost the AXI outputs their
+# margin. Buffers ahead of each slice's clock pin bring the mean of its
+# registers, the pin's arrival and the slice's own mean insertion, within
+# 6 ps of the top's registers.
+set slice_insertion [string trim [read [open $::env(TOP_SLICE_INSERTION)]]]
+proc pin_arrival {pin_name corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin_name]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at $pin_name"
+    }
+    expr {($early + $late) / 2}
+}
+set top_mean [mean_clock_arrival clk slow]
+set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "bin_slice" ? [$inst getName] : [continue]}}]
+foreach slice $slices {
+    set clock_pin [get_pins $slice/clk]
+    lassign [[$block findITerm $slice/clk] getAvgXY] found pin_x pin_y
+    set slice_box [[$block findInst $slice] getBBox]
+    set outward [ord::microns_to_dbu 2.0]
+    if {$pin_y - [$slice_box yMin] < [$slice_box yMax] - $pin_y} {
+        set outward [expr {-$outward}]
+    }
+    set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y + $outward}]]]
+    for {set step 0} {$step <= 4} {incr step} {
+        set gap [expr {$top_mean - [pin_arrival $slice/clk slow] - $slice_insertion}]
+        puts [format "%s: %d clock buffers, registers %.1f ps ahead of the top's" $slice $step $gap]
+        if {$gap < 6.0 || $step == 4} {
+            break
+        }
+        insert_buffer -buffer_cell $chain_buffer -load_pins $clock_pin -location $location \
+            -buffer_name clkbuf_${slice}_$step -net_name clknet_${slice}_$step
+        estimate_parasitics -placement
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Repair at both corners. Hold keeps a margin of 6 ps, the largest gap
 # between the estimates and the extracted wires at the top's worst hold
 # ends. The ECO stage mends what is left on extracted wires.
