@@ -27,5 +27,5 @@ top-15,2026-12-24,eb1eab5,binner,ir,,,,,,,,same layout; sign-off drop 2.45% on V
 top-16,2026-12-24,38ec5a5,binner,slack,0.0031,0,0.0096,60,0,,,control-clock ends under 10 ps of hold buffered in the ECO: sign-off slack passes (run 12)
 slice-11,2026-12-24,df197fb,bin_slice,signoff,0.0358,0,0.0108,0,0,5451,19926,whole run from a clean checkout: SIGNOFF PASS on the corrected die goal (run 14)
 top-17,2026-12-24,df197fb,binner,signoff,0.0031,0,0.0096,0,0,5911,39195,whole run: SIGNOFF PASS; own checks fail flat timing (-43.0 ps at an AXI output) and the channels (12.02 um) (run 14)
-top-18,2026-12-24,b949878,binner,slack,0.0254,0,0.0069,0,0,5172,37131,release-1's top from its tree stage with the tree balanced on routed wires: spread 174.6 -> 62.4 ps at SS (run 15)
+top-18,2026-12-24,b949878,binner,slack,0.0254,0,0.0069,0,0,,37131,release-1's top from its tree stage with the tree balanced on routed wires: spread 174.6 -> 62.4 ps at SS (run 15)
 top-19,2026-12-24,eb5fbe2,binner,final,0.0061,0,0.0112,0,0,,,same with a buffer ahead of each slice clock pin: flat timing +2.6 ps at SS, passes in both modes (run 15)
