@@ -894,6 +894,14 @@ register and a slice port register. The ``ctrl_clk`` tree is matched to the ``cl
 register block, since the two domains are timed as synchronous. The clock mux that selects ``clk``
 for the control domain in test mode sits at the root of the ``ctrl_clk`` tree.
 
+The tree builder takes a slice as one sink at its latest register, while the port budgets count
+from the mean arrival of every register, the slices' included. The slice's views therefore give
+the mean insertion of its registers as well, and the top puts buffers ahead of each slice clock
+pin until the slice's mean meets the top's. The tree is balanced on the placement's wire
+estimates, and clock wires that must cross the narrow gaps around the queue and staging macros
+are routed around them, so those gaps are closed to tree cells while the tree is built and the
+clock gates stand against the first buffer of their branch.
+
 
 Power
 =====
