@@ -281,10 +281,72 @@ def case_workload(geometry):
     return case
 
 
+def span_two_box(tile, shape, position, geometry):
+    """Corners of a box of span 2 (three tiles in a row or a column, or 2 x 2) whose tile in
+    the slice `position` on from its base slice is the given tile, or None off the target."""
+    tx, ty = tile
+    if shape == "row":
+        corners = (tx - position, tx - position + 2, ty, ty)
+    elif shape == "column":
+        corners = (tx, tx, ty - position, ty - position + 2)
+    else:
+        corners = (tx - 1, tx, ty - position + 1, ty - position + 2)
+    tx_min, tx_max, ty_min, ty_max = corners
+    if tx_min < 0 or tx_max > 63 or ty_min < 0 or ty_max >= geometry.rows:
+        return None
+    return corners
+
+
+def buffer_turn_blocks(rng, geometry, ids, base_slice, position, shape, untouched):
+    """Blocks n to n + 2 of one mask buffer turn.
+
+    Block n has sixteen 2 x 2 boxes based on slice base_slice + 1, so its walk is long in
+    slice base_slice + position and has no tile in base_slice. At position 1 that slice gets
+    one tile a box, all in one head bank, which halves the walk's rate. Block n + 1 is sixteen
+    single tiles. Block n + 2 opens with a box of span 2 based on base_slice whose tile in the
+    long slice is either the one block n's walk takes last or one that block n never touched.
+    """
+    long_slice = (base_slice + position) % 4
+    slow_bank = rng.randrange(geometry.tiles_per_slice // 256)
+    while True:
+        boxes = []
+        covered = set()
+        while len(boxes) < 16:
+            ty = rng.randrange(geometry.rows - 1)
+            tx = 4 * rng.randrange(16) + (base_slice + 1 - ty) % 4
+            tiles = {(tx, ty), (tx + 1, ty), (tx, ty + 1), (tx + 1, ty + 1)}
+            if tx % 4 == 3 or tiles & covered:
+                continue
+            if position == 1 and geometry.head_bank(tx, ty) != slow_bank:
+                continue
+            boxes.append((tx, ty))
+            covered |= tiles
+        long_tiles = [tile for tile in covered if geometry.slice_of(*tile) == long_slice]
+        if untouched:
+            spare = [(tx, ty) for tx in range(64) for ty in range(geometry.rows)
+                     if geometry.slice_of(tx, ty) == long_slice and (tx, ty) not in covered]
+            order = sorted(spare, key=lambda tile: rng.random())
+        else:
+            # a finder takes its bank's lowest address first, so the fullest bank's highest address comes last
+            banks = [geometry.head_bank(*tile) for tile in long_tiles]
+            order = sorted(long_tiles, key=lambda tile: (banks.count(geometry.head_bank(*tile)),
+                                                         tile[1] * 4 + tile[0] // 16), reverse=True)[:1]
+        corners = next((box for box in (span_two_box(tile, shape, position, geometry) for tile in order) if box), None)
+        if corners:
+            break
+    assert (corners[0] + corners[2]) % 4 == base_slice
+    assert all(geometry.slice_of(*tile) != base_slice for tile in covered)
+    first = [box_record(tx, tx + 1, ty, ty + 1, ids()) for tx, ty in boxes]
+    second = [tile_record(rng, tx, ty, ids()) for tx, ty in random_tiles(rng, geometry, 16)]
+    third = [box_record(*corners, ids())]
+    third += [tile_record(rng, tx, ty, ids()) for tx, ty in random_tiles(rng, geometry, 15)]
+    return first, second, third
+
+
 def case_latency(geometry):
     rng = random.Random(1002)
     ids = Ids(0x20000)
-    case = Case("latency", geometry, "isolated probes and the last update before a close at every slice")
+    case = Case("latency", geometry, "isolated probes, the last update before a close at every slice, and boxes of span 2 at a buffer turn")
     transfers = []
     for ty, quad in [(0, 0), (1, 15), (2, 7), (3, 9), (geometry.rows - 4, 3), (geometry.rows - 3, 12),
                      (geometry.rows - 2, 1), (geometry.rows - 1, 14)]:
@@ -313,6 +375,23 @@ def case_latency(geometry):
     transfers += plain(filler(1, 4) + [tile_record(rng, tx, 9, ids())])
     transfers.append(marker(rng))
     case.add_frame(transfers, "probes in every tile row phase, then closes right behind one-slice updates")
+
+    # Every base slice with every shape, the long walk two slices on (32 tiles) or one slice on
+    # (16 tiles in one head bank), and a quiet gap so that each turn starts with no walk running
+    transfers = []
+    for group in range(12):
+        shape = ("row", "square", "column")[group % 3]
+        position = 2 if group < 6 else 1
+        blocks = buffer_turn_blocks(rng, geometry, ids, group % 4, position, shape, group % 2 == 1)
+        transfers.append(Transfer(blocks[0][0], gap=200))
+        transfers += plain(blocks[0][1:] + blocks[1] + blocks[2])
+    transfers.append(marker(rng))
+    result = case.add_frame(transfers, "block n + 2 opens with a box of span 2 while block n's walk is long "
+                                       "in a slice the box reaches and empty in its base slice")
+    for group in range(12):
+        long_slice = (group % 4 + (2 if group < 6 else 1)) % 4
+        slices = [geometry.slice_of(*geometry.tile_of(tile)) for tile in result.blocks[3 * group].masks]
+        assert slices.count(long_slice) == (32 if group < 6 else 16) and group % 4 not in slices
     return case
 
 

@@ -387,6 +387,19 @@ module axi_fabric (
         end
     endfunction
 
+    // A run whose writes stopped short of the model's count, checked as memory stands so
+    // that the failure names the tiles whose entries went astray
+    function automatic void check_short_run(int id);
+        foreach (pending_runs[i]) begin
+            if (pending_runs[i] == id) begin
+                pending_runs.delete(i);
+                runs[id].state = RUN_ABANDONED;
+                check_run(id);
+                return;
+            end
+        end
+    endfunction
+
     // Frames cut by a core reset
     function automatic void abandon_runs();
         foreach (pending_runs[i]) begin

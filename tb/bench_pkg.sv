@@ -36,17 +36,22 @@ package bench_pkg;
     int errors = 0;
     string test_name = "";
 
+    // A check can run on after $finish within the same time step, so errors past the limit
+    // and notes are not printed, and the stop stays the run's last line
     function automatic void fail(string text);
         errors = errors + 1;
+        if (errors > MAX_ERRORS)
+            return;
         $display("BENCH FAIL cycle %0d: %s", cycle, text);
-        if (errors >= MAX_ERRORS) begin
+        if (errors == MAX_ERRORS) begin
             $display("BENCH FAIL: %0d errors, run stopped", errors);
             $finish;
         end
     endfunction
 
     function automatic void note(string text);
-        $display("[%0d] %s", cycle, text);
+        if (errors < MAX_ERRORS)
+            $display("[%0d] %s", cycle, text);
     endfunction
 
     // Accepting edges of latency probes, for the mask-write monitor

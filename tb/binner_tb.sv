@@ -392,9 +392,12 @@ module binner_tb;
             @(posedge clk);
             count++;
         end
-        if (runs[id].state != RUN_COMPLETE)
+        if (runs[id].state != RUN_COMPLETE) begin
             fail($sformatf("frame %0d (run %0d) not complete after %0d cycles: %0d of %0d writes, %0d responses",
                            runs[id].frame, id, limit, runs[id].writes, frame_writes(runs[id].frame), runs[id].responses));
+            if (runs[id].state == RUN_ENDING && u_fabric.idle())
+                u_fabric.check_short_run(id);
+        end
     endtask
 
     // Poll STATUS until FRAME_DONE, then clear it
@@ -527,11 +530,15 @@ module binner_tb;
         $display("workload: most writes outstanding %0d", u_fabric.max_outstanding_seen);
     endtask
 
-    // Every record of the latency case is one step that covers its tiles, so the walk
-    // start of each block closed by its 16th record can be timed
+    // Every record of the latency case's first frame is one step that covers its tiles, so
+    // the walk start of each block closed by its 16th record can be timed. The second frame
+    // has records of several steps and is judged by its lists alone: a record of block n + 2
+    // that reaches a tile before block n's walk has read it leaves a wrong entry there.
     task automatic test_latency();
         config_t settings = standard_config();
         int id;
+        if (frames.size() != 2)
+            fail($sformatf("latency case has %0d frames, the run sends 2", frames.size()));
         load_registers(settings);
         u_latency.check_walk_start = 1;
         run_frame(0, settings, id);
@@ -543,6 +550,10 @@ module binner_tb;
             if (u_latency.walk_start_checks[slice] == 0)
                 fail($sformatf("no walk start from an idle walker timed at u_slice%0d", slice));
         end
+        if (frames.size() < 2)
+            return;
+        u_latency.check_walk_start = 0;
+        run_frame(1, settings, id);
     endtask
 
     task automatic test_random();
