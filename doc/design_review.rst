@@ -364,6 +364,72 @@ closing run named in runs/.
        commit, recorded in runs/signoff.csv.
      - runs/runs.csv
 
+Review of closure
+=================
+
+A reading of the closure work (the README, the run records, the plan's throughput and head-bank
+sections, the integration notes' clocking and the pending list), after run release-1 had given
+``bin_slice`` SIGNOFF OPEN on its die-area goal and ``binner`` SIGNOFF FAIL on the DRC and LVS of
+a stale stream, raised the findings below. The figures come from the release run named in
+runs/ (record 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - no.
+     - finding
+     - disposition
+     - shown by
+   * - 1
+     - The slice's die-area goal of 10,550 to 10,980 um2 came from the first full pass's
+       5,705 um2 of cells, taps and macros. After the ECO stage the slice holds about
+       5,450 um2, so the goal allowed only 49.7% to 51.9% and no outline met 53% inside it.
+     - The limits now hold 10,100 to 10,480 um2 (52% to 54% at 5,450 um2), the pending row is
+       gone, and the outline of 120.96 x 85.32 um (10,320 um2, 52.8%) meets the goal.
+     - sign-off's goals check in runs 14 and 16; the own target check
+   * - 2
+     - The bench's one-slice frame mixed tile counts and slices and read 98.0%, while blocks of
+       eight tiles on one anti-diagonal of a bank-skewed slice ran below 95% on a copy of the
+       bench only.
+     - The case is in ``test=diagonal`` as four frames of 128 blocks, one a slice, with
+       ``FIGURE one_slice_throughput_pct`` held to 95%. On the first head-bank rule it read
+       94.9% and was listed. The rule is now (ty + ty / 4 + 3 q) mod 4, reviewed as an
+       architecture change (section Review of the head-bank rule), and the case reads 96.5%.
+     - ``test=diagonal``; the model's checks over every diagonal window
+   * - 3
+     - The top's late clock arrivals at SS spread over 174.6 ps while its setup margin was
+       3.1 ps.
+     - Two causes. Clock nets with a pin in the narrow gaps around the queue and staging macros
+       were routed around them, so the gated branches east of the spine came up to 150 ps late,
+       and the write master's AXI outputs, launched there, were the worst setup paths. The
+       tree also took each slice as a sink at its latest register, so in flat timing the
+       slices' registers came 27.6 ps ahead of the top's and pulled the ports' reference
+       earlier, and flat timing missed by 43.0 ps in run 14. The tree now keeps its cells out
+       of those gaps and puts the clock gates against their first buffer, and a buffer ahead of
+       each slice clock pin brings the slices' mean to the top's. The spread at SS is
+       59.0 ps and flat timing passes.
+     - runs 14, 15 and 16; the clock report; the project's flat timing
+   * - 4
+     - The README listed slice 0's busy stuck at 0 as a surviving mutant although a FRAME_DONE
+       test had been added for it.
+     - The mutant still survives in runs 14 and 16. The four slices leave reset and start their
+       flush on the same edge and write the same number of heads, and the frame ends only
+       after eight quiet cycles with the queue empty and the master idle, so slice 0's busy
+       never decides an edge at the ports; it is listed with that reason. The survivor of the
+       coverage engine (a box of span 2 taken for one slice) now fails a new buffer-turn frame
+       in ``test=latency``. The slice's odd reserve count survives because the count of held
+       and requested chunks is 4 whenever a walk can issue, and the other slice survivors are
+       listed with their reasons in the README.
+     - sign-off's mutants check; ``test=latency`` on a copy with that mutant
+   * - 5
+     - The scan chain lengths and other generated tables in the integration notes came from
+       earlier layouts.
+     - The scan shift writes its chain list, and ``make doc-tables`` writes the pin, macro,
+       outline, slice budget and scan chain tables from one run's databases. All of them come
+       from the release run.
+     - ``make doc-tables``
+
 Review of the head-bank rule
 ============================
 

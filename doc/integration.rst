@@ -11,7 +11,8 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The final run is run release-1, on commit 38ec5a5.
+the final databases, or from a named run. The final run is run release-2, built from a clean
+checkout of commit c55feb0.
 
 
 Outline and placement
@@ -94,12 +95,13 @@ shift clock on the core clock pin.
      - 10 ns in ``shift``. A clock mux in the top puts the control domain on ``clk`` in test
        mode, so ``ctrl_clk`` need not run in shift.
 
-The block builds its own trees from the pins. In the final database of run release-1 the mean
-clock arrival at the top's ``clk`` registers is 364.6 ps at SS and 226.7 ps at FF. Their late
-arrivals spread from 356.6 to 531.2 ps at SS (174.6 ps), while the 476 port registers that talk to
-the slices lie within 8.3 ps of each other, and the slices' registers arrive 9.6 ps before them on
-average. The ``ctrl_clk`` registers arrive 26.2 ps earlier than the ``clk`` registers at SS and
-18.9 ps earlier at FF. Every
+The block builds its own trees from the pins. In the final database of run release-2 the mean
+clock insertion at the top's ``clk`` registers is 341.8 ps at SS and 204.6 ps at FF, and their late
+arrivals spread from 358.6 to 417.6 ps at SS (59.0 ps). The 476 port registers that talk to the
+slices lie within 6.6 ps of each other. A buffer ahead of each slice's clock pin brings the mean
+of the slice's registers to that of the top's, and by the slices' timing views they arrive 24.1 ps
+after the top's port registers at SS and 17.3 ps at FF. The ``ctrl_clk`` registers arrive 21.2 ps
+later than the ``clk`` registers at SS and 21.4 ps at FF. Every
 port budget below counts from the mean arrival at the registers, so the GPU's neighbours see the
 pin budgets as given, and the tree's insertion is the block's own.
 
@@ -270,12 +272,12 @@ whole die's current down to the slices' M6 pins.
      - whole block
      - run
    * - power
-     - 62.8 mW
-     - 290.0 mW
-     - release-1
+     - 62.9 mW
+     - 290.4 mW
+     - release-2
    * - current
      - 90 mA
-     - 414 mA
+     - 415 mA
      - from the power at 0.70 V
    * - static drop, limit
      - 0.6%
@@ -284,7 +286,7 @@ whole die's current down to the slices' M6 pins.
    * - static drop, measured
      - 0.28% VDD, 0.27% VSS
      - 1.68% VDD, 1.85% VSS
-     - release-1
+     - release-2
 
 The power and drop rest on the SRAMs' estimated power (3 mW for each mask and queue macro, 2 mW for
 each head macro and 4.5 mW for each staging macro) and on typical-only SRAM views, so they are
@@ -424,15 +426,15 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the final layouts of run release-1, and every flat
-slack through a slice pin was positive, the least 24.0 ps (hold on ``words`` at FF). Two sides
-use more than their share, and the other side covers them:
+These figures are from the flat timing of the final layouts of run release-2, and every flat
+slack through a slice pin was positive, the least 11.1 ps (hold on ``words`` of ``u_slice0``). Two
+sides use more than their share, and the other side covers them:
 
-* The top's side of the hold check on the ``words`` outputs falls to -27.3 ps (``u_slice1``,
-  ``word_data[13]`` at SS), and that on ``status`` to 0.0 ps (``u_slice0``), because the top's
-  capturing registers get their clock later than the slice's mean. The slice's side holds 21.3 ps
-  or more on ``words``, so the flat hold slack stays positive.
-* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -105 to -164 ps. The top's
+* The top's side of the hold check on the ``words`` outputs falls to -8.0 ps (``u_slice0``) and
+  -7.1 ps (``u_slice1``), because the top's capturing registers get their clock later than the
+  slice's mean. The slice's side holds 19.1 ps or more on ``words``, so the flat hold slack stays
+  positive.
+* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -151 to -213 ps. The top's
   own port budget is 2.5 ns as well, so its wire from the die edge to a slice has no share left.
   The slice's side keeps more than 7.2 ns, so shift is not at risk, but the slice's shift budget
   leaves the top nothing for that wire.
@@ -446,12 +448,11 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* The block is not signed off. In run release-1 the slice's sign-off is open on its die goal
-  alone (10,320 um2 against at least 10,550 um2), and the binner's fails DRC and LVS because
-  its stream had not been written again after the top's ECO stage, so 74 cells and 12,097 wires
-  of the final database were missing from it. Every other check of both levels passed.
-* The hand-off views and their read-back were not made from run release-1, since that needs the
-  top's stream written again from its final database.
-* The bench passed all 16 of its runs in run release-1, the workload at 99.4% of the bound.
-* Two mutants of the top (``u_slice0.busy`` stuck at 0, and one bit of the coverage engine's box
-  span in ``box_run``) and five of the slice survive the bench in run release-1.
+* Both levels are signed off in run release-2: SIGNOFF PASS with the figures recorded, and again
+  under the release bars. The sign-off command's DRC draws a sample of the windows of each die
+  (36 of 117 in the slice, 148 of 736 in the binner).
+* The hand-off views and their read-back come from run release-2 (``make handoff``).
+* The bench passed all its runs in run release-2, the workload at 99.4% of the bound and the
+  worst one-slice anti-diagonal frame at 96.5%.
+* One mutant of the top (``u_slice0.busy`` stuck at 0) and five of the slice survive the bench in
+  run release-2. The README gives the reason for each.
