@@ -29,3 +29,5 @@ slice-11,2026-12-24,df197fb,bin_slice,signoff,0.0358,0,0.0108,0,0,5451,19926,who
 top-17,2026-12-24,df197fb,binner,signoff,0.0031,0,0.0096,0,0,5911,39195,whole run: SIGNOFF PASS; own checks fail flat timing (-43.0 ps at an AXI output) and the channels (12.02 um) (run 14)
 top-18,2026-12-24,b949878,binner,slack,0.0254,0,0.0069,0,0,,37131,release-1's top from its tree stage with the tree balanced on routed wires: spread 174.6 -> 62.4 ps at SS (run 15)
 top-19,2026-12-24,eb5fbe2,binner,final,0.0061,0,0.0112,0,0,,,same with a buffer ahead of each slice clock pin: flat timing +2.6 ps at SS, passes in both modes (run 15)
+slice-12,2026-12-24,c55feb0,bin_slice,signoff,0.0454,0,0.0108,0,0,5450,19657,run release-2 from a clean checkout: SIGNOFF PASS recorded and under the release bars; head-bank rule (ty + ty/4 + 3q) mod 4 (run 16)
+top-20,2026-12-24,c55feb0,binner,signoff,0.0170,0,0.0099,0,0,5747,37096,run release-2: SIGNOFF PASS recorded and under the release bars; own checks pass, flat timing +6.9 ps (run 16)
