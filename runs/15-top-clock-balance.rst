@@ -38,19 +38,19 @@ Fixes
 Results
 -------
 
-=============================================  ==========  ==============  ===================
-Figure                                         release-1   balanced tree   and slice buffers
-=============================================  ==========  ==============  ===================
-``clk`` register spread, SS / FF (ps)          174.6/115.0  62.4/44.4      not read
-late registers (over 391 ps at SS)             3,855       227             not read
-sign-off setup, ``func`` SS (ps)               +3.1        +25.4           not run
-sign-off hold, ``func`` FF / ``shift`` FF (ps) +9.6/+10.6  +10.9/+6.9      not run
-flat timing setup, ``func`` SS (ps)            -43.0       -10.5           +2.6
-flat timing hold, worst (ps)                   +11.1       not run         +11.1
-flow finish setup / hold (ps)                  -3.9/11.1   11.1/11.2       6.1/11.2
-clock buffers                                  484         674             678
-hold buffers                                   5,655       4,125           not read
-=============================================  ==========  ==============  ===================
+==============================================  ===========  =============  =================
+Figure                                          release-1    balanced tree  and slice buffers
+==============================================  ===========  =============  =================
+``clk`` register spread, SS / FF (ps)           174.6/115.0  62.4/44.4      not read
+late registers (over 391 ps at SS)              3,855        227            not read
+sign-off setup, ``func`` SS (ps)                +3.1         +25.4          not run
+sign-off hold, ``func`` FF / ``shift`` FF (ps)  +9.6/+10.6   +10.9/+6.9     not run
+flat timing setup, ``func`` SS (ps)             -43.0        -10.5          +2.6
+flat timing hold, worst (ps)                    +11.1        not run        +11.1
+flow finish setup / hold (ps)                   -3.9/11.1    11.1/11.2      6.1/11.2
+clock buffers                                   484          674            678
+hold buffers                                    5,655        4,125          not read
+==============================================  ===========  =============  =================
 
 The balanced tree's figures come from sign-off's ``--only slack,electrical`` and ``--only
 clocks`` runs on the trial; the last column from the project's flat timing on the second trial.

@@ -10,20 +10,21 @@ run ... --release`` for each level with its own ``--out``, judged the same layou
 recorded figures. ``make handoff`` and ``make doc-tables DOCS_RUN="run release-2"`` followed.
 Excerpts are in ``excerpts/16-release-2.txt``.
 
-=====================================  ==============  ==============
-Figure                                 bin_slice       binner
-=====================================  ==============  ==============
-sign-off, recorded run                 SIGNOFF PASS    SIGNOFF PASS
-sign-off, release bars                 SIGNOFF PASS    SIGNOFF PASS
-setup, ``func`` SS                     +45.4 ps        +17.0 ps
-hold, FF                               +10.8 ps        +9.9 ps
-flat timing (own), ``func`` SS / FF    not applicable  +6.9 / +162.5 ps setup, +27.8 / +10.2 ps hold
-drop                                   0.28%           1.85% (2.13% both levels)
-clock skew at sign-off               20.6 ps         53.4 ps
-mutants caught                         26 of 30        29 of 30
-placed cells (no fill or taps)         19,657          37,096
-power (TT, workload)                   62.9 mW         290.4 mW
-=====================================  ==============  ==============
+==================================  ==============  =========================
+Figure                              bin_slice       binner
+==================================  ==============  =========================
+sign-off, recorded run              SIGNOFF PASS    SIGNOFF PASS
+sign-off, release bars              SIGNOFF PASS    SIGNOFF PASS
+setup, ``func`` SS                  +45.4 ps        +17.0 ps
+hold, FF                            +10.8 ps        +9.9 ps
+flat setup (own), ``func`` SS / FF  not applicable  +6.9 / +162.5 ps
+flat hold (own), ``func`` SS / FF   not applicable  +27.8 / +10.2 ps
+drop                                0.28%           1.85% (2.13% both levels)
+clock skew at sign-off              20.6 ps         53.4 ps
+mutants caught                      26 of 30        29 of 30
+placed cells (no fill or taps)      19,657          37,096
+power (TT, workload)                62.9 mW         290.4 mW
+==================================  ==============  =========================
 
 Against run 14 (df197fb, the same design but for the head-bank rule, the tree and the bench),
 the top's setup rose from +3.1 to +17.0 ps, its register spread at SS fell from 174.6 to
