@@ -263,6 +263,25 @@ early-slice: $(SLICE_BUILD)/place.odb
 signoff-slice: $(SLICE_BUILD)/final.gds views-slice
 	signoff run signoff/bin_slice.toml $(SIGNOFF_ARGS)
 
+# Placed cells by the step and the cause that made them (scripts/cell_census.py):
+# the stages' DEFs, and each hold buffer's path at the fast corner in both modes
+.PHONY: census-slice
+census-slice: $(SLICE_BUILD)/reports/census.txt
+
+$(SLICE_BUILD)/reports/hold_paths.txt: $(SLICE_BUILD)/final.odb scripts/hold_census.tcl $(SLICE_SDC_ALL)
+	@mkdir -p $(@D)
+	@CENSUS_THREADS=$(PNR_THREADS) CENSUS_LIBS_FAST='$(SLICE_FAST_LIBS)' CENSUS_DB=$(SLICE_BUILD)/final.odb \
+	  CENSUS_SPEF=$(SLICE_BUILD)/views/bin_slice.spef CENSUS_SDC_FUNC=$(SLICE_SDC_FUNC) CENSUS_SDC_SHIFT=$(SLICE_SDC_SHIFT) \
+	  CENSUS_OUT=$@.part $(PNR_RUN) scripts/hold_census.tcl > $(SLICE_BUILD)/hold_census.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/hold_census.log; exit 1; }
+	@mv $@.part $@
+
+$(SLICE_BUILD)/reports/census.txt: $(SLICE_BUILD)/reports/hold_paths.txt scripts/cell_census.py
+	@python3 scripts/cell_census.py --level $(SLICE) --netlist $(SLICE_BUILD)/synth.v \
+	  --stages $(foreach s,place cts route eco final,$(s)=$(SLICE_BUILD)/$(s).def) \
+	  --hold-paths $< > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@ && cat $@
+
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_BUILD) $(SLICE_768)

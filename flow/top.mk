@@ -197,3 +197,22 @@ gds-image-top: $(TOP_BUILD)/final_gds.png
 $(TOP_BUILD)/final_gds.png: $(TOP_BUILD)/final.gds scripts/gds_image.py
 	@$(KLAYOUT_PYTHON) scripts/gds_image.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --width 1000 \
 	  --show M2 M3 M4 M5 M6 M7 -- $< $@
+
+# Placed cells by the step and the cause that made them (scripts/cell_census.py):
+# the stages' DEFs, and each hold buffer's path at the fast corner in both modes
+.PHONY: census-top
+census-top: $(TOP_BUILD)/reports/census.txt
+
+$(TOP_BUILD)/reports/hold_paths.txt: $(TOP_BUILD)/final.odb scripts/hold_census.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	@mkdir -p $(@D)
+	@CENSUS_THREADS=$(TOP_THREADS) CENSUS_LIBS_FAST='$(TOP_LIBS_FAST)' CENSUS_DB=$(TOP_BUILD)/final.odb \
+	  CENSUS_SPEF=$(TOP_BUILD)/final.spef CENSUS_SDC_FUNC=$(TOP_SDC_FUNC) CENSUS_SDC_SHIFT=$(TOP_SDC_SHIFT) \
+	  CENSUS_OUT=$@.part $(PNR_RUN) scripts/hold_census.tcl > $(TOP_BUILD)/hold_census.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/hold_census.log; exit 1; }
+	@mv $@.part $@
+
+$(TOP_BUILD)/reports/census.txt: $(TOP_BUILD)/reports/hold_paths.txt scripts/cell_census.py
+	@python3 scripts/cell_census.py --level $(TOP) --netlist $(TOP_BUILD)/synth.v \
+	  --stages $(foreach s,place cts route eco final,$(s)=$(TOP_BUILD)/$(s).def) \
+	  --hold-paths $< > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@ && cat $@
