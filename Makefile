@@ -144,7 +144,7 @@ route-slice: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.png
 finish-slice: $(SLICE_BUILD)/final.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 
-$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice_cts.tcl
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice_cts.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl
 	$(call slice_stage,cts,FLOW_IN_DB=$< $(slice_corners))
 	@grep -E "^(Design area|worst slack|tns)" $(SLICE_BUILD)/cts.log | tail -4
 

@@ -68,8 +68,21 @@ proc ungated_leaves {} {
 }
 
 # Each macro clock pin gets a buffer of its own, of the master of the
-# nearest ungated leaf buffer and fed from that buffer's input net, so that
-# the pin sits at the depth of the registers around it.
+# nearest ungated leaf buffer, fed from the net three levels above that leaf.
+# The macros' views ask 50 ps of hold at every corner, which took about
+# 800 hold buffers a slice with the macros at the registers' depth. Three
+# levels clock them about 55 ps ahead at FF and 90 ps at SS. Their writes
+# had 375 ps of setup to spare, and their reads gain the same time.
+set macro_levels_up 3
+proc upstream_net {leaf levels} {
+    set net [input_net $leaf]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} { break }
+        set net [input_net $driver]
+    }
+    return $net
+}
 set leaves [ungated_leaves]
 set index 0
 foreach iterm $macro_clock_pins {
@@ -81,7 +94,7 @@ foreach iterm $macro_clock_pins {
         set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
         if {$distance < $best} { set best $distance; set nearest $leaf }
     }
-    $iterm connect [input_net $nearest]
+    $iterm connect [upstream_net $nearest $macro_levels_up]
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set macro_box [[$iterm getInst] getBBox]
     set outward [ord::microns_to_dbu 2.0]
@@ -89,9 +102,19 @@ foreach iterm $macro_clock_pins {
     set location [list [ord::dbu_to_microns [expr {$pin_x + $outward}]] [ord::dbu_to_microns $pin_y]]
     insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $pin_name] \
         -location $location -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
-    puts "macro clock pin $pin_name at the leaf level of [$nearest getName]"
+    puts "macro clock pin $pin_name $macro_levels_up levels above [$nearest getName]"
     incr index
 }
+detailed_placement
+
+# Scan chains again, by clock leaf, on the slice's own scan ports
+set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set scan_chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+source [file join [file dirname [info script]] scan_restitch.tcl]
+scan_restitch [list [list $scan_flops $scan_chains]]
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with the
@@ -108,9 +131,11 @@ report_worst_slack -min
 # Repair at both corners. Hold keeps a margin of 10 ps, which covers the
 # gap between the estimates and the extracted wires at nine in ten of the
 # worst hold ends. The ECO stage mends the others on extracted wires.
+# Setup aims 25 ps past the period: the port registers' update path, which
+# the repair only sizes, came out 11 ps short of the last release at 10.
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 25
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 detailed_placement
 check_placement
 save_stage cts

@@ -40,11 +40,12 @@ repair_design -slew_margin 5 -cap_margin 5
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5
 read_constraints
-repair_timing -setup -setup_margin 3 {*}$eco_repair_options
+repair_timing -setup -setup_margin 10 {*}$eco_repair_options
 
-# Hold keeps 5 ps, because flat timing of the top reads hold inside the
-# slice a few picoseconds worse than the slice alone.
-repair_timing -hold -hold_margin 5 {*}$eco_repair_options
+# Hold keeps 10 ps, because flat timing of the top reads hold inside the
+# slice a few picoseconds worse than the slice alone. Only the ends under
+# it are padded.
+repair_timing -hold -hold_margin 10 {*}$eco_repair_options {*}$hold_repair_options
 legalize_changed
 destroy_touched_wires
 global_route -end_incremental

@@ -15,7 +15,11 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage place_scan
 
 # Timing-driven placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+#
+# Left to itself the placer also buffers and sizes while it weights the
+# nets (about 1,160 buffers a slice). Here it only weights the nets by
+# slack, and the repairs after it buffer where a limit or a path asks.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 save_stage place_global
 
 # Repair

@@ -26,8 +26,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 25
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental

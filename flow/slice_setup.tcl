@@ -34,6 +34,7 @@ proc set_slice_layers {} {
 if {[info exists ::env(FLOW_IN_DB)]} { set_slice_layers }
 
 # Tool settings kept with the tools
+set hold_repair_options {}
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
 # Stage results: the database and a DEF for the open tools

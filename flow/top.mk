@@ -106,7 +106,7 @@ route-top: $(TOP_BUILD)/route.odb
 finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png clock-report-top
 gds-top: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/groute.odb flow/top_cts.tcl flow/scan_stitch.tcl $(TOP_SDC_FUNC) $(TOP_HOOKS) \
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/groute.odb flow/top_cts.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl $(TOP_SDC_FUNC) $(TOP_HOOKS) \
     $(SLICE_INSERTION_SLOW)
 	$(call run_top,cts)
 	@grep -E "^(worst slack|tns)" $(TOP_BUILD)/cts.log | tail -3

@@ -10,6 +10,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set top_stage cts
 set top_tree_options {}
 set top_repair_design_options {}
+set hold_repair_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
@@ -174,8 +175,25 @@ proc ungated_leaves {clock} {
 }
 
 # Each SRAM clock pin gets a buffer of its own, of the master of the
-# nearest ungated leaf buffer and fed from that buffer's input net, so that
-# the pin sits at the depth of the registers around it.
+# nearest ungated leaf buffer, fed from the net three levels above that
+# leaf. The SRAMs' views ask 50 ps of hold at every corner, and at the
+# registers' depth, behind a buffer of their own, they were clocked 40 to
+# 60 ps after the gated registers that write them at FF, which took about
+# 1,500 hold buffers. Three levels up they are clocked about 50 ps earlier
+# at FF, where their writes had 20 ps of setup behind four hold buffers and
+# their reads close with 290 ps to spare.
+set sram_levels_up 3
+proc upstream_net {leaf levels} {
+    set net [input_net $leaf]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            break
+        }
+        set net [input_net $driver]
+    }
+    return $net
+}
 set leaves [ungated_leaves clk]
 set index 0
 foreach iterm $sram_clock_pins {
@@ -190,7 +208,7 @@ foreach iterm $sram_clock_pins {
             set nearest $leaf
         }
     }
-    $iterm connect [input_net $nearest]
+    $iterm connect [upstream_net $nearest $sram_levels_up]
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set macro_box [[$iterm getInst] getBBox]
     set outward [ord::microns_to_dbu 2.0]
@@ -200,17 +218,12 @@ foreach iterm $sram_clock_pins {
     set location [list [ord::dbu_to_microns [expr {$pin_x + $outward}]] [ord::dbu_to_microns $pin_y]]
     insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $pin_name] \
         -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
-    puts "SRAM clock pin $pin_name at the leaf level of [$nearest getName]"
+    puts "SRAM clock pin $pin_name $sram_levels_up levels above [$nearest getName]"
     incr index
 }
 
-# Scan chains again, by clock leaf
-#
-# Chains stitched by location alone join flops of different leaves at
-# almost every step, and 3,100 scan inputs then took hold buffers for the
-# skew between the leaves. The top's chains are cut and stitched again with
-# the flops of one leaf buffer kept together, in the same chains as before.
-set scan_clusters [dict create]
+# Scan chains again, by clock leaf, in the same chains as before: the core's
+# flops on ports 12 to 14 and the control domain's on port 15
 set control_names [dict create]
 foreach cell [all_registers -clock ctrl_clk -cells] {
     dict set control_names [[sta::sta_to_db_inst $cell] getName] 1
@@ -221,54 +234,18 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set leaf [driver_of [[$inst findITerm CLK] getNet]]
-    dict set scan_clusters [$inst getName] [expr {$leaf eq "NULL" ? "" : [$leaf getName]}]
     if {[dict exists $control_names [$inst getName]]} {
         lappend control_flops $inst
     } else {
         lappend core_flops $inst
     }
-    [$inst findITerm SI] disconnect
 }
-for {set chain 12} {$chain < 16} {incr chain} {
-    [$block findBTerm "scan_out\[$chain\]"] disconnect
-}
-
-# Buffers that served the old chains alone now drive nothing and go.
-set removed 0
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        set net [$output getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-            continue
-        }
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr removed
-        set found 1
-    }
-}
-puts "scan: $removed buffers of the old chains removed"
-
-set scan_members $core_flops
-set scan_chains {}
+set core_chains {}
 for {set chain 12} {$chain < 15} {incr chain} {
-    lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    lappend core_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
-source [file join [file dirname [info script]] scan_stitch.tcl]
-
-set scan_members $control_flops
-set scan_chains [list {scan_in[15] scan_out[15]}]
-source [file join [file dirname [info script]] scan_stitch.tcl]
-unset scan_members scan_clusters
+source [file join [file dirname [info script]] scan_restitch.tcl]
+scan_restitch [list [list $core_flops $core_chains] [list $control_flops {{scan_in[15] scan_out[15]}}]]
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with the
@@ -360,12 +337,12 @@ foreach slice $slices {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair at both corners. Hold keeps a margin of 6 ps, the largest gap
-# between the estimates and the extracted wires at the top's worst hold
-# ends. The ECO stage mends what is left on extracted wires.
+# Repair at both corners. Hold keeps a margin of 10 ps, the margin that the
+# ECO keeps on extracted wires, so that it finds little left to mend. Only
+# the ends under it are padded.
 repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -13,6 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set top_stage eco
 set top_repair_design_options {}
 set eco_repair_options {}
+set hold_repair_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
@@ -55,7 +56,7 @@ record_layout
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 3 {*}$eco_repair_options
-repair_timing -hold -hold_margin 3 {*}$eco_repair_options
+repair_timing -hold -hold_margin 10 {*}$eco_repair_options {*}$hold_repair_options
 
 # Paths from the control clock into the core clock read up to 3 ps better
 # here, with both corners in one session, than in sign-off, which times one

@@ -57,7 +57,12 @@ unset scan_members
 source [file join [file dirname [info script]] top_pins.tcl]
 
 # timing-driven placement
-global_placement -timing_driven -density $place_density
+#
+# Left to itself the placer also buffers and sizes while it weights the
+# nets (357 um2, about 3,800 buffers, of which the setup repair after it
+# took 1,029 out again). Here it only weights the nets by slack, and the
+# repairs after it buffer where a limit or a path asks.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own. The scan enable reaches

@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(TOP_DONT_USE)
 set top_stage route
 set top_repair_design_options {}
+set hold_repair_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
@@ -32,7 +33,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 20 {*}$top_repair_design_options
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -60,7 +61,7 @@ set_mode func
 # and extracts the changes again. The estimates of the global routes left
 # the coverage engine's products 8 ps short once extracted.
 if {[info commands top_repair_routed] ne ""} {
-    top_repair_routed 5 3
+    top_repair_routed 5 10
 } else {
     puts "route: the tools give no repair on extracted wires"
 }
