@@ -787,11 +787,12 @@ test enable on ``test_mode``, so all gated clocks run in test mode.
 Floorplan
 =========
 
-The die is set by the slices and is about 316 x 226 um (1.40:1), derived in section Die and top
-area. A horizontal spine 55 um tall runs west to east through the middle and holds the top's
-logic. Two slices sit above it and two below, each 126.1 x 85.3 um, with a channel of 12 um
+The die is set by the slices and is 319.086 x 227.88 um (1.400:1), derived in section Die and top
+area. A horizontal spine 57.24 um tall runs west to east through the middle and holds the top's
+logic. Two slices sit above it and two below, each 120.96 x 85.32 um, with a channel of 11.976 um
 between the two of a row. The slice's ports lie on its spine-facing edge, clustered at the end
-nearest the die's vertical centre line.
+nearest the die's vertical centre line. The corners below are those of the final layout, as the
+macro table of the integration notes gives them.
 
 .. list-table::
    :header-rows: 1
@@ -807,20 +808,21 @@ nearest the die's vertical centre line.
      - north edge, east end
    * - ``u_slice1``
      - MY
-     - (168.1, 0), south row, east
+     - (162.936, 0), south row, east
      - north edge, west end
    * - ``u_slice2``
      - MX
-     - (0, 140.4), north row, west
+     - (0, 142.56), north row, west
      - south edge, east end
    * - ``u_slice3``
      - R180
-     - (138.1, 140.4), north row, east
+     - (132.936, 142.56), north row, east
      - south edge, west end
 
 The corners follow from the slice outline and the channel (w and h are the slice's width and
-height, and the die is H tall): ``u_slice1`` stands at (30 + w + 12, 0), ``u_slice2`` at
-(0, H - h) and ``u_slice3`` at (w + 12, H - h). The keep-out for the die's thermal and process
+height, and the die is H tall): ``u_slice1`` stands at (30 + w + c, 0), ``u_slice2`` at
+(0, H - h) and ``u_slice3`` at (w + c, H - h), where c is the channel of at most 12 um that is left
+once the macro placer has put the slice's pins on tracks (11.976 um). The keep-out for the die's thermal and process
 monitor is 30 x 30 um at the south-west corner, with no cells and no routing on M1 to M7. It
 pushes the south row 30 um east, while the north row stays flush with the west edge, so the strip
 east of the north row is 30 um wider than the one east of the south row.
