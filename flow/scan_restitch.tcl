@@ -64,6 +64,35 @@ proc scan_restitch {groups} {
         lassign $group scan_members scan_chains
         source [file join $::scan_flow_dir scan_stitch.tcl]
     }
+
+    # The old chains' output buffers went with them, and a chain's last flop
+    # also drives logic, so each scan output gets a buffer of its own again.
+    foreach group $groups {
+        foreach pair [lindex $group 1] {
+            set port [lindex $pair 1]
+            regexp {\[(\d+)\]} $port -> chain
+            scan_buffer_output $block $port scan_output$chain
+        }
+    }
+}
+
+proc scan_buffer_output {block port name} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $output_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set master [$buffer getMaster]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
 }
 
 set scan_flow_dir [file dirname [info script]]

@@ -20,7 +20,7 @@ CLASSES = [
     ("repeater", "repeaters and repair buffers",
      r"name:(rebuffer|load_slew|max_length|max_cap|split|wire|buffer)\d+$"),
     ("rebuilt", "logic rebuilt by repair", r"name:(remap|clone)\d+$"),
-    ("port", "port buffers", r"name:(input|output)\d+$"),
+    ("port", "port buffers", r"name:(input|output|scan_output)\d+$"),
     ("clock", "clock tree", r"name:(clkbuf|clkload|clkinv|cts)_"),
     ("lockup", "scan lockups", r"master:(DLL|DHL)"),
     ("flop", "flops, scan flops included", r"master:(SDF|DFF|ASYNC)"),
