@@ -62,8 +62,8 @@ place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 groute-top: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/congestion.png
 
 # The slices stand as cells of their slow view.
-$(TOP_BUILD)/synth.v: SYNTH_LIBS = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
-$(TOP_BUILD)/synth.v: SYNTH_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/synth.v: private SYNTH_LIBS = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+$(TOP_BUILD)/synth.v: private SYNTH_THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) $(SLICE_LIB_SLOW) \
     $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk
 	@mkdir -p $(@D)
@@ -135,6 +135,28 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top_image.tcl
 	@$(top_env) IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(abspath $@) \
 	  $(VIEWER_RUN) flow/top_image.tcl > $(TOP_BUILD)/final_image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/final_image.log; exit 1; }
+
+# The final netlist against the RTL in functional mode, with the scan
+# outputs taken off both. The slices and the SRAMs are compared at their pins
+# as cells of their views, so the slice's own logic is left to its own check.
+TOP_EQUIV := $(TOP_BUILD)/equiv
+
+.PHONY: equiv-top
+equiv-top: $(TOP_EQUIV)/pass
+
+# The libraries are private to this rule, so that a slice built on its way
+# keeps its own.
+$(TOP_EQUIV)/pass: private SYNTH_LIBS = $(TOP_LIBS_SLOW)
+$(TOP_EQUIV)/pass: $(TOP_BUILD)/final.odb scripts/netlist_drop_outputs.py
+	@rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
+	@echo "equivalence $(TOP)"
+	@$(call ref_run,$(TOP),$(TOP_RTL),rtl,scan_out,$(TOP_EQUIV)/in/ref.v) \
+	  > $(TOP_EQUIV)/ref.log 2>&1 || { tail -20 $(TOP_EQUIV)/ref.log; exit 1; }
+	@python3 scripts/netlist_drop_outputs.py $(TOP_BUILD)/final.v $(TOP_EQUIV)/in/net.v --port scan_out
+	@cp -r $(TOP_BUILD)/stages $(TOP_EQUIV)/in/stages
+	@$(call equiv_job,$(TOP_EQUIV)/job.yaml,$(TOP),clk ctrl_clk,scan_en: 0$(comma) test_mode: 0)
+	@$(call equiv_run,$(TOP_EQUIV)) || { tail -20 $(TOP_EQUIV)/run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*[^:]*" $(TOP_EQUIV)/run.log && touch $@
 
 # Clock insertion and skew at the top, by group of clock pins
 CLOCK_REPORT = python3 scripts/clock_report.py --slice-lib slow=$(SLICE_LIB_SLOW) --slice-lib fast=$(SLICE_LIB_FAST)
