@@ -179,6 +179,15 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.odb flow
 	  > $(SLICE_BUILD)/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
 	@tail -1 $(SLICE_BUILD)/gds.log
 
+# The macros stand in the stream as empty cells, so their outlines come
+# from the LEF sizes. M1 to M3 show the rows, and the ports are marked.
+.PHONY: gds-image-slice
+gds-image-slice: $(SLICE_BUILD)/final_gds.png
+
+$(SLICE_BUILD)/final_gds.png: $(SLICE_BUILD)/final.gds scripts/gds_image.py
+	@$(KLAYOUT_PYTHON) scripts/gds_image.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --width 1000 \
+	  --show M1 M2 M3 --outline 'fake(ram|regfile).*' --lef $(SLICE_MACRO_LEFS) --pins M5 -- $< $@
+
 $(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.odb flow/slice_image.tcl
 	@$(slice_env) IMAGE_DEF=$(SLICE_BUILD)/$*.def IMAGE_FILE=$(abspath $@) $(VIEWER_RUN) flow/slice_image.tcl \
 	  > $(SLICE_BUILD)/$*_image.log 2>&1 || { tail -20 $(SLICE_BUILD)/$*_image.log; exit 1; }
@@ -328,6 +337,7 @@ help:
 	@echo "route-slice        global and detailed route, and a picture"
 	@echo "finish-slice       fill, final database, netlist and parasitics"
 	@echo "gds-slice          the slice's stream with the kit's cells"
+	@echo "gds-image-slice    picture of the slice's stream: macros, ports and M1 to M3"
 	@echo "views-slice        abstract and timing views of the finished slice for the top"
 	@echo "ci-slice           flow checks, equivalence and floorplan targets of the placed slice"
 	@echo "early-slice        sign-off's early run on the placed slice"
