@@ -55,6 +55,12 @@ lappend eco_corners shift_fast
 record_layout
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
+
+# The scan enable's and test mode's trees, with their cases lifted, as in
+# the route stage
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
+read_constraints
 repair_timing -setup -setup_margin 3 {*}$eco_repair_options
 repair_timing -hold -hold_margin 10 {*}$eco_repair_options {*}$hold_repair_options
 

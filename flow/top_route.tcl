@@ -32,6 +32,16 @@ report_worst_slack -min
 # Repair on the global routes, at both corners
 global_route -start_incremental
 repair_design -slew_margin 20 {*}$top_repair_design_options
+
+# Scan enable and test mode are held constant in both modes, so repair
+# passes the nets of their buffer trees by, though sign-off holds them to
+# the slew limit: a branch of the scan enable's tree into the coverage
+# engine reached 324.8 ps against 320 at SS on a trial layout. Their cases
+# are lifted while those trees are repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 {*}$top_repair_design_options
+read_sdc -mode func $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 detailed_placement
