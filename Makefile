@@ -98,7 +98,7 @@ $(SLICE_768)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC
 # (the plan, Slice outline). Every stage script reads the database of the
 # stage before it and saves its own as .odb and .def.
 
-SLICE_WIDTH   ?= 120.96
+SLICE_WIDTH   ?= 118.422
 SLICE_HEIGHT  ?= 85.32
 PLACE_DENSITY ?= 0.60
 SCAN_CHAINS   := 3

@@ -780,6 +780,9 @@ Scan is full. There are 16 chains, three in each slice and four in the top, on t
 ``scan_in[15:0]`` and ``scan_out[15:0]``. Slice s has chains 3 s to 3 s + 2 (``u_slice0`` chains 0
 to 2, ``u_slice3`` chains 9 to 11), and chains 12 to 15 are the top's. The chains are stitched by
 location in the layout, so the RTL ties the scan outputs to 0 and leaves the scan inputs unused.
+Once the clock tree stands, each level's chains are cut and stitched again with the flops of one
+leaf buffer kept together, so that neighbours in a chain mostly share a clock leaf and the shift
+paths need few hold buffers, and each scan output gets a buffer of its own.
 Each clock gate is the kit's ICG (ICGx1_ASAP7_75t_R) behind the ``clock_gate`` wrapper, with its
 test enable on ``test_mode``, so all gated clocks run in test mode.
 
@@ -789,7 +792,7 @@ Floorplan
 
 The die is set by the slices and is 319.086 x 227.88 um (1.400:1), derived in section Die and top
 area. A horizontal spine 57.24 um tall runs west to east through the middle and holds the top's
-logic. Two slices sit above it and two below, each 120.96 x 85.32 um, with a channel of 11.976 um
+logic. Two slices sit above it and two below, each 118.422 x 85.32 um, with a channel of 11.964 um
 between the two of a row. The slice's ports lie on its spine-facing edge, clustered at the end
 nearest the die's vertical centre line. The corners below are those of the final layout, as the
 macro table of the integration notes gives them.
@@ -808,7 +811,7 @@ macro table of the integration notes gives them.
      - north edge, east end
    * - ``u_slice1``
      - MY
-     - (162.936, 0), south row, east
+     - (160.386, 0), south row, east
      - north edge, west end
    * - ``u_slice2``
      - MX
@@ -816,13 +819,13 @@ macro table of the integration notes gives them.
      - south edge, east end
    * - ``u_slice3``
      - R180
-     - (132.936, 142.56), north row, east
+     - (130.386, 142.56), north row, east
      - south edge, west end
 
 The corners follow from the slice outline and the channel (w and h are the slice's width and
 height, and the die is H tall): ``u_slice1`` stands at (30 + w + c, 0), ``u_slice2`` at
 (0, H - h) and ``u_slice3`` at (w + c, H - h), where c is the channel of at most 12 um that is left
-once the macro placer has put the slice's pins on tracks (11.976 um). The keep-out for the die's thermal and process
+once the macro placer has put the slice's pins on tracks (11.964 um). The keep-out for the die's thermal and process
 monitor is 30 x 30 um at the south-west corner, with no cells and no routing on M1 to M7. It
 pushes the south row 30 um east, while the north row stays flush with the west edge, so the strip
 east of the north row is 30 um wider than the one east of the south row.
@@ -903,6 +906,15 @@ pin until the slice's mean meets the top's. The tree is balanced on the placemen
 estimates, and clock wires that must cross the narrow gaps around the queue and staging macros
 are routed around them, so those gaps are closed to tree cells while the tree is built and the
 clock gates stand against the first buffer of their branch.
+
+The SRAM macros of both levels ask 50 ps of hold on every input at every corner, from their
+typical-only views. Clocked at the registers' depth they took about 1,000 hold buffers in each
+slice and 1,700 at the top in release 1.0, where the top's SRAMs were clocked 40 to 60 ps after
+the gated registers that write them at FF. Their clock pins are therefore taken off the tree while
+it is built and each gets a buffer fed from the net three levels above the nearest leaf buffer,
+which clocks them about 55 ps ahead of their registers at FF. Their writes had 375 ps of setup
+to spare in the slice and about 20 ps behind four hold buffers at the top, and their reads, the
+slice's critical path, gain the same time.
 
 
 Power
@@ -1062,12 +1074,17 @@ reads worst (values in ps, estimate less extraction):
      - 0.4
      - 0.0
 
-The slice's tree and global route keep 10 ps, the ECO's 5 ps and the 5 ps that cover nine ends in
-ten, so only a few ends are left to the ECO. The ECO keeps 5 ps in the slice because hold inside
-a block reads a few ps worse in the flat timing of the assembled design. The top keeps 6 ps, its
-largest gap, and its ECO 3 ps. All of this comes on top of the 8 ps hold uncertainty in the
-constraints. The first full pass kept 25 ps in the slice and 15 ps in the top, which placed 3,842
-and 6,592 hold buffers.
+Every hold repair of both levels, at the tree, at global route and in the ECO, keeps 10 ps and
+pads only the ends under it. By default the repair also pads ends that already meet the margin,
+to keep slack in hand, and in a trial of the top 2,058 of 2,092 hold buffers then stood on paths
+with 20 to 70 ps of hold after routing. The ECO has the last word on extracted wires, so the
+worst hold end of each level comes out near 10 ps, which leaves the few ps that flat timing of
+the assembled design reads worse inside a block. The margins before it are the same, which covers
+the gap above at nine ends in ten, so that the ECO finds little to mend. All of this comes on top
+of the 8 ps hold uncertainty in the constraints. The first full pass kept 25 ps in the slice and
+15 ps in the top, which placed 3,842 and 6,592 hold buffers, and release 1.0 kept 10, 10 and 5 ps
+in the slice and 6, 6 and 3 ps in the top with the default padding, which placed 1,684 and
+3,531.
 
 Slice outline
 -------------
@@ -1093,11 +1110,22 @@ Two head macros stand in a column on 2.16 um steps, so the outline must be at le
 which gives 316 rows of 0.27 um, 85.32 um. The width is then 10,300 / 85.32 = 120.7 um, on whole
 sites 120.96 um (2,240 sites of 0.054 um), and the outline 120.96 x 85.32 um (10,320 um2).
 
-The limits hold the slice's die to 10,100 to 10,480 um2, which is 52% to 54% at the final
-layout's 5,450 um2 of cells, taps and macros. The outline of 120.96 x 85.32 um (10,320 um2) lies
-inside that range. An earlier range of 10,550 to 10,980 um2 had been set at the first full pass's
-5,705 um2 and allowed only 49.7% to 51.9% at the present cell area; it was corrected in the
-limits to the range above.
+The limits hold the slice's die to 10,100 to 10,480 um2, which was 52% to 54% at release 1.0's
+5,450 um2 of cells, taps and macros. An earlier range of 10,550 to 10,980 um2 had been set at the
+first full pass's 5,705 um2 and allowed only 49.7% to 51.9% at that cell area; it was corrected in
+the limits to the range above.
+
+Release 1.1 took about 1,450 cells out of each slice (section Cell estimates), and its first
+candidate run held 5,343 um2 in the outline of 120.96 x 85.32 um, 51.8%, under the target check's
+52%. At 53% the outline would be 10,080 um2, just under the die goal, so the slice takes the
+smallest outline inside the goal:
+
+   width = 10,100 um2 / 85.32 um = 118.38 um, on whole sites 118.422 um (2,193 sites)
+
+which gives 118.422 x 85.32 um (10,104 um2) and 52.9% at 5,343 um2. The die of the top keeps its
+size, since its height follows from the slices' height and its width from the aspect, and the
+staging column moves 5.1 um west with the north row, and the write master's strip east of it
+grows by as much.
 
 Die and top area
 ----------------
