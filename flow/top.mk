@@ -145,8 +145,8 @@ TOP_EQUIV := $(TOP_BUILD)/equiv
 equiv-top: $(TOP_EQUIV)/pass
 
 # The libraries are private to this rule, so that a slice built on its way
-# keeps its own.
-$(TOP_EQUIV)/pass: private SYNTH_LIBS = $(TOP_LIBS_SLOW)
+# keeps its own, and absolute, since the checker runs in the job's folder.
+$(TOP_EQUIV)/pass: private SYNTH_LIBS = $(abspath $(TOP_LIBS_SLOW))
 $(TOP_EQUIV)/pass: $(TOP_BUILD)/final.odb scripts/netlist_drop_outputs.py
 	@rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
 	@echo "equivalence $(TOP)"
