@@ -70,9 +70,10 @@ proc ungated_leaves {} {
 # Each macro clock pin gets a buffer of its own, of the master of the
 # nearest ungated leaf buffer, fed from the net three levels above that leaf.
 # The macros' views ask 50 ps of hold at every corner, which took about
-# 800 hold buffers a slice with the macros at the registers' depth. Three
-# levels clock them about 55 ps ahead at FF and 90 ps at SS. Their writes
-# had 375 ps of setup to spare, and their reads gain the same time.
+# 970 hold buffers a slice with the macros at the registers' depth. Three
+# levels up they are clocked 60 to 90 ps ahead of the registers' mean at FF
+# and 105 to 140 ps at SS. Their writes had 375 ps of setup to spare, and
+# their reads, the slice's critical paths, gain the same time.
 set macro_levels_up 3
 proc upstream_net {leaf levels} {
     set net [input_net $leaf]

@@ -179,9 +179,9 @@ proc ungated_leaves {clock} {
 # leaf. The SRAMs' views ask 50 ps of hold at every corner, and at the
 # registers' depth, behind a buffer of their own, they were clocked 40 to
 # 60 ps after the gated registers that write them at FF, which took about
-# 1,500 hold buffers. Three levels up they are clocked about 50 ps earlier
-# at FF, where their writes had 20 ps of setup behind four hold buffers and
-# their reads close with 290 ps to spare.
+# 1,680 hold buffers. Three levels up they are clocked 32 ps ahead of the
+# registers' mean at FF and 58 ps at SS. Their writes had 20 ps of setup
+# behind four hold buffers, and their reads close with 290 ps to spare.
 set sram_levels_up 3
 proc upstream_net {leaf levels} {
     set net [input_net $leaf]
