@@ -352,6 +352,8 @@ help:
 	@echo "gds-image-top      picture of the merged stream"
 	@echo "signoff-top        sign-off of the assembled design"
 	@echo "signoff-own        the project's own checks of both levels"
+	@echo "equiv-top          equivalence of the top's final netlist against its RTL"
+	@echo "census-slice       placed cells of the finished slice by stage and cause (census-top: the top)"
 	@echo "signoff            both levels' sign-off and the own checks (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"
 	@echo "test               the model's checks, every bench run, and the floorplan check on its bad case"

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Windows of a die that sampled DRC runs have drawn: each run folder's
+window*.gds stands for one window of the die's grid of square windows, found
+from the centre of its clipped metal, and the union over all folders is
+counted."""
+
+import argparse
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+# A window's clip is its side and a halo of under 1 um. A layer that spans
+# more than this margin beyond the side runs past the window (long cell
+# shapes and pins are kept whole) and tells nothing of its place.
+WINDOW_MARGIN_UM = 2.5
+
+
+def window_cell(path, size, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    # The clip of the window is the largest extent among its layers; a layer
+    # that empty space cuts short only gives a smaller one.
+    best = None
+    for layer in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(layer))
+        if region.is_empty():
+            continue
+        extent = region.bbox().to_dtype(layout.dbu)
+        fits = extent.width() < size[0] + WINDOW_MARGIN_UM and extent.height() < size[1] + WINDOW_MARGIN_UM
+        if fits and (best is None or extent.area() > best.area()):
+            best = extent
+    if best is None:
+        raise ValueError(f"{path}: no layer within a window's extent")
+    centre_x = (best.left + best.right) / 2
+    centre_y = (best.bottom + best.top) / 2
+    column = min(int(centre_x // size[0]), columns - 1)
+    row = min(int(centre_y // size[1]), rows - 1)
+    return column, row
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um")
+    parser.add_argument("--window", type=float, default=10.0, help="nominal window side in um")
+    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
+    args = parser.parse_args()
+
+    # The die is cut into as many equal windows as 10 um windows would need.
+    columns = math.ceil(args.die[0] / args.window)
+    rows = math.ceil(args.die[1] / args.window)
+    size = (args.die[0] / columns, args.die[1] / rows)
+    covered = set()
+    try:
+        for folder in args.folders:
+            files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+            if not files:
+                raise ValueError(f"{folder}: no window*.gds")
+            cells = {window_cell(path, size, columns, rows) for path in files}
+            if len(cells) != len(files):
+                raise ValueError(f"{folder}: {len(files)} windows fall in only {len(cells)} grid cells")
+            covered |= cells
+            print(f"{folder}: {len(cells)} windows")
+    except (OSError, RuntimeError, ValueError) as error:
+        print(f"drc_windows: {error}", file=sys.stderr)
+        return 1
+    total = columns * rows
+    print(f"all draws: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.0f}%)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
