@@ -558,3 +558,68 @@ tiles at random from a whole anti-diagonal were not run.
      - A whole run from synthesis on the changed RTL is needed before hand-off. The release
        run does so.
      - reading
+
+Review of release 1.0
+=====================
+
+A reading of release 1.0 (run release-2) raised the findings below. Release 1.1 answers them,
+and its figures come from run release-3 (runs/ records 17 and 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - no.
+     - finding
+     - disposition
+     - shown by
+   * - 29
+     - The plan's section Floorplan still gave the first full pass's die (316 x 226 um), a
+       55 um spine, slices 126.1 um wide and the corners of that layout.
+     - Fault in the text. The section now gives the final layout's die, spine, slice size,
+       channel and corners, as the macro table of the integration notes gives them, with the
+       slice of release 1.1 (118.422 x 85.32 um).
+     - reading against ``doc/generated/outline.rst`` and ``doc/generated/macros.csv``
+   * - 30
+     - The slice's picture showed a field of wires with no macro outlines, so the slice's
+       floorplan could not be read from it.
+     - ``make gds-image-slice`` draws the eight SRAM macros as filled, labelled outlines of
+       their LEF size, the rows on M1 to M3 and a marker on every M5 pin, which shows the port
+       cluster. The committed picture comes from run release-3.
+     - the picture
+   * - 31
+     - The sign-off DRC runs on a sample of the 10 um windows (36 of 117 in the slice, 148 of
+       736 at the top), and nothing said how much of each die had ever been checked.
+     - Three further draws at each level on the release 1.1 layouts, each with its own
+       ``--seed`` and ``--out``. Every draw passed, with no
+       marker outside the rules that stock blocks break too, so nothing needed a fix. With the
+       sign-off run's own draw they covered 59 of the slice's 108 windows (55%) and 265 of the
+       binner's 736 (36%), counted by ``scripts/drc_windows.py``, and the README says so. The
+       other windows were never checked.
+     - ``signoff run ... --only drc --seed 1`` to ``3`` at each level (record 18)
+   * - 32
+     - The top's sign-off equivalence passes with the note that 104 of its 26,196 compare
+       points rest on 20,000 random cycles rather than a proof, and neither the README nor the
+       records said so.
+     - The README says so where it lists what was checked. ``make equiv-top`` runs the flow's
+       own equivalence checker on the top's final netlist against its RTL, with the slices and
+       SRAMs compared at their pins. On run release-3's netlist it proved all 1,755 of its
+       compare points. That checker pairs no registers one to one, so the coverage engine's
+       ``s1_product_b`` bits are proved only through the outputs and block pins that they
+       feed; a run that pairs registers ended with no answer (registers without a partner in
+       the netlist), so a proof bit by bit is not available from it.
+     - ``make equiv-top`` (record 18)
+   * - 33
+     - Release 1.0 placed 115,724 cells against the estimate of about 104,000: the top 66% over
+       its netlist (37,096 against 22,376) and each slice 18% (19,657 against 16,720), with
+       about 12,000 buffers at the top.
+     - Five causes were found in the logs and timing (record 17): the top's repair buffered
+       5,220 nets into or over the slices against crosstalk, which no sign-off limit asks for;
+       timing-driven placement buffered on its own; the SRAMs, whose views ask 50 ps of hold,
+       were clocked at or after their writers' depth; the hold repair padded ends that already
+       met its margin; and the slice's chains were not stitched by clock leaf. Each is fixed
+       at its cause. Release 1.1 places
+       100,293 cells in all, 18,285 a slice and 27,153 at the top, under the estimate. The
+       top's setup fell by 3.7 ps to +13.3 ps at a port budget into a clock gate, which record
+       18 explains; every other timing figure stayed within 3 ps of release 1.0 or improved.
+     - ``make census-slice`` and ``make census-top``; records 17 and 18

@@ -11,23 +11,23 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The final run is run release-2, built from a clean
-checkout of commit c55feb0.
+the final databases, or from a named run. The final run is run release-3, built from a clean
+checkout of commit 9ea6f0a.
 
 
 Outline and placement
 =====================
 
 The die is 319.086 x 227.88 um (1.40:1), and its core fills it, so the slices of the west column
-stand flush with the west edge. Each slice is 120.96 x 85.32 um. The slices stand in two rows with a channel of 12 um between the two of
+stand flush with the west edge. Each slice is 118.422 x 85.32 um. The slices stand in two rows with a channel of 12 um between the two of
 a row. The south row starts 30 um from the west edge to leave the keep-out free, while the north
 row stays flush west, so a strip remains east of the north row. That strip and the east end of the
 spine hold the two staging SRAMs, the write master and the register block. Every slice is the same
 master, placed in four orientations so that its port edge faces the spine and its port cluster
 lies near the die's vertical centre line. The floorplan puts each slice's pins on tracks, which
 can move a slice by a few nm, and steps the east slice of a row back until its channel is at most
-12 um. With the placements below, the channels are 11.976 um wide, the spine between the rows is
-57.24 um tall, and the north-east strip is 65.190 um wide.
+12 um. With the placements below, the channels are 11.964 um wide, the spine between the rows is
+57.24 um tall, and the north-east strip is 70.278 um wide.
 
 .. include:: generated/outline.rst
 
@@ -95,13 +95,15 @@ shift clock on the core clock pin.
      - 10 ns in ``shift``. A clock mux in the top puts the control domain on ``clk`` in test
        mode, so ``ctrl_clk`` need not run in shift.
 
-The block builds its own trees from the pins. In the final database of run release-2 the mean
-clock insertion at the top's ``clk`` registers is 341.8 ps at SS and 204.6 ps at FF, and their late
-arrivals spread from 358.6 to 417.6 ps at SS (59.0 ps). The 476 port registers that talk to the
-slices lie within 6.6 ps of each other. A buffer ahead of each slice's clock pin brings the mean
-of the slice's registers to that of the top's, and by the slices' timing views they arrive 24.1 ps
-after the top's port registers at SS and 17.3 ps at FF. The ``ctrl_clk`` registers arrive 21.2 ps
-later than the ``clk`` registers at SS and 21.4 ps at FF. Every
+The block builds its own trees from the pins. In the final database of run release-3 the mean
+clock insertion at the top's ``clk`` registers is 349.5 ps at SS and 211.4 ps at FF, and their late
+arrivals spread from 362.4 to 407.9 ps at SS (45.5 ps). The 476 port registers that talk to the
+slices lie within 12.0 ps of each other at SS. A buffer ahead of each slice's clock pin brings the
+mean of the slice's registers to that of the top's; by the slices' timing views the slices'
+registers arrive 40.1 ps ahead of the top's port registers at SS and 21.5 ps at FF. The
+``ctrl_clk`` registers arrive 4.7 ps ahead of the ``clk`` registers at SS and 1.7 ps after them at
+FF. The four SRAMs are clocked from three tree levels above their nearest leaf, 58 ps ahead of
+the registers' mean at SS and 32 ps at FF, because their views ask 50 ps of hold. Every
 port budget below counts from the mean arrival at the registers, so the GPU's neighbours see the
 pin budgets as given, and the tree's insertion is the block's own.
 
@@ -273,11 +275,11 @@ whole die's current down to the slices' M6 pins.
      - run
    * - power
      - 62.9 mW
-     - 290.4 mW
-     - release-2
+     - 289.0 mW
+     - release-3
    * - current
      - 90 mA
-     - 415 mA
+     - 413 mA
      - from the power at 0.70 V
    * - static drop, limit
      - 0.6%
@@ -285,12 +287,12 @@ whole die's current down to the slices' M6 pins.
      -
    * - static drop, measured
      - 0.28% VDD, 0.27% VSS
-     - 1.68% VDD, 1.85% VSS
-     - release-2
+     - 1.64% VDD, 1.86% VSS
+     - release-3
 
 The power and drop rest on the SRAMs' estimated power (3 mW for each mask and queue macro, 2 mW for
 each head macro and 4.5 mW for each staging macro) and on typical-only SRAM views, so they are
-estimates. Note that the analysis takes its percentages of 0.70 V. The top's 1.85% on VSS is
+estimates. Note that the analysis takes its percentages of 0.70 V. The top's 1.86% on VSS is
 13.0 mV, which is 2.1% of the 0.63 V of the slow corner.
 
 
@@ -426,15 +428,15 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the final layouts of run release-2, and every flat
-slack through a slice pin was positive, the least 11.1 ps (hold on ``words`` of ``u_slice0``). Two
+These figures are from the flat timing of the final layouts of run release-3, and every flat
+slack through a slice pin was positive, the least 14.6 ps (hold on ``words`` of ``u_slice1``). Two
 sides use more than their share, and the other side covers them:
 
-* The top's side of the hold check on the ``words`` outputs falls to -8.0 ps (``u_slice0``) and
-  -7.1 ps (``u_slice1``), because the top's capturing registers get their clock later than the
-  slice's mean. The slice's side holds 19.1 ps or more on ``words``, so the flat hold slack stays
+* The top's side of the hold check on the ``words`` outputs falls to -3.5 ps (``u_slice1``) and
+  -2.0 ps (``u_slice0``), because the top's capturing registers get their clock later than the
+  slice's mean. The slice's side holds 16.9 ps or more on ``words``, so the flat hold slack stays
   positive.
-* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -151 to -213 ps. The top's
+* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -87 to -158 ps. The top's
   own port budget is 2.5 ns as well, so its wire from the die edge to a slice has no share left.
   The slice's side keeps more than 7.2 ns, so shift is not at risk, but the slice's shift budget
   leaves the top nothing for that wire.
@@ -448,11 +450,13 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* Both levels are signed off in run release-2: SIGNOFF PASS with the figures recorded, and again
+* Both levels are signed off in run release-3: SIGNOFF PASS with the figures recorded, and again
   under the release bars. The sign-off command's DRC draws a sample of the windows of each die
-  (36 of 117 in the slice, 148 of 736 in the binner).
-* The hand-off views and their read-back come from run release-2 (``make handoff``).
-* The bench passed all its runs in run release-2, the workload at 99.4% of the bound and the
+  (36 of 108 in the slice, 148 of 736 in the binner). Three further draws at each level passed
+  too, and all four draws together covered 59 of the slice's 108 windows and 265 of the binner's
+  736; the other windows were never checked.
+* The hand-off views and their read-back come from run release-3 (``make handoff``).
+* The bench passed all its runs in run release-3, the workload at 99.4% of the bound and the
   worst one-slice anti-diagonal frame at 96.5%.
 * One mutant of the top (``u_slice0.busy`` stuck at 0) and five of the slice survive the bench in
-  run release-2. The README gives the reason for each.
+  run release-3. The README gives the reason for each.

@@ -912,9 +912,10 @@ typical-only views. Clocked at the registers' depth they took about 1,000 hold b
 slice and 1,700 at the top in release 1.0, where the top's SRAMs were clocked 40 to 60 ps after
 the gated registers that write them at FF. Their clock pins are therefore taken off the tree while
 it is built and each gets a buffer fed from the net three levels above the nearest leaf buffer,
-which clocks them about 55 ps ahead of their registers at FF. Their writes had 375 ps of setup
-to spare in the slice and about 20 ps behind four hold buffers at the top, and their reads, the
-slice's critical path, gain the same time.
+which in run release-3 clocks the slice's macros 60 to 90 ps ahead of its registers' mean at FF
+and the top's SRAMs 32 ps ahead. Their writes had 375 ps of setup to spare in the slice and about
+20 ps behind four hold buffers at the top, and their reads, the slice's critical path, gain the
+same time.
 
 
 Power

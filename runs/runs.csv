@@ -31,3 +31,17 @@ top-18,2026-12-24,b949878,binner,slack,0.0254,0,0.0069,0,0,,37131,release-1's to
 top-19,2026-12-24,eb5fbe2,binner,final,0.0061,0,0.0112,0,0,,,same with a buffer ahead of each slice clock pin: flat timing +2.6 ps at SS, passes in both modes (run 15)
 slice-12,2026-12-24,c55feb0,bin_slice,signoff,0.0454,0,0.0108,0,0,5450,19657,run release-2 from a clean checkout: SIGNOFF PASS recorded and under the release bars; head-bank rule (ty + ty/4 + 3q) mod 4 (run 16)
 top-20,2026-12-24,c55feb0,binner,signoff,0.0170,0,0.0099,0,0,5747,37096,run release-2: SIGNOFF PASS recorded and under the release bars; own checks pass, flat timing +6.9 ps (run 16)
+slice-13,2026-12-24,306214d,bin_slice,final,0.0340,0,0.0118,0,0,,18596,"trial 1: placement without its own buffering, macros three tree levels early, chains by leaf; flow's finish slack (run 17)"
+top-21,2026-12-24,306214d,binner,final,0.0101,0,0.0121,0,0,,28384,"trial 1 on slice-13: crosstalk cure off, placement without its own buffering, SRAMs three levels early; flow's finish slack (run 17)"
+slice-14,2026-12-24,306214d,bin_slice,final,0.0335,0,0.0116,0,0,,18362,trial 2: tree setup margin 25 ps alone; undone (run 17)
+slice-15,2026-12-24,306214d,bin_slice,final,0.0339,0,0.0102,0,0,,18537,trial 3: hold repair of ends under a 10 ps margin only (run 17)
+top-22,2026-12-24,306214d,binner,final,0.0173,0,0.0100,0,0,,27649,trial 3 on slice-15 (run 17)
+slice-16,2026-12-24,306214d,bin_slice,slack,0.0631,0,0.0098,0,0,,18309,"trial 4: setup margins 25/25/10 ps; sign-off slack passes, electrical fails port_buffers at scan_out[2] (run 17)"
+top-23,2026-12-24,306214d,binner,slack,0.0221,0,0.0082,0,0,,27043,"trial 4 on slice-16: sign-off electrical fails the slew of 11 scan-enable pins, 324.8 ps (run 17)"
+slice-17,2026-12-24,6a8beb2,bin_slice,slack,0.0682,0,0.0106,0,0,,18208,trial 5: scan outputs buffered after the re-stitch; sign-off slack and electrical pass (run 17)
+top-24,2026-12-24,8496205,binner,slack,0.0238,0,0.0069,0,0,,27043,"trial 6: scan-enable tree repaired with its cases lifted, on slice-17's views; sign-off slack and electrical pass (run 17)"
+slice-18,2026-12-24,8496205,bin_slice,signoff,0.0682,0,0.0106,0,0,5343,18208,"second release candidate: SIGNOFF PASS, but 51.8% against the own check's 52% (run 17)"
+slice-19,2026-12-24,9ea6f0a,bin_slice,final,0.0576,0,0.0084,0,0,5337,18285,"trial 7: outline 118.422 x 85.32 um, 52.8% (run 17)"
+top-25,2026-12-24,9ea6f0a,binner,final,0.0112,0,0.0103,0,0,,27153,trial 7 on slice-19; own flat timing +7.0 / +10.3 ps (run 17)
+slice-20,2026-12-25,9ea6f0a,bin_slice,signoff,0.0660,0,0.0104,0,0,5337,18285,run release-3: SIGNOFF PASS recorded (run 18)
+top-26,2026-12-25,9ea6f0a,binner,signoff,0.0133,0,0.0094,0,0,4869,27153,"run release-3: SIGNOFF PASS recorded; own checks pass, flat timing +7.0 ps; 100,293 placed cells in all (run 18)"

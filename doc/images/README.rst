@@ -16,7 +16,7 @@ edge, which faces the spine in R0, and the small marks on the south edge are VSS
 ==============================  ==========================================  ===================
 Picture                         Made by                                     Layout
 ==============================  ==========================================  ===================
-binner_gds.png                  ``make gds-image-top``, M2 to M7            run release-2
-bin_slice_gds.png               ``make gds-image-slice``, M1 to M3 with
+binner_gds.png                  ``make gds-image-top``, M2 to M7            run release-3
+bin_slice_gds.png               ``make gds-image-slice``, M1 to M3 with     run release-3
                                 the macro outlines and M5 pin markers
 ==============================  ==========================================  ===================
