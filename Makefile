@@ -205,9 +205,11 @@ view_libs_fast     = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
 views-slice: $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/bin_slice_$(corner).lib) \
     $(SLICE_BUILD)/views/bin_slice.lef
 
+# The view and its insertion delay come from one session, so the two are
+# one target, and a later make finds neither out of date.
 $(SLICE_BUILD)/views/bin_slice.lef: $(SLICE_BUILD)/views/bin_slice_slow.lib
-$(SLICE_BUILD)/views/bin_slice_%.insertion: $(SLICE_BUILD)/views/bin_slice_%.lib ;
-$(SLICE_BUILD)/views/bin_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb flow/slice_views.tcl $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/views/bin_slice_%.lib $(SLICE_BUILD)/views/bin_slice_%.insertion: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+    flow/slice_views.tcl $(SLICE_SDC_ALL)
 	$(call slice_stage,views,FLOW_IN_DB=$< VIEW_CORNER=$* FLOW_LIBS='$(view_libs_$*)' $(slice_view_spef),views_$*)
 
 # Any script against a saved stage: make run-slice SCRIPT=file.tcl [STAGE=place] [SDC=file]
