@@ -623,3 +623,192 @@ and its figures come from run release-3 (runs/ records 17 and 18).
        top's setup fell by 3.7 ps to +13.3 ps at a port budget into a clock gate, which record
        18 explains; every other timing figure stayed within 3 ps of release 1.0 or improved.
      - ``make census-slice`` and ``make census-top``; records 17 and 18
+
+Review of release 1.2
+=====================
+
+The init-done interrupt of release 1.2 was read against the specification's resets and crossings.
+The reading covered Junglefowl-TE interfaces, sections Registers, Status bits and their clears,
+Register writes during a frame and Resets, and Junglefowl-TE binner, sections Clocks, Resets,
+Modes and scan and Release 1.2: init-done interrupt. It also covered the ECO's RTL patch and
+register list against the frozen register block, frame control, top module and reset synchronizer.
+A simulation of the patched register block and frame control on a copy, with both synchronizers
+and ``ctrl_clk`` in phase with every second ``clk`` edge, moved the fall of INIT_BUSY over the
+``clk`` edges around a clear of STATUS[3] and worked each reset alone and both together. The twelve
+bench runs of release 1.1 were run unchanged on a copy of the patched RTL. The scan chains were
+traced in the final top netlist that the ECO starts from, which matches run release-3's chain
+table. The ECO's layout and timing, the scan shift and four-state simulations and the patched bench
+were not run. Below, E0 is the ``ctrl_clk`` edge at which a STATUS write's response is presented,
+which is also where its clear level begins. M is the next ``clk`` edge, and E1 is the next
+``ctrl_clk`` edge, where the level ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 39
+     - Status bits and their clears states the rule for INIT_DONE by the ``clk`` cycle "in
+       which INIT_BUSY falls", but INIT_BUSY falls at an edge. Take a fall at E0. INIT_DONE is
+       set at E0 and the clear removes it at M, so it reads 1 for one ``clk`` cycle only.
+       No STATUS read and no ``irq`` sample ever sees it. A read captured at E0 still
+       shows INIT_BUSY at 1, and every later read shows both bits at 0. A reader who counts a
+       fall at E0 as a fall in the clear's first cycle expects INIT_DONE to stay set.
+     - low
+     - Fault in the text, and the RTL is kept. The interfaces should give the rule by edges.
+       The clear begins at E0 and acts at M, and it leaves INIT_DONE set when INIT_BUSY falls
+       at M or at E1. A fall at E0 or earlier is cleared, and a fall at E0 is never seen. The
+       paragraph on W1C levels under Registers should name E0 as the start of the level. In
+       the binner's table of new registers, "in the cycle in which" should become "at the
+       ``clk`` edge at which".
+     - The simulation on a copy, in which a fall at E0 leaves INIT_DONE at 0 and unseen.
+       Needed in ``test=init_done``: a clear whose response is presented at the edge at
+       which INIT_BUSY falls.
+   * - 40
+     - The resets are applied apart. ``rst_n`` pulses, then ``ctrl_rst_n`` pulses while the
+       heads are still being written. Control reset says that setting IRQ_ENABLE[3] raises
+       ``irq`` at once "unless software has cleared INIT_DONE first". A driver therefore
+       clears INIT_DONE, sets IRQ_ENABLE[3] and waits for ``irq``. If INIT_BUSY fell at or
+       before that clear's E0, the clear removes INIT_DONE and ``irq`` never rises. INIT_DONE
+       is never set while INIT_BUSY reads 1, so the early clear can only remove a real end of
+       initialisation, and the driver then waits for ever.
+     - medium
+     - Fault in the text, and the RTL is kept. The last paragraph of Control reset should say
+       this. After a control reset, software reads STATUS. It sets IRQ_ENABLE[3] and waits for
+       ``irq`` only while INIT_BUSY reads 1. It clears INIT_DONE only after it has read the
+       bit as set, because a clear presented at or after the edge at which INIT_BUSY falls
+       removes the only event.
+     - The simulation on a copy, in which a fall 0 to 8 edges before E0 leaves INIT_DONE at 0.
+       Needed in ``test=init_done``: a control reset during initialisation, then the stated
+       procedure, with the end of initialisation in each cycle around the first access.
+   * - 41
+     - The release 1.1 run ``test=registers`` fails on the patched RTL with three errors.
+       "STATUS after head initialisation" reads 0x008 against 0x000, and "IRQ_ENABLE field"
+       reads 0xF and 0xC against 0x7 and 0x4. These are release 1.2's intended values. The
+       other eleven runs pass with release 1.1's figures (``throughput_pct`` 99.4,
+       ``one_slice_throughput_pct`` 96.5, ``mask_latency_cycles`` 5).
+     - low
+     - No fault in the design. The ECO's bench patch must expect 0x008 after initialisation
+       and a four-bit IRQ_ENABLE field. It must also check that a write of 1 to STATUS[3]
+       brings STATUS back to 0.
+     - The release 1.1 runs on a copy of the patched RTL. The patched ``test=registers``
+       must carry the new values.
+   * - 42
+     - A clear of STATUS[3] in each cycle around the fall of INIT_BUSY. With a fall at M, the
+       set meets the clear's first cycle and wins, and clear-seen keeps the second cycle from
+       acting. With a fall at E1, the clear acts on 0 at M and the set follows. With a fall
+       after E1, the clear has no effect. With a fall one or more edges before E0, the clear
+       removes the bit, as a clear after a set should, and an enabled ``irq`` falls at E1.
+     - none
+     - No fault. After E1, INIT_DONE reads 1 for a fall at M, at E1 or later, and 0 for a fall
+       at E0 or earlier, with the fall in either phase of ``ctrl_clk``.
+     - The simulation on a copy, with the fall from 8 edges before E0 to 3 after it. Needed
+       in ``test=init_done``: the same sweep checked at the ports.
+   * - 43
+     - A core reset alone, with IRQ_ENABLE[3] set, INIT_DONE set, ``irq`` high and the pin
+       falling after ``clk`` edge n. The three flops pass the reset on by n + 3, or by n + 4
+       when the first sample resolves late. INIT_DONE and clear-seen take 0 at n + 4 (n + 5),
+       and ``irq`` falls at the next ``ctrl_clk`` edge, n + 5 to n + 7, with STATUS at 0x200.
+       A reset of 8 cycles holds the pin low past n + 8, so ``irq`` is already 0 when the reset
+       ends. IRQ_ENABLE is kept. INIT_DONE is set at the edge at which the core reaches idle,
+       the first from which a frame may start. A clear level cut by the release acts only in
+       its second cycle, when every status bit is 0.
+     - none
+     - No fault. In the simulation INIT_DONE fell at n + 4 and ``irq`` at n + 5 or n + 6 in
+       the two phases, and ``irq`` rose again after initialisation.
+     - The simulation on a copy. Needed in ``test=init_done``: this case at minimum length
+       with the pin in both phases, and ``irq`` low at the release.
+   * - 44
+     - A control reset alone, with INIT_DONE set, ``irq`` high and a write of 1 to STATUS[3]
+       in flight. ``irq`` and IRQ_ENABLE take 0 by the fifth ``ctrl_clk`` edge (the fourth in
+       the simulation), and STATUS still reads 0x008. Setting IRQ_ENABLE[3] again raises
+       ``irq`` at the next ``ctrl_clk`` edge. The clear level is a ``ctrl_clk`` register whose
+       reset wins over the write, so a cut write clears bit 3 for two ``clk`` cycles or not at
+       all.
+     - none
+     - No fault. The section already tells software to read STATUS again after a control
+       reset.
+     - The simulation on a copy. ``test=ctrl_reset`` passes on the patched RTL but never sets
+       bit 3. Needed in ``test=init_done``: a minimum-length control reset in each cycle of a
+       STATUS[3] write.
+   * - 45
+     - Both resets at minimum length, together or in either order. INIT_DONE is set at the end
+       of initialisation whether or not the control domain is in reset. During that reset
+       ``irq`` is 0, and after it IRQ_ENABLE is 0. ``irq`` therefore rises only when software
+       sets IRQ_ENABLE[3]. It rises at once if initialisation has already ended, and otherwise
+       at its end.
+     - none
+     - No fault, and the both-resets paragraph says so.
+     - Needed in ``test=init_done``: both orders, with the later release before and after the
+       end of initialisation.
+   * - 46
+     - A write of 0xF to STATUS clears all four bits at M. No other bit can be set at the edge
+       at which INIT_BUSY falls, because no frame or write runs during initialisation. A write
+       of 0x8 with strobes 1110 clears nothing, and an IRQ_ENABLE write with no strobes keeps
+       bit 3. IRQ_ENABLE[3] written while INIT_DONE is set raises ``irq`` at the next
+       ``ctrl_clk`` edge (taken at edge 143, ``irq`` at 145 in the simulation).
+     - none
+     - No fault.
+     - The simulation on a copy. Needed in the patched ``test=registers`` or in
+       ``test=init_done``.
+   * - 47
+     - The clock ratio against each new crossing. The clear level of bit 3 leaves at a
+       ``ctrl_clk`` edge, and INIT_DONE and clear-seen take it at the next ``clk`` edge.
+       INIT_DONE leaves at any ``clk`` edge, and ``irq`` and bit 3 of the read data take it at
+       the next ``ctrl_clk`` edge, at worst one ``clk`` edge later. Both are single
+       ``clk``-cycle paths (889 ps), like those of bits 0 to 2. The constraints time
+       ``ctrl_clk`` as ``clk`` divided by 2, with no exception on these paths. The two-cycle
+       level needs ``ctrl_clk`` in phase with every second ``clk`` edge, and it works with
+       either choice of edge.
+     - none
+     - No fault.
+     - Needed: the ECO's sign-off setup at SS and hold at FF on the paths from
+       ``status_clear[3]`` to ``init_done`` and ``clear_seen[3]``, and from ``init_done`` to
+       ``irq`` and ``s_axil_rdata[3]``. Not run.
+   * - 48
+     - ``irq`` against the north edge's 800 ps at ``ctrl_clk``. ``irq`` still leaves straight
+       from its flop. The ECO keeps that flop and its output net, so the output budget is
+       unchanged. Only the flop's input cone grows, by one term. In release 1.1 the WRITE_ERROR
+       flop, whose clock and chain place INIT_DONE takes, stands about 43 um from the ``irq``
+       flop.
+     - none
+     - No fault shown. The ECO must leave the ``irq`` output net as it is.
+     - Needed: the ECO's sign-off timing of the ``irq`` output and of its input from
+       ``init_done``. Not run.
+   * - 49
+     - Reset values and unknowns. STATUS reads 0x200 during initialisation and 0x008 after
+       it. IRQ_ENABLE reads 0 after a control reset, and release 1.1 reads bit 3 of both
+       registers as 0. After both resets, ``irq`` ANDs each status bit with an IRQ_ENABLE bit
+       of 0, so it cannot be unknown even while INIT_DONE still is.
+     - none
+     - No fault.
+     - The simulation on a copy (0x200, 0x008). Needed: the four-state simulation on the
+       patched RTL.
+   * - 50
+     - Scan and the clock mux. The ECO's register list gives each new flop the clock net and
+       chain place of a sibling. WRITE_ERROR and clear-seen bit 2 both lie on ``clk`` leaves in
+       chain 14 (2,648 flops). IRQ_ENABLE[2] and clear bit 2 lie in chain 15 (265 flops), where
+       every flop is on the clock mux's tree. Each chain gains two flops. Chain 14 becomes
+       2,650 with its polarity unchanged, and chain 15 becomes 267 and stays inverted. In
+       shift mode the new control-domain flops shift on ``clk`` through the mux, like their
+       siblings.
+     - none
+     - No fault. The plan's "one of the core's chains 12 to 14" is chain 14 for both core
+       flops.
+     - The chain trace of the final top netlist. Needed: the scan shift simulation through
+       every chain of the ECO's netlist, and the chain table from the ECO's layout.
+   * - 51
+     - The documents against the patch. Each of these matches the patch: the table of new
+       registers with its clocks and resets, ``irq`` as the OR of STATUS[3:0] AND
+       IRQ_ENABLE[3:0], bit 3 of the read data, the strobe rule, and INIT_DONE kept by a
+       control reset and cleared by a core reset. So do the six registers of the ECO's list.
+       No other register's next state changes. The merged write value's bit 3 differs only
+       for STATUS, which clears from the raw write data, and for IRQ_ENABLE.
+     - none
+     - No fault beyond rows 39 and 40.
+     - Reading. Still needed: an equivalence check of the ECO's netlist against the patched
+       RTL.

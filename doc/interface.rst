@@ -372,13 +372,13 @@ Registers
      - STATUS
      - r, w1c
      - 0x200, core
-     - [0] FRAME_DONE, [1] POOL_EMPTY, [2] WRITE_ERROR (sticky, write 1 to clear), [8]
-       FRAME_ACTIVE, [9] INIT_BUSY (read only)
+     - [0] FRAME_DONE, [1] POOL_EMPTY, [2] WRITE_ERROR, [3] INIT_DONE from release 1.2 (sticky,
+       write 1 to clear), [8] FRAME_ACTIVE, [9] INIT_BUSY (read only)
    * - 0x08
      - IRQ_ENABLE
      - rw
      - 0, control
-     - [2:0] enable for STATUS[2:0]
+     - [2:0] enable for STATUS[2:0], [3] enable for STATUS[3] from release 1.2
    * - 0x10
      - BLOCK_BASE_LO
      - rw
@@ -448,19 +448,23 @@ Registers
 The reset column names the reset that clears each register. The configuration registers, CONTROL
 and IRQ_ENABLE live in the control domain. The status bits, the live limit, POOL_NEXT, BLOCK_COUNT
 and the error capture live in the core and are read from there, so they survive a control reset
-and are cleared by a core reset.
+and are cleared by a core reset. Bit 3 of STATUS and of IRQ_ENABLE is reserved before release 1.2.
+Release 1.1 reads it as 0 and ignores writes to it.
 
 * FRAME_DONE is set when a frame ends, after its last write response.
 * POOL_EMPTY is set in each cycle in which a chunk request waits on an empty pool.
 * WRITE_ERROR is set by each response other than OKAY.
 * FRAME_ACTIVE reads 1 from frame start until FRAME_DONE is set.
 * INIT_BUSY reads 1 from a core reset until all slices have finished head initialisation.
+* From release 1.2, INIT_DONE is set on the ``clk`` edge at which INIT_BUSY falls, once after each
+  core reset. A read of STATUS sees the two bits change together and, until software clears
+  INIT_DONE, never finds both at 0 after initialisation has ended.
 * BLOCK_COUNT is cleared at frame start and counts each block as it closes.
 * POOL_NEXT becomes max(POOL_BASE, 1) at frame start and holds its last value after the frame.
 
-``irq`` is a ``ctrl_clk`` register that is 1 while any bit of STATUS[2:0] is set together with its
-bit in IRQ_ENABLE[2:0]. It is a level and falls once the bits that raised it are cleared or
-disabled.
+``irq`` is a ``ctrl_clk`` register that is 1 while any bit of STATUS[3:0] is set together with its
+bit in IRQ_ENABLE[3:0] (STATUS[2:0] and IRQ_ENABLE[2:0] before release 1.2). It is a level and
+falls once the bits that raised it are cleared or disabled.
 
 A W1C clear and a POOL_EXTEND write reach the core as levels held for one ``ctrl_clk`` cycle, two
 ``clk`` cycles, and seeing them in both cycles acts as once.
@@ -677,6 +681,14 @@ cycles, and a set in either cycle leaves the bit set, so no event is lost to a c
 clear POOL_EMPTY is set again as soon as a request waits on an empty pool. An error response that
 meets its WRITE_ERROR clear finds the bit at 1 and leaves the earlier capture in place.
 
+From release 1.2 INIT_DONE follows the same rule, which is best read by edges. The clear's level
+starts at the ``ctrl_clk`` edge at which the write's response is presented (E0), acts at the
+next ``clk`` edge (M) and ends at the next ``ctrl_clk`` edge (E1). INIT_DONE is set at the
+``clk`` edge at which INIT_BUSY falls. A fall at M or later leaves INIT_DONE set. A fall at E0 or
+earlier is cleared at M, and a fall exactly at E0 is never seen by a read or by ``irq``. A clear
+that comes while INIT_BUSY still reads 1 finds INIT_DONE at 0 and has no effect. Software
+therefore clears INIT_DONE only after it has read the bit as set.
+
 Two clears never meet, because the port finishes one write before it accepts the next, and the
 levels of two writes are at least one ``ctrl_clk`` cycle apart. Each clear therefore acts once and
 in order: two writes that clear one bit clear it twice, and a set between them is cleared by the
@@ -747,14 +759,27 @@ abandoned on both sides, and no response is owed after the reset. The slices ent
 two cycles after the top and then initialise their heads.
 
 During a core reset the register port answers as usual. The core's registers read their reset
-values (STATUS = 0x200 with INIT_BUSY set), and STATUS clears and POOL_EXTEND writes have no
-effect on the core. The control registers, ENABLE among them, keep their values.
+values (STATUS = 0x200 with INIT_BUSY set and, from release 1.2, INIT_DONE clear), and STATUS
+clears and POOL_EXTEND writes have no effect on the core. The control registers, ENABLE among them,
+keep their values.
 
 After release ``prim_ready`` stays 0 until head initialisation has ended in all four slices and
 INIT_BUSY reads 0. A transfer offered in the first cycle after release waits until then and, with
 ENABLE at 1, starts a new frame on the current registers. The write master presents nothing until
 that frame's first write, and ``m_axi_bready`` is 1 from the first cycle that its logic is out of
 reset.
+
+From release 1.2 software can wait for the interrupt instead of polling INIT_BUSY. After a core
+reset it:
+
+1. Sets IRQ_ENABLE[3], keeping the other enable bits.
+2. Waits for ``irq``.
+3. Reads STATUS and finds INIT_DONE set and INIT_BUSY clear.
+4. Writes 1 to STATUS[3] to clear INIT_DONE, and ``irq`` falls unless another enabled bit is set.
+
+INIT_DONE stays set until step 4, so an enable written after initialisation has already ended
+still raises ``irq``, and step 1 may come before or after the end of initialisation. A core reset
+alone keeps IRQ_ENABLE, with any enable set before it, and clears an INIT_DONE left from before.
 
 Control reset
 -------------
@@ -763,25 +788,34 @@ Control reset
 edge of ``ctrl_clk`` after the pin falls. From then until the block leaves reset the ``s_axil_``
 ready and valid outputs are 0 and ``irq`` is 0. A read or write accepted and not yet answered is
 abandoned with its response. A write accepted just before may or may not have reached its register
-or the core, so software reads STATUS again after a control reset. The configuration registers and
-ENABLE return to 0, so no new frame starts, and the clears and extensions toward the core stay 0.
-A running frame continues on the core's copy and ends with FRAME_DONE, which the status bits keep.
-A control reset that meets a frame's start either clears ENABLE before the start edge, so the
-frame does not start, or finds the frame started on the values loaded before the reset. No frame
-starts on the registers' reset values.
+or the core, so software reads STATUS again after a control reset. The configuration registers,
+ENABLE and IRQ_ENABLE return to 0, so no new frame starts, and the clears and extensions toward the
+core stay 0. A running frame continues on the core's copy and ends with FRAME_DONE, which the
+status bits keep. A control reset that meets a frame's start either clears ENABLE before the start
+edge, so the frame does not start, or finds the frame started on the values loaded before the
+reset. No frame starts on the registers' reset values.
 
 An access presented in the first ``ctrl_clk`` cycle after release waits, because the synchronizer
 keeps the domain in reset for the next three ``ctrl_clk`` edges (four when the release meets an
 edge), and then completes normally. It reads the reset values and the status bits as the core
 holds them.
 
+From release 1.2 INIT_DONE, like the other status bits, survives a control reset alone, while
+IRQ_ENABLE[3] returns to 0. INIT_DONE may therefore still be set when the reset ends, and setting
+IRQ_ENABLE[3] again then raises ``irq`` at once. After a control reset, software reads STATUS
+first. If INIT_DONE is set, it clears the bit and goes on. If INIT_BUSY reads 1, it sets
+IRQ_ENABLE[3] and waits for ``irq``. A clear of INIT_DONE written before the bit has been read as
+set can remove the only end of initialisation, and ``irq`` then never rises.
+
 Both resets and transfers between clocks
 ----------------------------------------
 
 Both resets together act like power-up. The slices initialise their heads, ENABLE is 0, and the
-first frame starts after software has loaded the registers and set ENABLE. Each reset must last at
-least 8 cycles of its own clock, as derived in Junglefowl-TE binner, section Resets. The control
-registers change only at ``ctrl_clk`` edges, so a control reset cannot shorten a clear or
-extension level, which the core takes or misses as a whole. A core reset changes the core's levels
-toward the control domain at a ``clk`` edge, and the control domain reads the old or the reset
-value, never a value in between.
+first frame starts after software has loaded the registers and set ENABLE. From release 1.2
+INIT_DONE is set when the initialisation ends, and since IRQ_ENABLE is 0, software sets
+IRQ_ENABLE[3] and waits for ``irq`` as after a core reset. Each reset must last at least 8 cycles
+of its own clock, as derived in Junglefowl-TE binner, section Resets. The control registers change
+only at ``ctrl_clk`` edges, so a control reset cannot shorten a clear or extension level, which the
+core takes or misses as a whole. A core reset changes the core's levels toward the control domain
+at a ``clk`` edge, and the control domain reads the old or the reset value, never a value in
+between.

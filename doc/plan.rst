@@ -684,6 +684,11 @@ a clock mux behind a wrapper puts the control domain on ``clk``, so shift has on
 Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold is checked at FF as well. The clock
 uncertainty is 27 ps for setup and 8 ps for hold in both modes.
 
+Crosstalk is not analysed. Neither the flow's timing nor the sign-off adds a crosstalk delay or
+checks crosstalk noise, and the repair at the top's global route does not buffer the nets into or
+over the slices against crosstalk. Coupling on the top's long buses over the slices is therefore
+not checked.
+
 
 Resets
 ======
@@ -1210,3 +1215,93 @@ in one slice, held to 95% too, and ``FIGURE one_slice_throughput_pct N``, the lo
 frames of blocks on eight consecutive tiles of one anti-diagonal, also held to 95%. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
 of cycles seen in that run from a coverage result to its mask write, measured at all four slices.
 The goal is at most 5.
+
+
+Release 1.2: init-done interrupt
+================================
+
+After every core reset each slice writes all its heads empty (section Resets), and in release 1.1
+software polls INIT_BUSY until that has ended before it starts a frame. Release 1.2 adds a sticky
+status bit, INIT_DONE, which is set when INIT_BUSY falls and can raise ``irq``, so software can
+wait for the interrupt instead. Junglefowl-TE interfaces gives its behaviour at the registers and
+through each reset, in sections Registers, Status bits and their clears, and Resets.
+
+The change goes in as a functional ECO on the frozen top of release 1.1. Only the top's register
+block (``reg_block``) and frame control (``frame_control``) change, together with their wiring in
+the top module. The slices, the ports, the pins, the die and the power grid stay as they are.
+
+New registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 12 14 34
+
+   * - register
+     - unit
+     - clock
+     - reset
+     - function
+   * - INIT_DONE (STATUS[3])
+     - frame control
+     - ``clk``
+     - core reset
+     - set at the ``clk`` edge at which INIT_BUSY falls and held until a clear, a set winning over a
+       clear that meets it
+   * - clear-seen, bit 3
+     - frame control
+     - ``clk``
+     - core reset
+     - the clear level of STATUS[3] one cycle late, so that the clear acts in its first cycle
+   * - IRQ_ENABLE[3]
+     - register block
+     - ``ctrl_clk``
+     - control reset
+     - lets INIT_DONE raise ``irq``
+   * - STATUS clear level, bit 3
+     - register block
+     - ``ctrl_clk``
+     - control reset
+     - a write of 1 to STATUS[3], held for one ``ctrl_clk`` cycle
+
+The ``irq`` register and bit 3 of the read data register keep their flops and get new input logic.
+``irq`` takes INIT_DONE AND IRQ_ENABLE[3] as a fourth term, and bit 3 of the read data takes
+INIT_DONE in a read of STATUS and IRQ_ENABLE[3] in a read of IRQ_ENABLE, where release 1.1 reads 0.
+These two and the four new flops are the registers whose input cones the ECO builds.
+
+Scan and clocks
+---------------
+
+Scan stays full, and the four new flops are scan flops. Each is stitched into an existing chain of
+the same clock, next to a flop of the same register group. INIT_DONE and clear-seen bit 3 go into
+one of the core's chains 12 to 14, and IRQ_ENABLE[3] and clear bit 3 into chain 15, which holds
+the control domain's flops alone because their shift clock comes through the clock mux. A chain
+grows by the flops that it takes, and because every scan flop of the kit inverts, an odd number of
+them changes the chain's polarity from ``scan_in`` to ``scan_out``. The integration notes' chain
+table must therefore come from the ECO's layout. The clock trees are kept and gain only the new
+flops as sinks.
+
+Crossings
+---------
+
+The new clear bit crosses from ``ctrl_clk`` to ``clk`` like the other three. The register block
+holds it as a level for one ``ctrl_clk`` cycle, two ``clk`` cycles, with the clocks synchronous,
+and the clear-seen bit lets it act in the first of them, so seeing it twice does no more than
+once. INIT_DONE reaches the control domain like the other status bits. The STATUS read and the
+``irq`` register take it directly, with no synchronizer, because the clocks are synchronous and
+the path is a single ``clk``-cycle path (section Clocks).
+
+Building the ECO
+----------------
+
+The frozen RTL, reference model, testbench and flow keep building release 1.1, and make rebuilds
+its databases as before. The ECO's RTL and test changes are patches in eco/, which make applies to
+a copy under the build folder. The patched RTL is synthesized with the frozen synthesis settings.
+A script then carries the input cones of the registers above into release 1.1's final top
+database. It places the new cells without moving any old cell, reroutes the nets that it touched,
+and restores the fill and the supply connections. The slices' GDS is merged into the top's stream
+as before.
+
+The ECO has a separate sign-off configuration of the top, with the same limits as release 1.1, a
+frozen table that compares its final layout with release 1.1's, and targets for the ECO (cells
+added, nets rerouted). The ECO's record gives the figures.
