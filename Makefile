@@ -304,6 +304,7 @@ clean-slice:
 -include flow/own.mk
 -include flow/handoff.mk
 -include flow/handoff_docs.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Project tests: every bench run on the RTL, and the floorplan check refusing
