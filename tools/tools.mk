@@ -5,6 +5,8 @@ SYNTH         ?= gatesyn
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT  ?= medium
 SYNTH_SCRIPT  := tools/synth.tcl
+# The synthesis log's summary line, with the estimated slack
+SYNTH_SUMMARY := FLOW-040
 
 # Place and route, which takes OpenROAD's commands and odb scripts
 PNR           ?= laypnr
