@@ -75,7 +75,7 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_S
 	@echo "synthesis $(SLICE)"
 	@$(call synth_run,$(SLICE),$(SLICE_RTL),$(SLICE_INCLUDE),$(SLICE_SDC_FUNC),$@,$(SLICE_BUILD)/stages,rst_n) \
 	  > $(SLICE_BUILD)/synth.log 2>&1 || { tail -30 $(SLICE_BUILD)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(SLICE_BUILD)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(SLICE_BUILD)/synth.log
 
 # Trial count at 768 tiles a slice, from a private copy of the RTL whose
 # configuration says 768. The committed setting stays as it is.
@@ -90,7 +90,7 @@ $(SLICE_768)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC
 	@echo "synthesis $(SLICE) at 768 tiles"
 	@$(call synth_run,$(SLICE),$(addprefix $(SLICE_768)/rtl/,$(notdir $(SLICE_RTL))),$(SLICE_768)/rtl,$(SLICE_SDC_FUNC),$@,$(SLICE_768)/stages,rst_n) \
 	  > $(SLICE_768)/synth.log 2>&1 || { tail -30 $(SLICE_768)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(SLICE_768)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(SLICE_768)/synth.log
 
 # Layout
 #
@@ -322,13 +322,14 @@ model-check:
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean checkout: the slice first, since the
-# top's run needs the slice's passed run on the same GDS, then the project's
-# own scripts
+# top's run needs the slice's passed run on the same GDS, then release 1.1's
+# top, the ECO's top of release 1.2 on it, and the project's own scripts
 
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) signoff-own
 
 .PHONY: help
@@ -357,6 +358,10 @@ help:
 	@echo "signoff-own        the project's own checks of both levels"
 	@echo "equiv-top          equivalence of the top's final netlist against its RTL"
 	@echo "census-slice       placed cells of the finished slice by stage and cause (census-top: the top)"
-	@echo "signoff            both levels' sign-off and the own checks (SIGNOFF_ARGS=--record)"
+	@echo "eco-src            release 1.2: the patched copy of the RTL, model, testbench and cases"
+	@echo "synth-eco          synthesis of the patched RTL with the frozen settings"
+	@echo "gds-eco            the ECO on release 1.1's final top, and its merged stream"
+	@echo "signoff-eco        sign-off of the ECO's top (equiv-eco: its equivalence)"
+	@echo "signoff            both levels' sign-off, the ECO's and the own checks (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"
 	@echo "test               the model's checks, every bench run, and the floorplan check on its bad case"

@@ -69,7 +69,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) $(SLICE_LI
 	@mkdir -p $(@D)
 	$(call synth_run,$(TOP),$(TOP_RTL),rtl,$(TOP_SDC_FUNC),$@,$(TOP_BUILD)/stages) \
 	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(TOP_BUILD)/synth.log | tail -1
+	@grep -E "$(SYNTH_SUMMARY)" $(TOP_BUILD)/synth.log | tail -1
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
     flow/top_floorplan.tcl flow/top_setup.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl \
