@@ -2,7 +2,7 @@ Placed cells by cause, and their recovery
 =========================================
 
 Release 1.0 (run release-2, c55feb0) placed 115,724 cells, fill and taps aside: four slices of
-19,657 and a top of 37,096, against the customer's estimate of about 104,000. Synthesis gives
+19,657 and a top of 37,096, against the specification's estimate of about 104,000. Synthesis gives
 16,720 a slice and 22,376 at the top, so the layouts added 18% to each slice and 66% to the top.
 ``scripts/cell_census.py`` now counts each finished level's cells by the stage that added them
 (the stages' DEFs), splits the hold buffers by the path that each one pads (mode, clock pair and
@@ -126,8 +126,8 @@ Causes
 The paths and nets behind each large class were read in the logs and the timing reports before
 anything changed.
 
-* The top's global-route repair inserted 6,687 buffers in 6,414 nets, and its log gives the cause
-  (RSZ-9972): 5,220 nets "into or over blocks that need sharper edges". The place-and-route
+* The top's global-route repair inserted 6,687 buffers in 6,414 nets, and its log gives the cause:
+  5,220 of them were nets into or over the hardened slices, buffered for sharper edges. The place-and-route
   tool buffers nets into the hardened slices and across them against crosstalk, although no
   limit of the sign-off asks for it and the sign-off's timing has no crosstalk term. These are
   the "SRAM writes", "other nets", "ports" and "long nets" rows of the route stage above. The
@@ -148,7 +148,7 @@ anything changed.
 * The hold repair also pads ends that already meet the margin, to keep slack in hand. In trial
   1 below, 2,058 of the top's 2,092 hold buffers stood on paths with 20 to 70 ps of hold after
   routing, against a margin of 6 ps. Every hold repair now pads only the ends under its margin
-  (``-hold_missed_only``), and every margin is 10 ps, the hold that each level's worst end
+  (a setting of the tool's repair, kept in tools/), and every margin is 10 ps, the hold that each level's worst end
   should keep at sign-off.
 * The slice's chains were stitched by location before its tree, so 573 of its hold buffers
   padded shift paths between neighbours on different clock leaves. The top had already been
