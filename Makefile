@@ -301,10 +301,10 @@ clean-slice:
 # Binner top
 
 -include flow/top.mk
+-include eco/eco.mk
 -include flow/own.mk
 -include flow/handoff.mk
 -include flow/handoff_docs.mk
--include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Project tests: every bench run on the RTL, and the floorplan check refusing

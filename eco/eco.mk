@@ -37,7 +37,7 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/applied $(TOP_SDC_FUNC) $(SLICE_LIB_SLOW) $(SYN
 	@mkdir -p $(@D)
 	$(call synth_run,$(TOP),$(ECO_RTL),$(ECO_SRC)/rtl,$(TOP_SDC_FUNC),$@,$(ECO_BUILD)/stages) \
 	  > $(ECO_BUILD)/synth.log 2>&1 || { tail -30 $(ECO_BUILD)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(ECO_BUILD)/synth.log | tail -1
+	@grep -E "$(SYNTH_SUMMARY)" $(ECO_BUILD)/synth.log | tail -1
 
 # The changed registers' input cones, taken from the patched synthesis as an
 # edit list for the layout
@@ -75,3 +75,35 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(SLICE_GD
 .PHONY: signoff-eco
 signoff-eco: $(ECO_BUILD)/final.gds $(TOP_BUILD)/bumps.toml
 	signoff run signoff/binner_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# The project's own checks on the ECO's top, with release 1.1's slice: make
+# signoff-own runs each of them once more with these settings.
+SIGNOFF_ECO_VARS = SIGNOFF_OUT=$(BUILD)/own_eco SIGNOFF_TOP_NETLIST=$(ECO_BUILD)/final.v \
+  SIGNOFF_TOP_DEF=$(ECO_BUILD)/final.def SIGNOFF_TOP_SPEF=$(ECO_BUILD)/final.spef \
+  SIGNOFF_RTL='$(sort $(ECO_RTL) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL)))' \
+  SIGNOFF_RTL_INCLUDE=$(ECO_SRC)/rtl SIGNOFF_TOP_REPORT=binner_eco
+
+# The ECO's final netlist against the patched RTL, as make equiv-top proves
+# release 1.1's against its own
+ECO_EQUIV := $(ECO_BUILD)/equiv
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_EQUIV)/pass
+
+$(ECO_EQUIV)/pass: private SYNTH_LIBS = $(abspath $(TOP_LIBS_SLOW))
+$(ECO_EQUIV)/pass: $(ECO_BUILD)/final.odb scripts/netlist_drop_outputs.py
+	@rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in
+	@echo "equivalence $(TOP) eco"
+	@$(call ref_run,$(TOP),$(ECO_RTL),$(ECO_SRC)/rtl,scan_out,$(ECO_EQUIV)/in/ref.v) \
+	  > $(ECO_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO_EQUIV)/ref.log; exit 1; }
+	@python3 scripts/netlist_drop_outputs.py $(ECO_BUILD)/final.v $(ECO_EQUIV)/in/net.v --port scan_out
+	@cp -r $(ECO_BUILD)/stages $(ECO_EQUIV)/in/stages
+	@$(call equiv_job,$(ECO_EQUIV)/job.yaml,$(TOP),clk ctrl_clk,scan_en: 0$(comma) test_mode: 0)
+	@$(call equiv_run,$(ECO_EQUIV)) || { tail -20 $(ECO_EQUIV)/run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*[^:]*" $(ECO_EQUIV)/run.log && touch $@
+
+# The integration notes' tables from the ECO's top: the flat timing of the
+# slice budgets and the scan chains of its own checks
+.PHONY: doc-tables-eco
+doc-tables-eco:
+	$(MAKE) doc-tables $(SIGNOFF_ECO_VARS)

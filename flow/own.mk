@@ -1,6 +1,7 @@
 # Sign-off checks of our own, beside the sign-off command: scan shift, reset
 # outputs, flat timing, clock-path slew and the targets that the command
-# does not judge. The Makefile includes this file after flow/top.mk.
+# does not judge. The Makefile includes this file after flow/top.mk and
+# eco/eco.mk.
 #
 # Every input is the final file of its level by default, and any of them can
 # be given on the command line, for example
@@ -22,7 +23,9 @@ SIGNOFF_TOP_SPEF      ?= $(TOP_BUILD)/final.spef
 SIGNOFF_SIM         ?= $(SIM_RUN) +nospecify --threads $(SIGNOFF_THREADS)
 SIGNOFF_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SIGNOFF_MACROS      := tb/macros/macro_trace_pkg.sv $(sort $(wildcard tb/macros/*.v))
-SIGNOFF_RTL         := $(sort $(TOP_RTL) $(SLICE_RTL))
+SIGNOFF_RTL         ?= $(sort $(TOP_RTL) $(SLICE_RTL))
+SIGNOFF_RTL_INCLUDE ?= rtl
+SIGNOFF_TOP_REPORT  ?= binner
 
 # Timing sessions. The place-and-route tool timed the placed binner flat in
 # 11 s against 10 minutes in the open timer, with setup slack within 1 ps.
@@ -58,13 +61,19 @@ SIGNOFF_TESTS  := test-scan-shift test-reset-outputs test-flat-timing test-clock
 
 .PHONY: signoff-own $(SIGNOFF_CHECKS) test-own $(SIGNOFF_TESTS)
 
-# All of them, each run whatever the others gave
+# All of them, each run whatever the others gave, on release 1.1's layouts
+# and then on the ECO's top (SIGNOFF_ECO_VARS, from eco/eco.mk)
 signoff-own:
 	@passed=0; failed=0; missed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "--- $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	for check in $(if $(SIGNOFF_ECO_VARS),$(SIGNOFF_CHECKS)); do \
+	  echo "--- $$check, ECO"; \
+	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_ECO_VARS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check(eco)"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "signoff-own: $$passed passed, $$failed failed"; \
@@ -84,7 +93,7 @@ signoff-scan-shift:
 
 # Control outputs after both resets, on the RTL and the top's netlist
 signoff-reset-outputs:
-	@python3 scripts/reset_outputs.py --rtl $(SIGNOFF_RTL) -I rtl \
+	@python3 scripts/reset_outputs.py --rtl $(SIGNOFF_RTL) -I $(SIGNOFF_RTL_INCLUDE) \
 	  --netlist $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_SLICE_NETLIST) \
 	  --models $(SIGNOFF_CELL_MODELS) --macros $(SIGNOFF_MACROS) --sim "$(SIGNOFF_SIM)" \
 	  --out $(SIGNOFF_OUT)/reset_outputs
@@ -110,7 +119,7 @@ signoff_targets = python3 scripts/check_targets.py --tech-lef $(TECH_LEF)
 
 signoff-targets:
 	@$(signoff_targets) --slice-def $(SIGNOFF_SLICE_DEF) --top-def $(SIGNOFF_TOP_DEF) \
-	  --lef $(SIGNOFF_TARGET_LEFS) $(SIGNOFF_SLICE_LEF) --reports $(SIGNOFF_REPORTS)
+	  --lef $(SIGNOFF_TARGET_LEFS) $(SIGNOFF_SLICE_LEF) --reports $(SIGNOFF_REPORTS) --top-report $(SIGNOFF_TOP_REPORT)
 
 # Bad cases that each check must refuse, for the reason given. A refusal for
 # another reason, or a pass, fails the test.

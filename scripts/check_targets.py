@@ -310,10 +310,11 @@ def channels(design, sizes):
     return misses
 
 
-def ir_split(reports):
+def ir_split(reports, top_report):
     misses, total = [], 0.0
     for level, share in IR_SHARES.items():
-        path = os.path.join(reports, level, "report.json")
+        name = top_report if level == "binner" else level
+        path = os.path.join(reports, name, "report.json")
         try:
             figures = json.load(open(path)).get("figures", {})
         except (OSError, ValueError) as error:
@@ -339,6 +340,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and slice LEF files")
     parser.add_argument("--reports", required=True, help="folder of the sign-off runs, one folder a level")
+    parser.add_argument("--top-report", default="binner", help="the top's run in that folder, such as binner_eco")
     args = parser.parse_args()
 
     misses = []
@@ -365,7 +367,7 @@ def main():
         misses += slvt_share(design, "binner")
     else:
         misses.append(f"binner: no layout {args.top_def}")
-    misses += ir_split(args.reports)
+    misses += ir_split(args.reports, args.top_report)
 
     for miss in misses:
         print(f"MISS {miss}")
