@@ -281,7 +281,9 @@ proc eco_tree_nets {net} {
             if {![$iterm isInputSignal]} continue
             set cell [$iterm getInst]
             set master [[$cell getMaster] getName]
-            if {[regexp {^(BUF|HB)} $master]} {
+            if {![dict exists $::frozen_cells [$cell getName]]} {
+                continue
+            } elseif {[regexp {^(BUF|HB)} $master]} {
                 set flip 0
             } elseif {[regexp {^INV} $master]} {
                 set flip 1
