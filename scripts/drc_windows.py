@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um")
     parser.add_argument("--window", type=float, default=10.0, help="nominal window side in um")
+    parser.add_argument("--need", help="file of column,row windows that must be drawn, listed one by one")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -55,6 +56,7 @@ def main():
     rows = math.ceil(args.die[1] / args.window)
     size = (args.die[0] / columns, args.die[1] / rows)
     covered = set()
+    drawn_by = {}
     try:
         for folder in args.folders:
             files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -64,12 +66,25 @@ def main():
             if len(cells) != len(files):
                 raise ValueError(f"{folder}: {len(files)} windows fall in only {len(cells)} grid cells")
             covered |= cells
+            for cell in cells:
+                drawn_by.setdefault(cell, []).append(folder)
             print(f"{folder}: {len(cells)} windows")
     except (OSError, RuntimeError, ValueError) as error:
         print(f"drc_windows: {error}", file=sys.stderr)
         return 1
     total = columns * rows
     print(f"all draws: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.0f}%)")
+    if args.need:
+        needed = []
+        for line in open(args.need):
+            if line.strip():
+                column, row = (int(part) for part in line.split(","))
+                needed.append((column, row))
+        for cell in needed:
+            folders = drawn_by.get(cell)
+            print(f"window {cell[0]},{cell[1]}: " + (f"drawn by {', '.join(folders)}" if folders else "unchecked"))
+        unchecked = sum(1 for cell in needed if cell not in drawn_by)
+        print(f"needed windows: {len(needed) - unchecked} of {len(needed)} drawn, {unchecked} unchecked")
     return 0
 
 
