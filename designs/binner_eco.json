@@ -75,18 +75,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=latency",
-   "+test=random",
-   "+test=registers",
-   "+test=frame_end",
-   "+test=resets",
-   "+test=diagonal",
-   "+test=pile",
-   "+test=pool",
-   "+test=axi_reset",
-   "+test=frames",
-   "+test=ctrl_reset"
+   "+test=workload +cases=build/eco/src/tests/cases/",
+   "+test=latency +cases=build/eco/src/tests/cases/",
+   "+test=random +cases=build/eco/src/tests/cases/",
+   "+test=registers +cases=build/eco/src/tests/cases/",
+   "+test=frame_end +cases=build/eco/src/tests/cases/",
+   "+test=resets +cases=build/eco/src/tests/cases/",
+   "+test=diagonal +cases=build/eco/src/tests/cases/",
+   "+test=pile +cases=build/eco/src/tests/cases/",
+   "+test=pool +cases=build/eco/src/tests/cases/",
+   "+test=axi_reset +cases=build/eco/src/tests/cases/",
+   "+test=frames +cases=build/eco/src/tests/cases/",
+   "+test=ctrl_reset +cases=build/eco/src/tests/cases/"
   ]
  },
  "spec": "doc/plan.rst",

@@ -624,6 +624,54 @@ and its figures come from run release-3 (runs/ records 17 and 18).
        18 explains; every other timing figure stayed within 3 ps of release 1.0 or improved.
      - ``make census-slice`` and ``make census-top``; records 17 and 18
 
+Review of release 1.1
+=====================
+
+A reading of release 1.1 (run release-3) raised the findings below. Release 1.2 answers them, and
+its figures come from run release-4 (runs/ record 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - no.
+     - finding
+     - disposition
+     - shown by
+   * - 34
+     - The top's worst setup path (+13.3 ps) runs from ``m_axi_wready``, with its 490 ps budget,
+       through the write master's logic into the enable of its clock gate, which is clocked
+       180 ps ahead of the gated registers that the budget counts from.
+     - Open, for a later timing job, as asked: the fix is a registered ready (a skid stage) or
+       an enable taken off the port, and either changes the frozen RTL. Release 1.2 leaves the
+       path as it was, at +13.3 ps.
+     - the ECO's sign-off (record 19)
+   * - 35
+     - With the router's crosstalk buffering off, nothing in the flow or the sign-off looks at
+       coupling on the top's long buses over the slices, and the README did not list it as
+       unchecked. Record 17 quoted the tool's own options and a message number.
+     - The plan's section Clocks and the README's open items now say plainly that crosstalk
+       delay and noise are not analysed. Record 17 gives the cause and the setting in the
+       flow's words, and the synthesis summary that the make files read is named in tools/.
+     - reading
+   * - 36
+     - The README and record 17 called the cell figure the customer's estimate.
+     - Both now call it the specification's estimate.
+     - reading
+   * - 37
+     - The sampled DRC had never drawn 45% of the slice's windows and 64% of the top's, so an
+       ECO confined to a few windows could go unchecked.
+     - ``eco/eco_windows.py`` lists every 10 um window that holds an ECO cell or a rerouted
+       wire, and ``scripts/drc_windows.py --need`` lists each with the seeded draws that
+       covered it. Record 19 gives the list, with the windows that no draw reached marked
+       unchecked, and the README states the coverage of each release.
+     - ``signoff run signoff/binner_eco.toml --only drc --seed N`` (record 19)
+   * - 38
+     - The top's port buffers rose from 723 to 998 and its clock tree fell from 727 to 510
+       cells with no stated cause.
+     - Not studied. Record 17 says so for both, and the README's open items now say it too.
+     - reading
+
 Review of release 1.2
 =====================
 
