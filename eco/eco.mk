@@ -107,3 +107,12 @@ $(ECO_EQUIV)/pass: $(ECO_BUILD)/final.odb scripts/netlist_drop_outputs.py
 .PHONY: doc-tables-eco
 doc-tables-eco:
 	$(MAKE) doc-tables $(SIGNOFF_ECO_VARS)
+
+# Picture of the ECO's corner of the top: new cells and rerouted wires over
+# the frozen placement
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/eco.png
+
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.def $(TOP_BUILD)/final.def eco/eco_image.py eco/eco_windows.py
+	@$(KLAYOUT_PYTHON) eco/eco_image.py --start $(TOP_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --lef $(TOP_LEFS) --area 180 120 319.086 227.88 $@
