@@ -14,11 +14,13 @@ HANDOFF_MODEL    = $(PNR_RUN)
 HANDOFF_SLICE_DEF   ?= $(SLICE_BUILD)/final.def
 HANDOFF_SLICE_GDS   ?= $(SLICE_BUILD)/final.gds
 HANDOFF_SLICE_VIEWS ?= $(SLICE_BUILD)/views
-# Release 1.2's top is release 1.1's with the ECO (eco/eco.mk); give
-# HANDOFF_TOP_DB, _DEF and _GDS from $(TOP_BUILD) for release 1.1's views.
+# Release 1.2's top is release 1.1's with the ECO (eco/eco.mk), judged by
+# the sign-off run binner_eco; give HANDOFF_TOP_DB, _DEF and _GDS from
+# $(TOP_BUILD) and HANDOFF_TOP_RUN=binner for release 1.1's views.
 HANDOFF_TOP_DB      ?= $(ECO_BUILD)/final.odb
 HANDOFF_TOP_DEF     ?= $(ECO_BUILD)/final.def
 HANDOFF_TOP_GDS     ?= $(ECO_BUILD)/final.gds
+HANDOFF_TOP_RUN     ?= binner_eco
 HANDOFF_TOP_SDC     ?= $(TOP_SDC_FUNC)
 HANDOFF_TOP_SLICE   ?= $(TOP_SLICE_LEF)
 
@@ -238,7 +240,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	  --source bin_slice=$(HANDOFF_SLICE_DEF),$(HANDOFF_SLICE_GDS),$(subst $(space),$(comma),$(strip \
 	    $(addprefix $(HANDOFF_SLICE_VIEWS)/bin_slice,.lef $(HANDOFF_CORNERS:%=_%.lib)))) \
 	  --source binner=$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_GDS),$(HANDOFF_TOP_DB) \
-	  --signoff $(BUILD)/signoff $(HANDOFF_VIEWS) > $@.part && mv $@.part $@
+	  --signoff $(BUILD)/signoff --run binner=$(HANDOFF_TOP_RUN) $(HANDOFF_VIEWS) > $@.part && mv $@.part $@
 	@echo "manifest: $@"
 
 $(HANDOFF)/readback.rst: $(HANDOFF_READBACK) scripts/handoff_report.py

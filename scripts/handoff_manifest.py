@@ -62,8 +62,11 @@ def main():
     parser.add_argument("--source", action="append", default=[], metavar="LEVEL=FILE,FILE",
                         help="layout files that a level's views come from")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs' reports")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="the sign-off run that judged a level, where its name is not the level's")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
+    runs = dict(entry.split("=", 1) for entry in args.run)
 
     head = git("rev-parse", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
@@ -85,7 +88,7 @@ def main():
     inputs = {}
     for entry in args.source:
         level = entry.split("=", 1)[0]
-        report_path = os.path.join(args.signoff, level, "report.json")
+        report_path = os.path.join(args.signoff, runs.get(level, level), "report.json")
         if not os.path.exists(report_path):
             continue
         with open(report_path) as stream:
@@ -96,7 +99,7 @@ def main():
             inputs.setdefault(os.path.normpath(path), digest)
             judged_files.setdefault(digest, f"{level} sign-off input {path}")
     for level, report in reports.items():
-        print(f"  {level}: sign-off report {os.path.join(args.signoff, level, 'report.json')}, "
+        print(f"  {level}: sign-off report {os.path.join(args.signoff, runs.get(level, level), 'report.json')}, "
               f"verdict {report.get('verdict')}, written {report['written']}")
     for entry in args.source:
         level, files = entry.split("=", 1)
@@ -120,7 +123,7 @@ def main():
     for entry in args.source:
         level = entry.split("=", 1)[0]
         ours = next((path for path in args.files if re.search(rf"/{level}_slow\.spef$", path)), None)
-        theirs = os.path.join(args.signoff, level, "parasitics", "SS.spef")
+        theirs = os.path.join(args.signoff, runs.get(level, level), "parasitics", "SS.spef")
         if ours is None or not os.path.exists(theirs):
             print(f"  {level}: not compared (no sign-off extraction at {theirs})")
         elif same_but_date(ours, theirs):
