@@ -39,7 +39,10 @@ def window_cell(path, size, columns, rows):
     centre_y = (best.bottom + best.top) / 2
     column = min(int(centre_x // size[0]), columns - 1)
     row = min(int(centre_y // size[1]), rows - 1)
-    return column, row
+    # A clip that holds only a small shape (a window of empty die with a
+    # neighbour's shape in its halo) tells its window no better than that.
+    placed = best.width() > size[0] / 2 and best.height() > size[1] / 2
+    return column, row, placed
 
 
 def main():
@@ -62,13 +65,21 @@ def main():
             files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
             if not files:
                 raise ValueError(f"{folder}: no window*.gds")
-            cells = {window_cell(path, size, columns, rows) for path in files}
-            if len(cells) != len(files):
+            found = [window_cell(path, size, columns, rows) for path in files]
+            cells = {(column, row) for column, row, placed in found if placed}
+            if len(cells) != sum(1 for *_, placed in found if placed):
                 raise ValueError(f"{folder}: {len(files)} windows fall in only {len(cells)} grid cells")
+            # A window that could not be placed counts for no grid cell. Two
+            # of them in one cell, or one in a cell that a placed window
+            # holds, are taken as unplaced rather than as a clash.
+            unplaced = [path for path, (*_, placed) in zip(files, found) if not placed]
+            if unplaced:
+                print(f"{folder}: {len(unplaced)} windows hold too little to be placed and count for none: "
+                      f"{' '.join(os.path.basename(path) for path in unplaced)}")
             covered |= cells
             for cell in cells:
                 drawn_by.setdefault(cell, []).append(folder)
-            print(f"{folder}: {len(cells)} windows")
+            print(f"{folder}: {len(cells)} windows placed")
     except (OSError, RuntimeError, ValueError) as error:
         print(f"drc_windows: {error}", file=sys.stderr)
         return 1
