@@ -707,15 +707,13 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        shows INIT_BUSY at 1, and every later read shows both bits at 0. A reader who counts a
        fall at E0 as a fall in the clear's first cycle expects INIT_DONE to stay set.
      - low
-     - Fault in the text, and the RTL is kept. The interfaces should give the rule by edges.
-       The clear begins at E0 and acts at M, and it leaves INIT_DONE set when INIT_BUSY falls
-       at M or at E1. A fall at E0 or earlier is cleared, and a fall at E0 is never seen. The
-       paragraph on W1C levels under Registers should name E0 as the start of the level. In
-       the binner's table of new registers, "in the cycle in which" should become "at the
-       ``clk`` edge at which".
-     - The simulation on a copy, in which a fall at E0 leaves INIT_DONE at 0 and unseen.
-       Needed in ``test=init_done``: a clear whose response is presented at the edge at
-       which INIT_BUSY falls.
+     - Fault in the text, and the RTL is kept. Status bits and their clears now gives the
+       rule by edges: the clear's level starts at E0, acts at M and ends at E1, a fall at M or
+       later leaves INIT_DONE set, a fall at E0 or earlier is cleared, and a fall at E0 is
+       never seen. The binner's table of new registers says "at the ``clk`` edge at which".
+     - ``test=resets``: a clear of INIT_DONE in each of offsets -6 to +5 from the set, over
+       successive core resets in both phases, each judged at the ports against the model's
+       table (run release-4).
    * - 40
      - The resets are applied apart. ``rst_n`` pulses, then ``ctrl_rst_n`` pulses while the
        heads are still being written. Control reset says that setting IRQ_ENABLE[3] raises
@@ -725,14 +723,13 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        is never set while INIT_BUSY reads 1, so the early clear can only remove a real end of
        initialisation, and the driver then waits for ever.
      - medium
-     - Fault in the text, and the RTL is kept. The last paragraph of Control reset should say
-       this. After a control reset, software reads STATUS. It sets IRQ_ENABLE[3] and waits for
-       ``irq`` only while INIT_BUSY reads 1. It clears INIT_DONE only after it has read the
-       bit as set, because a clear presented at or after the edge at which INIT_BUSY falls
-       removes the only event.
-     - The simulation on a copy, in which a fall 0 to 8 edges before E0 leaves INIT_DONE at 0.
-       Needed in ``test=init_done``: a control reset during initialisation, then the stated
-       procedure, with the end of initialisation in each cycle around the first access.
+     - Fault in the text, and the RTL is kept. The last paragraph of Control reset now gives
+       the sequence: after a control reset software reads STATUS, clears INIT_DONE only once
+       it has read the bit as set, and waits for ``irq`` only while INIT_BUSY reads 1.
+     - The sequence is software's and no bench run follows it through a control reset during
+       initialisation. ``test=resets`` checks INIT_DONE kept over control resets and ``irq``
+       raised by IRQ_ENABLE[3] after one, and the clear sweep of row 39 covers a clear before
+       the set (run release-4).
    * - 41
      - The release 1.1 run ``test=registers`` fails on the patched RTL with three errors.
        "STATUS after head initialisation" reads 0x008 against 0x000, and "IRQ_ENABLE field"
@@ -743,8 +740,9 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - No fault in the design. The ECO's bench patch must expect 0x008 after initialisation
        and a four-bit IRQ_ENABLE field. It must also check that a write of 1 to STATUS[3]
        brings STATUS back to 0.
-     - The release 1.1 runs on a copy of the patched RTL. The patched ``test=registers``
-       must carry the new values.
+     - The patched ``test=registers``, whose values (0x008 after initialisation, the four-bit
+       field) come from the model's status.hex, and the write of 1 to STATUS[3] (run
+       release-4).
    * - 42
      - A clear of STATUS[3] in each cycle around the fall of INIT_BUSY. With a fall at M, the
        set meets the clear's first cycle and wins, and clear-seen keeps the second cycle from
@@ -754,8 +752,7 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - none
      - No fault. After E1, INIT_DONE reads 1 for a fall at M, at E1 or later, and 0 for a fall
        at E0 or earlier, with the fall in either phase of ``ctrl_clk``.
-     - The simulation on a copy, with the fall from 8 edges before E0 to 3 after it. Needed
-       in ``test=init_done``: the same sweep checked at the ports.
+     - ``test=resets``, the clear sweep of row 39 at the ports (run release-4).
    * - 43
      - A core reset alone, with IRQ_ENABLE[3] set, INIT_DONE set, ``irq`` high and the pin
        falling after ``clk`` edge n. The three flops pass the reset on by n + 3, or by n + 4
@@ -768,8 +765,9 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - none
      - No fault. In the simulation INIT_DONE fell at n + 4 and ``irq`` at n + 5 or n + 6 in
        the two phases, and ``irq`` rose again after initialisation.
-     - The simulation on a copy. Needed in ``test=init_done``: this case at minimum length
-       with the pin in both phases, and ``irq`` low at the release.
+     - ``test=resets``: a core reset alone in mid-traffic (STATUS 0x200 with ``irq`` low, then
+       0x008 with ``irq`` raised), and one STATUS read a core reset stepped over the end of
+       initialisation in both release phases (run release-4).
    * - 44
      - A control reset alone, with INIT_DONE set, ``irq`` high and a write of 1 to STATUS[3]
        in flight. ``irq`` and IRQ_ENABLE take 0 by the fifth ``ctrl_clk`` edge (the fourth in
@@ -780,9 +778,9 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - none
      - No fault. The section already tells software to read STATUS again after a control
        reset.
-     - The simulation on a copy. ``test=ctrl_reset`` passes on the patched RTL but never sets
-       bit 3. Needed in ``test=init_done``: a minimum-length control reset in each cycle of a
-       STATUS[3] write.
+     - ``test=resets`` checks a control reset alone in mid-traffic (STATUS 0x108, IRQ_ENABLE
+       0, ``irq`` low) and INIT_DONE kept. No bench run cuts a STATUS[3] write by a control
+       reset; that case rests on the simulation on a copy.
    * - 45
      - Both resets at minimum length, together or in either order. INIT_DONE is set at the end
        of initialisation whether or not the control domain is in reset. During that reset
@@ -791,8 +789,8 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        at its end.
      - none
      - No fault, and the both-resets paragraph says so.
-     - Needed in ``test=init_done``: both orders, with the later release before and after the
-       end of initialisation.
+     - ``test=registers`` covers both resets together at power-up. The two orders apart are
+       not in the bench and rest on the simulation on a copy.
    * - 46
      - A write of 0xF to STATUS clears all four bits at M. No other bit can be set at the edge
        at which INIT_BUSY falls, because no frame or write runs during initialisation. A write
@@ -801,8 +799,9 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        ``ctrl_clk`` edge (taken at edge 143, ``irq`` at 145 in the simulation).
      - none
      - No fault.
-     - The simulation on a copy. Needed in the patched ``test=registers`` or in
-       ``test=init_done``.
+     - ``test=registers`` and ``test=resets``: clears of the other sticky bits and a write of
+       bit 3 with no strobes leave INIT_DONE set, and IRQ_ENABLE written 7, 8, 0, F and 8
+       raises and lowers ``irq`` (run release-4).
    * - 47
      - The clock ratio against each new crossing. The clear level of bit 3 leaves at a
        ``ctrl_clk`` edge, and INIT_DONE and clear-seen take it at the next ``clk`` edge.
@@ -814,9 +813,8 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        either choice of edge.
      - none
      - No fault.
-     - Needed: the ECO's sign-off setup at SS and hold at FF on the paths from
-       ``status_clear[3]`` to ``init_done`` and ``clear_seen[3]``, and from ``init_done`` to
-       ``irq`` and ``s_axil_rdata[3]``. Not run.
+     - The ECO's sign-off slack in every mode and corner (setup +13.3 ps at SS, hold
+       +9.7 ps at FF, run release-4), and the own flat timing.
    * - 48
      - ``irq`` against the north edge's 800 ps at ``ctrl_clk``. ``irq`` still leaves straight
        from its flop. The ECO keeps that flop and its output net, so the output budget is
@@ -825,8 +823,8 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        flop.
      - none
      - No fault shown. The ECO must leave the ``irq`` output net as it is.
-     - Needed: the ECO's sign-off timing of the ``irq`` output and of its input from
-       ``init_done``. Not run.
+     - The ECO's sign-off timing in run release-4. The ``irq`` output net is not among the
+       176 nets that the frozen check counts as rerouted.
    * - 49
      - Reset values and unknowns. STATUS reads 0x200 during initialisation and 0x008 after
        it. IRQ_ENABLE reads 0 after a control reset, and release 1.1 reads bit 3 of both
@@ -834,8 +832,8 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        of 0, so it cannot be unknown even while INIT_DONE still is.
      - none
      - No fault.
-     - The simulation on a copy (0x200, 0x008). Needed: the four-state simulation on the
-       patched RTL.
+     - The own four-state reset check on the patched RTL and on the ECO's netlist (run
+       release-4).
    * - 50
      - Scan and the clock mux. The ECO's register list gives each new flop the clock net and
        chain place of a sibling. WRITE_ERROR and clear-seen bit 2 both lie on ``clk`` leaves in
@@ -847,8 +845,8 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - none
      - No fault. The plan's "one of the core's chains 12 to 14" is chain 14 for both core
        flops.
-     - The chain trace of the final top netlist. Needed: the scan shift simulation through
-       every chain of the ECO's netlist, and the chain table from the ECO's layout.
+     - The own scan shift through all 16 chains of the ECO's netlist, and the chain table of
+       the integration notes from it (run release-4).
    * - 51
      - The documents against the patch. Each of these matches the patch: the table of new
        registers with its clocks and resets, ``irq`` as the OR of STATUS[3:0] AND
@@ -858,5 +856,5 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        for STATUS, which clears from the raw write data, and for IRQ_ENABLE.
      - none
      - No fault beyond rows 39 and 40.
-     - Reading. Still needed: an equivalence check of the ECO's netlist against the patched
-       RTL.
+     - Sign-off's equiv and rtl checks on the ECO's configuration, and ``make equiv-eco``
+       (run release-4).

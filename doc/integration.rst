@@ -11,8 +11,13 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The final run is run release-3, built from a clean
-checkout of commit 9ea6f0a.
+the final databases, or from a named run. The final run is run release-4, built from a clean
+checkout of commit e6b3a2f. It delivers release 1.2, which is release 1.1 (run release-3) with
+the init-done interrupt (STATUS[3] and IRQ_ENABLE[3]) added by an ECO on its final top. The
+ports, pins, outline, slices, macros, power grid and clock trees are release 1.1's, and the
+clock trees gained only the four new flops as sinks, so the clock figures below hold for both.
+The hand-off views of the top come from the ECO's layout. Scan chains 14 and 15 each gained two
+flops, which the chain table gives.
 
 
 Outline and placement
@@ -136,7 +141,8 @@ port with ``ctrl_rst_n``. Transfers in flight are then abandoned on both sides.
      - ``prim_ready`` is 0 from the fifth ``clk`` edge after ``rst_n`` falls. Records accepted
        before then are abandoned with the frame.
      - ``prim_ready`` stays 0 until every slice has written its heads empty (256 cycles) and
-       INIT_BUSY reads 0. A frame then starts if ENABLE is still 1.
+       INIT_BUSY reads 0. From release 1.2 INIT_DONE is set at that edge and raises ``irq``
+       where IRQ_ENABLE[3] is set. A frame then starts if ENABLE is still 1.
    * - ``m_axi_``
      - ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0 from the fifth ``clk``
        edge. No response is owed after the reset.
@@ -276,7 +282,7 @@ whole die's current down to the slices' M6 pins.
    * - power
      - 62.9 mW
      - 289.0 mW
-     - release-3
+     - release-4 (1.2)
    * - current
      - 90 mA
      - 413 mA
@@ -288,7 +294,7 @@ whole die's current down to the slices' M6 pins.
    * - static drop, measured
      - 0.28% VDD, 0.27% VSS
      - 1.64% VDD, 1.86% VSS
-     - release-3
+     - release-4 (1.2)
 
 The power and drop rest on the SRAMs' estimated power (3 mW for each mask and queue macro, 2 mW for
 each head macro and 4.5 mW for each staging macro) and on typical-only SRAM views, so they are
@@ -428,12 +434,13 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the final layouts of run release-3, and every flat
-slack through a slice pin was positive, the least 14.6 ps (hold on ``words`` of ``u_slice1``). Two
+These figures are from the flat timing of the final layouts of run release-4, with the ECO's
+top, and every flat slack through a slice pin was positive, the least 25.9 ps (hold on ``words``
+of ``u_slice1`` at FF; release 1.1's top gives the same in that run). Two
 sides use more than their share, and the other side covers them:
 
 * The top's side of the hold check on the ``words`` outputs falls to -3.5 ps (``u_slice1``) and
-  -2.0 ps (``u_slice0``), because the top's capturing registers get their clock later than the
+  -2.1 ps (``u_slice0``), because the top's capturing registers get their clock later than the
   slice's mean. The slice's side holds 16.9 ps or more on ``words``, so the flat hold slack stays
   positive.
 * In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -87 to -158 ps. The top's
@@ -450,13 +457,15 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* Both levels are signed off in run release-3: SIGNOFF PASS with the figures recorded, and again
-  under the release bars. The sign-off command's DRC draws a sample of the windows of each die
-  (36 of 108 in the slice, 148 of 736 in the binner). Three further draws at each level passed
-  too, and all four draws together covered 59 of the slice's 108 windows and 265 of the binner's
-  736; the other windows were never checked.
-* The hand-off views and their read-back come from run release-3 (``make handoff``).
-* The bench passed all its runs in run release-3, the workload at 99.4% of the bound and the
+* The slice, release 1.1's top and the ECO's top are signed off in run release-4: SIGNOFF PASS
+  with the figures recorded, and again under the release bars. The sign-off command's DRC draws a
+  sample of the windows of each die (36 of 108 in the slice, 148 of 736 in the binner). In
+  release 1.1 three further draws at each level passed too, and the four draws together covered
+  59 of the slice's 108 windows and 265 of the binner's 736. Of the 68 windows that the ECO
+  touched, 64 were drawn (record 19). The other windows were never checked.
+* The hand-off views and their read-back come from run release-4 (``make handoff``).
+* The bench passed all its runs in run release-4, the workload at 99.4% of the bound and the
   worst one-slice anti-diagonal frame at 96.5%.
 * One mutant of the top (``u_slice0.busy`` stuck at 0) and five of the slice survive the bench in
-  run release-3. The README gives the reason for each.
+  run release-4. The README gives the reason for each.
+* Crosstalk delay and noise are not analysed by the flow or the sign-off.

@@ -45,3 +45,9 @@ slice-19,2026-12-24,9ea6f0a,bin_slice,final,0.0576,0,0.0084,0,0,5337,18285,"tria
 top-25,2026-12-24,9ea6f0a,binner,final,0.0112,0,0.0103,0,0,,27153,trial 7 on slice-19; own flat timing +7.0 / +10.3 ps (run 17)
 slice-20,2026-12-25,9ea6f0a,bin_slice,signoff,0.0660,0,0.0104,0,0,5337,18285,run release-3: SIGNOFF PASS recorded (run 18)
 top-26,2026-12-25,9ea6f0a,binner,signoff,0.0133,0,0.0094,0,0,4869,27153,"run release-3: SIGNOFF PASS recorded; own checks pass, flat timing +7.0 ps; 100,293 placed cells in all (run 18)"
+eco-01,2026-12-25,0413e80,binner_eco,final,,,,0,0,,,"first ECO trial, working tree before 0413e80: 139 cone gates, estimate -534 ps into INIT_DONE; a name clash took every net's wires off and the router's first pass left 3,356 violations (run 19)"
+eco-02,2026-12-25,0413e80,binner_eco,final,0.0125,0,0.0103,0,0,,27221,"72 cone gates after gate matching and INIT_DONE's set as INIT_BUSY and idle; flow's extraction; structure and equivalence failed on a loop closed by the tree-buffer search (run 19)"
+eco-03,2026-12-25,bbe53bc,binner_eco,signoff,0.0133,0,0.0097,0,0,4876,27221,"search through frozen cells only; sign-off equiv, rtl, structure, frozen, slack and electrical pass; own checks pass, flat +5.8 / +10.3 ps (run 19)"
+slice-21,2026-12-25,e6b3a2f,bin_slice,signoff,0.0660,0,0.0104,0,0,5337,18285,run release-4: SIGNOFF PASS recorded (run 19)
+top-27,2026-12-25,e6b3a2f,binner,signoff,0.0133,0,0.0094,0,0,4869,27153,"run release-4, release 1.1 rebuilt: SIGNOFF PASS recorded (run 19)"
+eco-04,2026-12-25,e6b3a2f,binner_eco,signoff,0.0133,0,0.0097,0,0,4876,27221,"run release-4, release 1.2: SIGNOFF PASS recorded; 76 cells added, 8 removed, 176 nets rerouted (run 19)"

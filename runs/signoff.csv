@@ -32,3 +32,20 @@ binner,setup_slack_ns,0.013274
 binner,synth_cells,22345
 binner,timed_endpoints,35952
 binner,wire_length_um,353247
+binner_eco,bench_cycles,5137
+binner_eco,bench_mask_latency_cycles,5
+binner_eco,bench_one_slice_throughput_pct,96.5
+binner_eco,bench_throughput_pct,99.4
+binner_eco,cell_area_um2,4875.62
+binner_eco,core_area_um2,72713.3
+binner_eco,die_area_um2,72713.3
+binner_eco,excepted_endpoints,8
+binner_eco,exceptions,8
+binner_eco,hold_slack_ns,0.009656
+binner_eco,max_delays_ns,0.444
+binner_eco,period_ns,0.889
+binner_eco,power_mw,289.026
+binner_eco,setup_slack_ns,0.013279
+binner_eco,synth_cells,22309
+binner_eco,timed_endpoints,35968
+binner_eco,wire_length_um,354741
