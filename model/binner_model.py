@@ -311,3 +311,75 @@ def read_lists(image, bases, geometry):
             fill = CHUNK_ENTRIES
         lists[tile] = entries
     return lists
+
+
+# Status and interrupt
+
+STATUS_RESET = 0x200
+FRAME_DONE = 0
+POOL_EMPTY = 1
+WRITE_ERROR = 2
+INIT_DONE = 3
+FRAME_ACTIVE = 8
+INIT_BUSY = 9
+STICKY_BITS = 0x00F
+IRQ_SOURCES = 0x00F
+
+
+class StatusRegister:
+    """STATUS, IRQ_ENABLE and irq as software sees them, stepped one clk cycle at a time.
+
+    A sticky bit is set by its event and cleared by a write of 1, whose level reaches the
+    core for two clk cycles and acts in the first only. A set in the cycle of a clear wins.
+    """
+
+    def __init__(self):
+        self.status = STATUS_RESET
+        self.irq_enable = 0
+        self.clear_level = 0
+
+    def core_reset(self):
+        self.status = STATUS_RESET
+        self.clear_level = 0
+
+    def control_reset(self):
+        self.irq_enable = 0
+
+    def write_irq_enable(self, value):
+        self.irq_enable = value & IRQ_SOURCES
+
+    def step(self, sets=0, clear=0, init_end=False, frame_start=False, frame_end=False):
+        if init_end:
+            self.status &= ~(1 << INIT_BUSY)
+            sets |= 1 << INIT_DONE
+        if frame_start:
+            self.status |= 1 << FRAME_ACTIVE
+        if frame_end:
+            self.status &= ~(1 << FRAME_ACTIVE)
+            sets |= 1 << FRAME_DONE
+        first = clear & ~self.clear_level
+        self.clear_level = clear
+        sticky = (self.status & STICKY_BITS & ~first) | (sets & STICKY_BITS)
+        self.status = (self.status & ~STICKY_BITS) | sticky
+
+    def write_status(self, value, sets_first=0, sets_second=0):
+        """A write of 1s to STATUS, with the sets that meet the two cycles of its level."""
+        clear = value & STICKY_BITS
+        self.step(sets=sets_first, clear=clear)
+        self.step(sets=sets_second, clear=clear)
+        self.step()
+
+    @property
+    def irq(self):
+        return int(self.status & self.irq_enable & IRQ_SOURCES != 0)
+
+
+def init_done_after_clear(offset):
+    """INIT_DONE once a STATUS write of bit 3 has met head initialisation's end, the first
+    cycle of the clear lying offset cycles after the cycle in which INIT_BUSY falls."""
+    status = StatusRegister()
+    start = max(0, -offset)
+    for cycle in range(start + max(offset, 0) + 4):
+        clear = 1 << INIT_DONE if start + offset <= cycle <= start + offset + 1 else 0
+        status.step(clear=clear, init_end=cycle == start)
+    return status.status >> INIT_DONE & 1

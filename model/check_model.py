@@ -7,8 +7,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from binner_model import (ALWAYS, Bases, Edge, Geometry, Record, bin_frame,  # noqa: E402
-                          memory_image, read_lists, triangle_record)
+from binner_model import (ALWAYS, WRITE_ERROR, Bases, Edge, Geometry, Record,  # noqa: E402
+                          StatusRegister, bin_frame, init_done_after_clear, memory_image,
+                          read_lists, triangle_record)
 
 failures = []
 
@@ -133,6 +134,33 @@ records = [triangle_record([(rng.randrange(2048), rng.randrange(2048)) for _ in 
 result = bin_frame(records, geometry)
 bases = Bases(block=0x1200000000, chunk=0x3400000000, head=0x5600000000, pool_base=100)
 expect(read_lists(memory_image(result, bases), bases, geometry) == result.lists, "image holds every list")
+
+# status bits and irq
+status = StatusRegister()
+expect(status.status == 0x200 and status.irq == 0, "STATUS resets to 0x200")
+status.step(init_end=True)
+expect(status.status == 0x008, "INIT_DONE set as INIT_BUSY falls")
+status.write_irq_enable(0xFFFFFFFF)
+expect(status.irq_enable == 0xF and status.irq == 1, "IRQ_ENABLE[3:0] and irq from INIT_DONE")
+status.write_irq_enable(0x7)
+expect(status.irq == 0, "INIT_DONE without its enable")
+status.write_irq_enable(0x8)
+status.control_reset()
+expect(status.status == 0x008 and status.irq_enable == 0 and status.irq == 0,
+       "a control reset keeps INIT_DONE and clears IRQ_ENABLE")
+status.write_status(0x7)
+expect(status.status == 0x008, "clearing the other bits keeps INIT_DONE")
+status.write_status(0x8)
+expect(status.status == 0x000, "writing 1 clears INIT_DONE")
+status.write_status(1 << WRITE_ERROR, sets_first=1 << WRITE_ERROR)
+expect(status.status == 0x004, "an error response in the clear's first cycle leaves WRITE_ERROR set")
+status.write_status(1 << WRITE_ERROR, sets_second=1 << WRITE_ERROR)
+expect(status.status == 0x004, "an error response in the clear's second cycle leaves WRITE_ERROR set")
+status.step(frame_start=True)
+status.core_reset()
+expect(status.status == 0x200, "a core reset clears every status bit")
+expect([init_done_after_clear(offset) for offset in range(-3, 4)] == [1, 1, 1, 1, 0, 0, 0],
+       "INIT_DONE around a clear: set wins, and the clear acts in its first cycle only")
 
 if failures:
     for text in failures:

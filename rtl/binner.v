@@ -96,7 +96,7 @@ module binner (
     wire [39:6]  config_head_base;
     wire [21:0]  config_pool_base;
     wire [21:0]  config_pool_limit;
-    wire [2:0]   status_clear;
+    wire [3:0]   status_clear;
     wire         extend_valid;
     wire [21:0]  extend_value;
 
@@ -106,6 +106,7 @@ module binner (
     wire         write_error;
     wire         frame_active;
     wire         init_busy;
+    wire         init_done;
     wire [21:0]  live_limit;
     wire [21:0]  pool_next;
     wire [31:0]  block_count;
@@ -260,6 +261,7 @@ module binner (
         .write_error    (write_error),
         .frame_active   (frame_active),
         .init_busy      (init_busy),
+        .init_done      (init_done),
         .live_limit     (live_limit),
         .pool_next      (pool_next),
         .block_count    (block_count),
@@ -326,6 +328,7 @@ module binner (
         .write_error       (write_error),
         .frame_active      (frame_active),
         .init_busy         (init_busy),
+        .init_done         (init_done),
         .error_addr        (error_addr),
         .error_resp        (error_resp),
         .block_count       (block_count)

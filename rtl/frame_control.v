@@ -61,12 +61,13 @@ module frame_control (
     input  wire         write_error_set,
     input  wire [39:6]  error_addr_set,
     input  wire [1:0]   error_resp_set,
-    input  wire [2:0]   status_clear,
+    input  wire [3:0]   status_clear,
     output reg          frame_done,
     output reg          pool_empty,
     output reg          write_error,
     output wire         frame_active,
     output wire         init_busy,
+    output reg          init_done,
     output reg  [39:6]  error_addr,
     output reg  [1:0]   error_resp,
     output reg  [31:0]  block_count
@@ -316,22 +317,26 @@ module frame_control (
     // Sticky status, where a set wins over a clear. The clear is a control-domain
     // level of two clk cycles, so it acts in its first cycle only, and a set in
     // that cycle is not wiped in the next.
-    reg  [2:0] clear_seen;
-    wire [2:0] clear_first;
+    reg  [3:0] clear_seen;
+    wire [3:0] clear_first;
+    wire       init_finish;
 
     assign clear_first = status_clear & ~clear_seen;
+    assign init_finish = init_busy & slices_idle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            clear_seen <= 3'b000;
+            clear_seen <= 4'b0000;
             frame_done <= 1'b0;
             pool_empty <= 1'b0;
             write_error <= 1'b0;
+            init_done <= 1'b0;
         end else begin
             clear_seen <= status_clear;
             frame_done <= frame_finish | (frame_done & !clear_first[0]);
             pool_empty <= pool_empty_set | (pool_empty & !clear_first[1]);
             write_error <= write_error_set | (write_error & !clear_first[2]);
+            init_done <= init_finish | (init_done & !clear_first[3]);
         end
     end
 

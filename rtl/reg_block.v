@@ -32,6 +32,7 @@ module reg_block (
     input  wire        write_error,
     input  wire        frame_active,
     input  wire        init_busy,
+    input  wire        init_done,
     input  wire [21:0] live_limit,
     input  wire [21:0] pool_next,
     input  wire [31:0] block_count,
@@ -44,7 +45,7 @@ module reg_block (
     output reg  [39:6] head_base,
     output reg  [21:0] pool_base,
     output reg  [21:0] pool_limit,
-    output reg  [2:0]  status_clear,
+    output reg  [3:0]  status_clear,
     output reg         extend_valid,
     output reg  [21:0] extend_value
 );
@@ -67,7 +68,7 @@ module reg_block (
     localparam [5:0] ERROR_ADDR_LO = 6'h0F;
     localparam [5:0] ERROR_ADDR_HI = 6'h10;
 
-    reg  [2:0]  irq_enable;
+    reg  [3:0]  irq_enable;
 
     reg         write_address_held;
     reg  [5:0]  write_address;
@@ -86,8 +87,8 @@ module reg_block (
         begin
             case (address)
                 CONTROL:       image = {31'd0, enable};
-                STATUS:        image = {22'd0, init_busy, frame_active, 5'd0, write_error, pool_empty, frame_done};
-                IRQ_ENABLE:    image = {29'd0, irq_enable};
+                STATUS:        image = {22'd0, init_busy, frame_active, 4'd0, init_done, write_error, pool_empty, frame_done};
+                IRQ_ENABLE:    image = {28'd0, irq_enable};
                 BLOCK_BASE_LO: image = {block_base[31:9], 9'd0};
                 BLOCK_BASE_HI: image = {24'd0, block_base[39:32]};
                 CHUNK_BASE_LO: image = {chunk_base[31:6], 6'd0};
@@ -150,23 +151,23 @@ module reg_block (
     always @(posedge clk) begin
         if (!rst_n) begin
             enable <= 1'b0;
-            irq_enable <= 3'd0;
+            irq_enable <= 4'd0;
             block_base <= 31'd0;
             chunk_base <= 34'd0;
             head_base <= 34'd0;
             pool_base <= 22'd0;
             pool_limit <= 22'd0;
-            status_clear <= 3'd0;
+            status_clear <= 4'd0;
             extend_valid <= 1'b0;
             extend_value <= 22'd0;
         end else begin
-            status_clear <= 3'd0;
+            status_clear <= 4'd0;
             extend_valid <= 1'b0;
             if (write_now) begin
                 case (write_address)
                     CONTROL:       enable <= new_value[0];
-                    STATUS:        status_clear <= write_data[2:0] & byte_mask[2:0];
-                    IRQ_ENABLE:    irq_enable <= new_value[2:0];
+                    STATUS:        status_clear <= write_data[3:0] & byte_mask[3:0];
+                    IRQ_ENABLE:    irq_enable <= new_value[3:0];
                     BLOCK_BASE_LO: block_base[31:9] <= new_value[31:9];
                     BLOCK_BASE_HI: block_base[39:32] <= new_value[7:0];
                     CHUNK_BASE_LO: chunk_base[31:6] <= new_value[31:6];
@@ -214,7 +215,7 @@ module reg_block (
         if (!rst_n)
             irq <= 1'b0;
         else
-            irq <= |({write_error, pool_empty, frame_done} & irq_enable);
+            irq <= |({init_done, write_error, pool_empty, frame_done} & irq_enable);
     end
 
 endmodule

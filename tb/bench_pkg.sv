@@ -28,6 +28,7 @@ package bench_pkg;
     localparam int STATUS_FRAME_DONE   = 0;
     localparam int STATUS_POOL_EMPTY   = 1;
     localparam int STATUS_WRITE_ERROR  = 2;
+    localparam int STATUS_INIT_DONE    = 3;
     localparam int STATUS_FRAME_ACTIVE = 8;
     localparam int STATUS_INIT_BUSY    = 9;
 
@@ -214,6 +215,88 @@ package bench_pkg;
         if (runs[id].first_accept < 0 || runs[id].last_block_write < 0 || measured <= 0)
             return 0;
         return int'((longint'(bound) * 1000 + measured / 2) / measured);
+    endfunction
+
+    // Status rule of the reference model: register values at the bench's checkpoints, irq for
+    // each STATUS[3:0] and IRQ_ENABLE[3:0], and INIT_DONE after a clear that meets the end of
+    // head initialisation. Checkpoints are listed in the generator's order.
+    localparam longint unsigned STATUS_MAGIC = 64'h4A46545300000001;
+    localparam int STATUS_WORDS = 256;
+
+    typedef enum int {
+        CHECK_IN_INIT,
+        CHECK_INITIALISED,
+        CHECK_FRAME_RUNNING,
+        CHECK_FRAME_DONE,
+        CHECK_OTHERS_CLEARED,
+        CHECK_INIT_DONE_CLEARED,
+        CHECK_CONTROL_RESET,
+        CHECK_CLEARED_IN_RESET,
+        CHECK_IRQ_ENABLE_ONES,
+        CHECKPOINTS
+    } checkpoint_t;
+
+    logic [63:0] status_words [0:STATUS_WORDS-1];
+    logic [31:0] checkpoint_value [CHECKPOINTS];
+    logic [15:0] irq_rule [16];
+    bit meeting_rule [int];
+
+    function automatic bit load_status_rule(string path);
+        int points;
+        int offsets;
+        int at;
+        for (int i = 0; i < STATUS_WORDS; i++)
+            status_words[i] = '1;
+        $readmemh(path, status_words);
+        if (status_words[0] !== STATUS_MAGIC) begin
+            fail($sformatf("%s is not a status rule of this bench; rerun the case generator", path));
+            return 0;
+        end
+        points = int'(status_words[1][63:32]);
+        offsets = int'(status_words[1][31:0]);
+        if (points != CHECKPOINTS) begin
+            fail($sformatf("%s has %0d checkpoints, the bench lists %0d", path, points, CHECKPOINTS));
+            return 0;
+        end
+        at = 2;
+        for (int point = 0; point < points; point++) begin
+            if (status_words[at][63:56] != 8'hC0 || int'(status_words[at][55:48]) != point) begin
+                fail($sformatf("%s: checkpoint %0d missing at word %0d", path, point, at));
+                return 0;
+            end
+            checkpoint_value[point] = status_words[at][31:0];
+            at++;
+        end
+        for (int enable = 0; enable < 16; enable++) begin
+            if (status_words[at][63:56] != 8'hA0 || int'(status_words[at][55:48]) != enable) begin
+                fail($sformatf("%s: irq rule for IRQ_ENABLE %h missing at word %0d", path, enable, at));
+                return 0;
+            end
+            irq_rule[enable] = status_words[at][15:0];
+            at++;
+        end
+        meeting_rule.delete();
+        for (int offset = 0; offset < offsets; offset++) begin
+            if (status_words[at][63:56] != 8'hB0) begin
+                fail($sformatf("%s: meeting rule missing at word %0d", path, at));
+                return 0;
+            end
+            meeting_rule[int'($signed(status_words[at][47:32]))] = status_words[at][0];
+            at++;
+        end
+        if (status_words[at] !== 64'hFF00_0000_0000_0000) begin
+            fail($sformatf("%s: no end word after the meeting rule", path));
+            return 0;
+        end
+        return 1;
+    endfunction
+
+    function automatic logic [31:0] expected(checkpoint_t point);
+        return checkpoint_value[point];
+    endfunction
+
+    function automatic bit irq_expected(logic [31:0] status, logic [31:0] enable);
+        return irq_rule[enable[3:0]][status[3:0]];
     endfunction
 
 endpackage
