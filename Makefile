@@ -11,6 +11,12 @@ include tools/tools.mk
 
 BUILD ?= build
 
+# The core clock's period (ps) that synthesis and the layout close at: the
+# 1.2 GHz grade's, so that one layout serves both grades. Each sign-off
+# configuration sets its own in the constraints' CLK_PERIOD_PS.
+CLK_PERIOD_PS ?= 833
+export CLK_PERIOD_PS
+
 # ----------------------------------------------------------------------------
 # ASAP7 kit, slow corner (SS, 0.63 V, 100 C)
 
@@ -296,6 +302,24 @@ $(SLICE_BUILD)/reports/census.txt: $(SLICE_BUILD)/reports/hold_paths.txt scripts
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_BUILD) $(SLICE_768)
+
+# ----------------------------------------------------------------------------
+# The 1.2 GHz grade's design files: the 1.125 GHz ones with only the clock
+# periods changed, so that the bench and the power run take the grade's clock
+
+GRADE_PERIODS  := clk=0.833 ctrl_clk=1.666
+GRADE_DESIGNS  := $(BUILD)/designs/bin_slice_1200.json $(BUILD)/designs/binner_1200.json
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)
+
+$(BUILD)/designs/bin_slice_1200.json: designs/bin_slice.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(addprefix --period ,$(filter clk=%,$(GRADE_PERIODS))) $< $@
+
+$(BUILD)/designs/binner_1200.json: designs/binner.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(addprefix --period ,$(GRADE_PERIODS)) $< $@
 
 # ----------------------------------------------------------------------------
 # Binner top

@@ -1,7 +1,9 @@
 # binner, functional mode (times in ps, capacitances in fF)
 
-# clocks
-create_clock -name clk -period 889 [get_ports clk]
+# clocks: the period (ps) of each grade comes from CLK_PERIOD_PS, which the
+# sign-off configuration and the flow set
+source [file join [file dirname [info script]] period.tcl]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The clock controller delivers ctrl_clk in phase with every second rising edge
 # of clk, so it is timed as clk divided by 2 and the two domains stay synchronous.

@@ -1,14 +1,28 @@
 # Slack on each side of every slice port in the flat timing of the binner
 source [file join [file dirname [info script]] timing_session.tcl]
 
-# The slice's budgets, in ps, as its own constraints set them
+# The slice's budgets, in ps, as its own constraints set them: their lines
+# are evaluated against the core period that this session's constraints use
+source [file join [file dirname [info script]] .. constraints period.tcl]
 set slice_sdc $::env(TIMING_SLICE_SDC)
 set handle [open $slice_sdc]
 set text [read $handle]
 close $handle
+set budget_interp [interp create -safe]
+$budget_interp eval [list set clk_period $clk_period]
+foreach line [split $text "\n"] {
+    if {[regexp {^set slice_(input|output)_max } $line]} {
+        $budget_interp eval $line
+    }
+}
+foreach name {input_max output_max} {
+    if {[catch {$budget_interp eval [list set slice_$name]} value]} {
+        miss "$slice_sdc sets no slice_$name"
+        verdict $check_name
+    }
+    set budget($name) $value
+}
 foreach {name pattern} {
-    input_max {set slice_input_max\s+([0-9.]+)}
-    output_max {set slice_output_max\s+([0-9.]+)}
     setup_uncertainty {set_clock_uncertainty\s+-setup\s+([0-9.]+)}
     hold_uncertainty {set_clock_uncertainty\s+-hold\s+([0-9.]+)}
 } {
