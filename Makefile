@@ -274,11 +274,12 @@ ci-slice: $(SLICE_BUILD)/checks_func.log $(SLICE_BUILD)/checks_shift.log $(SLICE
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/place.def
 
-# Sign-off of the finished slice, with its views for the top
-# SIGNOFF_ARGS passes --record or --release to both levels' runs
+# Sign-off of the finished slice at both grades, with its views for the top.
+# SIGNOFF_ARGS passes --record or --release to every level's runs.
 .PHONY: signoff-slice
-signoff-slice: $(SLICE_BUILD)/final.gds views-slice
+signoff-slice: $(SLICE_BUILD)/final.gds views-slice $(GRADE_DESIGNS)
 	signoff run signoff/bin_slice.toml $(SIGNOFF_ARGS)
+	signoff run signoff/bin_slice_1200.toml $(SIGNOFF_ARGS)
 
 # Placed cells by the step and the cause that made them (scripts/cell_census.py):
 # the stages' DEFs, and each hold buffer's path at the fast corner in both modes
@@ -325,7 +326,6 @@ $(BUILD)/designs/binner_1200.json: designs/binner.json scripts/grade_design.py
 # Binner top
 
 -include flow/top.mk
--include eco/eco.mk
 -include flow/own.mk
 -include flow/handoff.mk
 -include flow/handoff_docs.mk
@@ -345,15 +345,14 @@ model-check:
 	python3 model/check_model.py
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels from a clean checkout: the slice first, since the
-# top's run needs the slice's passed run on the same GDS, then release 1.1's
-# top, the ECO's top of release 1.2 on it, and the project's own scripts
+# Sign-off of both levels at both grades from a clean checkout: the slice
+# first, since each top's run needs its grade's passed slice run on the same
+# GDS, then the top, then the project's own checks at both periods
 
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
 	$(MAKE) signoff-own
 
 .PHONY: help
@@ -369,7 +368,7 @@ help:
 	@echo "views-slice        abstract and timing views of the finished slice for the top"
 	@echo "ci-slice           flow checks, equivalence and floorplan targets of the placed slice"
 	@echo "early-slice        sign-off's early run on the placed slice"
-	@echo "signoff-slice      sign-off of the finished slice"
+	@echo "signoff-slice      sign-off of the finished slice at both grades"
 	@echo "eco-slice          repair on extracted wires and an incremental route of the routed slice"
 	@echo "run-slice          SCRIPT=file.tcl against a saved stage (STAGE=place)"
 	@echo "synth-top          synthesis of the top on the slice's slow view"
@@ -378,14 +377,10 @@ help:
 	@echo "groute-top         global route and the congestion maps"
 	@echo "gds-top            tree, route, ECO, finish and the stream with the slices merged"
 	@echo "gds-image-top      picture of the merged stream"
-	@echo "signoff-top        sign-off of the assembled design"
-	@echo "signoff-own        the project's own checks of both levels"
+	@echo "signoff-top        sign-off of the assembled design at both grades"
+	@echo "signoff-own        the project's own checks of both levels at both periods"
 	@echo "equiv-top          equivalence of the top's final netlist against its RTL"
 	@echo "census-slice       placed cells of the finished slice by stage and cause (census-top: the top)"
-	@echo "eco-src            release 1.2: the patched copy of the RTL, model, testbench and cases"
-	@echo "synth-eco          synthesis of the patched RTL with the frozen settings"
-	@echo "gds-eco            the ECO on release 1.1's final top, and its merged stream"
-	@echo "signoff-eco        sign-off of the ECO's top (equiv-eco: its equivalence)"
-	@echo "signoff            both levels' sign-off, the ECO's and the own checks (SIGNOFF_ARGS=--record)"
+	@echo "signoff            both levels at both grades and the own checks at both periods (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"
 	@echo "test               the model's checks, every bench run, and the floorplan check on its bad case"

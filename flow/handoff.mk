@@ -14,13 +14,10 @@ HANDOFF_MODEL    = $(PNR_RUN)
 HANDOFF_SLICE_DEF   ?= $(SLICE_BUILD)/final.def
 HANDOFF_SLICE_GDS   ?= $(SLICE_BUILD)/final.gds
 HANDOFF_SLICE_VIEWS ?= $(SLICE_BUILD)/views
-# Release 1.2's top is release 1.1's with the ECO (eco/eco.mk), judged by
-# the sign-off run binner_eco; give HANDOFF_TOP_DB, _DEF and _GDS from
-# $(TOP_BUILD) and HANDOFF_TOP_RUN=binner for release 1.1's views.
-HANDOFF_TOP_DB      ?= $(ECO_BUILD)/final.odb
-HANDOFF_TOP_DEF     ?= $(ECO_BUILD)/final.def
-HANDOFF_TOP_GDS     ?= $(ECO_BUILD)/final.gds
-HANDOFF_TOP_RUN     ?= binner_eco
+HANDOFF_TOP_DB      ?= $(TOP_BUILD)/final.odb
+HANDOFF_TOP_DEF     ?= $(TOP_BUILD)/final.def
+HANDOFF_TOP_GDS     ?= $(TOP_BUILD)/final.gds
+HANDOFF_TOP_RUN     ?= binner
 HANDOFF_TOP_SDC     ?= $(TOP_SDC_FUNC)
 HANDOFF_TOP_SLICE   ?= $(TOP_SLICE_LEF)
 

@@ -41,8 +41,7 @@ slice-budgets:
 	  --output $(DOCS_OUT)/slice_budgets.rst $(DOCS_BUDGETS)/binner_*.csv
 
 # The committed tables that the integration notes include, written again
-# from the final databases and the slice budgets above. For release 1.2 the
-# top's figures come from the ECO's layout: make doc-tables-eco.
+# from the final databases and the slice budgets above.
 doc-tables: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def scripts/macro_table.py scripts/pin_table.py \
             scripts/scan_table.py slice-budgets
 	@mkdir -p doc/generated

@@ -1,7 +1,6 @@
 # Sign-off checks of our own, beside the sign-off command: scan shift, reset
 # outputs, flat timing, clock-path slew and the targets that the command
-# does not judge. The Makefile includes this file after flow/top.mk and
-# eco/eco.mk.
+# does not judge. The Makefile includes this file after flow/top.mk.
 #
 # Every input is the final file of its level by default, and any of them can
 # be given on the command line, for example
@@ -25,7 +24,14 @@ SIGNOFF_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SIGNOFF_MACROS      := tb/macros/macro_trace_pkg.sv $(sort $(wildcard tb/macros/*.v))
 SIGNOFF_RTL         ?= $(sort $(TOP_RTL) $(SLICE_RTL))
 SIGNOFF_RTL_INCLUDE ?= rtl
-SIGNOFF_TOP_REPORT  ?= binner
+SIGNOFF_TOP_REPORT   ?= binner
+SIGNOFF_SLICE_REPORT ?= bin_slice
+
+# The grades: each check runs at each core period (ps), with its output in a
+# folder of its own and the sign-off reports of that grade
+SIGNOFF_PERIODS        := 889 833
+signoff_grade_889      := SIGNOFF_TOP_REPORT=binner SIGNOFF_SLICE_REPORT=bin_slice
+signoff_grade_833      := SIGNOFF_TOP_REPORT=binner_1200 SIGNOFF_SLICE_REPORT=bin_slice_1200
 
 # Timing sessions. The place-and-route tool timed the placed binner flat in
 # 11 s against 10 minutes in the open timer, with setup slack within 1 ps.
@@ -61,20 +67,15 @@ SIGNOFF_TESTS  := test-scan-shift test-reset-outputs test-flat-timing test-clock
 
 .PHONY: signoff-own $(SIGNOFF_CHECKS) test-own $(SIGNOFF_TESTS)
 
-# All of them, each run whatever the others gave, on release 1.1's layouts
-# and then on the ECO's top (SIGNOFF_ECO_VARS, from eco/eco.mk)
+# All of them at both periods, each run whatever the others gave
 signoff-own:
 	@passed=0; failed=0; missed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "--- $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
-	done; \
-	for check in $(if $(SIGNOFF_ECO_VARS),$(SIGNOFF_CHECKS)); do \
-	  echo "--- $$check, ECO"; \
-	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_ECO_VARS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$check(eco)"; fi; \
-	done; \
+	$(foreach period,$(SIGNOFF_PERIODS),for check in $(SIGNOFF_CHECKS); do \
+	  echo "--- $$check at $(period) ps"; \
+	  if $(MAKE) --no-print-directory $$check CLK_PERIOD_PS=$(period) SIGNOFF_OUT=$(SIGNOFF_OUT)/$(period) \
+	       $(signoff_grade_$(period)); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check($(period))"; fi; \
+	done;) \
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "signoff-own: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -119,7 +120,8 @@ signoff_targets = python3 scripts/check_targets.py --tech-lef $(TECH_LEF)
 
 signoff-targets:
 	@$(signoff_targets) --slice-def $(SIGNOFF_SLICE_DEF) --top-def $(SIGNOFF_TOP_DEF) \
-	  --lef $(SIGNOFF_TARGET_LEFS) $(SIGNOFF_SLICE_LEF) --reports $(SIGNOFF_REPORTS) --top-report $(SIGNOFF_TOP_REPORT)
+	  --lef $(SIGNOFF_TARGET_LEFS) $(SIGNOFF_SLICE_LEF) --reports $(SIGNOFF_REPORTS) \
+	  --top-report $(SIGNOFF_TOP_REPORT) --slice-report $(SIGNOFF_SLICE_REPORT)
 
 # Bad cases that each check must refuse, for the reason given. A refusal for
 # another reason, or a pass, fails the test.

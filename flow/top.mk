@@ -189,8 +189,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(SLICE_GD
 # Sign-off of the assembled design, and its timing alone between layouts
 SIGNOFF_CORES ?= $(TOP_THREADS)
 .PHONY: signoff-top slack-top bumps-top
-signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml clock-report-top
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml clock-report-top $(GRADE_DESIGNS)
 	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/binner_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Supply points of the drop analysis, from the bump rule and the floorplan's
 # M9 straps. Sign-off compares them with the committed copy, which
@@ -203,8 +204,10 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/floorplan.def scripts/bump_points.py
 	python3 scripts/bump_points.py $< $@
 
-slack-top: $(TOP_BUILD)/final.odb
-	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/top_slack
+# SLACK_GRADE=_1200 judges it at the faster grade
+SLACK_GRADE ?=
+slack-top: $(TOP_BUILD)/final.odb $(GRADE_DESIGNS)
+	signoff run signoff/binner$(SLACK_GRADE).toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/top_slack$(SLACK_GRADE)
 
 # Any script against a saved stage: make run-top SCRIPT=file.tcl [TOP_STAGE=cts]
 TOP_STAGE ?= place

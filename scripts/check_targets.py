@@ -310,10 +310,10 @@ def channels(design, sizes):
     return misses
 
 
-def ir_split(reports, top_report):
+def ir_split(reports, top_report, slice_report):
     misses, total = [], 0.0
     for level, share in IR_SHARES.items():
-        name = top_report if level == "binner" else level
+        name = top_report if level == "binner" else slice_report
         path = os.path.join(reports, name, "report.json")
         try:
             figures = json.load(open(path)).get("figures", {})
@@ -340,7 +340,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and slice LEF files")
     parser.add_argument("--reports", required=True, help="folder of the sign-off runs, one folder a level")
-    parser.add_argument("--top-report", default="binner", help="the top's run in that folder, such as binner_eco")
+    parser.add_argument("--top-report", default="binner", help="the top's run in that folder, such as binner_1200")
+    parser.add_argument("--slice-report", default="bin_slice", help="the slice's run in that folder, such as bin_slice_1200")
     args = parser.parse_args()
 
     misses = []
@@ -367,7 +368,7 @@ def main():
         misses += slvt_share(design, "binner")
     else:
         misses.append(f"binner: no layout {args.top_def}")
-    misses += ir_split(args.reports, args.top_report)
+    misses += ir_split(args.reports, args.top_report, args.slice_report)
 
     for miss in misses:
         print(f"MISS {miss}")
