@@ -13,9 +13,14 @@ BUILD ?= build
 
 # The core clock's period (ps) that synthesis and the layout close at: the
 # 1.2 GHz grade's, so that one layout serves both grades. Each sign-off
-# configuration sets its own in the constraints' CLK_PERIOD_PS.
-CLK_PERIOD_PS ?= 833
+# configuration sets its own in the constraints' CLK_PERIOD_PS, and the own
+# checks set it for each grade. The stamp file changes only with the flow's
+# period, so that a new period remakes synthesis and all after it.
+FLOW_PERIOD_PS ?= 833
+CLK_PERIOD_PS  ?= $(FLOW_PERIOD_PS)
 export CLK_PERIOD_PS
+FLOW_PERIOD := $(BUILD)/flow_period_ps
+$(shell mkdir -p $(BUILD) && { [ "$$(cat $(FLOW_PERIOD) 2>/dev/null)" = "$(FLOW_PERIOD_PS)" ] || echo $(FLOW_PERIOD_PS) > $(FLOW_PERIOD); })
 
 # ----------------------------------------------------------------------------
 # ASAP7 kit, slow corner (SS, 0.63 V, 100 C)
@@ -69,14 +74,15 @@ SYNTH_LIBS = $(CELL_LIBS) $(SLICE_MACRO_LIBS)
 
 SLICE_SDC_FUNC  := constraints/bin_slice_func.sdc
 SLICE_SDC_SHIFT := constraints/bin_slice_shift.sdc
-SLICE_SDC_ALL   := $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) constraints/bin_slice_common.sdc
+SLICE_SDC_ALL   := $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) constraints/bin_slice_common.sdc constraints/period.tcl
 
 # Synthesis
 
 .PHONY: synth-slice synth-slice-768
 synth-slice: $(SLICE_BUILD)/synth.v
 
-$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDE)/binner_config.vh $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk \
+    $(FLOW_PERIOD)
 	@mkdir -p $(@D)
 	@echo "synthesis $(SLICE)"
 	@$(call synth_run,$(SLICE),$(SLICE_RTL),$(SLICE_INCLUDE),$(SLICE_SDC_FUNC),$@,$(SLICE_BUILD)/stages,rst_n) \

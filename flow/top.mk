@@ -64,8 +64,8 @@ groute-top: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/congestion.png
 # The slices stand as cells of their slow view.
 $(TOP_BUILD)/synth.v: private SYNTH_LIBS = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
 $(TOP_BUILD)/synth.v: private SYNTH_THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) $(SLICE_LIB_SLOW) \
-    $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk
+$(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) constraints/period.tcl $(SLICE_LIB_SLOW) \
+    $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk $(FLOW_PERIOD)
 	@mkdir -p $(@D)
 	$(call synth_run,$(TOP),$(TOP_RTL),rtl,$(TOP_SDC_FUNC),$@,$(TOP_BUILD)/stages) \
 	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }

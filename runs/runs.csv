@@ -51,3 +51,5 @@ eco-03,2026-12-25,bbe53bc,binner_eco,signoff,0.0133,0,0.0097,0,0,4876,27221,"sea
 slice-21,2026-12-25,e6b3a2f,bin_slice,signoff,0.0660,0,0.0104,0,0,5337,18285,run release-4: SIGNOFF PASS recorded (run 19)
 top-27,2026-12-25,e6b3a2f,binner,signoff,0.0133,0,0.0094,0,0,4869,27153,"run release-4, release 1.1 rebuilt: SIGNOFF PASS recorded (run 19)"
 eco-04,2026-12-25,e6b3a2f,binner_eco,signoff,0.0133,0,0.0097,0,0,4876,27221,"run release-4, release 1.2: SIGNOFF PASS recorded; 76 cells added, 8 removed, 176 nets rerouted (run 19)"
+slice-22,2026-12-25,4ea8b18,bin_slice,signoff,0.0516,0,0.0100,0,0,5373,,"run trial-1200-1: merged RTL, flow at 833 ps; bin_slice_1200 slack and electrical pass (run 20)"
+top-28,2026-12-25,4ea8b18,binner,signoff,-0.0424,-0.1326,0.0098,0,0,,,"run trial-1200-1: binner_1200 slack fails on m_axi_wready into the beat slots' clock gates, 4 ends; flat -56.0 / +10.2 ps (run 20)"
