@@ -4,6 +4,8 @@
 // or waits in a three-entry beat buffer. Queue words are formatted into writes in two
 // stages and fill the cycles between block beats. AW and W of a write are loaded
 // together and handshaken apart, and the next write loads once both are taken.
+// The AW and W registers have no clock gate and hold while their channel waits on
+// the live ready, so the fabric's late inputs reach no clock-gate enable.
 module axi_write_master (
     input  wire         clk,
     input  wire         rst_n,
@@ -62,17 +64,18 @@ module axi_write_master (
     assign m_axi_wlast = 1'b1;
 
     reg  [39:6] write_address;
-    reg  [63:0] write_strobe;
+    reg  [7:0]  write_lanes;
 
     assign m_axi_awaddr = {write_address, 6'd0};
-    assign m_axi_wstrb = write_strobe;
+    assign m_axi_wstrb = {{8{write_lanes[7]}}, {8{write_lanes[6]}}, {8{write_lanes[5]}}, {8{write_lanes[4]}},
+                          {8{write_lanes[3]}}, {8{write_lanes[2]}}, {8{write_lanes[1]}}, {8{write_lanes[0]}}};
 
     // ------------------------------------------------------------------
     // Output handshakes
 
     reg        landing;
-    // The buffer counts take the last cycle's pushes and pops from flags, so
-    // that no count waits on the fabric's ready inputs.
+    // The buffer counts and pointers take the last cycle's pushes and pops
+    // from flags, so that only these flags wait on the fabric's ready inputs.
     reg        beat_pushed;
     reg        beat_popped;
     reg        word_sent;
@@ -94,8 +97,14 @@ module axi_write_master (
     wire below_limit = (outstanding != 5'd16) & ~((outstanding == 5'd15) & loaded);
     wire [4:0] outstanding_loaded = response ? outstanding : outstanding + 5'd1;
     wire [4:0] outstanding_held = response ? outstanding - 5'd1 : outstanding;
-    wire channels_free = (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready);
-    wire load = have_write & below_limit & channels_free;
+
+    // The readies enter only through the two holds, which select the AW and W
+    // registers and set the one-bit flags here. Keep every other register and
+    // every clock-gate enable off them, because they arrive 490 ps into the cycle.
+    wire address_hold = m_axi_awvalid & ~m_axi_awready;
+    wire data_hold = m_axi_wvalid & ~m_axi_wready;
+    wire can_load = have_write & below_limit;
+    wire load = can_load & ~address_hold & ~data_hold;
 
     // Source of the next write: buffered beat, landing beat, queue word
     wire send_beat = load & beat_waiting;
@@ -112,8 +121,8 @@ module axi_write_master (
             outstanding <= 5'd0;
         end else begin
             response <= m_axi_bvalid & m_axi_bready;
-            m_axi_awvalid <= load | (m_axi_awvalid & ~m_axi_awready);
-            m_axi_wvalid <= load | (m_axi_wvalid & ~m_axi_wready);
+            m_axi_awvalid <= load | address_hold;
+            m_axi_wvalid <= load | data_hold;
             m_axi_bready <= 1'b1;
             loaded <= load;
             outstanding <= loaded ? outstanding_loaded : outstanding_held;
@@ -197,6 +206,8 @@ module axi_write_master (
     // Beat buffer
     reg  [1:0]   beat_in;
     reg  [1:0]   beat_out;
+    wire [1:0]   beat_in_now = !beat_pushed ? beat_in : (beat_in == 2'd2) ? 2'd0 : beat_in + 2'd1;
+    wire [1:0]   beat_out_now = !beat_popped ? beat_out : (beat_out == 2'd2) ? 2'd0 : beat_out + 2'd1;
     wire [511:0] beat_data [0:2];
     wire [34:0]  beat_tag [0:2];
 
@@ -208,23 +219,24 @@ module axi_write_master (
             beat_pushed <= 1'b0;
             beat_popped <= 1'b0;
         end else begin
-            if (beat_push)
-                beat_in <= (beat_in == 2'd2) ? 2'd0 : beat_in + 2'd1;
-            if (beat_pop)
-                beat_out <= (beat_out == 2'd2) ? 2'd0 : beat_out + 2'd1;
+            beat_in <= beat_in_now;
+            beat_out <= beat_out_now;
             beat_count <= beat_count_now;
             beat_pushed <= beat_push;
             beat_popped <= beat_pop;
         end
     end
 
+    // Every landing beat is written into the free slot at beat_in_now, and
+    // only beat_pushed says whether it stays there or went to the W register,
+    // so the slot gates see no ready input.
     genvar slot;
     generate
         for (slot = 0; slot < 3; slot = slot + 1) begin : beat_slot
             wire slot_clock;
             clock_gate u_beat_gate (
                 .clk         (clk),
-                .enable      (beat_push & (beat_in == slot)),
+                .enable      (landing & (beat_in_now == slot)),
                 .test_enable (test_mode),
                 .gclk        (slot_clock)
             );
@@ -304,6 +316,7 @@ module axi_write_master (
 
     reg          formatted_in;
     reg          formatted_out;
+    wire         formatted_out_now = formatted_out ^ word_sent;
     wire [169:0] formatted [0:1];
 
     always @(posedge clk) begin
@@ -315,8 +328,7 @@ module axi_write_master (
         end else begin
             if (word_advance)
                 formatted_in <= ~formatted_in;
-            if (send_word)
-                formatted_out <= ~formatted_out;
+            formatted_out <= formatted_out_now;
             word_count <= word_count_now + {1'b0, word_advance};
             word_sent <= send_word;
         end
@@ -343,9 +355,9 @@ module axi_write_master (
     // ------------------------------------------------------------------
     // AW and W registers
 
-    wire [511:0] buffered_beat = beat_out[1] ? beat_data[2] : beat_out[0] ? beat_data[1] : beat_data[0];
-    wire [34:0]  buffered_tag = beat_out[1] ? beat_tag[2] : beat_out[0] ? beat_tag[1] : beat_tag[0];
-    wire [169:0] next_word = formatted[formatted_out];
+    wire [511:0] buffered_beat = beat_out_now[1] ? beat_data[2] : beat_out_now[0] ? beat_data[1] : beat_data[0];
+    wire [34:0]  buffered_tag = beat_out_now[1] ? beat_tag[2] : beat_out_now[0] ? beat_tag[1] : beat_tag[0];
+    wire [169:0] next_word = formatted[formatted_out_now];
 
     reg  [511:0] next_data;
     reg  [39:6]  next_address;
@@ -366,19 +378,16 @@ module axi_write_master (
         end
     end
 
-    wire write_clock;
-    clock_gate u_write_gate (
-        .clk         (clk),
-        .enable      (load),
-        .test_enable (test_mode),
-        .gclk        (write_clock)
-    );
-
-    always @(posedge write_clock) begin
-        m_axi_wdata <= next_data;
-        write_address <= next_address;
-        write_strobe <= {{8{next_lanes[7]}}, {8{next_lanes[6]}}, {8{next_lanes[5]}}, {8{next_lanes[4]}},
-                         {8{next_lanes[3]}}, {8{next_lanes[2]}}, {8{next_lanes[1]}}, {8{next_lanes[0]}}};
+    // Ungated, with the holds as selects. A free channel takes the next
+    // write's value at every edge, and the value taken at the load edge is the
+    // write presented.
+    always @(posedge clk) begin
+        if (!address_hold)
+            write_address <= next_address;
+        if (!data_hold) begin
+            m_axi_wdata <= next_data;
+            write_lanes <= next_lanes;
+        end
     end
 
     // ------------------------------------------------------------------
