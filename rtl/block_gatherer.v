@@ -15,6 +15,10 @@ module block_gatherer (
     // link
     input  wire         accept,
     input  wire         prim_end,
+    input  wire         link_marker,
+    input  wire [3:0]   link_slot,
+    input  wire [2:0]   link_tag,
+    input  wire         link_buffer,
     input  wire [255:0] link_data,
     output wire [3:0]   assign_slot,
     output wire [2:0]   assign_tag,
@@ -45,32 +49,35 @@ module block_gatherer (
 
     // Open block
     reg  [3:0] open_count;
-    reg  [2:0] open_tag;
-    reg        open_buffer;
     reg        next_buffer;
 
     wire open_empty;
     wire record;
-    wire marker;
     wire block_start;
 
     assign open_empty = open_count == 4'd0;
     assign record = accept & !prim_end;
-    assign marker = accept & prim_end;
     assign block_start = record & open_empty;
 
+    // While a block is open, the link register's tag and buffer hold the block's own.
+    // The register loads nothing else, and these assignments repeat them, so no
+    // register behind the port loads on a block start.
     assign assign_slot = prim_end ? open_count - 4'd1 : open_count;
-    assign assign_tag = open_empty ? alloc_tag : open_tag;
-    assign assign_buffer = open_empty ? next_buffer : open_buffer;
+    assign assign_tag = open_empty ? alloc_tag : link_tag;
+    assign assign_buffer = open_empty ? next_buffer : link_buffer;
     assign assign_last = prim_end ? !open_empty : open_count == 4'd15;
 
+    // Next state for a record, from registers alone. The frame's first block takes
+    // buffer 0, so the frame-end marker resets the buffer with the count.
+    wire [3:0] count_record;
+    wire       buffer_record;
     wire [3:0] open_count_d;
     wire       next_buffer_d;
 
-    assign open_count_d = marker ? 4'd0 : record ? open_count + 4'd1 : open_count;
-
-    // the frame's first block takes buffer 0, so the frame-end marker resets it
-    assign next_buffer_d = marker ? 1'b0 : block_start ? !next_buffer : next_buffer;
+    assign count_record = open_count + 4'd1;
+    assign buffer_record = next_buffer ^ open_empty;
+    assign open_count_d = !accept ? open_count : prim_end ? 4'd0 : count_record;
+    assign next_buffer_d = !accept ? next_buffer : prim_end ? 1'b0 : buffer_record;
 
     // A record that opens a block needs a free tag. Tags only become freer without a
     // block start, so the present value may decide for the next cycle, with no record
@@ -94,13 +101,6 @@ module block_gatherer (
         end
     end
 
-    always @(posedge clk) begin
-        if (block_start) begin
-            open_tag <= alloc_tag;
-            open_buffer <= next_buffer;
-        end
-    end
-
     // Block address: BLOCK_BASE + 512 n
     always @(posedge clk) begin
         if (frame_start) begin
@@ -113,8 +113,8 @@ module block_gatherer (
     // Pair writes
     reg        pair_load;
     reg        write_valid;
-    reg        write_both;
-    reg  [5:0] write_addr;
+    wire       write_both;
+    wire [5:0] write_addr;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -126,12 +126,10 @@ module block_gatherer (
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            write_both <= !prim_end;
-            write_addr <= {open_tag, open_count[3:1]};
-        end
-    end
+    // The write comes one edge after its odd record or the marker, with that
+    // transfer still in the link register, and its slot gives the pair's address.
+    assign write_both = !link_marker;
+    assign write_addr = {link_tag, link_slot[3:1]};
 
     // The pair register takes the even record from the link register one edge after
     // it was accepted, so the staging data never comes from the prim_ input directly.

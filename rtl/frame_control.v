@@ -24,10 +24,10 @@ module frame_control (
     output reg  [21:0]  pool_base,
     output reg  [21:0]  pool_limit,
 
-    // prim_ link
+    // prim_ link and link register
     input  wire         prim_valid,
-    input  wire         prim_end,
-    input  wire         accept,
+    input  wire         link_valid,
+    input  wire         link_marker,
     output wire         frame_running,
     output wire         frame_startable,
 
@@ -211,6 +211,9 @@ module frame_control (
     reg  [2:0] state_d;
     reg  [2:0] quiet_count;
     wire       frame_start_load;
+    wire       core_idle;
+    wire       marker_held;
+    wire       drain_end;
     wire       quiet;
     wire       drained;
     wire       frame_finish;
@@ -221,7 +224,16 @@ module frame_control (
     assign drained = quiet & (quiet_count == 3'd7);
     assign frame_finish = (state == STATE_FLUSH) & drained;
 
+    // Only frame_start sees prim_valid. The state follows it into RUN one edge
+    // later, and the start cycle counts as running and active meanwhile.
+    assign core_idle = (state == STATE_IDLE) & !frame_start;
     assign frame_start_load = frame_startable & prim_valid;
+
+    // The run ends on the marker in the link register, one edge after it was
+    // accepted. The drain cannot end before then, since the marker counts as
+    // front-end work.
+    assign marker_held = link_valid & link_marker;
+    assign drain_end = (state == STATE_DRAIN) & all_free & !front_end_active;
 
     always @(*) begin
         state_d = state;
@@ -232,17 +244,17 @@ module frame_control (
                 end
             end
             STATE_IDLE: begin
-                if (frame_start_load) begin
+                if (frame_start) begin
                     state_d = STATE_RUN;
                 end
             end
             STATE_RUN: begin
-                if (accept & prim_end) begin
+                if (marker_held) begin
                     state_d = STATE_DRAIN;
                 end
             end
             STATE_DRAIN: begin
-                if (all_free & !front_end_active) begin
+                if (drain_end) begin
                     state_d = STATE_FLUSH;
                 end
             end
@@ -257,9 +269,9 @@ module frame_control (
         endcase
     end
 
-    assign frame_running = state == STATE_RUN;
-    assign frame_startable = (state == STATE_IDLE) & enable;
-    assign frame_active = (state == STATE_RUN) | (state == STATE_DRAIN) | (state == STATE_FLUSH);
+    assign frame_running = ((state == STATE_RUN) & !marker_held) | frame_start;
+    assign frame_startable = core_idle & enable;
+    assign frame_active = frame_start | (state == STATE_RUN) | (state == STATE_DRAIN) | (state == STATE_FLUSH);
     assign init_busy = state == STATE_INIT;
 
     always @(posedge clk) begin
@@ -278,7 +290,7 @@ module frame_control (
             end
             frame_start <= frame_start_load;
             frame_end <= frame_finish;
-            flush_request <= (state == STATE_DRAIN) & (state_d == STATE_FLUSH);
+            flush_request <= drain_end;
         end
     end
 
@@ -290,7 +302,7 @@ module frame_control (
 
     clock_gate u_gate_copy (
         .clk         (clk),
-        .enable      (state == STATE_IDLE),
+        .enable      (core_idle),
         .test_enable (test_mode),
         .gclk        (copy_clk)
     );

@@ -44,6 +44,8 @@ module input_link (
     wire ready_stay;
     wire ready_start;
     wire ready_record;
+    wire ready_offer_record;
+    wire ready_offer_marker;
     wire prim_ready_d;
 
     assign accept = prim_valid & prim_ready;
@@ -53,7 +55,9 @@ module input_link (
     assign ready_stay = frame_running & gather_ready_none & room_none;
     assign ready_start = frame_startable & gather_ready_none & room_none;
     assign ready_record = frame_running & gather_ready_record & pipe_ready_next;
-    assign prim_ready_d = !prim_valid ? ready_stay : !prim_ready ? ready_stay | ready_start : !prim_end & ready_record;
+    assign ready_offer_record = prim_ready ? ready_record : ready_stay | ready_start;
+    assign ready_offer_marker = !prim_ready & (ready_stay | ready_start);
+    assign prim_ready_d = !prim_valid ? ready_stay : prim_end ? ready_offer_marker : ready_offer_record;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -65,9 +69,13 @@ module input_link (
         end
     end
 
+    // The link register loads in every cycle with prim_ready set, whether or not a
+    // transfer is offered, so its clock gate sees no port. prim_ready is only set
+    // for a cycle in which the register is empty or taken by setup 1, so nothing
+    // waiting is overwritten, and link_valid alone says whether the load counts.
     clock_gate u_gate_link (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (prim_ready),
         .test_enable (test_mode),
         .gclk        (link_clk)
     );
