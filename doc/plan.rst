@@ -1304,4 +1304,240 @@ as before.
 
 The ECO has a separate sign-off configuration of the top, with the same limits as release 1.1, a
 frozen table that compares its final layout with release 1.1's, and targets for the ECO (cells
-added, nets rerouted). The ECO's record gives the figures.
+added, nets rerouted). The ECO's record gives the figures. From release 2.0 the change is part of
+the sources, and release 1.2 is built from its own commit, which holds the patches, the ECO's
+scripts and its configuration.
+
+
+Release 2.0: the 1.2 GHz grade
+==============================
+
+Release 2.0 is release 1.2's function from its own sources, closed at a core clock of 1.2 GHz on
+release 1.2's outline. One layout is built and closed against the faster clock, and it is judged
+at both grades: at 1.125 GHz by the specification's configurations and at 1.2 GHz by the grade's
+own, which include the grade's limits. The outline, pins, pin order, macro placements and
+orientations and the power grid are release 1.2's: the slice at 118.422 x 85.32 um and the die at
+319.086 x 227.88 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - ``clk``
+     - 0.889 ns
+     - 0.833 ns
+   * - ``ctrl_clk`` (``clk`` divided by 2)
+     - 1.778 ns
+     - 1.666 ns
+   * - ``scan_clk``
+     - 10 ns
+     - 10 ns
+
+Constraints and design files
+----------------------------
+
+The constraints stay one set of files by mode and level. The core period is the variable
+``CLK_PERIOD_PS``: each sign-off configuration sets it for its functional mode, and the flow sets
+it to 833, the grade that the layout closes at. Without it the constraints stop. ``ctrl_clk`` is
+generated from ``clk`` and follows it. The period also stands in each level's design file, where
+the bench takes its clock and the power run its period, so the grade's design files are made from
+the 1.125 GHz ones by a make rule that changes the clock periods and nothing else. The grade's top
+configuration reads the grade's slice report, so its levels check and the slices' power and drop
+are those at 1.2 GHz, and the grade passes only as a pair.
+
+Figures derived from the period
+-------------------------------
+
+The port budgets of the die's edges are absolute delays, the shares of the clip-and-cull unit,
+the fabric and the host bridge, and stay as they are. The slice's budgets are a share of the
+period and follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - west edge (``prim_``), inside the die after 400 ps and the 27 ps uncertainty
+     - 462 ps
+     - 406 ps
+   * - east edge (``m_axi_``), after 490 ps and 27 ps
+     - 372 ps
+     - 316 ps
+   * - north edge (AXI4-Lite, ``irq``, ``ctrl_clk``), after 800 ps and 27 ps
+     - 951 ps
+     - 839 ps
+   * - slice port budget, the top's 55% (the slice's input and output delay)
+     - 489 ps
+     - 458 ps
+   * - the slice's 45%, before the 27 ps uncertainty
+     - 400 ps
+     - 375 ps
+   * - setup repair margin past the period: slice tree and route, slice ECO, top
+     - 25, 10, 5 ps
+     - 25, 10, 5 ps
+   * - hold repair margin, every stage
+     - 10 ps
+     - 10 ps
+   * - SRAM clock pins: buffer above the nearest leaf
+     - 3 levels
+     - 3 levels
+
+The repair margins are kept in ps. They cover how far the flow's wire estimates read a path
+better than the extraction does (section Hold margins), which the period does not change. In the
+first trial at 0.833 ns (record 20) the slice's estimate at global route read its worst setup end
+40.2 ps against 45.0 ps extracted, and at the 200 worst ends the estimate read 3.6 ps better at
+most, so 25 ps still covers the gap. Hold does not move with the period, and neither does its
+margin. The SRAMs stay clocked three tree levels early: at 0.833 ns their writes kept 136.9 ps of
+setup at the top (link data into a staging macro) and 328.4 ps in the slice, and their reads gain
+the same time.
+
+The macro power estimates scale with the clock: 3.2 mW for each 128 x 64 and 256 x 64 macro,
+2.14 mW for each 256 x 34 and 4.8 mW for each 64 x 256. With release 1.2's drops scaled the same
+way, the slice's drop is about 0.30% and the top's about 1.98%, 2.28% for both levels against 3%.
+
+Where the time comes from
+-------------------------
+
+At 1.125 GHz release 1.2 held +66.0 ps in the slice and +13.3 ps at the top. The grade removes
+56 ps from every core path, 112 ps from every control path, and 56 ps from each path between
+``clk`` and ``ctrl_clk``, which is one ``clk`` cycle long. Record 20 lists release 1.2's 70 ends
+under 56 ps and the first trial's groups, by cause. The slice closed at 0.833 ns with the flow
+alone (+51.6 ps). At the top the only failing cause was the fabric's ready inputs into the write
+master's clock-gate enables: a clock gate stands at the root of its branch, about 196 ps ahead of
+the registers from which the port budget counts, so a port into its enable loses that much. The
+rule for release 2.0 is therefore that no ``m_axi_`` or ``prim_`` input reaches a clock-gate
+enable or more than a few gates of logic before a register.
+
+The coverage engine's two setup stages (the edge products in setup 1, the five-term sum of the
+first tile's edge values in setup 2) and the write master's word formatting are the longest
+logic, and held 19 to 40 ps at 0.833 ns in the first trial. They stay as they are while they hold
+at sign-off. A stage added there would go ahead of the step register, where it costs nothing
+against the five-cycle bound, which starts at the coverage result, and nothing in the buffer-turn
+loop, which starts at the step register. A stage between the step register and the coverage
+result would lie inside that loop: at 96.5% the one-slice anti-diagonal run takes about 16.6
+cycles a block, and half a cycle more a block would bring it to about 93.7%.
+
+Cycle 2 of the bound is the wire into the farthest slice. At 1.125 GHz the top's side of the
+boundary held at least 196.6 ps and the slice's side at least 90.0 ps (``word_ready`` in
+``u_slice3``). With the split of 458 and 375 ps those become about 165.8 and 64.8 ps.
+
+Handshake at the write port
+---------------------------
+
+The fabric's ready inputs arrive 490 ps into the cycle, which leaves 316 ps inside the die at
+0.833 ns after the 27 ps of uncertainty. The master still acts on the live ready at every edge.
+A copy of the ready registered first would tell the master one edge late that a beat was taken,
+so with ``m_axi_wready`` at 1, 0, 1, 1 it would drop the beat refused at the second edge and send
+the next one twice. The safe form of that copy sends one beat every other cycle.
+
+We keep the ready off every clock-gate enable instead. Each ready enters through one gate, a hold
+that is high while its channel is valid and not ready:
+
+   address_hold = m_axi_awvalid and not m_axi_awready
+
+   data_hold = m_axi_wvalid and not m_axi_wready
+
+The AW and W registers have no clock gate. Each bit keeps its value while its hold is high and
+otherwise takes the next write's value from the beat buffer, the landing beat or the formatted
+queue word, chosen by registered state only. A channel that is free therefore reloads at every
+edge, and the value taken at the edge where the next write loads is the write presented. The holds
+reach these registers through a buffer tree and one multiplexer a bit. Apart from them, the
+readies reach only one-bit flags, which the counts and pointers of the beat buffer and the
+formatted words take one cycle later, as the counts already did. The slots of the beat buffer are
+written by every landing beat at the free slot, and only the flag ``beat_pushed`` says whether
+the beat stays there or has gone straight to the W register, so their clock-gate enables depend
+on registers alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - register
+     - bits
+     - input from the readies
+   * - ``m_axi_wdata``, ``write_lanes``
+     - 520
+     - holds while ``data_hold`` is high
+   * - ``write_address``
+     - 34
+     - holds while ``address_hold`` is high
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``loaded``, ``beat_popped``, ``beat_pushed``,
+       ``word_sent``
+     - 6
+     - the write loads, or its source is taken, when no hold is high and a write is waiting
+       below the limit of 16
+
+The strobes are kept as eight lane bits, and each drives its eight ``m_axi_wstrb`` outputs. AW and
+W of a write still load together and complete apart, the next write loads in the cycle after the
+later handshake, and at most 16 writes are outstanding. With the fabric always ready, one write
+leaves each cycle. While a valid is low, ``m_axi_awaddr``, ``m_axi_wdata`` and ``m_axi_wstrb``
+follow the next candidate and carry no defined value.
+
+We took this form over a two-entry output buffer. That buffer would take the ready only into its
+valid bits and read pointer, but it adds 554 flops for the second entry and puts the pointer's
+tree and a multiplexer on every AW and W output, whose own budget is also 316 ps.
+
+Input link
+----------
+
+No ``prim_`` input reaches a clock-gate enable, and each reaches its registers through a few gates
+at most. The link register sits behind a clock gate enabled by the registered ``prim_ready`` alone.
+A cycle with ``prim_ready`` at 1 is one in which the link register is empty or is taken by setup 1,
+so we load the register in every such cycle, whether or not a transfer is offered, and
+``link_valid`` takes the live ``prim_valid`` to say whether the load holds a transfer. Where the
+next cycle needs the transfer at once (the slot count, the next buffer, ``prim_ready``),
+``prim_valid`` and ``prim_end`` only choose among next values prepared from registers. Everything
+else reads the link register one edge after acceptance. While a block is open, the link
+register's tag and buffer are the block's own, because the register loads nothing else there.
+The gatherer therefore keeps no open tag of its own, and a pair write takes its address from the
+slot and tag of the transfer still in the link register. Frame control sees ``prim_valid`` only
+in ``frame_start``. Its state follows that register into RUN one edge later and leaves RUN when
+the marker stands in the link register. Frame start and end, ``prim_ready`` and every output keep
+their cycles, and throughput is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - input
+     - registers it reaches
+   * - ``prim_valid``
+     - ``link_valid``, ``prim_ready``, ``frame_start``, and the gatherer's ``open_count``,
+       ``next_buffer``, ``alloc``, ``pair_load`` and ``write_valid``
+   * - ``prim_end``
+     - ``link_marker``, ``link_slot``, ``link_last``, ``prim_ready``, and the gatherer's
+       ``open_count``, ``next_buffer``, ``alloc`` and ``pair_load``
+   * - ``prim_data``
+     - ``link_data`` only, with no logic between
+
+Tests of the changes
+--------------------
+
+The bench is release 1.2's and stays as it is for this release. All twelve runs pass on the changed
+RTL at 0.889 and 0.833 ns with release 1.2's figures (throughput 99.4% and 98.5%, the one-slice
+anti-diagonal run 96.5%, mask latency 5 at every slice). Its random run stalls W at 60% and AW at
+70% ready and checks every word written. A copy of the master that advanced on registered readies
+failed that run, with a block beat written twice and records that differ in memory. The bench does
+not reach these cases:
+
+* An error response while either channel stalls. The registers run injects its error responses
+  with the fabric always ready, and the random run injects none, so the capture of the failed
+  write's address while the AW register holds or reloads is untested.
+* The limit of 16 outstanding writes followed by more traffic. Only the AXI reset run reaches 16,
+  with the responses held, and it then resets the core, so no run checks in memory the write that
+  loads once a response frees the limit.
+* The port's depth and the absence of clock-gate enables on the readies. Simulation cannot show
+  them, and the timing reports of the placed top check them.
+
+The link register is now clocked in every cycle with ``prim_ready`` set rather than on each
+acceptance, which costs clock power while the source pauses. Its contents while ``link_valid`` is
+0 differ from before and are read by nothing. The testbench reaches a marker accepted in the
+first cycle of a frame and a marker held in the link register. It does not reach a write that
+clears ENABLE in the first cycle of a frame, because no run lands a register write on that cycle.
+That case is decided as before, since the state moves to RUN on ``frame_start`` whatever ENABLE
+reads.
