@@ -23,7 +23,12 @@ HANDOFF_TOP_SLICE   ?= $(TOP_SLICE_LEF)
 
 HANDOFF_LEVELS  := bin_slice binner
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
+# func1200 is the functional mode of the 1.2 GHz grade: the same constraints
+# at the grade's core period
+HANDOFF_MODES   := func func1200 shift
+handoff_period_func     := 889
+handoff_period_func1200 := 833
+handoff_period_shift    := 889
 
 # Corners: the kit's cell libraries and sign-off's name of each
 handoff_cells_slow    = $(CELL_LIBS)
@@ -47,10 +52,12 @@ handoff_def_bin_slice     = $(HANDOFF_SLICE_DEF)
 handoff_def_binner        = $(HANDOFF_TOP_DEF)
 handoff_abstract_bin_slice := 0
 handoff_abstract_binner    := 1
-handoff_sdc_bin_slice_func  = $(SLICE_SDC_FUNC)
-handoff_sdc_bin_slice_shift = $(SLICE_SDC_SHIFT)
-handoff_sdc_binner_func     = $(TOP_SDC_FUNC)
-handoff_sdc_binner_shift    = $(TOP_SDC_SHIFT)
+handoff_sdc_bin_slice_func     = $(SLICE_SDC_FUNC)
+handoff_sdc_bin_slice_func1200 = $(SLICE_SDC_FUNC)
+handoff_sdc_bin_slice_shift    = $(SLICE_SDC_SHIFT)
+handoff_sdc_binner_func        = $(TOP_SDC_FUNC)
+handoff_sdc_binner_func1200    = $(TOP_SDC_FUNC)
+handoff_sdc_binner_shift       = $(TOP_SDC_SHIFT)
 handoff_obs_bin_slice := M1 M2 M3 M4 M5 M6
 handoff_obs_binner    := M1 M2 M3 M4 M5 M6 M7
 
@@ -122,8 +129,11 @@ $(HANDOFF)/bin_slice/bin_slice_%.lib: $(HANDOFF_SLICE_VIEWS)/bin_slice_%.lib
 
 # The model's constraints leave out the input drivers, which the model would
 # count into every arc.
-$(HANDOFF_WORK)/binner_model.sdc: $(HANDOFF_TOP_SDC)
+# The copy sources the core period's file from its own folder, and takes
+# the flow's period; a timing model's arcs do not depend on it.
+$(HANDOFF_WORK)/binner_model.sdc: $(HANDOFF_TOP_SDC) constraints/period.tcl
 	@mkdir -p $(@D)
+	@cp constraints/period.tcl $(@D)/period.tcl
 	@grep -v '^set_driving_cell' $< > $@
 	@test $$(grep -c '^set_driving_cell' $<) -ge 1 || { echo "no set_driving_cell in $<"; exit 1; }
 
@@ -146,7 +156,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/export.done $(handoff_sdc_$(
     $(if $(filter binner,$(1)),$(HANDOFF)/bin_slice/bin_slice_$(3).lib) \
     flow/handoff_sdc.tcl flow/handoff_ports.tcl
 	@echo "hand-off constraints $(1) $(2) $(3)"
-	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	@CLK_PERIOD_PS=$(handoff_period_$(2)) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_SIGNOFF_CORNER=$(handoff_signoff_$(3)) HANDOFF_LIBS='$(call handoff_libs,$(1),$(3))' \
 	  HANDOFF_DB=$(HANDOFF_WORK)/$(1).odb HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	  HANDOFF_SDC=$(handoff_sdc_$(1)_$(2)) HANDOFF_PORTS=$(HANDOFF_WORK)/ports_$(1)_layout_$(2)_$(3).tsv \
@@ -174,7 +184,7 @@ handoff_flat_libs = $(handoff_cells_$(1)) $(TOP_MACRO_LIBS) $(SLICE_MACRO_LIBS)
 define handoff_netlist_rule
 $(HANDOFF_WORK)/ports_$(1)_netlist_$(2)_$(3).tsv: $(HANDOFF_VIEWS) flow/handoff_readback.tcl flow/handoff_ports.tcl
 	@echo "hand-off read-back $(1) netlist $(2) $(3)"
-	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(1) HANDOFF_JOB=netlist HANDOFF_CORNER=$(3) \
+	@CLK_PERIOD_PS=$(handoff_period_$(2)) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(1) HANDOFF_JOB=netlist HANDOFF_CORNER=$(3) \
 	  HANDOFF_LEFS='$(handoff_readback_lefs_$(1))' HANDOFF_OBS_LAYERS='$(handoff_obs_$(1))' HANDOFF_KEEPOUT='$(handoff_keepout_$(1))' \
 	  HANDOFF_LIBS='$(if $(filter binner,$(1)),$(call handoff_flat_libs,$(3)),$(call handoff_libs,$(1),$(3)))' \
 	  HANDOFF_NETLISTS='$(HANDOFF)/$(1)/$(1).v $(if $(filter binner,$(1)),$(HANDOFF)/bin_slice/bin_slice.v)' \
