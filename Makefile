@@ -284,8 +284,8 @@ early-slice: $(SLICE_BUILD)/place.odb
 # SIGNOFF_ARGS passes --record or --release to every level's runs.
 .PHONY: signoff-slice
 signoff-slice: $(SLICE_BUILD)/final.gds views-slice $(GRADE_DESIGNS)
-	signoff run signoff/bin_slice.toml $(SIGNOFF_ARGS)
-	signoff run signoff/bin_slice_1200.toml $(SIGNOFF_ARGS)
+	signoff run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/bin_slice_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Placed cells by the step and the cause that made them (scripts/cell_census.py):
 # the stages' DEFs, and each hold buffer's path at the fast corner in both modes

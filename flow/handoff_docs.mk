@@ -23,8 +23,10 @@ $(DOCS_OUT)/pins.rst: $(TOP_BUILD)/final.def scripts/pin_table.py
 	@python3 scripts/pin_table.py $< $@
 
 # Flat timing of the final layouts in both modes at both corners, with the
-# slack of each slice port group split at the slice boundary
-DOCS_BUDGETS := $(SIGNOFF_OUT)/slice_budgets
+# slack of each slice port group split at the slice boundary, at the period
+# that the layout closes at; the scan chains come from the own checks there
+DOCS_OWN     ?= $(SIGNOFF_OUT)/$(FLOW_PERIOD_PS)
+DOCS_BUDGETS := $(DOCS_OWN)/slice_budgets
 
 # slice_budget MODE,CORNER: one session, its log and report in DOCS_BUDGETS
 define slice_budget
@@ -48,5 +50,5 @@ doc-tables: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def scripts/macro_table.
 	@$(docs_macro_table) --outline doc/generated/outline.rst doc/generated/macros.csv
 	@python3 scripts/pin_table.py $(TOP_BUILD)/final.def doc/generated/pins.rst
 	@cp $(DOCS_OUT)/slice_budgets.rst doc/generated/slice_budgets.rst
-	@python3 scripts/scan_table.py --run "$(DOCS_RUN)" $(SIGNOFF_OUT)/scan_shift/binner/chains.csv \
+	@python3 scripts/scan_table.py --run "$(DOCS_RUN)" $(DOCS_OWN)/scan_shift/binner/chains.csv \
 	  doc/generated/scan_chains.rst

@@ -53,3 +53,5 @@ top-27,2026-12-25,e6b3a2f,binner,signoff,0.0133,0,0.0094,0,0,4869,27153,"run rel
 eco-04,2026-12-25,e6b3a2f,binner_eco,signoff,0.0133,0,0.0097,0,0,4876,27221,"run release-4, release 1.2: SIGNOFF PASS recorded; 76 cells added, 8 removed, 176 nets rerouted (run 19)"
 slice-22,2026-12-25,4ea8b18,bin_slice,signoff,0.0516,0,0.0100,0,0,5373,,"run trial-1200-1: merged RTL, flow at 833 ps; bin_slice_1200 slack and electrical pass (run 20)"
 top-28,2026-12-25,4ea8b18,binner,signoff,-0.0424,-0.1326,0.0098,0,0,,,"run trial-1200-1: binner_1200 slack fails on m_axi_wready into the beat slots' clock gates, 4 ends; flat -56.0 / +10.2 ps (run 20)"
+top-29,2026-12-25,9d8b8bc,binner,signoff,0.0174,0,0.0096,0,0,,,"run trial-1200-2: write master readies off clock-gate enables; binner_1200 slack passes; flat +4.4 / +10.2 ps (run 21)"
+top-30,2026-12-25,34f0c3f,binner,signoff,0.0183,0,0.0058,0,0,,,"run trial-1200-3: and prim_ inputs; binner_1200 +18.3 / +5.8 ps, binner at 0.889 ns +74.3 ps; flat +1.8 / +10.1 at 833, +57.8 at 889 (run 21)"
