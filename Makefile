@@ -22,6 +22,12 @@ export CLK_PERIOD_PS
 FLOW_PERIOD := $(BUILD)/flow_period_ps
 $(shell mkdir -p $(BUILD) && { [ "$$(cat $(FLOW_PERIOD) 2>/dev/null)" = "$(FLOW_PERIOD_PS)" ] || echo $(FLOW_PERIOD_PS) > $(FLOW_PERIOD); })
 
+# The 1.2 GHz grade's design files (rules below the slice's): the 1.125 GHz
+# ones with only the clock periods changed, so that the bench and the power
+# run take the grade's clock
+GRADE_PERIODS  := clk=0.833 ctrl_clk=1.666
+GRADE_DESIGNS  := $(BUILD)/designs/bin_slice_1200.json $(BUILD)/designs/binner_1200.json
+
 # ----------------------------------------------------------------------------
 # ASAP7 kit, slow corner (SS, 0.63 V, 100 C)
 
@@ -313,9 +319,6 @@ clean-slice:
 # ----------------------------------------------------------------------------
 # The 1.2 GHz grade's design files: the 1.125 GHz ones with only the clock
 # periods changed, so that the bench and the power run take the grade's clock
-
-GRADE_PERIODS  := clk=0.833 ctrl_clk=1.666
-GRADE_DESIGNS  := $(BUILD)/designs/bin_slice_1200.json $(BUILD)/designs/binner_1200.json
 
 .PHONY: grade-designs
 grade-designs: $(GRADE_DESIGNS)
