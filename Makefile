@@ -344,7 +344,7 @@ $(BUILD)/designs/binner_1200.json: designs/binner.json scripts/grade_design.py
 # its bad case
 
 .PHONY: test bench
-test: model-check bench test-check-floorplan
+test: model-check bench test-check-floorplan test-port-gates
 
 bench:
 	tb/run_bench.sh
@@ -389,6 +389,7 @@ help:
 	@echo "signoff-top        sign-off of the assembled design at both grades"
 	@echo "signoff-own        the project's own checks of both levels at both periods"
 	@echo "equiv-top          equivalence of the top's final netlist against its RTL"
+	@echo "signoff-port-gates the fabric's and the link's inputs: no clock-gate enable, at most six logic cells"
 	@echo "census-slice       placed cells of the finished slice by stage and cause (census-top: the top)"
 	@echo "signoff            both levels at both grades and the own checks at both periods (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"

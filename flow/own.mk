@@ -123,6 +123,21 @@ signoff-targets:
 	  --lef $(SIGNOFF_TARGET_LEFS) $(SIGNOFF_SLICE_LEF) --reports $(SIGNOFF_REPORTS) \
 	  --top-report $(SIGNOFF_TOP_REPORT) --slice-report $(SIGNOFF_SLICE_REPORT)
 
+# The die's input ports of the fabric and the primitive link: none may reach
+# a clock-gate enable, and none more than six logic cells (buffers and
+# inverters not counted) before its registers, on the top's final netlist.
+# Not in signoff-own at release 2.0's commit; run beside it.
+PORT_GATES_LIBS   = $(CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+PORT_GATES_PORTS := 'm_axi_*' 'prim_*'
+PORT_GATES_LOGIC := 6
+port_gates = python3 scripts/port_gates.py --top binner --ports $(PORT_GATES_PORTS) --max-logic $(PORT_GATES_LOGIC)
+
+.PHONY: signoff-port-gates test-port-gates
+signoff-port-gates:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(port_gates) --netlist $(SIGNOFF_TOP_NETLIST) --lib $(PORT_GATES_LIBS) > $(SIGNOFF_OUT)/port_gates.txt; \
+	  status=$$?; grep -v '^prim_data' $(SIGNOFF_OUT)/port_gates.txt; exit $$status
+
 # Bad cases that each check must refuse, for the reason given. A refusal for
 # another reason, or a pass, fails the test.
 SIGNOFF_TEST_OUT := $(SIGNOFF_OUT)/tests
@@ -161,6 +176,10 @@ test-flat-timing:
 test-clock-slew:
 	$(call signoff_refuses,clock_slew,env $(call signoff_timing_env,clock_slew,bin_slice,func,slow,$(SIGNOFF_TIGHT_SDC)) \
 	  $(SIGNOFF_STA) scripts/clock_slew.tcl,'MISS.[0-9]*.clock.network.pins.over')
+
+test-port-gates:
+	$(call signoff_refuses,port_gates,$(port_gates) --netlist tests/cases/port_gates/bad_top.v --lib $(CELL_LIBS),\
+	  'MISS.m_axi_wready.reaches.the.enable' 'MISS.prim_valid:.7.logic.cells')
 
 test-check-targets:
 	$(call signoff_refuses,check_targets,$(signoff_targets) \
