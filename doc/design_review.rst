@@ -858,3 +858,369 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - No fault beyond rows 39 and 40.
      - Sign-off's equiv and rtl checks on the ECO's configuration, and ``make equiv-eco``
        (run release-4).
+
+
+Review of the 1.2 GHz grade
+===========================
+
+The plan's section on the 1.2 GHz grade was read, before its RTL changes, by a reader with no part
+in it, who worked cases through it against the budgets, the resets and mode changes and ordinary
+operation. The rows below give each finding, what was done and the test or run that covers it;
+rows 52 and 53 come from the review of release 1.2, and row 34 is carried from the review of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 34
+     - The top's worst path ran from ``m_axi_wready`` through 117 ps of logic into the enable of
+       the write master's clock gate, which is clocked about 180 ps ahead of the registers that
+       the port budget counts from: +13.3 ps at 1.125 GHz, about -43 ps at 1.2 GHz.
+     - serious at 1.2 GHz
+     - Fixed in the RTL (9d8b8bc): no ready reaches a clock-gate enable; the AW and W registers
+       are ungated with the live ready as hold select. The same rule took ``prim_valid`` off the
+       link register's gate (34f0c3f).
+     - Record 20 (the failing paths at 0.833 ns before the change), record 21 (trials 2 and 3),
+       and run release-5's sign-off of ``binner`` and ``binner_1200``, whose worst end is no
+       longer a clock-gate enable.
+   * - 52
+     - Seven DRC draws of the ECO's top took 351 of its 736 windows and four of the slice 59 of
+       108; about half of each die was never drawn.
+     - serious
+     - Seeded draws (``--only drc --seed N``, each with its own ``--out``) on release 2.0's
+       layouts beside the release's run, counted by ``scripts/drc_windows.py``. A draw takes
+       about 1.3 minutes of one core a window (36 windows a slice draw, 147 a top draw), so
+       drawing every window at random takes about 12 slice draws and 30 top draws, more than
+       the session's cores allowed beside the release run. The windows drawn and those never
+       drawn are listed by window in record 22.
+     - Record 22 and its excerpt of windows.
+   * - 53
+     - Two review cases of the ECO (a control reset cutting a write of 1 to STATUS[3], the two
+       resets applied apart) rest on a simulation of a copy; the bench is full at twelve runs.
+     - medium
+     - Stays open: the bench is locked for this release. Listed in the README's open items.
+     - No bench run. The review's simulation on a copy (rows 44 and 45).
+   * - 54
+     - The period stands in each level's design file too, so a grade configuration on the
+       1.125 GHz design files simulates at 0.889 ns against a 0.833 ns SDC, and ``binner_1200``
+       would read the 1.125 GHz slice report.
+     - serious
+     - ``make grade-designs`` writes the grade's design files from the 1.125 GHz ones
+       (``scripts/grade_design.py``, which changes the clock periods only and refuses a design
+       whose clocks it is not given); ``binner_1200``'s slice macro reads
+       ``bin_slice_1200``'s report.
+     - Run release-5: the bench of ``bin_slice_1200`` and ``binner_1200`` at 0.833 ns, and
+       ``binner_1200``'s levels check on ``bin_slice_1200``'s report.
+   * - 55
+     - Registering ``wready`` and advancing on the registered copy drops and repeats beats
+       (ready 1, 0, 1, 1); its safe form sends a beat every other cycle; a skid register behind
+       the write master's clock gate brings the port back to the gate's enable.
+     - serious
+     - The handshake acts on the live ready, which only selects the ungated AW and W registers
+       and sets one-bit flags (plan, Handshake at the write port). A copy that advanced on
+       registered readies failed the bench's random run (record 21).
+     - ``test=random`` (W 60%, AW 70% ready, every word checked) at both periods, and the failing
+       copy in record 21.
+   * - 56
+     - The slice holds 5,337 um2 on 10,104 um2 (52.8%); 54% allows 5,456 um2, so upsizing has
+       119 um2.
+     - minor
+     - The slice closed at 0.833 ns with the flow alone and holds 5,373 um2 by the flow's count,
+       36 um2 of the budget, with the same outline; the own target check gives its utilization.
+     - Run release-5: ``make signoff-own`` (target check) and ``make census-slice``.
+   * - 57
+     - A stage between the coverage step register and the coverage result lies inside the
+       buffer-turn loop: the one-slice anti-diagonal run would fall from 96.5% to about 93.7%.
+     - minor
+     - No coverage stage was added; the coverage engine's setup stages hold at 0.833 ns
+       (record 21), and the plan says where a stage would go.
+     - ``test=diagonal``: 96.5% at both periods (run release-5).
+   * - 58
+     - The slice's side of the boundary held 90.0 ps, about 64.8 ps at the 833 ps split, and
+       paths between ``clk`` and ``ctrl_clk`` are one ``clk`` cycle long and lose 56 ps.
+     - minor
+     - Figures corrected in the plan; the crossings were on the trial's list and none was under
+       60 ps at 0.833 ns (record 20).
+     - The slice budget table from run release-5's flat timing, and ``binner_1200``'s slack.
+
+
+Review of release 2.0's RTL
+===========================
+
+Release 2.0's changes to the write master (9d8b8bc) and to the primitive link (34f0c3f) were read
+as the diff on 2b7d4b4, whose RTL is the same as that of the two commits. The reading covered the
+requirements, Junglefowl-TE binner (section Release 2.0 with its subsections Handshake at the write
+port, Input link and Tests of the changes), Junglefowl-TE interfaces (sections Primitive link, AXI4
+write master and Register writes during a frame), records 20 and 21 and review rows 34 and 52 to
+58. On a copy of the sources the twelve bench runs passed at 0.889 and 0.833 ns with release 1.2's
+figures. Two simulations and a timing script were written for this review and run on copies. The
+first runs release 1.2's write master and the new one side by side on the same random inputs, 10
+million cycles over ten input profiles, and compares every output at every edge (address, data and
+strobes while their valid is 1). The second is a copy of the bench with a second instance of
+release 1.2's RTL on the same pins, compared at every edge at the ports and at the staging writes,
+coverage results, link register, frame state, frame copy of the configuration and error capture. It
+also counts every cycle with ``prim_ready`` set while the link register holds a transfer that setup
+1 does not take. It ran the twelve runs and 69 more with what the locked bench lacks: random data
+and ``prim_end`` on the idle link, extra source gaps, offers withdrawn before acceptance, ENABLE
+held at 0 in the cycle that decides a start or in a frame's first cycle, random error responses,
+responses held back until 16 writes are owed, and fixed ready patterns. Two of the 69 failed on the
+bench's own expectations, which the perturbation breaks (``test=ctrl_reset`` read the WRITE_ERROR
+bit that injected errors set, and ``test=frame_end`` with responses delayed 40 to 90 cycles ran
+past its limit of 60,000 cycles a frame), both with no difference from release 1.2. Both
+comparisons were seen to fail on mutated copies (three write masters, among them one that acts on
+registered readies, and a frame control without its marker term). The script lists the paths from
+every ``m_axi_`` and ``prim_`` input into a clock-gate enable. It found 9 on release 1.2's top,
+synthesized again for this review, and none on the new one. The flow was run on the copy from
+synthesis through the finished top at ``FLOW_PERIOD_PS=833`` on 4 threads. By its placed area
+(50,084 um2) and flat setup (+1.8 ps) it is the layout of run trial-1200-3. Its port paths were
+timed after the tree and on the final extraction, and the own flat timing at 833 ps, the scan shift
+through all chains and the four-state reset check were run on it. Sign-off, equivalence, coverage
+and mutants, the own clock-slew and targets checks, the census and any formal proof were not run.
+Sign-off figures below are record 21's. Edges are named E0, E1 and so on, with the write under
+discussion loaded at E0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 59
+     - The fabric always ready. Write A loads at E0. At E1 both readies are 1, both holds are 0,
+       so ``load`` is 1 and both registers take write B. ``loaded`` (set at E0) stores A's
+       address in its owed slot at E1 from the AW register's value before E1, which is A's.
+       One write leaves every cycle, as in release 1.2.
+     - none
+     - No fault. ``load`` is the same function of the same signals as before, so the handshake
+       is cycle for cycle release 1.2's.
+     - ``test=workload`` (99.4%) and ``test=diagonal`` (98.5%, one-slice 96.5%) at both
+       periods. Side by side on a copy, an always-ready profile of a million cycles showed no
+       difference.
+   * - 60
+     - W ready 1, 0, 1, 1 from E1, AW always ready. E1: A taken, B loads. E2: AW takes B, W
+       refuses, ``data_hold`` keeps B in the W register, and the free AW register takes the
+       next candidate with ``m_axi_awvalid`` at 0. E3: W takes B, ``address_hold`` is 0 since
+       AW is not valid, and C loads. Each beat goes once. A copy acting on the registered ready
+       reads 1 at E2, loads C there and loses B, then holds C at E3 where the fabric has taken
+       it, so C goes twice.
+     - none
+     - No fault. The live ready selects the hold at the edge it is sampled.
+     - ``test=random`` (W 60%, AW 70% ready, every word checked), which the registered-ready
+       copy fails (record 21). On a copy of the bench, six fixed pattern pairs (one refusal in
+       four cycles on W, on AW, or on both at different offsets) passed in ``test=random`` and
+       ``test=frame_end``. Side by side, 351,838 W handshakes closed the ready sequence 1, 0,
+       1, 1 with no difference, and the registered-ready mutant differed at once.
+   * - 61
+     - AW ready 0 at E1 and E2, W always ready. E1: W takes A and the free W register takes
+       the next candidate with ``m_axi_wvalid`` at 0, while ``address_hold`` keeps A's address.
+       ``loaded`` stores A's address at E1 from the held value. E3: AW takes A, both holds are
+       0 and B loads at E3. With W refused instead, the same happens with the roles swapped.
+       The owed slot is written at E1 whatever the AW register does at that edge.
+     - none
+     - No fault. The next write loads at the edge of the later handshake and is presented from
+       the cycle after it, as the interfaces say. The plan's "loads in the cycle after the
+       later handshake" means the same and could say "is presented".
+     - ``test=random``. Side by side, 712,809 writes had AW taken first and 650,239 W taken
+       first, with no difference.
+   * - 62
+     - An error response while a channel stalls. Write k loads at E0, AW is refused at E1 to
+       E3 and taken at E4, and its failed response is registered at E9. ``owed[k]`` was written
+       at E1 from the held AW register, and the capture at E10 reads it. At E9 the AW register
+       holds or reloads write k + 1, which the capture does not read.
+     - none
+     - No fault. The owed slot is written one edge after the load, before any AW handshake,
+       so the AW register's later holds and reloads cannot reach it.
+     - No bench run reaches it, because ``test=registers`` injects its errors with the fabric
+       always ready and ``test=random`` injects none. Side by side on a copy, 145,047 errors
+       were captured in a cycle with a channel stalled, each as release 1.2 captured it. On the
+       copy of the bench with 3% or 5% error responses at 100%, 70/60%, 50/50% and 30/30%
+       ready, ERROR_ADDR read the fabric's first failed write in five passing runs.
+   * - 63
+     - The limit of 16 reached and released. With 15 owed, write 16 loads at E0. ``loaded`` is
+       1 in the next cycle and ``below_limit`` is 0, so no write loads at E1 although both
+       channels are free. The count reaches 16 at E1. A response sampled at Er is registered
+       there, lowers the count at Er + 1, and the next write loads at Er + 2. Meanwhile the
+       free AW and W registers follow the candidate, which is not valid.
+     - none
+     - No fault. The count and the limit did not change, and the hold selects do not take part
+       in them.
+     - No bench run checks in memory a write loaded after the limit frees, because
+       ``test=axi_reset`` reaches 16 and then resets. Side by side, 2.35 million cycles at 16
+       owed showed no difference. On the copy of the bench, responses delayed 17 to 35 cycles
+       kept 16 owed in ``test=random`` (also at 50/50% ready with 3% errors),
+       ``test=frame_end`` and ``test=pool``, and each passed its memory check.
+   * - 64
+     - Every landing beat is now written into the slot at ``beat_in_now``, also when it goes
+       straight to the W register. A read is requested only while buffered, landing and
+       granted beats total under 3, so at most two are buffered when a beat lands. With slots
+       0 and 1 full, a beat landing at E5 goes into slot 2. A beat sent straight finds the
+       buffer empty and is written into the slot that ``beat_in_now`` and ``beat_out_now``
+       both name, without being counted. A queue word waits while a beat is buffered or
+       landing, as before.
+     - none
+     - No fault. No live beat can be overwritten.
+     - ``test=workload``, ``test=diagonal`` and ``test=random``, where beats and words
+       interleave. Side by side with random grants, landings and queue words, no difference.
+   * - 65
+     - ``rst_n`` falls during a refused AW or W handshake. Both valids are 0 after the first
+       edge of the core reset, and the fabric drops its side. The ungated AW and W registers
+       keep taking the next candidate through the reset, which nothing reads. After the release
+       no write is waiting until a beat or word arrives. The core reset also clears ``link_valid``,
+       ``open_count`` and ``frame_start``. The link register keeps its old tag, which is read
+       only while ``open_count`` is not 0. A control reset reaches none of these registers.
+     - none
+     - No fault.
+     - ``test=axi_reset`` (``rst_n`` in each of six cycles of a refused AW and of a refused W
+       handshake, then with 16 owed), ``test=resets`` and ``test=ctrl_reset``, with no
+       difference from release 1.2 at any edge on the compared copy. Side by side, 4,744 core
+       resets in mid-traffic.
+   * - 66
+     - The link register loads in every cycle with ``prim_ready`` set. Take ``prim_ready`` 1
+       and ``prim_valid`` 0 in cycle t. The register takes ``prim_data`` and ``prim_end`` as
+       they stand, and ``link_valid`` keeps its value unless setup 1 takes the register. This
+       is safe only if ``prim_ready`` is never 1 while an untaken transfer is held. With
+       ``prim_end`` at 1 on the idle link, ``link_marker`` reads 1 with ``link_valid`` at 0,
+       and ``marker_held`` ignores it.
+     - none
+     - No fault. ``prim_ready`` for the next cycle rests on ``pipe_ready_next``, which
+       release 1.2 already relied on for any offered transfer, so the change adds no new
+       dependence.
+     - The bench's source keeps the last data and ``prim_end`` at 0 while idle, so no bench
+       run puts other values on the idle link. On the compared copy no cycle of any run had
+       ``prim_ready`` set with an untaken transfer held, in either design. With random idle
+       data and ``prim_end`` (twelve runs), 40% extra source gaps (ten runs) and 25% of offers
+       withdrawn before acceptance (ten runs, 23,901 withdrawals), every run passed with no
+       difference from release 1.2.
+   * - 67
+     - The open tag from the link register. A record opens a block at edge t, where
+       ``link_tag`` and ``link_buffer`` take ``alloc_tag`` and ``next_buffer``. Every later
+       load while ``open_count`` is not 0, idle loads included, takes them back unchanged. A
+       marker after five records writes bank 0 alone in the next cycle at
+       {``link_tag``, (5 - 1) >> 1}, tag * 8 + 2, which release 1.2's {``open_tag``, 5 >> 1}
+       also gave. The 16th record wraps ``open_count`` to 0, and the next record takes
+       ``alloc_tag``.
+     - none
+     - No fault.
+     - Every run. The compared copy checks each staging write's enables, address and data,
+       and each coverage result, at every edge.
+   * - 68
+     - Frame start and end, by cycles. A transfer is offered in t0 with the core idle and
+       ENABLE set. ``frame_start`` is 1 in t0 + 1, where ``frame_running`` and
+       ``frame_active`` read it and ``core_idle`` closes the copy gate, and the state is RUN
+       from t0 + 2 (t0 + 1 in release 1.2). A record accepted in t0 + 1 takes slot 0. A marker
+       accepted in t0 + 1 stands in the link register in t0 + 2, where ``marker_held`` clears
+       ``frame_running``, and the state is DRAIN from t0 + 3 (t0 + 2 before). Release 1.2
+       could not leave DRAIN in t0 + 2 either, since ``front_end_active`` includes
+       ``link_valid``. The next frame's first transfer waits with ``prim_ready`` at 0 and its
+       start is decided in the first idle cycle, as before.
+     - none
+     - No fault. Every output keeps its cycle.
+     - Every run accepts a record in a frame's first cycle. ``test=frame_end`` accepts a
+       marker there once and ``test=random`` holds a marker in the link register for 11
+       cycles (counted on the compared copy). ``test=frames`` and ``test=frame_end`` run
+       frames back to back.
+   * - 69
+     - ENABLE around the first cycle of a frame. At 0 in the deciding cycle t0,
+       ``frame_start`` and ``prim_ready`` stay 0 and the frame starts once ENABLE is back. At 0
+       in the first cycle t0 + 1, ``frame_start`` is already 1, the state moves to RUN whatever
+       ENABLE reads, and only the next start waits. Release 1.2 decides both the same way.
+     - none
+     - No fault.
+     - No bench run lands a register write on those cycles. On the compared copy, ENABLE at
+       frame control was held at 0 for 1 to 3 cycles from half the deciding cycles and first
+       cycles of seven runs. It blocked 93 deciding cycles and 23 first cycles, and every run
+       passed with no difference from release 1.2.
+   * - 70
+     - Scan and ``test_mode``. The 554 AW and W bits are ungated scan flops with the hold
+       multiplexer ahead of the scan multiplexer. In shift ``scan_en`` selects the chain and
+       every clock gate opens through its test enable, as before. In capture the hold select
+       comes from the ready ports, which the tester drives. The chains lose the 56 strobe flops
+       and the gatherer's 11.
+     - none
+     - No fault.
+     - The own scan shift through all 16 chains of the copy's routed top (19,877 flops, the
+       top's chains 12 to 14 at 2,626 each and chain 15 at 267) and the own four-state reset
+       check on the RTL and the netlist (no unknown control output after reset). Sign-off's
+       scan checks were not run.
+   * - 71
+     - The five-cycle bound and throughput. No module between the coverage result and the mask
+       write changed, and the coverage engine did not change. The handshakes keep their cycles
+       (rows 59 to 63, 68).
+     - none
+     - No fault.
+     - ``mask_latency_cycles`` 5 in every run, and ``throughput_pct`` 99.4 and 98.5 with
+       ``one_slice_throughput_pct`` 96.5, at 0.889 and 0.833 ns.
+   * - 72
+     - The east budget at 0.833 ns, flat. ``m_axi_wready`` arrives 490 ps after the die's mean
+       register clock (382.1 ps, a slice register), at 872.1 ps. Through the input buffer, the
+       hold gate, a buffer tree, the multiplexer and two hold buffers (68.1 ps) it reaches
+       ``m_axi_wdata[206]`` at 1114.1 ps. That flop's clock arrives at 325.1 ps with the
+       early derate, so after 27 ps of uncertainty and 15.3 ps of setup the path is required
+       by 1115.9 ps, which leaves +1.8 ps. The hold buffers answer the fast corner. There, for
+       the top alone, the minimum input delay of 0 against a reference of 185.4 ps and data
+       bits clocked at 228.9 ps ask 58.0 ps of path, and the logic gives about 40 ps.
+       ``m_axi_wready``'s cone holds 116 hold buffers beside 526 registers, 532 logic cells
+       and 49 buffers.
+     - low
+     - No fix needed for the release. Both grades pass (top +18.3 ps at SS in trial-1200-3,
+       +21.2 ps on the copy's final extraction by the flow's timer, hold +9.9 ps) and the
+       margin is listed. If a later layout misses, the hold floor is the lever. The same bit
+       is both setup and hold critical, so only a stated minimum output delay of the fabric,
+       given with its reason, would take most of the 68 ps back.
+     - The own flat timing at 833 ps on the copy's layout (+1.8 ps, as in record 21). No
+       bench run can show it.
+   * - 73
+     - The west budget and the few gates. After the change ``prim_valid`` reaches 11
+       registers (worst +99.8 ps at ``next_buffer``), ``prim_end`` 14 (+118.0 ps at
+       ``link_slot[3]``, through a 4-bit decrement that synthesis built with ``prim_end`` as
+       its borrow) and each ``prim_data`` bit its own flop (+189.1 ps), with hold +10.3 ps or
+       more. ``m_axi_awready`` reaches 40 registers, the worst through six logic cells into
+       ``m_axi_wvalid`` (+51.0 ps). No port reaches any of the 60 clock-gate enables.
+     - none
+     - No fault. The plan's tables of registers reached match the layout end for end.
+     - The flow's timer on the copy's final extraction. No bench run can show it.
+   * - 74
+     - Nothing holds the rule that no port reaches a clock-gate enable. The script written for
+       this review finds 9 such paths on release 1.2's synthesized top (both readies into
+       ``u_write_gate`` and the three beat gates, ``prim_valid`` into the link gate) and none
+       on the new one. Release 1.2's worst one met 1.125 GHz by 13.3 ps, so a later change
+       that brings a port back onto an enable would pass unnoticed until the period is short.
+     - low
+     - Added: ``make signoff-port-gates`` (``scripts/port_gates.py``) walks each ``m_axi_``
+       and ``prim_`` input's cone in the top's netlist and fails on a clock-gate enable or on
+       more than six logic cells before a register. It lists the 9 paths on release 1.2's
+       synthesized top and none on release 2.0's; ``make test`` shows it refusing a bad
+       netlist. It came after the release commit, so it runs beside ``make signoff-own``.
+     - ``make signoff-port-gates`` on run release-5's final netlist (record 22).
+   * - 75
+     - Clock and data activity. In ``test=workload``, the run that gives the activity for
+       power, the changed registers clock 700.6 bits a cycle against 648.6. The beat slots now
+       take every block beat (74.6 against 0), and the strobe register is 56 flops smaller.
+       With the fabric stalling (``test=random``) the AW and W registers clock 554 bits a cycle
+       against 306, and while no write is loaded 554 against 0. In ``test=latency`` the link
+       register clocks 63.9 bits a cycle against 18.1. Once the last write has gone, the W
+       register takes a formatted word already sent, so the east outputs switch once more.
+       The interfaces' "the next write's value" fits only while a write waits.
+     - low
+     - The plan now gives the write master's clocking beside the link register's, and the
+       interfaces say the registers take the next candidate's value.
+     - Counted on the compared copy in ``test=workload``, ``test=random`` and
+       ``test=latency``.
+   * - 76
+     - Cells and flops. Synthesis at 833 ps gives the top 23,107 cells and 8,145 registers
+       against 22,597 and 8,212 for release 1.2's RTL, 510 cells more and 67 registers fewer,
+       29,340.0 um2 against 29,300.6. The placed top's area is 50,084 um2 against 49,991 in
+       trial-1200-1. The 116 hold buffers of row 72 are part of the growth.
+     - none
+     - No fault. The top stays far under its ceiling of 44,200 cells. The census should name
+       the hold buffers on the write port as a cause.
+     - Synthesis of both RTL versions on the copy. The census was not run.

@@ -308,8 +308,9 @@ Handshakes
 The master presents the address and the data of a write in the same cycle and holds each until its
 own handshake. The two may complete in either order. From release 2.0, ``m_axi_awaddr`` carries no
 defined value while ``m_axi_awvalid`` is 0, nor do ``m_axi_wdata`` and ``m_axi_wstrb`` while
-``m_axi_wvalid`` is 0, as AXI4 allows: the registers behind them take the next write's value at
-every edge at which their channel is free. The master acts on ``m_axi_awready`` and
+``m_axi_wvalid`` is 0, as AXI4 allows: the registers behind them take the value of the next
+candidate (a waiting beat or queue word, or the last one sent when none waits) at every edge at
+which their channel is free. The master acts on ``m_axi_awready`` and
 ``m_axi_wready`` at the edge at which they are sampled, as before. The next write is presented in the cycle
 after the later of the two handshakes, so with the fabric ready one write completes each cycle. At
 most 16 writes are outstanding, counted from the address handshake to the response, and the master

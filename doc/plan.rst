@@ -1535,7 +1535,11 @@ not reach these cases:
   them, and the timing reports of the placed top check them.
 
 The link register is now clocked in every cycle with ``prim_ready`` set rather than on each
-acceptance, which costs clock power while the source pauses. Its contents while ``link_valid`` is
+acceptance, which costs clock power while the source pauses. The write master's AW and W registers
+(554 flops) are now clocked at every edge, and take a new value whenever their channel is free: on
+a copy of the bench the changed registers of both units clocked 700.6 bits a cycle in the workload
+run against 648.6 before, and with the fabric stalling the AW and W registers clock 554 bits a
+cycle against 306. The power figures of release 2.0 come from the workload run and include this. Its contents while ``link_valid`` is
 0 differ from before and are read by nothing. The testbench reaches a marker accepted in the
 first cycle of a frame and a marker held in the link register. It does not reach a write that
 clears ENABLE in the first cycle of a frame, because no run lands a register write on that cycle.
