@@ -101,6 +101,9 @@ Causes, from the full paths
   19 to 40 ps. The worst setup 2 path is launched 60 ps late by its gated stage clock and
   captured on time, so about half of its shortfall against the others is skew between two
   clock gates' branches.
+- Crossings between ``clk`` and ``ctrl_clk``, one ``clk`` cycle long: 374 setup ends run
+  between the register block and the core's units, the worst at +80.5 ps (the register block's
+  extension value into the allocator's live limit), so none is on the list.
 - Wire: no group. The slice's tightest paths are fan-out trees of one register into the
   1,024 touched bits (about 52 ps).
 - Macro pin: no group. The SRAMs' writes held 136.9 ps at the top (link data into the staging

@@ -51,6 +51,8 @@ def main():
                         help="die size in um")
     parser.add_argument("--window", type=float, default=10.0, help="nominal window side in um")
     parser.add_argument("--need", help="file of column,row windows that must be drawn, listed one by one")
+    parser.add_argument("--missing", action="store_true",
+                        help="also print a map of the grid (x drawn, . never drawn) and list the windows never drawn")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -85,6 +87,13 @@ def main():
         return 1
     total = columns * rows
     print(f"all draws: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.0f}%)")
+    if args.missing:
+        print("map, north row first (x drawn, . never drawn):")
+        for row in reversed(range(rows)):
+            print(f"  {row:3d} " + "".join("x" if (column, row) in covered else "." for column in range(columns)))
+        never = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in covered]
+        print(f"never drawn ({len(never)}, column,row from the south-west corner): "
+              + " ".join(f"{column},{row}" for column, row in never))
     if args.need:
         needed = []
         for line in open(args.need):

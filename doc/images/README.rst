@@ -13,10 +13,8 @@ show as the striped area between the macros. A pin is a fraction of a pixel wide
 M5 pin shape of the slice gets a yellow marker. The signal ports are the marks along the north
 edge, which faces the spine in R0, and the small marks on the south edge are VSS pins.
 
-The ECO's picture of release 1.2 is drawn from the DEFs by ``eco/eco_image.py`` instead, over
-the north-east part of the top (x from 180 um, y from 120 um): the frozen cells in grey, the 76
-cells that the ECO added in red with a halo, and the wires of the nets that it rerouted in
-yellow. The large grey blocks are a slice and the staging and queue macros.
+The picture of release 1.2's functional ECO, and ``eco/eco_image.py`` that draws it, stay with
+that release's commit (e6b3a2f).
 
 ==============================  ==========================================  ===================
 Picture                         Made by                                     Layout
@@ -24,6 +22,4 @@ Picture                         Made by                                     Layo
 binner_gds.png                  ``make gds-image-top``, M2 to M7            run release-3
 bin_slice_gds.png               ``make gds-image-slice``, M1 to M3 with     run release-3
                                 the macro outlines and M5 pin markers
-binner_eco.png                  ``make eco-image``, cells and rerouted      run release-4
-                                wires of release 1.2's ECO
 ==============================  ==========================================  ===================
