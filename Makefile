@@ -144,7 +144,7 @@ floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.png
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice_floorplan.tcl flow/slice_setup.tcl \
-    flow/slice_pdn.tcl flow/scan_swap.tcl $(PNR_HOOKS) Makefile
+    flow/slice_pdn.tcl flow/scan_swap.tcl constraints/pins/bin_slice.tcl $(PNR_HOOKS) Makefile
 	$(call slice_stage,floorplan,FLOW_NETLIST=$<)
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice_place.tcl flow/scan_stitch.tcl

@@ -1336,6 +1336,15 @@ orientations and the power grid are release 1.2's: the slice at 118.422 x 85.32 
      - 10 ns
      - 10 ns
 
+Pins of both levels
+-------------------
+
+A level's pin placer picks each pin's place by the cells that the pin connects to, so a netlist
+changed by the grade would move the pins. Both levels therefore place every signal pin where
+release 1.2 has it, on its layer and with its shape, from files written from release 1.2's final
+DEFs by ``scripts/pin_positions.py`` (constraints/pins/), so that the pin order and the slices'
+port clusters stay as they were and the faster part drops into the same place.
+
 Constraints and design files
 ----------------------------
 

@@ -85,26 +85,12 @@ source [file join [file dirname [info script]] slice_pdn.tcl]
 
 # Pins
 #
-# Every port lies on the north edge, in a cluster at its east end, on the
-# vertical M5 tracks. The mirrored copies in the top see the same edge. The
-# M5 straps run up to that edge, so the tracks beside them are closed to
-# pins, or the router cannot reach a pin without breaking spacing to a strap.
-set pin_cluster 44.0
-set strap_clearance 0.1
-set pin_excludes [list -exclude left:* -exclude right:* -exclude bottom:* \
-    -exclude top:0-[expr {$width - $pin_cluster}]]
-foreach net {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
-            set left [expr {[ord::dbu_to_microns [$wire xMin]] - $strap_clearance}]
-            set right [expr {[ord::dbu_to_microns [$wire xMax]] + $strap_clearance}]
-            if {$right > $width - $pin_cluster} { lappend pin_excludes -exclude top:$left-$right }
-        }
-    }
-}
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
-    -corner_avoidance 1.0 {*}$pin_excludes
+# Every signal pin at its place in release 1.2 (constraints/pins/bin_slice.tcl,
+# written by scripts/pin_positions.py from release 1.2's final DEF), so that
+# the top's channels and the slices' port clusters stay as they were. The
+# pins lie on the north edge on M5, in a cluster at its east end that faces
+# the spine, clear of the M5 straps that run up to that edge.
+source [file join [file dirname [info script]] .. constraints pins bin_slice.tcl]
 
 report_design_area
 save_stage floorplan

@@ -72,11 +72,11 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) rtl/binner_config.vh $(TOP_SDC_FUNC) constraint
 	@grep -E "$(SYNTH_SUMMARY)" $(TOP_BUILD)/synth.log | tail -1
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
-    flow/top_floorplan.tcl flow/top_setup.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl \
+    flow/top_floorplan.tcl flow/top_setup.tcl flow/top_pins.tcl constraints/pins/binner.tcl flow/top_pdn.tcl flow/scan_swap.tcl \
     $(TOP_HOOKS)
 	$(call run_top,floorplan)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top_place.tcl flow/top_pins.tcl flow/scan_stitch.tcl $(TOP_HOOKS)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top_place.tcl flow/scan_stitch.tcl $(TOP_HOOKS)
 	$(call run_top,place)
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/top_groute.tcl

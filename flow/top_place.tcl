@@ -53,9 +53,6 @@ unset scan_members
 # The slices' own chains reach scan ports 0 to 11 through the RTL, three a
 # slice.
 
-# Pins again, now that the cells have places to face
-source [file join [file dirname [info script]] top_pins.tcl]
-
 # timing-driven placement
 #
 # Left to itself the placer also buffers and sizes while it weights the
