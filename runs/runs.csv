@@ -55,3 +55,6 @@ slice-22,2026-12-25,4ea8b18,bin_slice,signoff,0.0516,0,0.0100,0,0,5373,,"run tri
 top-28,2026-12-25,4ea8b18,binner,signoff,-0.0424,-0.1326,0.0098,0,0,,,"run trial-1200-1: binner_1200 slack fails on m_axi_wready into the beat slots' clock gates, 4 ends; flat -56.0 / +10.2 ps (run 20)"
 top-29,2026-12-25,9d8b8bc,binner,signoff,0.0174,0,0.0096,0,0,,,"run trial-1200-2: write master readies off clock-gate enables; binner_1200 slack passes; flat +4.4 / +10.2 ps (run 21)"
 top-30,2026-12-25,34f0c3f,binner,signoff,0.0183,0,0.0058,0,0,,,"run trial-1200-3: and prim_ inputs; binner_1200 +18.3 / +5.8 ps, binner at 0.889 ns +74.3 ps; flat +1.8 / +10.1 at 833, +57.8 at 889 (run 21)"
+slice-23,2026-12-25,d0cd02e,bin_slice,signoff,0.0889,0,0.0100,0,0,5373,19185,"run release-5: SIGNOFF PASS recorded at 1.125 GHz, +51.6 ps at 1.2 GHz (bin_slice_1200 PASS); pins moved from release 1.2's, not released (run 22)"
+top-31,2026-12-25,d0cd02e,binner,signoff,0.0743,0,0.0058,0,0,,28367,"run release-5: SIGNOFF PASS recorded at 1.125 GHz, +18.3 ps at 1.2 GHz (binner_1200 PASS); flat +57.8 / +1.8 ps; 966 pins moved from release 1.2's, not released (run 22)"
+top-32,2026-12-25,1550904,binner,signoff,0.0116,0,0.0011,0,0,,,"trial 4: release 1.2's pins at both levels; binner_1200 slack +11.6 / +1.1 ps (shift hold at s_axil_wdata), flat +2.6 / +10.1 (run 22)"
