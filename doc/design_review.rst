@@ -887,7 +887,7 @@ release 1.1.
        are ungated with the live ready as hold select. The same rule took ``prim_valid`` off the
        link register's gate (34f0c3f).
      - Record 20 (the failing paths at 0.833 ns before the change), record 21 (trials 2 and 3),
-       and run release-5's sign-off of ``binner`` and ``binner_1200``, whose worst end is no
+       and run release-6's sign-off of ``binner`` and ``binner_1200``, whose worst end is no
        longer a clock-gate enable.
    * - 52
      - Seven DRC draws of the ECO's top took 351 of its 736 windows and four of the slice 59 of
@@ -898,8 +898,8 @@ release 1.1.
        about 1.3 minutes of one core a window (36 windows a slice draw, 147 a top draw), so
        drawing every window at random takes about 12 slice draws and 30 top draws, more than
        the session's cores allowed beside the release run. The windows drawn and those never
-       drawn are listed by window in record 22.
-     - Record 22 and its excerpt of windows.
+       drawn are listed by window in record 23.
+     - Record 23 and its excerpt of windows.
    * - 53
      - Two review cases of the ECO (a control reset cutting a write of 1 to STATUS[3], the two
        resets applied apart) rest on a simulation of a copy; the bench is full at twelve runs.
@@ -915,7 +915,7 @@ release 1.1.
        (``scripts/grade_design.py``, which changes the clock periods only and refuses a design
        whose clocks it is not given); ``binner_1200``'s slice macro reads
        ``bin_slice_1200``'s report.
-     - Run release-5: the bench of ``bin_slice_1200`` and ``binner_1200`` at 0.833 ns, and
+     - Run release-6: the bench of ``bin_slice_1200`` and ``binner_1200`` at 0.833 ns, and
        ``binner_1200``'s levels check on ``bin_slice_1200``'s report.
    * - 55
      - Registering ``wready`` and advancing on the registered copy drops and repeats beats
@@ -933,21 +933,21 @@ release 1.1.
      - minor
      - The slice closed at 0.833 ns with the flow alone and holds 5,373 um2 by the flow's count,
        36 um2 of the budget, with the same outline; the own target check gives its utilization.
-     - Run release-5: ``make signoff-own`` (target check) and ``make census-slice``.
+     - Run release-6: ``make signoff-own`` (target check) and ``make census-slice``.
    * - 57
      - A stage between the coverage step register and the coverage result lies inside the
        buffer-turn loop: the one-slice anti-diagonal run would fall from 96.5% to about 93.7%.
      - minor
      - No coverage stage was added; the coverage engine's setup stages hold at 0.833 ns
        (record 21), and the plan says where a stage would go.
-     - ``test=diagonal``: 96.5% at both periods (run release-5).
+     - ``test=diagonal``: 96.5% at both periods (run release-6).
    * - 58
      - The slice's side of the boundary held 90.0 ps, about 64.8 ps at the 833 ps split, and
        paths between ``clk`` and ``ctrl_clk`` are one ``clk`` cycle long and lose 56 ps.
      - minor
      - Figures corrected in the plan; the crossings were on the trial's list and none was under
        60 ps at 0.833 ns (record 20).
-     - The slice budget table from run release-5's flat timing, and ``binner_1200``'s slack.
+     - The slice budget table from run release-6's flat timing, and ``binner_1200``'s slack.
 
 
 Review of release 2.0's RTL
@@ -1200,7 +1200,7 @@ discussion loaded at E0.
        more than six logic cells before a register. It lists the 9 paths on release 1.2's
        synthesized top and none on release 2.0's; ``make test`` shows it refusing a bad
        netlist. It came after the release commit, so it runs beside ``make signoff-own``.
-     - ``make signoff-port-gates`` on run release-5's final netlist (record 22).
+     - ``make signoff-port-gates`` on run release-6's final netlist (record 23).
    * - 75
      - Clock and data activity. In ``test=workload``, the run that gives the activity for
        power, the changed registers clock 700.6 bits a cycle against 648.6. The beat slots now

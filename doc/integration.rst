@@ -11,13 +11,12 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The final run is run release-4, built from a clean
-checkout of commit e6b3a2f. It delivers release 1.2, which is release 1.1 (run release-3) with
-the init-done interrupt (STATUS[3] and IRQ_ENABLE[3]) added by an ECO on its final top. The
-ports, pins, outline, slices, macros, power grid and clock trees are release 1.1's, and the
-clock trees gained only the four new flops as sinks, so the clock figures below hold for both.
-The hand-off views of the top come from the ECO's layout. Scan chains 14 and 15 each gained two
-flops, which the chain table gives.
+the final databases, or from a named run. The final run is run release-6, built from a clean
+checkout of commit 1550904. It delivers release 2.0: release 1.2's function from its own
+sources, on release 1.2's outline, pins and pin order, macro placements and power grid, closed at
+0.833 ns and signed off at two grades, 1.125 GHz (``bin_slice``, ``binner``) and 1.2 GHz
+(``bin_slice_1200``, ``binner_1200``). The hand-off gives the constraints of each grade. The
+clock trees and scan chains are the new layout's, which the chain table gives.
 
 
 Outline and placement
@@ -86,11 +85,12 @@ shift clock on the core clock pin.
      - what integration must deliver
    * - ``clk``
      - ``clk``
-     - 0.889 ns (1.125 GHz) in ``func``. The constraints allow 27 ps of setup and 8 ps of hold
+     - 0.889 ns (1.125 GHz grade) or 0.833 ns (1.2 GHz grade) in ``func``. The constraints
+       take the period from ``CLK_PERIOD_PS``, allow 27 ps of setup and 8 ps of hold
        uncertainty for jitter, and model the pin's driver as BUFx2_ASAP7_75t_R.
    * - ``ctrl_clk``
      - ``ctrl_clk``
-     - 1.778 ns, ``clk`` divided by 2 from the same source, with each rising edge in phase with
+     - 1.778 ns or 1.666 ns, ``clk`` divided by 2 from the same source, with each rising edge in phase with
        every second rising edge of ``clk`` at the pins. The constraints declare it as generated
        from the ``clk`` pin with no offset, and the paths between the two domains are single
        ``clk``-cycle paths without synchronizers. An offset between the two pins therefore comes
@@ -279,25 +279,30 @@ whole die's current down to the slices' M6 pins.
      - one slice
      - whole block
      - run
-   * - power
+   * - power, 1.125 GHz
      - 62.9 mW
-     - 289.0 mW
-     - release-4 (1.2)
-   * - current
-     - 90 mA
-     - 413 mA
+     - 306.4 mW
+     - release-6
+   * - power, 1.2 GHz
+     - 67.1 mW
+     - 308.9 mW
+     - release-6
+   * - current, 1.2 GHz
+     - 96 mA
+     - 441 mA
      - from the power at 0.70 V
    * - static drop, limit
      - 0.6%
      - 2.4% (top's share)
      -
-   * - static drop, measured
-     - 0.28% VDD, 0.27% VSS
-     - 1.64% VDD, 1.86% VSS
-     - release-4 (1.2)
+   * - static drop, measured, 1.2 GHz
+     - 0.29% VDD, 0.29% VSS
+     - 1.75% VDD, 1.99% VSS
+     - release-6
 
-The power and drop rest on the SRAMs' estimated power (3 mW for each mask and queue macro, 2 mW for
-each head macro and 4.5 mW for each staging macro) and on typical-only SRAM views, so they are
+The power and drop rest on the SRAMs' estimated power (at 1.125 GHz 3 mW for each mask and queue
+macro, 2 mW for each head macro and 4.5 mW for each staging macro, scaled by 1.2 / 1.125 at the
+faster grade) and on typical-only SRAM views, so they are
 estimates. Note that the analysis takes its percentages of 0.70 V. The top's 1.86% on VSS is
 13.0 mV, which is 2.1% of the 0.63 V of the slow corner.
 
@@ -413,8 +418,10 @@ of the slice's share. The same budgets serve all four copies.
      - 489 ps, 0
      - 2,500 ps, 0
 
-The top's share is the input or output delay itself: 489 ps of the 889 ps period in ``func`` and
-2.5 ns of the 10 ns period in ``shift``. The slice's share is the rest, 400 ps in ``func``.
+The top's share is the input or output delay itself, 55% of the period in ``func`` (489 ps of
+889 ps at 1.125 GHz, 458 ps of 833 ps at 1.2 GHz), and 2.5 ns of the 10 ns period in ``shift``.
+The slice's share is the rest, 400 ps or 375 ps in ``func``. The table above gives the 1.125 GHz
+figures; the slice's constraints compute both from the period.
 
 The flat timing of the assembled design checks the sum. We time the top's and every slice's
 final netlist together with their extracted parasitics, in both modes at SS and FF, and split the
@@ -434,13 +441,13 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the final layouts of run release-4, with the ECO's
-top, and every flat slack through a slice pin was positive, the least 25.9 ps (hold on ``words``
-of ``u_slice1`` at FF; release 1.1's top gives the same in that run). Two
-sides use more than their share, and the other side covers them:
+These figures are from the flat timing of the final layouts of run release-6 at 0.833 ns, with
+the budgets of the 1.2 GHz grade, and every flat slack through a slice pin was positive. The
+slice's side of ``word_ready`` keeps 74.1 ps or more. Two sides use more than their share, and
+the other side covers them:
 
-* The top's side of the hold check on the ``words`` outputs falls to -3.5 ps (``u_slice1``) and
-  -2.1 ps (``u_slice0``), because the top's capturing registers get their clock later than the
+* The top's side of the hold check on the ``words`` outputs falls to -2.5 ps (``u_slice2``) and
+  -2.3 ps (``u_slice1``), because the top's capturing registers get their clock later than the
   slice's mean. The slice's side holds 16.9 ps or more on ``words``, so the flat hold slack stays
   positive.
 * In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -87 to -158 ps. The top's
@@ -457,15 +464,16 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* The slice, release 1.1's top and the ECO's top are signed off in run release-4: SIGNOFF PASS
-  with the figures recorded, and again under the release bars. The sign-off command's DRC draws a
-  sample of the windows of each die (36 of 108 in the slice, 148 of 736 in the binner). In
-  release 1.1 three further draws at each level passed too, and the four draws together covered
-  59 of the slice's 108 windows and 265 of the binner's 736. Of the 68 windows that the ECO
-  touched, 64 were drawn (record 19). The other windows were never checked.
-* The hand-off views and their read-back come from run release-4 (``make handoff``).
-* The bench passed all its runs in run release-4, the workload at 99.4% of the bound and the
-  worst one-slice anti-diagonal frame at 96.5%.
+* The slice and the top are signed off at both grades in run release-6, SIGNOFF PASS with the
+  figures recorded (record 23, which also gives the runs under the release bars). The sign-off
+  command's DRC draws a sample of the windows of each die (36 of 108 in the slice, 148 of 736
+  in the binner); record 23 counts the windows that the further seeded draws covered and lists
+  those never drawn.
+* The hand-off views and their read-back come from run release-6 (``make handoff``).
+* The bench passed all its runs in run release-6 at both periods, the workload at 99.4% of the
+  bound and the worst one-slice anti-diagonal frame at 96.5%.
 * One mutant of the top (``u_slice0.busy`` stuck at 0) and five of the slice survive the bench in
-  run release-4. The README gives the reason for each.
+  run release-6. The README gives the reason for each.
+* The thinnest margins of run release-6: the top's hold +1.1 ps in shift mode at FF, and flat
+  setup +2.6 ps at 0.833 ns on ``m_axi_wready`` into the write data register.
 * Crosstalk delay and noise are not analysed by the flow or the sign-off.

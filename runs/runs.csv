@@ -58,3 +58,5 @@ top-30,2026-12-25,34f0c3f,binner,signoff,0.0183,0,0.0058,0,0,,,"run trial-1200-3
 slice-23,2026-12-25,d0cd02e,bin_slice,signoff,0.0889,0,0.0100,0,0,5373,19185,"run release-5: SIGNOFF PASS recorded at 1.125 GHz, +51.6 ps at 1.2 GHz (bin_slice_1200 PASS); pins moved from release 1.2's, not released (run 22)"
 top-31,2026-12-25,d0cd02e,binner,signoff,0.0743,0,0.0058,0,0,,28367,"run release-5: SIGNOFF PASS recorded at 1.125 GHz, +18.3 ps at 1.2 GHz (binner_1200 PASS); flat +57.8 / +1.8 ps; 966 pins moved from release 1.2's, not released (run 22)"
 top-32,2026-12-25,1550904,binner,signoff,0.0116,0,0.0011,0,0,,,"trial 4: release 1.2's pins at both levels; binner_1200 slack +11.6 / +1.1 ps (shift hold at s_axil_wdata), flat +2.6 / +10.1 (run 22)"
+slice-24,2026-12-25,1550904,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-6, release 2.0: SIGNOFF PASS recorded at 1.125 GHz; bin_slice_1200 PASS at +57.3 ps (run 23)"
+top-33,2026-12-25,1550904,binner,signoff,0.0676,0,0.0011,0,0,,29584,"run release-6, release 2.0: SIGNOFF PASS recorded at 1.125 GHz; binner_1200 PASS at +11.6 / +1.1 ps; flat +58.6 / +2.6 ps; own checks 10 of 10 (run 23)"

@@ -3,35 +3,68 @@ bin_slice,bench_cycles,5137
 bin_slice,bench_mask_latency_cycles,5
 bin_slice,bench_one_slice_throughput_pct,96.5
 bin_slice,bench_throughput_pct,99.4
-bin_slice,cell_area_um2,2666.01
+bin_slice,cell_area_um2,2691.61
 bin_slice,core_area_um2,9168.49
 bin_slice,die_area_um2,10103.8
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,4
-bin_slice,hold_slack_ns,0.010366
+bin_slice,hold_slack_ns,0.009962
 bin_slice,period_ns,0.889
-bin_slice,power_mw,62.8578
-bin_slice,setup_slack_ns,0.065971
-bin_slice,synth_cells,16720
+bin_slice,power_mw,62.948
+bin_slice,setup_slack_ns,0.092943
+bin_slice,synth_cells,17644
 bin_slice,timed_endpoints,13364
-bin_slice,wire_length_um,148714
+bin_slice,wire_length_um,150769
+bin_slice_1200,bench_cycles,5137
+bin_slice_1200,bench_mask_latency_cycles,5
+bin_slice_1200,bench_one_slice_throughput_pct,96.5
+bin_slice_1200,bench_throughput_pct,99.4
+bin_slice_1200,cell_area_um2,2691.61
+bin_slice_1200,core_area_um2,9168.49
+bin_slice_1200,die_area_um2,10103.8
+bin_slice_1200,excepted_endpoints,0
+bin_slice_1200,exceptions,4
+bin_slice_1200,hold_slack_ns,0.009962
+bin_slice_1200,period_ns,0.833
+bin_slice_1200,power_mw,67.1241
+bin_slice_1200,setup_slack_ns,0.057287
+bin_slice_1200,synth_cells,17644
+bin_slice_1200,timed_endpoints,13364
+bin_slice_1200,wire_length_um,150769
 binner,bench_cycles,5137
 binner,bench_mask_latency_cycles,5
 binner,bench_one_slice_throughput_pct,96.5
 binner,bench_throughput_pct,99.4
-binner,cell_area_um2,4868.54
+binner,cell_area_um2,5063.31
 binner,core_area_um2,72713.3
 binner,die_area_um2,72713.3
 binner,excepted_endpoints,8
 binner,exceptions,8
-binner,hold_slack_ns,0.009371
+binner,hold_slack_ns,0.001108
 binner,max_delays_ns,0.444
 binner,period_ns,0.889
-binner,power_mw,289.02
-binner,setup_slack_ns,0.013274
-binner,synth_cells,22345
-binner,timed_endpoints,35952
-binner,wire_length_um,353247
+binner,power_mw,306.428
+binner,setup_slack_ns,0.067605
+binner,synth_cells,23093
+binner,timed_endpoints,35698
+binner,wire_length_um,368660
+binner_1200,bench_cycles,5137
+binner_1200,bench_mask_latency_cycles,5
+binner_1200,bench_one_slice_throughput_pct,96.5
+binner_1200,bench_throughput_pct,99.4
+binner_1200,cell_area_um2,5063.31
+binner_1200,core_area_um2,72713.3
+binner_1200,die_area_um2,72713.3
+binner_1200,excepted_endpoints,8
+binner_1200,exceptions,8
+binner_1200,hold_slack_ns,0.001108
+binner_1200,max_delays_ns,0.444
+binner_1200,period_ns,0.833
+binner_1200,power_mw,308.932
+binner_1200,setup_slack_ns,0.011605
+binner_1200,synth_cells,23093
+binner_1200,timed_endpoints,35698
+binner_1200,wire_length_um,368660
 binner_eco,bench_cycles,5137
 binner_eco,bench_mask_latency_cycles,5
 binner_eco,bench_one_slice_throughput_pct,96.5
