@@ -931,8 +931,8 @@ release 1.1.
      - The slice holds 5,337 um2 on 10,104 um2 (52.8%); 54% allows 5,456 um2, so upsizing has
        119 um2.
      - minor
-     - The slice closed at 0.833 ns with the flow alone and holds 5,373 um2 by the flow's count,
-       36 um2 of the budget, with the same outline; the own target check gives its utilization.
+     - The slice closed at 0.833 ns with the flow alone and holds 5,362 um2 (53.07%) by the own
+       target check, 25 um2 of the budget, with the same outline.
      - Run release-6: ``make signoff-own`` (target check) and ``make census-slice``.
    * - 57
      - A stage between the coverage step register and the coverage result lies inside the
