@@ -14,10 +14,10 @@ A clean checkout of 1550904 was built from synthesis and judged in one build fol
 8 threads and sign-off on 12: ``make signoff SIGNOFF_ARGS=--record`` ran the slice at both
 grades, the top at both grades and ``make signoff-own`` at 889 and 833 ps. ``signoff run
 signoff/NAME.toml --release`` for each configuration, with its own ``--out`` and one at a time,
-followed, in the order ``bin_slice``, ``binner``, ``bin_slice_1200``, ``binner_1200``. ``make handoff`` ran beside the sign-off runs in the same folder once
-the layouts were built. The slice's and the top's final DEFs equal those of
-trial 4 in the working build folder byte for byte, so ``make census-slice census-top`` and the
-seeded DRC draws ran there. ``make signoff-port-gates``, which came after 1550904 (df7778a), ran
+followed, in the order ``bin_slice``, ``binner``, ``bin_slice_1200``, ``binner_1200``. ``make handoff``, ``make census-slice census-top`` and ``make
+equiv-top`` ran beside the sign-off runs in the same folder once the layouts were built. The
+slice's and the top's final DEFs equal those of trial 4 in the working build folder byte for byte,
+so the seeded DRC draws ran there (the census of the working build equals the release's). ``make signoff-port-gates``, which came after 1550904 (df7778a), ran
 on the release's final netlist.
 
 Results
@@ -61,8 +61,7 @@ shift path (+5.8 ps in run release-5) to these AXI4-Lite inputs.
 Placed cells
 ------------
 
-``make census-slice`` and ``make census-top`` (on the working build, whose final DEFs equal the
-release's) give 19,155 cells a slice and 29,584 at the top, 106,204 in all against release 1.2's
+``make census-slice`` and ``make census-top`` in the release's folder give 19,155 cells a slice and 29,584 at the top, 106,204 in all against release 1.2's
 100,361 (+5,843) and the specification's estimate of about 104,000. By cause:
 
 ===========================================  ============  ============  ============  ============
@@ -120,6 +119,12 @@ no result here did not end in this session.
 Hand-off
 --------
 
-``make handoff`` started at 13:25 in the release's build folder and had reached the top's
-read-back when this record was first written. The hand-off gives the constraints of each grade
-(modes ``func`` at 889 ps, ``func1200`` at 833 ps and ``shift``), each read back.
+``make handoff`` ran in the release's build folder from 13:25 to 14:48, beside the sign-off
+runs: GDS, LEF, Liberty at three corners, netlists with and without physical cells, SPEF and the
+constraints of each grade (modes ``func`` at 889 ps, ``func1200`` at 833 ps and ``shift``), each
+read back. The read-back passed with no failure; its sessions time the slice at +92.9 ps in
+``func`` and +57.3 ps in ``func1200`` at SS, as sign-off does. The manifest names 1550904, with
+the tree not clean for ``runs/signoff.csv`` alone (rewritten by the recorded runs), and finds
+each level's DEF and GDS to be the files that sign-off judged. ``make equiv-top`` proved the
+top's final netlist equivalent to its RTL (registers free, slices and SRAMs compared at their
+pins).
