@@ -6,11 +6,15 @@ patience = 3
 
 # The layout takes a copy of the slice's abstract whose pins can be reached
 # from outside (flow/top_slice_lef.py), cut to the slice's own shapes.
+# The slices are judged by the slice's run at this grade, named here: the
+# sign-off otherwise takes the latest slice run in the build folder, which
+# after make signoff is the 1.2 GHz grade's.
 [[macro]]
 name = "bin_slice"
 lef = "build/top/bin_slice.lef"
 gds = "build/bin_slice/final.gds"
 lib = { slow = "build/bin_slice/views/bin_slice_slow.lib", fast = "build/bin_slice/views/bin_slice_fast.lib", typical = "build/bin_slice/views/bin_slice_typical.lib" }
+report = "build/signoff/bin_slice/report.json"
 
 [[mode]]
 name = "func"
