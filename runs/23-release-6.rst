@@ -112,10 +112,20 @@ listed there by window too. Drawing every window is left open (finding 52).
 Release bars
 ------------
 
-The ``--release`` runs started at 14:26, after the recorded runs. When this record was first
-written none had ended; the section below is brought up to date as each ends, and a run that has
-no result here did not end in this session.
+The ``--release`` runs started at 14:26, after the recorded runs, in the order ``bin_slice``,
+``binner``, ``bin_slice_1200``, ``binner_1200``.
 
+- ``bin_slice``: SIGNOFF PASS, 29 checks, the record compared within its bounds.
+- ``binner``: SIGNOFF FAIL on ``record`` alone (30 passed): ``power_mw`` 289.72 against the
+  recorded 306.43. ``binner.toml`` named no slice report, and the sign-off takes the latest slice
+  run in the build folder: in ``make signoff`` that was ``bin_slice_1200``, so the recorded
+  ``binner`` run counted each slice at the 1.2 GHz grade's 67.07 mW and took its levels check
+  from that run, while the release-bar run, after ``bin_slice``'s release-bar run, counted the
+  1.125 GHz slice's 62.95 mW. Every other check passed in both. f1d9822 names
+  ``build/signoff/bin_slice/report.json`` in ``binner.toml``, as ``binner_1200.toml`` already
+  named its grade's. Only that file differs from 1550904 in what the runs read, so ``binner``
+  was recorded again in the same folder with f1d9822's ``binner.toml`` and judged again under
+  the release bars; the results follow below as they ended.
 Hand-off
 --------
 
