@@ -126,6 +126,7 @@ The ``--release`` runs started at 14:26, after the recorded runs, in the order `
   named its grade's. Only that file differs from 1550904 in what the runs read, so ``binner``
   was recorded again in the same folder with f1d9822's ``binner.toml`` and judged again under
   the release bars; the results follow below as they ended.
+- ``bin_slice_1200``: SIGNOFF PASS, 29 checks, the record compared within its bounds.
 Hand-off
 --------
 
