@@ -281,7 +281,7 @@ whole die's current down to the slices' M6 pins.
      - run
    * - power, 1.125 GHz
      - 62.9 mW
-     - 306.4 mW
+     - 289.7 mW
      - release-6
    * - power, 1.2 GHz
      - 67.1 mW

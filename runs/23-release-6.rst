@@ -35,11 +35,16 @@ slice setup, SS (ps)                        +66.0              +92.9           +
 top setup, SS (ps)                          +13.3              \               \               +67.6           +11.6
 hold, FF (ps)                               +10.4 / +9.7       +10.0           +10.0           +1.1 (shift)    +1.1 (shift)
 flat setup / hold, own check (ps)           +5.8 / +10.3       \               \               +58.6 / +5.0    +2.6 / +5.0
-power, TT workload (mW)                     62.9 / 289.0       62.9            67.1            306.4           308.9
-IR drop, the level / both (own check)       0.28 / 2.14%       0.28%           0.29%           1.99% / 2.26%   1.99% / 2.28%
+power, TT workload (mW)                     62.9 / 289.0       62.9            67.1            289.7 [#]_      308.9
+IR drop, the level / both (own check)       0.28 / 2.14%       0.28%           0.29%           1.87% / 2.14%   1.99% / 2.28%
 SLVT share (own check)                      5.1 / 5.7%         4.7%            4.7%            5.3%            5.3%
 placed cells                                18,285 / 27,221    19,155          19,155          29,584          29,584
 ==========================================  =================  ==============  ==============  ==============  ==============
+
+.. [#] From ``binner`` recorded again with its slice report named (section Release bars). The first
+   recorded run had counted the slices at the 1.2 GHz grade's power, 306.4 mW and a drop of 1.99%
+   (2.26% for both levels in the own check at 889 ps); the own target check at 889 ps was run again
+   on the new report and passed with 2.14%.
 
 Flat hold is the worst over both modes: +10.1 ps in ``func`` and +5.0 ps in ``shift`` at FF.
 The bench gave 99.4% and 98.5% throughput, 96.5% for the one-slice anti-diagonal frames and a
@@ -127,6 +132,11 @@ The ``--release`` runs started at 14:26, after the recorded runs, in the order `
   was recorded again in the same folder with f1d9822's ``binner.toml`` and judged again under
   the release bars; the results follow below as they ended.
 - ``bin_slice_1200``: SIGNOFF PASS, 29 checks, the record compared within its bounds.
+- ``binner``, recorded again with f1d9822's ``binner.toml``: SIGNOFF PASS, 30 checks, each slice
+  counted at 62.95 mW, power 289.7 mW, drop 1.87%; every timing figure as in the first recorded
+  run.
+- ``binner`` under the release bars, second run: its first attempt ended at 15:35 when the disk
+  of the machine filled (the seeded DRC draws' window streams), and it started again at 15:37.
 Hand-off
 --------
 
