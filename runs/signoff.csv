@@ -43,7 +43,7 @@ binner,exceptions,8
 binner,hold_slack_ns,0.001108
 binner,max_delays_ns,0.444
 binner,period_ns,0.889
-binner,power_mw,306.428
+binner,power_mw,289.723
 binner,setup_slack_ns,0.067605
 binner,synth_cells,23093
 binner,timed_endpoints,35698
