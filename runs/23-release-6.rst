@@ -111,8 +111,8 @@ when this record was written, the slice's seeds 1 to 4 and the sign-off runs' ow
 64 of the slice's 108 windows; the slice's never-drawn windows are listed in
 ``excerpts/23-release-6.txt``, all of row 0 (the south edge) among them. Further draws of the
 slice added few windows: in run release-5's layout, ten draws covered 69. The top's seed 1 and the
-sign-off runs' draw covered 203 of its 736 windows; seed 2 and the slice's seed 5 were ended
-unfinished when the disk filled at 15:35. The top's 533 never-drawn windows are listed there by
+sign-off runs' draw covered 203 of its 736 windows; its seed 2 was stopped to leave the cores to
+the release-bar runs, and the slice's seed 5 ended unfinished when the disk filled at 15:35. The top's 533 never-drawn windows are listed there by
 window too. Drawing every window is left open (finding 52).
 
 Release bars
