@@ -137,7 +137,11 @@ The ``--release`` runs started at 14:26, after the recorded runs, in the order `
   counted at 62.95 mW, power 289.7 mW, drop 1.87%; every timing figure as in the first recorded
   run.
 - ``binner`` under the release bars, second run: its first attempt ended at 15:35 when the disk
-  of the machine filled (the seeded DRC draws' window streams), and it started again at 15:37.
+  of the machine filled (the seeded DRC draws' window streams), and it started again at 15:36.
+  SIGNOFF PASS, 31 checks, the record compared within its bounds.
+- ``binner_1200`` under the release bars started at 16:04 and had not ended when this record was
+  last written, near the end of the session; its recorded run passed (30 checks). It is not
+  counted as run.
 Hand-off
 --------
 
