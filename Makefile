@@ -344,7 +344,7 @@ $(BUILD)/designs/binner_1200.json: designs/binner.json scripts/grade_design.py
 # its bad case
 
 .PHONY: test bench
-test: model-check bench test-check-floorplan test-port-gates
+test: model-check bench test-check-floorplan test-port-gates test-class-skew-lines test-hold-gap
 
 bench:
 	tb/run_bench.sh

@@ -241,3 +241,61 @@ $(TOP_BUILD)/reports/census.txt: $(TOP_BUILD)/reports/hold_paths.txt scripts/cel
 	  --stages $(foreach s,place cts route eco final,$(s)=$(TOP_BUILD)/$(s).def) \
 	  --hold-paths $< > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
 	@mv $@.part $@ && cat $@
+
+# Clock skew of the hold paths by class (scripts/class_skew.tcl and .py): one
+# session a corner on the finished top and its parasitics. SKEW_STAGE=cts
+# with SKEW_PARASITICS=global_routing measures the tree stage on the route
+# stage's estimates.
+SKEW_STAGE       ?= final
+SKEW_PARASITICS  ?= $(TOP_BUILD)/final.spef
+skew_out          = $(TOP_BUILD)/reports/class_skew_$(SKEW_STAGE)
+skew_run = CLK_PERIOD_PS=$(CLK_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) SKEW_THREADS=4 \
+  SKEW_DB=$(TOP_BUILD)/$(SKEW_STAGE).odb SKEW_PARASITICS=$(SKEW_PARASITICS) \
+  SKEW_SDC_FUNC=$(TOP_SDC_FUNC) SKEW_SDC_SHIFT=$(TOP_SDC_SHIFT)
+
+.PHONY: skew-top test-class-skew
+skew-top: $(TOP_BUILD)/$(SKEW_STAGE).odb scripts/class_skew.tcl scripts/class_skew.py
+	@mkdir -p $(TOP_BUILD)/reports
+	@$(skew_run) SKEW_CORNER=fast SKEW_LIBS='$(TOP_LIBS_FAST)' SKEW_OUT=$(skew_out)_fast.txt \
+	  $(PNR_RUN) scripts/class_skew.tcl > $(skew_out)_fast.log 2>&1 & \
+	$(skew_run) SKEW_CORNER=slow SKEW_LIBS='$(TOP_LIBS_SLOW)' SKEW_OUT=$(skew_out)_slow.txt \
+	  $(PNR_RUN) scripts/class_skew.tcl > $(skew_out)_slow.log 2>&1; slow=$$?; wait $$!; fast=$$?; \
+	  if [ $$fast -ne 0 ] || [ $$slow -ne 0 ]; then tail -3 $(skew_out)_fast.log $(skew_out)_slow.log; exit 1; fi
+	@python3 scripts/class_skew.py --title "$(TOP) $(SKEW_STAGE), $(notdir $(SKEW_PARASITICS))" \
+	  $(skew_out)_fast.txt $(skew_out)_slow.txt > $(skew_out).part && mv $(skew_out).part $(skew_out).txt \
+	  && cat $(skew_out).txt
+
+# The measurement must refuse a database without a clock tree (the placed
+# top) and a file of ends that it cannot read
+test-class-skew: $(TOP_BUILD)/place.odb scripts/class_skew.tcl scripts/class_skew.py
+	@if $(skew_run) SKEW_DB=$(TOP_BUILD)/place.odb SKEW_PARASITICS=placement SKEW_CORNER=fast \
+	    SKEW_LIBS='$(TOP_LIBS_FAST)' SKEW_OUT=$(TOP_BUILD)/reports/class_skew_place.txt \
+	    $(PNR_RUN) scripts/class_skew.tcl > $(TOP_BUILD)/class_skew_place.log 2>&1; then \
+	  echo "class_skew measured a database without a clock tree"; exit 1; \
+	else grep "class_skew:" $(TOP_BUILD)/class_skew_place.log; fi
+	@$(MAKE) --no-print-directory test-class-skew-lines
+
+.PHONY: test-class-skew-lines
+test-class-skew-lines: scripts/class_skew.py tests/cases/class_skew/bad_line.txt
+	@if python3 scripts/class_skew.py tests/cases/class_skew/bad_line.txt > /dev/null 2>&1; then \
+	  echo "class_skew.py read a line that it cannot parse"; exit 1; \
+	else echo "class_skew.py refused a line that it cannot parse, as it must"; fi
+
+# The gap between the flow's hold figures and the sign-off's at FF in both
+# modes (scripts/hold_gap.py): the ends that a sign-off run of the top lists
+# against this layout's own extraction. GAP_RUN names the run's folder.
+GAP_RUN ?= binner
+.PHONY: hold-gap-top test-hold-gap
+hold-gap-top: scripts/hold_gap.py
+	@test -f $(skew_out)_fast.txt || { echo "hold-gap-top: run make skew-top first"; exit 1; }
+	@python3 scripts/hold_gap.py --timing $(BUILD)/signoff/$(GAP_RUN)/timing --flow $(skew_out)_fast.txt \
+	  --title "$(GAP_RUN) against $(notdir $(SKEW_PARASITICS))" | tee $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).txt
+
+# The gap script must refuse a hold report whose path it cannot read
+test-hold-gap: scripts/hold_gap.py tests/cases/class_skew/ends.txt
+	@mkdir -p $(BUILD)/test_hold_gap/func/FF $(BUILD)/test_hold_gap/shift/FF
+	@printf 'Startpoint: a\nEndpoint: b\n  data arrival time\n' > $(BUILD)/test_hold_gap/func/FF/hold.rpt
+	@cp $(BUILD)/test_hold_gap/func/FF/hold.rpt $(BUILD)/test_hold_gap/shift/FF/hold.rpt
+	@if python3 scripts/hold_gap.py --timing $(BUILD)/test_hold_gap --flow tests/cases/class_skew/ends.txt \
+	    > /dev/null 2>&1; then echo "hold_gap.py read a path without an end or slack"; exit 1; \
+	else echo "hold_gap.py refused a path without an end or slack, as it must"; fi
