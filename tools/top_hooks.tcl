@@ -38,3 +38,12 @@ if {[info exists top_stage] && $top_stage eq "eco"} {
 # sharper edges against crosstalk, which no limit of the sign-off asks for:
 # 5,220 such nets took about 5,000 buffers at the top's global route.
 set_signoff_parts -noise_cures 0
+
+# laypnr's estimates go by set_wire_rc and set_layer_rc alone, and price
+# clock trunks by the layers they are routed on, unless extraction rules are
+# read: on release 2.0's top the route stage's estimates put the leaf
+# registers' clock about 40 ps later than extraction did, unevenly, and its
+# hold repair padded 1,219 ends that extraction reads as met. With the
+# kit's rules read, the estimates foretell extraction (-flow keeps them over
+# the platform's own set_wire_rc).
+set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
