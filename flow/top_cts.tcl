@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] top_setup.tcl]
 read_db $::env(TOP_OUT)/groute.odb
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The trunks run on M5, which has 19 ohm/um against the 51 of the
+# platform's average. Set ahead of the hooks, which may put extraction
+# rules in the place of both.
+set_wire_rc -clock -layer M5
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set top_stage cts
@@ -14,10 +18,6 @@ set hold_repair_options {}
 foreach hook $::env(TOP_HOOKS) {
     source $hook
 }
-
-# The trunks run on M5, which has 19 ohm/um against the 51 of the
-# platform's average.
-set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
@@ -175,14 +175,21 @@ proc ungated_leaves {clock} {
 }
 
 # Each SRAM clock pin gets a buffer of its own, of the master of the
-# nearest ungated leaf buffer, fed from the net three levels above that
-# leaf. The SRAMs' views ask 50 ps of hold at every corner, and at the
-# registers' depth, behind a buffer of their own, they were clocked 40 to
-# 60 ps after the gated registers that write them at FF, which took about
-# 1,680 hold buffers. Three levels up they are clocked 32 ps ahead of the
-# registers' mean at FF and 58 ps at SS. Their writes had 20 ps of setup
-# behind four hold buffers, and their reads close with 290 ps to spare.
-set sram_levels_up 3
+# nearest ungated leaf buffer, fed from a net some levels above that leaf,
+# so that the SRAM is clocked ahead of the registers that write it: a stated
+# lead. The SRAMs' views ask 50 ps of hold at every corner and the
+# uncertainty 8 ps more, against a register's clock-to-output of 35 to 43 ps
+# at FF, so at the registers' depth they took about 1,680 hold buffers. The
+# lead counts at FF on the tree stage's estimates, from the mean clock
+# arrival of every register that launches into the SRAM's inputs (both
+# launch groups of the staging SRAMs: the gatherer's and the write master's
+# read requests) to the SRAM's clock pin: at least sram_lead ps, from three
+# levels up and at most six. A buffer level adds about 20 ps of lead at FF
+# and 35 ps at SS, which the writes' setup at SS pays (the staging writes
+# held +136.9 ps at 0.833 ns with three levels).
+set sram_lead 35.0
+set sram_levels_least 3
+set sram_levels_most 6
 proc upstream_net {leaf levels} {
     set net [input_net $leaf]
     for {set level 0} {$level < $levels} {incr level} {
@@ -194,8 +201,32 @@ proc upstream_net {leaf levels} {
     }
     return $net
 }
+proc rise_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp {\((clk|ctrl_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+# Mean clock arrival of the registers that launch into an SRAM
+proc writers_arrival {macro {corner fast}} {
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+    set inputs [lmap pin $inputs {expr {[get_property $pin is_clock] ? [continue] : $pin}}]
+    set clock_pins [dict create]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start direction] ne "output" && ![get_property $start is_register_clock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"] {
+            dict set clock_pins [get_full_name $pin] $pin
+        }
+    }
+    set arrivals [lmap pin [dict values $clock_pins] {rise_arrival $pin $corner}]
+    list [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
 set leaves [ungated_leaves clk]
 set index 0
+estimate_parasitics -placement
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest NULL
@@ -208,8 +239,24 @@ foreach iterm $sram_clock_pins {
             set nearest $leaf
         }
     }
-    $iterm connect [upstream_net $nearest $sram_levels_up]
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set macro [[$iterm getInst] getName]
+    lassign [writers_arrival $macro] writers writers_mean
+    # The new buffer's delay is taken as the nearest leaf's own
+    set leaf_delay [expr {[rise_arrival [get_pins [$nearest getName]/Y] fast] - [rise_arrival [get_pins [$nearest getName]/A] fast]}]
+    for {set levels $sram_levels_least} {$levels <= $sram_levels_most} {incr levels} {
+        set net [upstream_net $nearest $levels]
+        set source [driver_of $net]
+        set lead [expr {$writers_mean - [rise_arrival [get_pins [$source getName]/Y] fast] - $leaf_delay}]
+        if {$lead >= $sram_lead} {
+            break
+        }
+    }
+    if {$levels > $sram_levels_most} {
+        set levels $sram_levels_most
+        set net [upstream_net $nearest $levels]
+    }
+    $iterm connect $net
+    set pin_name "$macro/[[$iterm getMTerm] getName]"
     set macro_box [[$iterm getInst] getBBox]
     set outward [ord::microns_to_dbu 2.0]
     if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
@@ -218,8 +265,18 @@ foreach iterm $sram_clock_pins {
     set location [list [ord::dbu_to_microns [expr {$pin_x + $outward}]] [ord::dbu_to_microns $pin_y]]
     insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $pin_name] \
         -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
-    puts "SRAM clock pin $pin_name $sram_levels_up levels above [$nearest getName]"
+    puts [format "SRAM clock pin %s %d levels above %s: lead %.1f ps at FF over the mean of its %d writers" \
+              $pin_name $levels [$nearest getName] $lead $writers]
     incr index
+}
+estimate_parasitics -placement
+foreach iterm $sram_clock_pins {
+    set macro [[$iterm getInst] getName]
+    lassign [writers_arrival $macro] writers writers_mean
+    set pin [get_pins $macro/[[$iterm getMTerm] getName]]
+    puts [format "SRAM %s: clocked %.1f ps at FF and %.1f ps at SS ahead of the mean of its %d writers" \
+              $macro [expr {$writers_mean - [rise_arrival $pin fast]}] \
+              [expr {[lindex [writers_arrival $macro slow] 1] - [rise_arrival $pin slow]}] $writers]
 }
 
 # Scan chains again, by clock leaf, in the same chains as before: the core's
@@ -337,12 +394,77 @@ foreach slice $slices {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair at both corners. Hold keeps a margin of 10 ps, the margin that the
-# ECO keeps on extracted wires, so that it finds little left to mend. Only
-# the ends under it are padded.
+# Branches moved for hold
+#
+# The tree balances every register to one latency, but some launch and
+# capture pairs need a stated skew, or the repair pads their ends with hold
+# buffers (scripts/class_skew.py measures each class; record 24 gives the
+# figures). A group of registers is advanced by hanging it higher on the
+# tree. The write master's AW and W registers, which capture the design's
+# worst setup path, keep their latency, and so do the clock mux's legs.
+
+# The net that a clock net's driver hangs from, levels up through buffers
+proc ancestor_net {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            break
+        }
+        set net [input_net $driver]
+    }
+    return $net
+}
+
+# Registers' clock pins leave their leaf buffer for a copy of it that hangs
+# from the net levels buffers above the leaf's own input; the copy stands
+# where the leaf does. Each leaf's registers move together.
+proc advance_registers {pattern levels} {
+    set block [ord::get_db_block]
+    set by_leaf [dict create]
+    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_register_clock == 1"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        dict lappend by_leaf [driver_of [$iterm getNet]] $iterm
+    }
+    foreach leaf [dict keys $by_leaf] {
+        set iterms [dict get $by_leaf $leaf]
+        set net [ancestor_net [input_net $leaf] $levels]
+        set names {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lassign [$leaf getLocation] x y
+        insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $names] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_advance_[incr ::advanced_leaves] -net_name clknet_advance_$::advanced_leaves
+        puts "[llength $iterms] registers of $pattern advanced by $levels buffers from [$leaf getName]"
+    }
+}
+set ::advanced_leaves 0
+
+# The AXI4-Lite inputs: in shift mode the control domain's registers are
+# clocked about 30 ps (FF) after the mean of all registers, from which the
+# inputs' budgets count, and the repair took five hold buffers a bit of
+# write data. The registers that capture them move one buffer up, in both
+# modes; their setup from the 800 ps budget has room. The rest of the
+# control tree stays.
+advance_registers {u_reg_block.write_data* u_reg_block.write_address* u_reg_block.read_address* u_reg_block.write_strobe*} 1
+detailed_placement
+estimate_parasitics -placement
+
+# Repair at both corners. Hold keeps a margin of 11 ps, the margin that the
+# later stages keep too, so that they find little left to mend; only the
+# ends under it are padded. The margin is at least 10 ps and at least the
+# gap between the flow's hold figures and the sign-off's (up to 6.7 ps on a
+# trial layout, on control-domain ends in shift mode) plus release 2.0's
+# floor of 1.1 ps, and above release 2.0's flat figure of 10.1 ps in
+# functional mode, which the flow's own figure sets. Setup keeps 15 ps,
+# since the sign-off reads the top's worst port path a few ps from the flow
+# and flat timing reads it from the mean over the slices' registers too.
 repair_design -slew_margin 20 {*}$top_repair_design_options
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 11 {*}$hold_repair_options
 detailed_placement
 check_placement
 

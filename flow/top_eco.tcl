@@ -61,8 +61,10 @@ repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
 read_constraints
-repair_timing -setup -setup_margin 3 {*}$eco_repair_options
-repair_timing -hold -hold_margin 10 {*}$eco_repair_options {*}$hold_repair_options
+# The margins of the earlier stages, setup's a little less: this repair
+# reads the extraction itself.
+repair_timing -setup -setup_margin 12 {*}$eco_repair_options
+repair_timing -hold -hold_margin 11 {*}$eco_repair_options {*}$hold_repair_options
 
 # Paths from the control clock into the core clock read up to 3 ps better
 # here, with both corners in one session, than in sign-off, which times one

@@ -29,7 +29,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the global routes, at both corners
+# Repair on the global routes, at both corners, with the tree stage's
+# margins
 global_route -start_incremental
 repair_design -slew_margin 20 {*}$top_repair_design_options
 
@@ -42,8 +43,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 {*}$top_repair_design_options
 read_sdc -mode func $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 11 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -69,9 +70,10 @@ set_mode func
 
 # Repair on the extracted wires, where the tools give a step that routes
 # and extracts the changes again. The estimates of the global routes left
-# the coverage engine's products 8 ps short once extracted.
+# the coverage engine's products 8 ps short once extracted. Margins as the
+# ECO's.
 if {[info commands top_repair_routed] ne ""} {
-    top_repair_routed 5 10
+    top_repair_routed 12 11
 } else {
     puts "route: the tools give no repair on extracted wires"
 }
