@@ -1,6 +1,6 @@
 # Sign-off checks of our own, beside the sign-off command: scan shift, reset
-# outputs, flat timing, clock-path slew and the targets that the command
-# does not judge. The Makefile includes this file after flow/top.mk.
+# outputs, flat timing, clock-path slew, the targets that the command does
+# not judge, and no fabric or link input into a clock gate's enable. The Makefile includes this file after flow/top.mk.
 #
 # Every input is the final file of its level by default, and any of them can
 # be given on the command line, for example
@@ -62,8 +62,10 @@ $(call signoff_timing_env,$(1),$(2),$(3),$(4),$(5)) \
     $(SIGNOFF_OUT)/$(1)/$(2)_$(3)_$(4).log;
 endef
 
-SIGNOFF_CHECKS := signoff-scan-shift signoff-reset-outputs signoff-flat-timing signoff-clock-slew signoff-targets
-SIGNOFF_TESTS  := test-scan-shift test-reset-outputs test-flat-timing test-clock-slew test-check-targets
+SIGNOFF_CHECKS := signoff-scan-shift signoff-reset-outputs signoff-flat-timing signoff-clock-slew signoff-targets \
+                  signoff-port-gates
+SIGNOFF_TESTS  := test-scan-shift test-reset-outputs test-flat-timing test-clock-slew test-check-targets \
+                  test-port-gates
 
 .PHONY: signoff-own $(SIGNOFF_CHECKS) test-own $(SIGNOFF_TESTS)
 
