@@ -16,8 +16,8 @@
 #                  latter routes a database that has no global routes)
 # SKEW_CORNER      slow or fast
 # SKEW_LIBS        the Liberty files of that corner
-# SKEW_SDC_FUNC, SKEW_SDC_SHIFT, SKEW_OUT, SKEW_THREADS, and PLATFORM_DIR for
-# estimates
+# SKEW_SDC_FUNC, SKEW_SDC_SHIFT, SKEW_OUT, SKEW_THREADS, and PLATFORM_DIR and
+# SKEW_HOOKS (the flow's hook scripts) for estimates
 
 set corner $::env(SKEW_CORNER)
 set_thread_count [expr {[info exists ::env(SKEW_THREADS)] ? $::env(SKEW_THREADS) : 4}]
@@ -58,10 +58,16 @@ read_sdc -mode shift $::env(SKEW_SDC_SHIFT)
 set_propagated_clock [all_clocks]
 set_mode func
 
-# Estimates take the flow's wire values: the platform's, and M5 for clocks
+# Estimates take the flow's wire values: the platform's, M5 for clocks,
+# and whatever the flow's hooks (SKEW_HOOKS) set after them, as the stages do
 if {$::env(SKEW_PARASITICS) in {placement global_routing}} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {[info exists ::env(SKEW_HOOKS)]} {
+        foreach hook $::env(SKEW_HOOKS) {
+            source $hook
+        }
+    }
 }
 
 proc read_parasitics {scene} {
