@@ -189,3 +189,24 @@ test-check-targets:
 	  --lef $(CELL_LEFS) tests/cases/check_targets/bin_slice.lef --reports tests/cases/check_targets/reports,\
 	  'MISS.bin_slice:.utilization' 'MISS.bin_slice:.SLVT' 'MISS.binner:.aspect' 'MISS.binner:.channel' \
 	  'MISS.binner:.1.cells.in.the.keep-out' 'MISS.binner:.2.M7' 'MISS.IR:.both')
+
+# Seeded DRC draws beside a release's runs: each draws other windows of the
+# level's layout (signoff run --only drc --seed), is counted into a ledger
+# by scripts/drc_windows.py, and its folder is then removed (its log stays
+# beside it), since a top's window streams and exports take gigabytes. make drc-draw DRAW_LEVEL=bin_slice DRAW_SEED=1
+# (or binner), and make drc-count DRAW_LEVEL=... for the union and the map.
+DRAW_LEVEL   ?= bin_slice
+DRAW_SEED    ?= 1
+DRAW_CORES   ?= 2
+DRAW_LEDGER   = $(BUILD)/signoff/drc_ledger_$(DRAW_LEVEL).txt
+draw_die_bin_slice = 118.422 85.32
+draw_die_binner    = 319.086 227.88
+.PHONY: drc-draw drc-count
+drc-draw:
+	@out=$(BUILD)/signoff/drc_$(DRAW_LEVEL)_s$(DRAW_SEED); \
+	signoff run signoff/$(DRAW_LEVEL).toml --only drc --seed $(DRAW_SEED) -j $(DRAW_CORES) --out $$out \
+	  > $$out.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR)" $$out.log; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(draw_die_$(DRAW_LEVEL)) --ledger $(DRAW_LEDGER) $$out/drc \
+	  && rm -rf $$out; exit $$status
+drc-count:
+	@$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(draw_die_$(DRAW_LEVEL)) --ledger $(DRAW_LEDGER) --missing

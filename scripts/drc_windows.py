@@ -2,7 +2,9 @@
 """Windows of a die that sampled DRC runs have drawn: each run folder's
 window*.gds stands for one window of the die's grid of square windows, found
 from the centre of its clipped metal, and the union over all folders is
-counted."""
+counted. With --ledger, the windows of each folder counted are appended to a
+ledger file, and the windows of earlier lines count too, so that a draw's
+folder can be cleared once it has been counted."""
 
 import argparse
 import glob
@@ -53,7 +55,9 @@ def main():
     parser.add_argument("--need", help="file of column,row windows that must be drawn, listed one by one")
     parser.add_argument("--missing", action="store_true",
                         help="also print a map of the grid (x drawn, . never drawn) and list the windows never drawn")
-    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--ledger", help="file of windows counted before, one line a folder; "
+                        "the folders counted now are appended")
+    parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
     # The die is cut into as many equal windows as 10 um windows would need.
@@ -62,7 +66,27 @@ def main():
     size = (args.die[0] / columns, args.die[1] / rows)
     covered = set()
     drawn_by = {}
+    ledger_lines = []
     try:
+        if args.ledger and os.path.exists(args.ledger):
+            for number, line in enumerate(open(args.ledger), 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                label, _, cells_text = line.partition(":")
+                cells = set()
+                for item in cells_text.split():
+                    column, row = (int(part) for part in item.split(","))
+                    if not (0 <= column < columns and 0 <= row < rows):
+                        raise ValueError(f"{args.ledger}:{number}: window {item} off the grid")
+                    cells.add((column, row))
+                if not cells:
+                    raise ValueError(f"{args.ledger}:{number}: a line without windows")
+                covered |= cells
+                for cell in cells:
+                    drawn_by.setdefault(cell, []).append(label.strip())
+                print(f"{label.strip()}: {len(cells)} windows, from the ledger")
+        if not args.folders and not covered:
+            raise ValueError("no folders and no ledger to count")
         for folder in args.folders:
             files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
             if not files:
@@ -82,6 +106,11 @@ def main():
             for cell in cells:
                 drawn_by.setdefault(cell, []).append(folder)
             print(f"{folder}: {len(cells)} windows placed")
+            ledger_lines.append(f"{folder}: " + " ".join(f"{c},{r}" for c, r in sorted(cells)))
+        if args.ledger and ledger_lines:
+            with open(args.ledger, "a") as ledger:
+                for line in ledger_lines:
+                    ledger.write(line + "\n")
     except (OSError, RuntimeError, ValueError) as error:
         print(f"drc_windows: {error}", file=sys.stderr)
         return 1
