@@ -1224,3 +1224,105 @@ discussion loaded at E0.
      - No fault. The top stays far under its ceiling of 44,200 cells. The census should name
        the hold buffers on the write port as a cause.
      - Synthesis of both RTL versions on the copy. The census was not run.
+
+Review of release 2.0
+=====================
+
+A reading of release 2.0 (run release-6: the README, records 20 to 23, the census tables, the
+constraints, the four configurations and the layout picture) raised rows 77 to 80, and a reading
+of the plan's section on release 2.1 before its work raised rows 81 to 84, each of which changed
+that section. No flow was run for either reading. Release 2.1 answers them; the runs named are
+record 24's trials and run release-7 (record 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 77
+     - Release 2.0 is not one commit: its layout and recorded runs are 1550904's, the binner's
+       recorded and release-bar runs took f1d9822's ``binner.toml``, and ``binner_1200`` never
+       finished under the release bars. A clean build of 1550904 gives the binner's figures from
+       the wrong slice report (306.4 mW).
+     - serious
+     - Release 2.1 is built and judged from one commit (33afd32): ``make signoff
+       SIGNOFF_ARGS=--record``, then all four configurations under ``--release`` side by side,
+       each with its own ``--out``. The README's row for 2.0 says what 1550904 lacks.
+     - Run release-7 (record 25).
+   * - 78
+     - The top's hold buffers tripled against release 1.1 (928 to 2,777, 9.4% of its cells;
+       106,204 placed cells against about 104,000), on five kinds of path, and record 23 named a
+       cause (capturing registers clocked late) without trying a fix.
+     - serious
+     - Measured by class (``make skew-top``, record 24): the tree's own skew was small, and 2,192
+       of the buffers came from the route stage's repair on global-route estimates that read the
+       leaf clocks about 40 ps late and unevenly. The top's stages now read the kit's extraction
+       rules, so their estimates foretell extraction; each SRAM gets a stated lead; the
+       AXI4-Lite capture registers hang a level higher. 770 hold buffers at the top, 104,059
+       placed cells in all.
+     - Record 24 (trials A to D, each class before and after), run release-7's ``make
+       census-top`` and ``make skew-top`` (record 25).
+   * - 79
+     - The top's hold held +1.1 ps at FF in shift mode, which the flow's repair read about 9 ps
+       better: the repair's margin was set against the flow's extraction, not against its gap to
+       the sign-off.
+     - serious
+     - ``make hold-gap-top`` (``scripts/hold_gap.py``) sets the ends that a sign-off run lists at
+       FF in each mode against the flow's slack at the same ends; the gap was 6.0, 6.7 and 3.3
+       ps on three trial layouts. The margin is 11 ps, stated in the plan with the gap.
+     - Record 24 (trials A, C, D), run release-7's gap at both grades (record 25).
+   * - 80
+     - Seeded DRC draws covered 64 of the slice's 108 windows and 203 of the top's 736, the
+       slice's row 0 was never drawn, and the draws' window streams filled the disk, which ended
+       a release-bar run.
+     - serious
+     - Draws ran only on run release-7's layouts, on cores that the release's runs left free, and
+       each draw's folder was removed once ``scripts/drc_windows.py --ledger`` had counted it
+       (``make drc-draw`` holds the steps). The windows that the sampling never reached are
+       listed by window in record 25 and named in the README with the count of draws.
+     - Record 25.
+   * - 81
+     - Balancing the staging and queue SRAMs against their writers leaves every write pin about
+       20 ps short: at equal latency a pin sees 33 to 41 ps of clock-to-output against 50 ps of
+       hold and 8 ps of uncertainty. The staging SRAMs' address and enable also take the write
+       master's read requests.
+     - serious
+     - A stated lead, not a balance: each SRAM hangs the fewest levels above its nearest leaf
+       that give 35 ps at FF over the mean of every register that writes it, both launch groups
+       counted; bounded below by the writes' hold at FF and above by their setup at SS (the
+       plan's table). The read requests are in no skew group.
+     - Run release-7: leads 40.8 to 47.1 ps at FF, write hold +27.9 ps or more at FF in the
+       flow, one hold buffer on each SRAM class (records 24, 25).
+   * - 82
+     - Delaying the ``ctrl_clk`` tree as a whole by the 20 to 30 ps that the crossings' buffers
+       cover takes ``s_axil_wdata`` hold in shift to about -20 ps, and the reverse crossing loses
+       as much, since the tree script puts equal chains on both mux legs.
+     - serious
+     - No branch of the control tree was delayed and neither mux leg changed. With estimates that
+       foretell extraction the crossings read -9 ps of skew at FF and keep 19 buffers. The
+       AXI4-Lite capture registers hang one level higher, which gains hold on those inputs in
+       both modes.
+     - Run release-7: crossing skew at FF and SS in both modes and both directions (record 25).
+   * - 83
+     - Skew groups inside the write master would pull the W registers earlier, but they capture
+       the worst setup path (``m_axi_wready`` into ``m_axi_wdata``, +2.6 ps flat at 0.833 ns),
+       and one buffer's advance gives about -24 ps flat.
+     - serious
+     - The AW and W registers keep their latency and no skew is set in the master. Delaying the
+       beat slots' gated branches was tried (trial B) and put 146 buffers on the staging SRAMs'
+       reads, so it was left out; the ``prim_`` branches were left as they are (the plan gives
+       the reason).
+     - Record 24 (trial B); run release-7's flat timing at 0.833 ns (record 25).
+   * - 84
+     - A hold margin equal to the measured gap (9 ps) leaves about +0.1 ps against a bar of
+       +1.1 ps, the gap moved from 2.7 to 9 ps over three layouts, and a 3 ps setup allowance on
+       +2.6 ps flat permits a negative figure.
+     - serious
+     - The margin is 11 ps: at least 10 ps and at least the largest gap seen (6.7 ps) plus
+       1.1 ps, and measured again on the release's layout. No setup figure may fall by more than
+       3 ps or below zero; the setup margins are 15 and 12 ps.
+     - Run release-7 against release 2.0, every figure (record 25).

@@ -11,11 +11,13 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The final run is run release-6, built from a clean
-checkout of commit 1550904. It delivers release 2.0: release 1.2's function from its own
+the final databases, or from a named run. The final run is run release-7, built from a clean
+checkout of commit 33afd32. It delivers release 2.1: release 1.2's function from its own
 sources, on release 1.2's outline, pins and pin order, macro placements and power grid, closed at
 0.833 ns and signed off at two grades, 1.125 GHz (``bin_slice``, ``binner``) and 1.2 GHz
-(``bin_slice_1200``, ``binner_1200``). The hand-off gives the constraints of each grade. The
+(``bin_slice_1200``, ``binner_1200``). Against release 2.0 only the top's layout changed: its
+clock tree, repair and hold buffers (Junglefowl-TE binner, section Release 2.1: hold recovery at
+the top). The slice is release 2.0's. The hand-off gives the constraints of each grade. The
 clock trees and scan chains are the new layout's, which the chain table gives.
 
 
@@ -100,15 +102,16 @@ shift clock on the core clock pin.
      - 10 ns in ``shift``. A clock mux in the top puts the control domain on ``clk`` in test
        mode, so ``ctrl_clk`` need not run in shift.
 
-The block builds its own trees from the pins. In the final database of run release-3 the mean
-clock insertion at the top's ``clk`` registers is 349.5 ps at SS and 211.4 ps at FF, and their late
-arrivals spread from 362.4 to 407.9 ps at SS (45.5 ps). The 476 port registers that talk to the
-slices lie within 12.0 ps of each other at SS. A buffer ahead of each slice's clock pin brings the
+The block builds its own trees from the pins. In the final database of run release-7 the mean
+clock insertion at the top's ``clk`` registers is 350.2 ps at SS and 209.2 ps at FF, and their late
+arrivals spread from 370.7 to 403.7 ps at SS (33.0 ps). The 476 port registers that talk to the
+slices lie within 5.9 ps of each other at SS. A buffer ahead of each slice's clock pin brings the
 mean of the slice's registers to that of the top's; by the slices' timing views the slices'
-registers arrive 40.1 ps ahead of the top's port registers at SS and 21.5 ps at FF. The
-``ctrl_clk`` registers arrive 4.7 ps ahead of the ``clk`` registers at SS and 1.7 ps after them at
-FF. The four SRAMs are clocked from three tree levels above their nearest leaf, 58 ps ahead of
-the registers' mean at SS and 32 ps at FF, because their views ask 50 ps of hold. Every
+registers arrive 21.4 ps ahead of the top's port registers at SS and 9.5 ps at FF. The
+``ctrl_clk`` registers arrive 6.1 ps after the ``clk`` registers at SS and 10.1 ps after them at
+FF. Each of the four SRAMs is clocked ahead of the registers that write it by a stated lead,
+because their views ask 50 ps of hold: from three tree levels above its nearest leaf, 72.6 to
+82.5 ps at SS and 40.8 to 47.1 ps at FF ahead of its writers' mean. Every
 port budget below counts from the mean arrival at the registers, so the GPU's neighbours see the
 pin budgets as given, and the tree's insertion is the block's own.
 
@@ -282,11 +285,11 @@ whole die's current down to the slices' M6 pins.
    * - power, 1.125 GHz
      - 62.9 mW
      - 289.7 mW
-     - release-6
+     - release-7
    * - power, 1.2 GHz
      - 67.1 mW
      - 308.9 mW
-     - release-6
+     - release-7
    * - current, 1.2 GHz
      - 96 mA
      - 441 mA
@@ -297,14 +300,14 @@ whole die's current down to the slices' M6 pins.
      -
    * - static drop, measured, 1.2 GHz
      - 0.29% VDD, 0.29% VSS
-     - 1.75% VDD, 1.99% VSS
-     - release-6
+     - 1.76% VDD, 1.99% VSS
+     - release-7
 
 The power and drop rest on the SRAMs' estimated power (at 1.125 GHz 3 mW for each mask and queue
 macro, 2 mW for each head macro and 4.5 mW for each staging macro, scaled by 1.2 / 1.125 at the
 faster grade) and on typical-only SRAM views, so they are
-estimates. Note that the analysis takes its percentages of 0.70 V. The top's 1.86% on VSS is
-13.0 mV, which is 2.1% of the 0.63 V of the slow corner.
+estimates. Note that the analysis takes its percentages of 0.70 V. The top's 1.87% on VSS at
+1.125 GHz is 13.1 mV, which is 2.1% of the 0.63 V of the slow corner.
 
 
 Routing
@@ -441,16 +444,17 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the final layouts of run release-6 at 0.833 ns, with
+These figures are from the flat timing of the final layouts of run release-7 at 0.833 ns, with
 the budgets of the 1.2 GHz grade, and every flat slack through a slice pin was positive. The
-slice's side of ``word_ready`` keeps 74.1 ps or more. Two sides use more than their share, and
+slice's side of ``word_ready`` keeps 75.1 ps or more. Two sides use more than their share, and
 the other side covers them:
 
-* The top's side of the hold check on the ``words`` outputs falls to -2.5 ps (``u_slice2``) and
-  -2.3 ps (``u_slice1``), because the top's capturing registers get their clock later than the
-  slice's mean. The slice's side holds 16.9 ps or more on ``words``, so the flat hold slack stays
-  positive.
-* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -87 to -158 ps. The top's
+* The top's side of the hold check on the ``words`` outputs falls to -9.6 ps (``u_slice1``),
+  -7.6 ps (``u_slice3``) and -1.7 ps (``u_slice0``), because the top's capturing registers in the
+  entry merge get their clock later than the slice's mean; release 2.0's hold buffers on these
+  paths are gone. The slice's side holds 17.6 ps or more on ``words``, so the flat hold slack
+  stays positive.
+* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -123 to -163 ps. The top's
   own port budget is 2.5 ns as well, so its wire from the die edge to a slice has no share left.
   The slice's side keeps more than 7.2 ns, so shift is not at risk, but the slice's shift budget
   leaves the top nothing for that wire.
@@ -464,16 +468,15 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* The slice and the top are signed off at both grades in run release-6, SIGNOFF PASS with the
-  figures recorded (record 23, which also gives the runs under the release bars). The sign-off
-  command's DRC draws a sample of the windows of each die (36 of 108 in the slice, 148 of 736
-  in the binner); record 23 counts the windows that the further seeded draws covered and lists
-  those never drawn.
-* The hand-off views and their read-back come from run release-6 (``make handoff``).
-* The bench passed all its runs in run release-6 at both periods, the workload at 99.4% of the
+* The slice and the top are signed off at both grades in run release-7, SIGNOFF PASS with the
+  figures recorded and again under the release bars (record 25). The sign-off command's DRC
+  draws a sample of the windows of each die (36 of 108 in the slice, 148 of 736 in the binner);
+  record 25 counts the windows that the further seeded draws covered and lists those never drawn.
+* The hand-off views and their read-back come from run release-7 (``make handoff``).
+* The bench passed all its runs in run release-7 at both periods, the workload at 99.4% of the
   bound and the worst one-slice anti-diagonal frame at 96.5%.
 * One mutant of the top (``u_slice0.busy`` stuck at 0) and five of the slice survive the bench in
-  run release-6. The README gives the reason for each.
-* The thinnest margins of run release-6: the top's hold +1.1 ps in shift mode at FF, and flat
-  setup +2.6 ps at 0.833 ns on ``m_axi_wready`` into the write data register.
+  run release-7. The README gives the reason for each.
+* The thinnest margins of run release-7: the top's hold +8.6 ps at SS (``prim_data`` into the
+  link register) and flat setup +14.8 ps at 0.833 ns.
 * Crosstalk delay and noise are not analysed by the flow or the sign-off.

@@ -1554,3 +1554,130 @@ first cycle of a frame and a marker held in the link register. It does not reach
 clears ENABLE in the first cycle of a frame, because no run lands a register write on that cycle.
 That case is decided as before, since the state moves to RUN on ``frame_start`` whatever ENABLE
 reads.
+
+Release 2.1: hold recovery at the top
+=====================================
+
+Release 2.1 keeps release 2.0's RTL, constraints, outline, pins and pin order, macro placements,
+power grid and slice layout, and both grades' limits. It changes how the top's layout is made, so
+that the top carries the hold buffers that its clock trees need and no more. Record 24 gives the
+measurements and the trials behind each figure here, record 25 the release's run.
+
+Where release 2.0's hold buffers came from
+-------------------------------------------
+
+Release 2.0's top placed 2,777 hold buffers, 2,192 of them at the route stage, whose repair ran on
+the global routes' estimates. Those estimates went by the platform's wire values and priced the
+clock trunks by the layers they would take: on release 2.0's tree they read the leaf registers'
+clock about 40 ps later than the extraction did, and unevenly, so that the crossings read +28 ps
+of skew at FF against +13 ps extracted, the buffer slots into the entry queue's bank ports +56 ps
+against +12 ps, and ``m_axi_wready`` into the W registers +39 ps against +29 ps. The repair found
+1,219 ends under its margin there and put 2,146 buffers on them; on the extraction the staging
+and queue writes needed none. The skew of the tree itself was small: at FF the crossings +13.4
+ps, the staging writes' lead 24.1 ps, the entry queue's slots into the bank ports +12.1 ps, the
+beat slots into the W registers +11.0 ps, the ``prim_`` inputs +3.8 ps.
+
+Estimates that foretell extraction
+----------------------------------
+
+Every stage of the top now reads the kit's extraction rules (``rcx_patterns.rules``) after its
+wire values, so that the placement, tree and global-route estimates foretell the extraction: at
+the ECO stage they read the worst hold end within a few ps of it. The tree is built on them too.
+Since the estimates no longer read worse than the extraction, the setup margins, which had been
+covered by that pessimism, are kept explicitly: 15 ps at the tree and route stages and 12 ps in
+the repair on extracted wires and the ECO (release 2.0: 5, 5 and 3 ps), because the sign-off reads
+the top's worst port path a few ps under the flow and flat timing reads it from the mean clock
+arrival over the slices' registers too.
+
+The SRAMs' clock lead
+---------------------
+
+An SRAM's write pins need 50 ps of hold and the 8 ps of uncertainty, against a register's
+clock-to-output of 35 to 43 ps at FF, so each staging and queue SRAM is clocked ahead of the
+registers that write it. Its clock pin hangs, behind a buffer of its own, from the net the fewest
+tree levels above its nearest leaf (three to six) that give it a lead of at least 35 ps at FF on
+the tree stage's estimates, counted from the mean clock arrival of every register that launches
+into its inputs: both launch groups of a staging SRAM, the gatherer's pair data and the link's
+data, and the write master's read requests (beat index, block tag) that share its address and
+enable. A buffer level adds about 20 ps of lead at FF and 35 ps at SS, which the writes' setup at
+SS pays, and the reads' setup gains. In release 2.1 all four SRAMs hang three levels up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - SRAM
+     - lead at FF, tree stage
+     - lead at SS, tree stage
+     - write hold at FF, extracted
+     - write setup at SS, 0.833 ns
+   * - staging 0
+     - 47.1 ps
+     - 81.8 ps
+     - +30.4 ps
+     - +173.9 ps
+   * - staging 1
+     - 40.8 ps
+     - 72.6 ps
+     - +64.2 ps
+     - +110.0 ps
+   * - queue 0
+     - 42.5 ps
+     - 79.1 ps
+     - +27.9 ps
+     - +444.8 ps
+   * - queue 1
+     - 45.0 ps
+     - 82.5 ps
+     - +45.9 ps
+     - +380.5 ps
+
+The lower bound is the write hold at FF over both launch groups: a staging SRAM's write master
+group (its read requests) holds +99.5 to +131.6 ps, the gatherer's and the link's pair data +30.4
+and +64.2 ps. The upper bound is the write setup at SS, of which the link data into staging 1
+leaves the least, 110.0 ps at 0.833 ns; the lead could grow by about three levels before it ran
+out. The hold and setup figures are the flow's own on the release's extraction.
+
+The AXI4-Lite capture registers
+-------------------------------
+
+In shift mode the control domain's registers are clocked about 30 ps after the mean clock arrival
+of all registers, from which the AXI4-Lite inputs' budgets count, and the repair put five buffers
+on each bit of write data. The registers that capture those inputs (write data, write and read
+address, strobes) hang from a leaf buffer of their own one tree level higher, in both modes. Their
+setup from the 800 ps budget has room. The clock mux's legs and the rest of the control tree are
+unchanged.
+
+The classes that keep their tree
+--------------------------------
+
+- The crossings (``ctrl_clk`` into ``clk``): on estimates that foretell extraction the tree clocks
+  the frame control's copies 9 ps (FF) before the configuration registers that launch into them,
+  and 19 buffers remain, so no branch is moved.
+- The write master: its AW and W registers keep their latency and no skew is set inside the
+  master. The beat slots capture the staging SRAMs' reads, and a buffer on their gated branches,
+  with the SRAMs three levels early, put 146 buffers on those reads in a trial; the slots into the
+  W registers read +6 ps of skew and hold 16 buffers.
+- The ``prim_`` capture registers stay. The link registers sit 12 ps (FF) after the mean from
+  which the inputs' budgets count, but they launch into the coverage engine's first stage, the
+  gatherer and staging SRAM 1 with 11 to 30 ps of hold, so a buffer level earlier would put about
+  as many ends under the margin as it frees at the ports. The class keeps 291 buffers.
+
+Hold margin and the gap to the sign-off
+---------------------------------------
+
+Every hold repair at the top keeps 11 ps. The margin is at least 10 ps and at least the gap
+between the flow's hold figures and the sign-off's plus release 2.0's floor of 1.1 ps. The gap is
+measured on each release's layout by ``make hold-gap-top`` (the ends that a sign-off run lists at
+FF in each mode against the flow's slack at the same end on the layout's extraction): it was up to
+6.0, 6.7 and 3.3 ps on three trial layouts, and release 2.1's is in record 25. The flat check
+reads the flow's own worst hold end, which the margin also sets, and release 2.0's flat figure in
+functional mode was 10.1 ps. The ECO's extra buffer on ``ctrl_clk`` to ``clk`` ends under 10 ps
+stays.
+
+Result
+------
+
+On the release's layout the top places 770 hold buffers (release 2.0: 2,777) and 27,439 cells
+(29,584), 104,059 in all with the four slices (106,204). Run release-7's figures are in record 25
+and the README.

@@ -60,3 +60,7 @@ top-31,2026-12-25,d0cd02e,binner,signoff,0.0743,0,0.0058,0,0,,28367,"run release
 top-32,2026-12-25,1550904,binner,signoff,0.0116,0,0.0011,0,0,,,"trial 4: release 1.2's pins at both levels; binner_1200 slack +11.6 / +1.1 ps (shift hold at s_axil_wdata), flat +2.6 / +10.1 (run 22)"
 slice-24,2026-12-25,1550904,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-6, release 2.0: SIGNOFF PASS recorded at 1.125 GHz; bin_slice_1200 PASS at +57.3 ps (run 23)"
 top-33,2026-12-25,1550904,binner,signoff,0.0676,0,0.0011,0,0,,29584,"run release-6, release 2.0: SIGNOFF PASS recorded at 1.125 GHz; binner_1200 PASS at +11.6 / +1.1 ps; flat +58.6 / +2.6 ps; own checks 10 of 10 (run 23)"
+top-34,2026-12-25,7278aa6,binner,signoff,0.0632,0,0.0084,0,0,,27891,"trial A: the kit's extraction rules in the top's hooks, tree stage still on the wire values; 839 hold buffers; binner_1200 slack +7.2 ps, 4.4 ps under release 2.0 (run 24)"
+top-35,2026-12-25,349ee3c,binner,final,-0.0052,0,0.0101,0,0,,29169,"trial B, working tree: the plan's tree changes on release 2.0's estimates (frame control copies and chunk limit two levels up, link gate one up, beat and buffer slot gates delayed, SRAMs four levels up); 2,354 hold buffers; flow's own final figures at 0.833 ns, not signed off (run 24)"
+top-36,2026-12-25,81dfe13,binner,signoff,0.0932,0,0.0052,0,0,,27404,"trial C: 81dfe13's flow with the hold margin at 10 ps; 721 hold buffers; binner_1200 +37.2 ps; flat hold 10.0 ps in func, under release 2.0's 10.1 (run 24)"
+top-37,2026-12-25,81dfe13,binner,signoff,0.0801,0,0.0086,0,0,,27439,"trial D: 81dfe13's flow; 770 hold buffers; binner_1200 +24.1 ps; flat +70.8 / +14.8 ps setup, +10.9 ps hold; final DEF equal to run release-7's (run 24)"

@@ -35,36 +35,36 @@ binner,bench_cycles,5137
 binner,bench_mask_latency_cycles,5
 binner,bench_one_slice_throughput_pct,96.5
 binner,bench_throughput_pct,99.4
-binner,cell_area_um2,5063.31
+binner,cell_area_um2,4892.54
 binner,core_area_um2,72713.3
 binner,die_area_um2,72713.3
 binner,excepted_endpoints,8
 binner,exceptions,8
-binner,hold_slack_ns,0.001108
+binner,hold_slack_ns,0.008627
 binner,max_delays_ns,0.444
 binner,period_ns,0.889
-binner,power_mw,289.723
-binner,setup_slack_ns,0.067605
+binner,power_mw,289.683
+binner,setup_slack_ns,0.080146
 binner,synth_cells,23093
 binner,timed_endpoints,35698
-binner,wire_length_um,368660
+binner,wire_length_um,369822
 binner_1200,bench_cycles,5137
 binner_1200,bench_mask_latency_cycles,5
 binner_1200,bench_one_slice_throughput_pct,96.5
 binner_1200,bench_throughput_pct,99.4
-binner_1200,cell_area_um2,5063.31
+binner_1200,cell_area_um2,4892.54
 binner_1200,core_area_um2,72713.3
 binner_1200,die_area_um2,72713.3
 binner_1200,excepted_endpoints,8
 binner_1200,exceptions,8
-binner_1200,hold_slack_ns,0.001108
+binner_1200,hold_slack_ns,0.008627
 binner_1200,max_delays_ns,0.444
 binner_1200,period_ns,0.833
-binner_1200,power_mw,308.932
-binner_1200,setup_slack_ns,0.011605
+binner_1200,power_mw,308.889
+binner_1200,setup_slack_ns,0.024146
 binner_1200,synth_cells,23093
 binner_1200,timed_endpoints,35698
-binner_1200,wire_length_um,368660
+binner_1200,wire_length_um,369822
 binner_eco,bench_cycles,5137
 binner_eco,bench_mask_latency_cycles,5
 binner_eco,bench_one_slice_throughput_pct,96.5
