@@ -64,3 +64,5 @@ top-34,2026-12-25,7278aa6,binner,signoff,0.0632,0,0.0084,0,0,,27891,"trial A: th
 top-35,2026-12-25,349ee3c,binner,final,-0.0052,0,0.0101,0,0,,29169,"trial B, working tree: the plan's tree changes on release 2.0's estimates (frame control copies and chunk limit two levels up, link gate one up, beat and buffer slot gates delayed, SRAMs four levels up); 2,354 hold buffers; flow's own final figures at 0.833 ns, not signed off (run 24)"
 top-36,2026-12-25,81dfe13,binner,signoff,0.0932,0,0.0052,0,0,,27404,"trial C: 81dfe13's flow with the hold margin at 10 ps; 721 hold buffers; binner_1200 +37.2 ps; flat hold 10.0 ps in func, under release 2.0's 10.1 (run 24)"
 top-37,2026-12-25,81dfe13,binner,signoff,0.0801,0,0.0086,0,0,,27439,"trial D: 81dfe13's flow; 770 hold buffers; binner_1200 +24.1 ps; flat +70.8 / +14.8 ps setup, +10.9 ps hold; final DEF equal to run release-7's (run 24)"
+slice-25,2026-12-25,33afd32,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-7, release 2.1: SIGNOFF PASS recorded and under --release at 1.125 GHz; bin_slice_1200 PASS at +57.3 ps, also under --release; layout equal to release 2.0's (run 25)"
+top-38,2026-12-25,33afd32,binner,signoff,0.0801,0,0.0086,0,0,,27439,"run release-7, release 2.1: SIGNOFF PASS recorded and under --release at both grades (binner_1200 +24.1 / +8.6 ps); flat +70.8 / +14.8 ps; own checks 12 of 12; 770 hold buffers, 104,059 placed cells in all (run 25)"
