@@ -37,7 +37,9 @@ The cause in numbers
 --------------------
 
 On release 2.0's final layout and its own extraction, at FF in functional mode (SS in brackets;
-latencies and skew in ps, skew is capture less launch, each class's mean):
+latencies and skew in ps, skew is capture less launch, each class's mean; hold buffers are the
+distinct ones on the class's listed paths, where the census, by each buffer's worst path, counts
+671, 427, 384, 359, 281 and 131):
 
 =============================  =====  =======  ===============  ===============  ==============  ===========
 class                          ends   hold     launch latency   capture latency  skew            worst slack
@@ -53,7 +55,7 @@ queue SRAM writes              148    131      209.6 (344.1)    174.9 (279.6)   
 
 In shift mode the crossings' skew is +6.2 ps at FF and +7.5 ps at SS. The pairs that hold the
 buffers: the configuration registers into the frame control's copies (skew +11 to +12 ps at FF,
-150, 128, 102, 96 and 90 buffers by register), ``extend_value`` into the chunk allocator's limit
+150, 128, 102, 96 and 90 buffers by register group), ``extend_value`` into the chunk allocator's limit
 (+20.5 ps, 66); the gatherer's pair data into staging SRAM 0 (a lead of 29.7 ps, 427); the buffer
 slots into the bank ports' data (+12.1 ps, 298); the beat slots into ``m_axi_wdata`` (+11.0 ps,
 176); ``prim_data`` into the link registers (+3.5 ps, 281).
@@ -93,8 +95,8 @@ slice is release 2.0's in every trial (its DEF unchanged), 19,155 cells a copy.
 
 A: ``set_extraction_rules_file -flow`` with the kit's ``rcx_patterns.rules`` in the top's hooks.
 At the ECO stage the estimates then read the worst hold end as the extraction did (10.0 against
-10.0 ps at global route; release 2.0: -5.2 against 7.8), and setup within 2 to 5 ps at the 200
-worst ends. The crossings fell from 671 to 29 buffers and the staging and queue writes to one
+10.0 ps at global route; release 2.0: -5.2 against 7.8), and the worst setup end 3.8 ps against
+7.8 ps (release 2.0: -29.3 against 6.8). The crossings fell from 671 to 29 buffers and the staging and queue writes to one
 each, with no tree change. The tree stage, though, set the platform's clock wire value after the
 hooks, which put its estimates back on the wire values (message EST-0324): its tree was built on
 the old estimates. Setup fell 4.4 ps at both grades, more than the 3 ps allowed: the repair now
@@ -104,7 +106,7 @@ worst path (``m_axi_wready`` into ``m_axi_wdata``) read +7.2 ps at 0.833 ns.
 B: the plan's section as first written, on release 2.0's estimates: the frame control's copies'
 clock gate and the chunk allocator's limit two buffers up, the input link's gate one buffer up, the
 beat slots' and the buffer slots' gates delayed by a buffer, the SRAMs four levels up. 2,354
-buffers: the staging writes fell to one and the crossings to 309, but the route stage's estimates
+buffers: the staging writes fell to one and the crossings to 307, but the route stage's estimates
 still padded, and the changes moved buffers elsewhere: 146 on staging SRAM reads into the beat
 slots (the SRAMs a level earlier and the slots a buffer later), 319 from the slices into the entry
 merge, 318 on the ``prim_`` inputs. Not signed off.
@@ -157,7 +159,7 @@ What the plan asked that was not done
 - The crossings: no branch was moved. With estimates that foretell extraction the tree clocks the
   frame control's copies 9 ps (FF) before the configuration registers that launch into them, and
   19 buffers remain there (trial D). Trial B moved the copies' gate two buffers up and still had
-  309, on the old estimates.
+  307, on the old estimates.
 - The write master's pairs: the beat slots' gates were not delayed. The slots capture the staging
   SRAMs' reads, and with the SRAMs clocked three levels early a further buffer on the slots put
   146 buffers on those reads (trial B). On trial D's extraction the beat slots into the W registers
