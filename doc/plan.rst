@@ -1670,7 +1670,8 @@ Every hold repair at the top keeps 11 ps. The margin is at least 10 ps and at le
 between the flow's hold figures and the sign-off's plus release 2.0's floor of 1.1 ps. The gap is
 measured on each release's layout by ``make hold-gap-top`` (the ends that a sign-off run lists at
 FF in each mode against the flow's slack at the same end on the layout's extraction): it was up to
-6.0, 6.7 and 3.3 ps on three trial layouts, and release 2.1's is in record 25. The flat check
+6.0, 6.7 and 3.3 ps on three trial layouts, and is 3.3 ps on release 2.1's (run release-7, the
+link registers' ends), against a margin of 11 ps. The flat check
 reads the flow's own worst hold end, which the margin also sets, and release 2.0's flat figure in
 functional mode was 10.1 ps. The ECO's extra buffer on ``ctrl_clk`` to ``clk`` ends under 10 ps
 stays.
