@@ -59,7 +59,9 @@ slice, at each grade's period. The slice's utilization is 53.07% (5,362 um2). Ev
 slew is under its limit at both corners in both modes (worst 96.9 ps at SS). Scan shift passes
 through all 16 chains. The port check finds no ``m_axi_`` or ``prim_`` input into a clock-gate
 enable and at most five logic cells before a register, on the release's own netlist and in its
-own run.
+own run. The sign-off's equivalence check notes that 102 of the top's 26,007 compare points rest
+on 20,000 random cycles (105 in run release-6); ``make equiv-top``, run in the release's folder
+after the hand-off, gave EQUIVALENT.
 
 Power: the totals equal release 2.0's to 0.1 mW, since the SRAMs and slices make 279.6 of the
 289.7 mW. The top's own cells take 10.06 mW at 1.125 GHz (clock 2.89, sequential 4.92,
