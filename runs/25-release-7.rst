@@ -140,17 +140,22 @@ draw, each folder removed once ``scripts/drc_windows.py --ledger`` had counted i
 ``make drc-draw``, which came after the release commit). Every draw passed. The ledgers also count
 the recorded and release-bar runs' own draws, which drew the same windows at both grades.
 
-The slice: seeds 1 to 6 (seeds 7 to 9 were stopped unfinished to give their cores to the top's
-draws, and are not counted) and the runs' own draws cover 68 of its 108 windows. Column 0 and row
-0, the slice's west and south edges, are almost never drawn, as in release 2.0's ten draws of the
-same layout: the sampling does not reach them. The never-drawn windows are listed by window in
-``excerpts/25-release-7.txt``.
+The slice: twelve seeded draws (seeds 1 to 12; the first attempts at seeds 7 to 9 were stopped
+unfinished to give their cores to the top's draws, not counted, and drawn again later) and the
+runs' own draws cover 76 of its 108 windows. The last six draws added 0, 4, 1, 1, 2 and 0 windows,
+so the count had stopped falling. The 32 never-drawn windows lie mostly on column 0 and row 0,
+the slice's west and south edges, which the sampling does not reach, as in release 2.0's draws of
+the same layout.
 
-The top: seeds 1 to 4 and the runs' own draws cover 293 of its 736 windows. Each top draw added
-about 30 windows that no earlier draw had, so the count was still falling when this record was
-written; the draws went on (record 25's excerpt gives the ledger at the time of its last update).
-The windows over the slices' interiors, which the top's sampling seldom reaches, hold the slice's
-own layout, which the slice's draws cover in part.
+The top: 23 seeded draws (seeds 1 to 22 and 24; seed 23 was stopped unfinished at 21:31, to end
+the work within the session, and is not counted) and the runs' own draws cover 583 of its 736
+windows. The first draws added 148, 53 and 33 windows and the last six 11, 11, 7, 10, 6 and 9, so
+the count was still falling, slowly, when the draws were stopped. The 153 never-drawn windows
+include the slices' interiors, which the top's sampling seldom reaches and which hold the
+slice's own layout, drawn in part by the slice's draws.
+
+Both lists of never-drawn windows, by window, and the maps are in ``excerpts/25-release-7.txt``.
+Those windows are not checked.
 
 Hand-off
 --------
