@@ -1284,7 +1284,8 @@ record 24's trials and run release-7 (record 25).
        each draw's folder was removed once ``scripts/drc_windows.py --ledger`` had counted it
        (``make drc-draw`` holds the steps). The windows that the sampling never reached are
        listed by window in record 25 and named in the README with the count of draws.
-     - Record 25.
+     - Record 25: 12 slice draws, 76 of 108 windows (the count had stopped falling); 23 top
+       draws, 583 of 736 (still falling by 6 to 11 a draw when stopped); every draw passed.
    * - 81
      - Balancing the staging and queue SRAMs against their writers leaves every write pin about
        20 ps short: at equal latency a pin sees 33 to 41 ps of clock-to-output against 50 ps of
