@@ -1,6 +1,6 @@
-======================
+=======================
 Junglefowl-TE testbench
-======================
+=======================
 
 The testbench (``tb/binner_tb.sv``) drives the binner at its ports alone. A primitive source
 offers records on the link, a fabric model takes the AXI4 writes into a sparse memory and checks
