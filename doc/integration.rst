@@ -222,8 +222,8 @@ need to cover its clock's skew against ours. The top pads its inputs to meet tha
 own: in release 2.1 the ``prim_`` inputs take 291 hold buffers, because the link registers are
 clocked 12 ps (FF) after the mean that the budget counts from. The clip-and-cull unit that abuts
 the west edge launches from its own registers, so a stated minimum taken from their clock-to-output
-would let the top drop most of those buffers. That change belongs to a
-later timing job on both units and is not made here.
+would let the top drop most of those buffers. That change belongs to a later timing job on both
+units and is not made here.
 
 
 Power
