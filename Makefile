@@ -357,7 +357,8 @@ model-check:
 # Sign-off of both levels at both grades from a clean checkout: the slice
 # first, since each top's run needs its grade's passed slice run on the same
 # GDS, then the top, then the project's own checks at both periods, and last
-# the top's clock skew by class and its hold gap to both grades' runs
+# the top's clock skew by class and its hold gap at FF and SS to both grades'
+# runs
 
 .PHONY: signoff
 signoff:
@@ -396,7 +397,7 @@ help:
 	@echo "signoff-port-gates the fabric's and the link's inputs: no clock-gate enable, at most six logic cells"
 	@echo "census-slice       placed cells of the finished slice by stage and cause (census-top: the top)"
 	@echo "skew-top           clock skew of the top's hold paths by class (SKEW_STAGE, SKEW_PARASITICS)"
-	@echo "hold-gap-top       the flow's hold figures at FF against a sign-off run's (GAP_RUN)"
+	@echo "hold-gap-top       the flow's hold figures at FF and SS, both modes, against a sign-off run's (GAP_RUN)"
 	@echo "signoff            both levels at both grades and the own checks at both periods (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"
 	@echo "test               the model's checks, every bench run, and the floorplan check on its bad case"

@@ -281,21 +281,45 @@ test-class-skew-lines: scripts/class_skew.py tests/cases/class_skew/bad_line.txt
 	  echo "class_skew.py read a line that it cannot parse"; exit 1; \
 	else echo "class_skew.py refused a line that it cannot parse, as it must"; fi
 
-# The gap between the flow's hold figures and the sign-off's at FF in both
-# modes (scripts/hold_gap.py): the ends that a sign-off run of the top lists
-# against this layout's own extraction. GAP_RUN names the run's folder.
+# The gap between the flow's hold figures and the sign-off's at FF and at SS,
+# in both modes (scripts/hold_gap.py): the ends that a sign-off run of the top
+# lists against this layout's own extraction, each corner from its own
+# session of the skew measurement. GAP_RUN names the run's folder.
 GAP_RUN ?= binner
 .PHONY: hold-gap-top test-hold-gap
 hold-gap-top: scripts/hold_gap.py
-	@test -f $(skew_out)_fast.txt || { echo "hold-gap-top: run make skew-top first"; exit 1; }
-	@python3 scripts/hold_gap.py --timing $(BUILD)/signoff/$(GAP_RUN)/timing --flow $(skew_out)_fast.txt \
-	  --title "$(GAP_RUN) against $(notdir $(SKEW_PARASITICS))" | tee $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).txt
+	@test -f $(skew_out)_fast.txt -a -f $(skew_out)_slow.txt || { echo "hold-gap-top: run make skew-top first"; exit 1; }
+	@python3 scripts/hold_gap.py --timing $(BUILD)/signoff/$(GAP_RUN)/timing \
+	  --flow FF=$(skew_out)_fast.txt --flow SS=$(skew_out)_slow.txt \
+	  --title "$(GAP_RUN) against $(notdir $(SKEW_PARASITICS))" > $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).part \
+	  || { cat $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).part; exit 1; }
+	@mv $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).part $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).txt
+	@cat $(TOP_BUILD)/reports/hold_gap_$(GAP_RUN).txt
 
-# The gap script must refuse a hold report whose path it cannot read
-test-hold-gap: scripts/hold_gap.py tests/cases/class_skew/ends.txt
-	@mkdir -p $(BUILD)/test_hold_gap/func/FF $(BUILD)/test_hold_gap/shift/FF
-	@printf 'Startpoint: a\nEndpoint: b\n  data arrival time\n' > $(BUILD)/test_hold_gap/func/FF/hold.rpt
-	@cp $(BUILD)/test_hold_gap/func/FF/hold.rpt $(BUILD)/test_hold_gap/shift/FF/hold.rpt
-	@if python3 scripts/hold_gap.py --timing $(BUILD)/test_hold_gap --flow tests/cases/class_skew/ends.txt \
-	    > /dev/null 2>&1; then echo "hold_gap.py read a path without an end or slack"; exit 1; \
-	else echo "hold_gap.py refused a path without an end or slack, as it must"; fi
+# The gap script must read a well-formed pair of reports at both corners, and
+# refuse a path that it cannot read at FF or at SS, and a file of ends given
+# for the wrong corner
+HOLD_GAP_CASES := tests/cases/hold_gap
+HOLD_GAP_TEST  := $(BUILD)/test_hold_gap
+HOLD_GAP_FF    := tests/cases/class_skew/ends.txt
+HOLD_GAP_SS    := tests/cases/class_skew/ends_slow.txt
+hold_gap_test   = python3 scripts/hold_gap.py --timing $(HOLD_GAP_TEST)/$(1) --flow FF=$(HOLD_GAP_FF) \
+  --flow SS=$(2) > $(HOLD_GAP_TEST)/$(3).log 2>&1
+
+test-hold-gap: scripts/hold_gap.py $(HOLD_GAP_CASES)/hold.rpt $(HOLD_GAP_CASES)/no_slack.rpt $(HOLD_GAP_FF) $(HOLD_GAP_SS)
+	@rm -rf $(HOLD_GAP_TEST)
+	@for case in good FF SS; do for mode in func shift; do for corner in FF SS; do \
+	  mkdir -p $(HOLD_GAP_TEST)/$$case/$$mode/$$corner; \
+	  report=$(HOLD_GAP_CASES)/hold.rpt; [ $$case = $$corner ] && report=$(HOLD_GAP_CASES)/no_slack.rpt; \
+	  cp $$report $(HOLD_GAP_TEST)/$$case/$$mode/$$corner/hold.rpt; done; done; done
+	@$(call hold_gap_test,good,$(HOLD_GAP_SS),good) \
+	  || { cat $(HOLD_GAP_TEST)/good.log; echo "hold_gap.py refused well-formed reports"; exit 1; }
+	@for corner in FF SS; do \
+	  if $(call hold_gap_test,$$corner,$(HOLD_GAP_SS),bad_$$corner) \
+	      || ! grep -q "/$$corner/hold.rpt: path 1 has no" $(HOLD_GAP_TEST)/bad_$$corner.log; then \
+	    cat $(HOLD_GAP_TEST)/bad_$$corner.log; echo "hold_gap.py did not refuse a path without an end or slack at $$corner"; exit 1; \
+	  else echo "hold_gap.py refused a path without an end or slack at $$corner, as it must"; fi; done
+	@if $(call hold_gap_test,good,$(HOLD_GAP_FF),swapped) \
+	    || ! grep -q "not of the slow corner" $(HOLD_GAP_TEST)/swapped.log; then \
+	  cat $(HOLD_GAP_TEST)/swapped.log; echo "hold_gap.py did not refuse the fast corner's ends given for SS"; exit 1; \
+	else echo "hold_gap.py refused the fast corner's ends given for SS, as it must"; fi
