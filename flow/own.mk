@@ -194,14 +194,20 @@ test-check-targets:
 # level's layout (signoff run --only drc --seed), is counted into a ledger
 # by scripts/drc_windows.py, and its folder is then removed (its log stays
 # beside it), since a top's window streams and exports take gigabytes. make drc-draw DRAW_LEVEL=bin_slice DRAW_SEED=1
-# (or binner), and make drc-count DRAW_LEVEL=... for the union and the map.
+# (or binner), make drc-count DRAW_LEVEL=... for the union and the map, and
+# make drc-contents DRAW_LEVEL=... for what the windows never drawn hold,
+# from the level's final DEF, against the drawn ones.
 DRAW_LEVEL   ?= bin_slice
 DRAW_SEED    ?= 1
 DRAW_CORES   ?= 2
 DRAW_LEDGER   = $(BUILD)/signoff/drc_ledger_$(DRAW_LEVEL).txt
 draw_die_bin_slice = 118.422 85.32
 draw_die_binner    = 319.086 227.88
-.PHONY: drc-draw drc-count
+draw_def_bin_slice  = $(SLICE_BUILD)/final.def
+draw_def_binner     = $(TOP_BUILD)/final.def
+draw_lefs_bin_slice = $(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS)
+draw_lefs_binner    = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_LEF)
+.PHONY: drc-draw drc-count drc-contents
 drc-draw:
 	@out=$(BUILD)/signoff/drc_$(DRAW_LEVEL)_s$(DRAW_SEED); \
 	signoff run signoff/$(DRAW_LEVEL).toml --only drc --seed $(DRAW_SEED) -j $(DRAW_CORES) --out $$out \
@@ -210,3 +216,6 @@ drc-draw:
 	  && rm -rf $$out; exit $$status
 drc-count:
 	@$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(draw_die_$(DRAW_LEVEL)) --ledger $(DRAW_LEDGER) --missing
+drc-contents:
+	@$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(draw_die_$(DRAW_LEVEL)) --ledger $(DRAW_LEDGER) \
+	  --contents $(draw_def_$(DRAW_LEVEL)) --lef $(draw_lefs_$(DRAW_LEVEL))
