@@ -1669,9 +1669,9 @@ Hold margin and the gap to the sign-off
 Every hold repair at the top keeps 11 ps. The margin is at least 10 ps and at least the gap
 between the flow's hold figures and the sign-off's plus release 2.0's floor of 1.1 ps. The gap is
 measured on each release's layout by ``make hold-gap-top`` (the ends that a sign-off run lists at
-FF in each mode against the flow's slack at the same end on the layout's extraction): it was up to
-6.0, 6.7 and 3.3 ps on three trial layouts, and is 3.3 ps on release 2.1's (run release-7, the
-link registers' ends), against a margin of 11 ps. The flat check
+FF and at SS in each mode against the flow's slack at the same end on the layout's extraction): it
+was up to 6.0, 6.7 and 3.3 ps at FF on three trial layouts, and on release 2.1's it is 3.3 ps at
+FF and 6.0 ps at SS, both on the link register's ``link_data[210]``, against a margin of 11 ps. The flat check
 reads the flow's own worst hold end, which the margin also sets, and release 2.0's flat figure in
 functional mode was 10.1 ps. The ECO's extra buffer on ``ctrl_clk`` to ``clk`` ends under 10 ps
 stays.
