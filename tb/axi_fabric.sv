@@ -59,6 +59,16 @@ module axi_fabric (
     longint error_write = -1;
     logic [1:0] error_resp = 2'b10;
 
+    // Fixed ready patterns: edge k takes bit k mod the length, in place of the percentage
+    // while the length is not 0
+    int aw_pattern_length = 0;
+    int w_pattern_length = 0;
+    logic [7:0] aw_pattern = '1;
+    logic [7:0] w_pattern = '1;
+
+    // Random error responses, SLVERR or DECERR
+    int error_percent = 0;
+
     // Memory, one 64-byte line a key
     logic [511:0] memory [longint];
 
@@ -78,6 +88,9 @@ module axi_fabric (
         longint due;
         logic [1:0] resp;
         int run;
+        bit first_error;
+        longint address_at;
+        longint data_at;
     } response_t;
 
     address_t address_queue [$];
@@ -86,6 +99,7 @@ module axi_fabric (
 
     longint address_count = 0;
     longint data_count = 0;
+    longint head_writes = 0;
     longint response_count = 0;
     longint write_count = 0;
     int max_outstanding_seen = 0;
@@ -95,6 +109,22 @@ module axi_fabric (
     logic [39:0] error_address = '0;
     logic [1:0] error_code = '0;
     int errors_injected = 0;
+
+    // First failed writes as the master meets their responses: in a cycle with AW or W
+    // refused, after AW was refused two or more edges past W's handshake, or W past AW's
+    int first_errors_taken = 0;
+    int first_errors_stalled = 0;
+    int first_errors_address_late = 0;
+    int first_errors_data_late = 0;
+
+    // The limit of 16 outstanding writes: edges at it, and address handshakes after it freed
+    bit limit_reached = 0;
+    longint edges_at_limit = 0;
+    longint writes_after_limit = 0;
+
+    // Edges in a row that each complete a whole write
+    int writes_in_row = 0;
+    int longest_writes_in_row = 0;
 
     // Frames being written, oldest first
     int pending_runs [$];
@@ -185,6 +215,7 @@ module axi_fabric (
             if (head_seen.exists(run_key(id, tile)))
                 fail($sformatf("head of tile %0d written twice in one frame", tile));
             head_seen[run_key(id, tile)] = 1;
+            head_writes++;
             slice = (tile % 64 + tile / 64) % 4;
             slice_heads[run_key(id, slice)] = heads_of_slice(id, slice) + 1;
             slice_heads_at[run_key(id, slice)] = at;
@@ -413,6 +444,14 @@ module axi_fabric (
         pending_runs.push_back(id);
     endfunction
 
+    function automatic int errors_owed();
+        int count = 0;
+        foreach (response_queue[i])
+            if (response_queue[i].resp != 2'b00)
+                count++;
+        return count;
+    endfunction
+
     function automatic bit idle();
         return address_queue.size() == 0 && data_queue.size() == 0 && response_queue.size() == 0;
     endfunction
@@ -430,7 +469,13 @@ module axi_fabric (
             if (write_count == error_write) begin
                 response.resp = error_resp;
                 errors_injected++;
+            end else if (error_percent > 0 && $urandom_range(99) < error_percent) begin
+                response.resp = $urandom_range(1) ? 2'b11 : 2'b10;
+                errors_injected++;
             end
+            response.first_error = 0;
+            response.address_at = address.at;
+            response.data_at = data.at;
             write_count++;
             response.due = at + b_delay_min + (b_delay_max > b_delay_min ? $urandom_range(b_delay_max - b_delay_min) : 0);
             if (response_queue.size() > 0 && response.due < response_queue[$].due)
@@ -447,6 +492,7 @@ module axi_fabric (
                 end
             end
             if (response.resp != 2'b00 && !error_seen) begin
+                response.first_error = 1;
                 error_seen = 1;
                 error_address = address.address;
                 error_code = response.resp;
@@ -458,6 +504,15 @@ module axi_fabric (
     function automatic void take_response(longint at);
         response_t response = response_queue.pop_front();
         response_count++;
+        if (response.first_error) begin
+            first_errors_taken++;
+            if ((awvalid_seen && !awready) || (wvalid_seen && !wready))
+                first_errors_stalled++;
+            if (response.address_at >= response.data_at + 2)
+                first_errors_address_late++;
+            if (response.data_at >= response.address_at + 2)
+                first_errors_data_late++;
+        end
         if (response.run >= 0 && runs[response.run].state != RUN_ABANDONED) begin
             int id = response.run;
             runs[id].responses++;
@@ -530,8 +585,18 @@ module axi_fabric (
             bvalid <= 1'b0;
             bresp <= 2'b00;
         end else begin
+            if (awvalid_seen && wvalid_seen && awready && wready) begin
+                writes_in_row++;
+                if (writes_in_row > longest_writes_in_row)
+                    longest_writes_in_row = writes_in_row;
+            end else begin
+                writes_in_row = 0;
+            end
             if (awvalid_seen && awready) begin
                 address_t item;
+                if (limit_reached)
+                    writes_after_limit++;
+                limit_reached = 0;
                 item.address = awaddr_seen;
                 item.at = longint'(cycle);
                 address_queue.push_back(item);
@@ -552,9 +617,13 @@ module axi_fabric (
                 fail($sformatf("%0d writes outstanding, at most %0d allowed", address_count - response_count, MAX_OUTSTANDING));
             if (int'(address_count - response_count) > max_outstanding_seen)
                 max_outstanding_seen = int'(address_count - response_count);
+            if (address_count - response_count >= MAX_OUTSTANDING) begin
+                limit_reached = 1;
+                edges_at_limit++;
+            end
 
-            awready <= $urandom_range(99) < aw_ready_percent;
-            wready <= $urandom_range(99) < w_ready_percent;
+            awready <= aw_pattern_length > 0 ? aw_pattern[cycle % aw_pattern_length] : $urandom_range(99) < aw_ready_percent;
+            wready <= w_pattern_length > 0 ? w_pattern[cycle % w_pattern_length] : $urandom_range(99) < w_ready_percent;
             if (response_queue.size() > 0 && !hold_responses && response_queue[0].due <= longint'(cycle) + 1
                     && !(bvalid && !bready_seen)) begin
                 bvalid <= 1'b1;

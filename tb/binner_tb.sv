@@ -575,6 +575,7 @@ module binner_tb;
         u_fabric.b_delay_max = 14;
         u_source.extra_gap_max = 4;
         u_source.extra_gap_percent = 20;
+        u_source.idle_noise = 1;
         u_host.random_timing = 1;
         fork
             begin
@@ -591,6 +592,7 @@ module binner_tb;
                     collect_frame_done(frame);
                 end
             end
+            port_profiles(2);
         join
     endtask
 
@@ -688,7 +690,7 @@ module binner_tb;
         load_registers(settings);
         id = start_run(0, settings);
         fork
-            send(id);
+            send_with_enable_clear(id, -2);
             begin
                 wait (runs[id].first_accept >= 0);
                 expect_reg(REG_STATUS, 32'h100, 32'h107, "FRAME_ACTIVE during the frame");
@@ -732,7 +734,7 @@ module binner_tb;
         u_fabric.error_write = u_fabric.write_count + 5;
         u_fabric.error_resp = 2'b10;
         id = start_run(1, settings);
-        send(id);
+        send_with_enable_clear(id, -1);
         wait_writes(id, 12);
         u_fabric.error_write = u_fabric.write_count + 2;
         u_fabric.error_resp = 2'b11;
@@ -758,17 +760,21 @@ module binner_tb;
         u_fabric.error_write = u_fabric.write_count + 3;
         u_fabric.error_resp = 2'b01;
         id = start_run(1, settings);
-        send(id);
+        send_with_enable_clear(id, 0);
         wait_complete(id, FRAME_TIMEOUT);
         collect_frame_done(id);
         expect_reg(REG_ERROR_ADDR_LO, {u_fabric.error_address[31:6], 6'b0}, '1, "ERROR_ADDR_LO recaptured");
         expect_reg(REG_ERROR_ADDR_HI, {22'h0, 2'b01, u_fabric.error_address[39:32]}, '1, "ERROR_ADDR_HI recaptured");
         reg_write(REG_STATUS, 32'h4);
+
+        // the start after a frame whose ENABLE was cleared, and a clear just after a start edge
+        enable_sweep_end(settings);
     endtask
 
     task automatic test_frame_end();
         config_t settings = standard_config();
         int count = frames.size();
+        frame_end_ports();
         load_registers(settings);
         watch_frame_done = 1;
         fork
@@ -784,7 +790,10 @@ module binner_tb;
         join
         expect_reg(REG_BLOCK_COUNT, frames[count - 1].block_count, '1, "BLOCK_COUNT of the last frame");
         $display("frame_end: irq rose %0d cycles after a frame's last response at the earliest", frame_done_gap);
+        frame_end_ports_report();
     endtask
+
+    `include "port_cases.svh"
 
     // INIT_DONE seen through irq. irq is a ctrl_clk register of STATUS and IRQ_ENABLE, so with
     // IRQ_ENABLE[3] set it rises at the first ctrl_clk edge after INIT_DONE is set and falls at

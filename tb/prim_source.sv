@@ -23,6 +23,17 @@ module prim_source (
     // Settings the tests change
     int extra_gap_max = 0;
     int extra_gap_percent = 0;
+    bit hold_first_offer = 0;
+    bit idle_noise = 0;
+
+    // The first transfer of a run waits here while hold_first_offer is set
+    bit holding_offer = 0;
+
+    // Markers accepted while the record before them still had coverage steps to go
+    longint record_accept = -1;
+    int record_steps = 0;
+    int markers_behind_steps = 0;
+    longint longest_marker_wait = 0;
 
     longint accepted = 0;
     longint last_accept = -1;
@@ -38,10 +49,36 @@ module prim_source (
         prim_data = '0;
     end
 
+    // Coverage steps of a record: aligned rows of four tiles in its box
+    function automatic int steps_of(logic [255:0] record);
+        int tx_min = int'(record[5:0]);
+        int tx_max = int'(record[11:6]);
+        int ty_min = int'(record[17:12]);
+        int ty_max = int'(record[23:18]);
+        if (tx_min > tx_max || ty_min > ty_max)
+            return 1;
+        return (tx_max / 4 - tx_min / 4 + 1) * (ty_max - ty_min + 1);
+    endfunction
+
+    // Random payload on the idle link, which the binner must ignore
+    function automatic void drive_idle();
+        prim_end <= 1'($urandom_range(1));
+        prim_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    endfunction
+
     function automatic void accept(int id, int index, logic [63:0] control);
         longint now = longint'(cycle);
         accepted++;
         last_accept = now;
+        if (control[0] && record_accept >= 0 && now < record_accept + record_steps) begin
+            markers_behind_steps++;
+            if (record_accept + record_steps - now > longest_marker_wait)
+                longest_marker_wait = record_accept + record_steps - now;
+        end
+        if (!control[0]) begin
+            record_accept = now;
+            record_steps = steps_of(transfer_data(runs[id].frame, index));
+        end
         if (runs[id].first_accept < 0) begin
             for (int earlier = 0; earlier < id; earlier++)
                 if (runs[earlier].state == RUN_SENDING || runs[earlier].state == RUN_ENDING)
@@ -72,7 +109,18 @@ module prim_source (
                     aborted = 1;
                     break;
                 end
+                if (idle_noise)
+                    drive_idle();
             end
+            while (index == 0 && hold_first_offer && !aborted) begin
+                holding_offer = 1;
+                @(posedge clk);
+                if (!rst_n)
+                    aborted = 1;
+                else if (idle_noise)
+                    drive_idle();
+            end
+            holding_offer = 0;
             if (aborted)
                 break;
             prim_valid <= 1'b1;
@@ -91,6 +139,8 @@ module prim_source (
             end
             prim_valid <= 1'b0;
             prim_end <= 1'b0;
+            if (idle_noise && !aborted)
+                drive_idle();
         end
         offering_run = -1;
     endtask
@@ -104,8 +154,11 @@ module prim_source (
         forever begin
             int id;
             bit aborted;
-            while (send_queue.size() == 0)
+            while (send_queue.size() == 0) begin
                 @(posedge clk);
+                if (idle_noise && rst_n)
+                    drive_idle();
+            end
             id = send_queue[0];
             send_run(id, aborted);
             aborted_runs[id] = aborted;
