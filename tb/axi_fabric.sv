@@ -59,8 +59,8 @@ module axi_fabric (
     longint error_write = -1;
     logic [1:0] error_resp = 2'b10;
 
-    // Fixed ready patterns: edge k takes bit k mod the length, in place of the percentage
-    // while the length is not 0
+    // Fixed ready patterns, one bit an edge in turn, in place of the percentage while the
+    // length is not 0
     int aw_pattern_length = 0;
     int w_pattern_length = 0;
     logic [7:0] aw_pattern = '1;

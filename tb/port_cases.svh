@@ -1,7 +1,7 @@
 // Write-port profiles, error capture, the limit of 16 writes and ENABLE at frame start
 
     // Fabric profiles of the random run. A pattern of 4'b1111 takes the percentage, any other
-    // gives the ready of edge k from bit k mod 4. Both channels count the same edges, so two
+    // repeats its four bits, one an edge from bit 0. Both channels count the same edges, so two
     // patterns refuse at fixed offsets from each other.
     typedef struct {
         string name;
@@ -125,9 +125,9 @@
         end
     endtask
 
-    // Rows of the design review's section on release 2.0's RTL: the fabric always ready, fixed
-    // refusals, error responses at two rates and four readiness levels and behind refusals of
-    // three edges in four, and responses delayed until 16 writes are owed
+    // The fabric always ready, fixed refusals, error responses at two rates and four readiness
+    // levels and behind refusals of three edges in four, then responses delayed until 16
+    // writes are owed
     task automatic port_profiles(input int last_run);
         port_profile_t profiles [$];
         port_last_run = last_run;
