@@ -925,8 +925,12 @@ release 1.1.
      - The handshake acts on the live ready, which only selects the ungated AW and W registers
        and sets one-bit flags (plan, Handshake at the write port). A copy that advanced on
        registered readies failed the bench's random run (record 21).
-     - ``test=random`` (W 60%, AW 70% ready, every word checked) at both periods, and the failing
-       copy in record 21.
+     - ``test=random`` at both periods: its ``w_1011`` phase (W ready 1, 0, 1, 1 from a write's
+       first edge, every word checked in memory) and its frames at W 60%, AW 70%. A copy holding
+       W on a registered ready failed the ``w_1011`` phase with the 70/60% frames set to 100%,
+       and the frames themselves otherwise; a copy that loads every other cycle failed the
+       always-ready phase's 16 writes in a row (Junglefowl-TE testbench, section Write port and
+       register runs).
    * - 56
      - The slice holds 5,337 um2 on 10,104 um2 (52.8%); 54% allows 5,456 um2, so upsizing has
        119 um2.
@@ -1003,8 +1007,10 @@ discussion loaded at E0.
      - No fault. ``load`` is the same function of the same signals as before, so the handshake
        is cycle for cycle release 1.2's.
      - ``test=workload`` (99.4%) and ``test=diagonal`` (98.5%, one-slice 96.5%) at both
-       periods. Side by side on a copy, an always-ready profile of a million cycles showed no
-       difference.
+       periods, and ``test=random``'s ``always_ready`` phase, 512 writes in the first frame's
+       head writes (``write_rate_pct_always_ready`` 96.4, ``writes_in_row_always_ready`` 52,
+       at least 16 required). The review's side-by-side run compared two RTL versions, which a
+       bench of one design cannot hold.
    * - 60
      - W ready 1, 0, 1, 1 from E1, AW always ready. E1: A taken, B loads. E2: AW takes B, W
        refuses, ``data_hold`` keeps B in the W register, and the free AW register takes the
@@ -1014,11 +1020,12 @@ discussion loaded at E0.
        it, so C goes twice.
      - none
      - No fault. The live ready selects the hold at the edge it is sampled.
-     - ``test=random`` (W 60%, AW 70% ready, every word checked), which the registered-ready
-       copy fails (record 21). On a copy of the bench, six fixed pattern pairs (one refusal in
-       four cycles on W, on AW, or on both at different offsets) passed in ``test=random`` and
-       ``test=frame_end``. Side by side, 351,838 W handshakes closed the ready sequence 1, 0,
-       1, 1 with no difference, and the registered-ready mutant differed at once.
+     - ``test=random``: the phases ``w_1011``, ``aw_1011``, ``both_1011_together`` and
+       ``both_1011_apart_1`` to ``_3`` (one refusal in four edges on W, on AW, or on both at
+       offsets 0 to 3), 256 writes each with every word checked in memory, write rates 74.6 to
+       75.1% and 50.1% with the refusals two edges apart. A copy holding W on a registered
+       ready failed the ``w_1011`` phase. The side-by-side count compared two RTL versions,
+       which a bench of one design cannot hold.
    * - 61
      - AW ready 0 at E1 and E2, W always ready. E1: W takes A and the free W register takes
        the next candidate with ``m_axi_wvalid`` at 0, while ``address_hold`` keeps A's address.
@@ -1029,8 +1036,10 @@ discussion loaded at E0.
      - No fault. The next write loads at the edge of the later handshake and is presented from
        the cycle after it, as the interfaces say. The plan's "loads in the cycle after the
        later handshake" means the same and could say "is presented".
-     - ``test=random``. Side by side, 712,809 writes had AW taken first and 650,239 W taken
-       first, with no difference.
+     - ``test=random``: its 70/60% frames, the ``aw_1011`` and ``w_1011`` phases, and the
+       phases with AW or W ready at one edge in four (``errors_5_aw_0001``,
+       ``errors_5_w_0001``), all checked in memory. The side-by-side count compared two RTL
+       versions, which a bench of one design cannot hold.
    * - 62
      - An error response while a channel stalls. Write k loads at E0, AW is refused at E1 to
        E3 and taken at E4, and its failed response is registered at E9. ``owed[k]`` was written
@@ -1039,11 +1048,14 @@ discussion loaded at E0.
      - none
      - No fault. The owed slot is written one edge after the load, before any AW handshake,
        so the AW register's later holds and reloads cannot reach it.
-     - No bench run reaches it, because ``test=registers`` injects its errors with the fabric
-       always ready and ``test=random`` injects none. Side by side on a copy, 145,047 errors
-       were captured in a cycle with a channel stalled, each as release 1.2 captured it. On the
-       copy of the bench with 3% or 5% error responses at 100%, 70/60%, 50/50% and 30/30%
-       ready, ERROR_ADDR read the fabric's first failed write in five passing runs.
+     - ``test=random``'s error phases: 3% and 5% SLVERR and DECERR at 100%, 70/60%, 50/50% and
+       30/30% ready, 5% with AW or W ready at one edge in four, and 3% with 16 writes owed, in
+       44 rounds. After each round WRITE_ERROR, ERROR_ADDR_LO and ERROR_ADDR_HI must give the
+       round's first failed write. ``write_errors_captured`` 31, of which 20 met a refused
+       channel, 7 followed an AW refused two or more edges past W and 6 a W past AW. Copies
+       that capture from the AW register, capture at every failed response, or flag SLVERR
+       alone failed it. The side-by-side count compared two RTL versions, which a bench of one
+       design cannot hold.
    * - 63
      - The limit of 16 reached and released. With 15 owed, write 16 loads at E0. ``loaded`` is
        1 in the next cycle and ``below_limit`` is 0, so no write loads at E1 although both
@@ -1053,11 +1065,12 @@ discussion loaded at E0.
      - none
      - No fault. The count and the limit did not change, and the hold selects do not take part
        in them.
-     - No bench run checks in memory a write loaded after the limit frees, because
-       ``test=axi_reset`` reaches 16 and then resets. Side by side, 2.35 million cycles at 16
-       owed showed no difference. On the copy of the bench, responses delayed 17 to 35 cycles
-       kept 16 owed in ``test=random`` (also at 50/50% ready with 3% errors),
-       ``test=frame_end`` and ``test=pool``, and each passed its memory check.
+     - ``test=random``'s ``delayed_17_35`` phase (1,024 writes, responses after 17 to 35
+       cycles, 3% errors, ``writes_after_limit`` 162) and ``test=frame_end``'s last frame at the
+       same delays, which ends with 16 owed (``writes_after_limit_frame_end`` 686). Every write
+       is checked in memory. Copies that load at 16 owed, or send a queue word at the limit
+       without loading it, failed both runs. The side-by-side count compared two RTL
+       versions, which a bench of one design cannot hold.
    * - 64
      - Every landing beat is now written into the slot at ``beat_in_now``, also when it goes
        straight to the W register. A read is requested only while buffered, landing and
@@ -1069,7 +1082,9 @@ discussion loaded at E0.
      - none
      - No fault. No live beat can be overwritten.
      - ``test=workload``, ``test=diagonal`` and ``test=random``, where beats and words
-       interleave. Side by side with random grants, landings and queue words, no difference.
+       interleave, in ``test=random`` also under the fixed refusal patterns, with every word
+       checked in memory. The slot a beat takes is internal, and the review's side-by-side run
+       compared two RTL versions, which a bench of one design cannot hold.
    * - 65
      - ``rst_n`` falls during a refused AW or W handshake. Both valids are 0 after the first
        edge of the core reset, and the fabric drops its side. The ungated AW and W registers
@@ -1080,9 +1095,10 @@ discussion loaded at E0.
      - none
      - No fault.
      - ``test=axi_reset`` (``rst_n`` in each of six cycles of a refused AW and of a refused W
-       handshake, then with 16 owed), ``test=resets`` and ``test=ctrl_reset``, with no
-       difference from release 1.2 at any edge on the compared copy. Side by side, 4,744 core
-       resets in mid-traffic.
+       handshake, then with 16 owed), ``test=resets`` and ``test=ctrl_reset``. The values the
+       ungated registers take through the reset are internal, and the review's comparisons
+       with release 1.2 ran two RTL versions side by side, which a bench of one design cannot
+       hold.
    * - 66
      - The link register loads in every cycle with ``prim_ready`` set. Take ``prim_ready`` 1
        and ``prim_valid`` 0 in cycle t. The register takes ``prim_data`` and ``prim_end`` as
@@ -1094,12 +1110,13 @@ discussion loaded at E0.
      - No fault. ``prim_ready`` for the next cycle rests on ``pipe_ready_next``, which
        release 1.2 already relied on for any offered transfer, so the change adds no new
        dependence.
-     - The bench's source keeps the last data and ``prim_end`` at 0 while idle, so no bench
-       run puts other values on the idle link. On the compared copy no cycle of any run had
-       ``prim_ready`` set with an untaken transfer held, in either design. With random idle
-       data and ``prim_end`` (twelve runs), 40% extra source gaps (ten runs) and 25% of offers
-       withdrawn before acceptance (ten runs, 23,901 withdrawals), every run passed with no
-       difference from release 1.2.
+     - ``test=random`` and ``test=frame_end`` drive random ``prim_data`` and ``prim_end`` in
+       every cycle with ``prim_valid`` at 0, and ``test=random`` delays one record in five by
+       up to four more cycles. A copy whose frame control takes ``link_marker`` without
+       ``link_valid`` failed ``test=random`` and passed with the idle link held at 0. Offers
+       withdrawn before acceptance are outside Junglefowl-TE interfaces, section Primitive
+       link (the source holds valid until the transfer), so the bench makes none. Whether the
+       link register holds an untaken transfer is internal.
    * - 67
      - The open tag from the link register. A record opens a block at edge t, where
        ``link_tag`` and ``link_buffer`` take ``alloc_tag`` and ``next_buffer``. Every later
@@ -1110,8 +1127,10 @@ discussion loaded at E0.
        ``alloc_tag``.
      - none
      - No fault.
-     - Every run. The compared copy checks each staging write's enables, address and data,
-       and each coverage result, at every edge.
+     - Every run: a wrong tag or buffer puts records in the wrong block or slot, which the
+       memory check of each block's records finds. The staging writes and coverage results
+       are internal, and the review compared them between two RTL versions, which a bench of
+       one design at its ports cannot do.
    * - 68
      - Frame start and end, by cycles. A transfer is offered in t0 with the core idle and
        ENABLE set. ``frame_start`` is 1 in t0 + 1, where ``frame_running`` and
@@ -1125,9 +1144,10 @@ discussion loaded at E0.
      - none
      - No fault. Every output keeps its cycle.
      - Every run accepts a record in a frame's first cycle. ``test=frame_end`` accepts a
-       marker there once and ``test=random`` holds a marker in the link register for 11
-       cycles (counted on the compared copy). ``test=frames`` and ``test=frame_end`` run
-       frames back to back.
+       marker there once, and accepts two markers behind records still in coverage (48 and
+       1,024 steps, ``markers_behind_steps`` 2), each checked by the frame's memory image and
+       FRAME_DONE. ``test=frames`` and ``test=frame_end`` run frames back to back. Where the
+       marker waits, and the cycle at which the state enters RUN or DRAIN, are internal.
    * - 69
      - ENABLE around the first cycle of a frame. At 0 in the deciding cycle t0,
        ``frame_start`` and ``prim_ready`` stay 0 and the frame starts once ENABLE is back. At 0
@@ -1135,10 +1155,11 @@ discussion loaded at E0.
        ENABLE reads, and only the next start waits. Release 1.2 decides both the same way.
      - none
      - No fault.
-     - No bench run lands a register write on those cycles. On the compared copy, ENABLE at
-       frame control was held at 0 for 1 to 3 cycles from half the deciding cycles and first
-       cycles of seven runs. It blocked 93 deciding cycles and 23 first cycles, and every run
-       passed with no difference from release 1.2.
+     - ``test=registers`` lands the write that clears ENABLE with its response 2 and 1 edges
+       before a frame's start edge (the deciding cycle) and at and 1 edge after it (the first
+       cycle), and checks the start or wait, FRAME_ACTIVE, the start once ENABLE is set again,
+       and that the next frame waits. Copies that ignore ENABLE at the start, take it one edge
+       late, or look at it in the first cycle failed it.
    * - 70
      - Scan and ``test_mode``. The 554 AW and W bits are ungated scan flops with the hold
        multiplexer ahead of the scan multiplexer. In shift ``scan_en`` selects the chain and
@@ -1150,7 +1171,8 @@ discussion loaded at E0.
      - The own scan shift through all 16 chains of the copy's routed top (19,877 flops, the
        top's chains 12 to 14 at 2,626 each and chain 15 at 267) and the own four-state reset
        check on the RTL and the netlist (no unknown control output after reset). Sign-off's
-       scan checks were not run.
+       scan checks were not run. The bench runs with ``scan_en`` and ``test_mode`` at 0 and
+       the chains exist only in the netlist, so it cannot show them.
    * - 71
      - The five-cycle bound and throughput. No module between the coverage result and the mask
        write changed, and the coverage engine did not change. The handshakes keep their cycles
@@ -1176,8 +1198,8 @@ discussion loaded at E0.
        margin is listed. If a later layout misses, the hold floor is the lever. The same bit
        is both setup and hold critical, so only a stated minimum output delay of the fabric,
        given with its reason, would take most of the 68 ps back.
-     - The own flat timing at 833 ps on the copy's layout (+1.8 ps, as in record 21). No
-       bench run can show it.
+     - The own flat timing at 833 ps on the copy's layout (+1.8 ps, as in record 21). It is a
+       timing figure of a layout, which a simulation without delays cannot show.
    * - 73
      - The west budget and the few gates. After the change ``prim_valid`` reaches 11
        registers (worst +99.8 ps at ``next_buffer``), ``prim_end`` 14 (+118.0 ps at
@@ -1187,7 +1209,8 @@ discussion loaded at E0.
        ``m_axi_wvalid`` (+51.0 ps). No port reaches any of the 60 clock-gate enables.
      - none
      - No fault. The plan's tables of registers reached match the layout end for end.
-     - The flow's timer on the copy's final extraction. No bench run can show it.
+     - The flow's timer on the copy's final extraction. The paths and their slack belong to
+       the synthesized and placed netlist, which a simulation without delays cannot show.
    * - 74
      - Nothing holds the rule that no port reaches a clock-gate enable. The script written for
        this review finds 9 such paths on release 1.2's synthesized top (both readies into
@@ -1200,7 +1223,9 @@ discussion loaded at E0.
        more than six logic cells before a register. It lists the 9 paths on release 1.2's
        synthesized top and none on release 2.0's; ``make test`` shows it refusing a bad
        netlist. It came after the release commit, so it runs beside ``make signoff-own``.
-     - ``make signoff-port-gates`` on run release-6's final netlist (record 23).
+     - ``make signoff-port-gates`` on run release-6's final netlist (record 23). The rule is
+       about the netlist's structure, which a simulation of the design's function cannot
+       show.
    * - 75
      - Clock and data activity. In ``test=workload``, the run that gives the activity for
        power, the changed registers clock 700.6 bits a cycle against 648.6. The beat slots now
@@ -1214,7 +1239,9 @@ discussion loaded at E0.
      - The plan now gives the write master's clocking beside the link register's, and the
        interfaces say the registers take the next candidate's value.
      - Counted on the compared copy in ``test=workload``, ``test=random`` and
-       ``test=latency``.
+       ``test=latency``. The counts compare two RTL versions and read internal clock enables,
+       which a bench of one design at its ports cannot hold. The power run takes the
+       workload run's activity of the current RTL.
    * - 76
      - Cells and flops. Synthesis at 833 ps gives the top 23,107 cells and 8,145 registers
        against 22,597 and 8,212 for release 1.2's RTL, 510 cells more and 67 registers fewer,
@@ -1223,7 +1250,8 @@ discussion loaded at E0.
      - none
      - No fault. The top stays far under its ceiling of 44,200 cells. The census should name
        the hold buffers on the write port as a cause.
-     - Synthesis of both RTL versions on the copy. The census was not run.
+     - Synthesis of both RTL versions on the copy. The census was not run. Cell and flop
+       counts come from synthesis, which a bench cannot show.
 
 Review of release 2.0
 =====================

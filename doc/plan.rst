@@ -1527,21 +1527,30 @@ their cycles, and throughput is unchanged.
 Tests of the changes
 --------------------
 
-The bench is release 1.2's and stays as it is for this release. All twelve runs pass on the changed
-RTL at 0.889 and 0.833 ns with release 1.2's figures (throughput 99.4% and 98.5%, the one-slice
-anti-diagonal run 96.5%, mask latency 5 at every slice). Its random run stalls W at 60% and AW at
-70% ready and checks every word written. A copy of the master that advanced on registered readies
-failed that run, with a block beat written twice and records that differ in memory. The bench does
-not reach these cases:
+Release 2.0 kept release 1.2's bench. All twelve runs pass on the changed RTL at 0.889 and 0.833
+ns with release 1.2's figures (throughput 99.4% and 98.5%, the one-slice anti-diagonal run 96.5%,
+mask latency 5 at every slice). The random run stalls W at 60% and AW at 70% ready and checks
+every word written. A copy of the master that advanced on registered readies failed that run,
+with a block beat written twice and records that differ in memory.
 
-* An error response while either channel stalls. The registers run injects its error responses
-  with the fabric always ready, and the random run injects none, so the capture of the failed
-  write's address while the AW register holds or reloads is untested.
-* The limit of 16 outstanding writes followed by more traffic. Only the AXI reset run reaches 16,
-  with the responses held, and it then resets the core, so no run checks in memory the write that
-  loads once a response frees the limit.
-* The port's depth and the absence of clock-gate enables on the readies. Simulation cannot show
-  them, and the timing reports of the placed top check them.
+Release 2.2 adds to the bench the cases that release 2.0 could only run on copies of it
+(Junglefowl-TE testbench, section Write port and register runs):
+
+* Fixed ready patterns and the fabric always ready. The random run refuses W at the first edge of
+  every other write (ready 1, 0, 1, 1), refuses one edge in four on AW alone or on both channels
+  at each offset, and prints each profile's write rate. The registered-ready copy fails the
+  pattern on W by itself.
+* An error response while either channel stalls. The random run answers writes with SLVERR or
+  DECERR at 3% and 5%, at 100%, 70/60%, 50/50% and 30/30% ready and with AW or W ready at one
+  edge in four, and after each round checks WRITE_ERROR and the captured address and response
+  of the first failed write.
+* The limit of 16 outstanding writes followed by more traffic. The random run and the last frame
+  of the frame end run answer 17 to 35 cycles after each write, so that 16 stay owed, and every
+  write that loads once a response frees the limit is checked in memory.
+
+The port's depth and the absence of clock-gate enables on the readies stay outside the bench.
+Simulation cannot show them, and the timing reports of the placed top and ``make
+signoff-port-gates`` check them.
 
 The link register is now clocked in every cycle with ``prim_ready`` set rather than on each
 acceptance, which costs clock power while the source pauses. The write master's AW and W registers
@@ -1549,11 +1558,13 @@ acceptance, which costs clock power while the source pauses. The write master's 
 a copy of the bench the changed registers of both units clocked 700.6 bits a cycle in the workload
 run against 648.6 before, and with the fabric stalling the AW and W registers clock 554 bits a
 cycle against 306. The power figures of release 2.0 come from the workload run and include this. Its contents while ``link_valid`` is
-0 differ from before and are read by nothing. The testbench reaches a marker accepted in the
-first cycle of a frame and a marker held in the link register. It does not reach a write that
-clears ENABLE in the first cycle of a frame, because no run lands a register write on that cycle.
-That case is decided as before, since the state moves to RUN on ``frame_start`` whatever ENABLE
-reads.
+0 differ from before and are read by nothing. From release 2.2 the random and frame end runs put
+random data and ``prim_end`` on the idle link, so a register that took an idle load for a
+transfer would show. The testbench accepts a marker in the first cycle of a frame and markers
+behind records still in coverage. The registers run lands the write that clears ENABLE from two
+edges before a frame's start edge to one edge after it, which puts ENABLE at 0 in the deciding
+cycle and in the frame's first cycle. The frame waits in the first case and starts in the
+second, since the state moves to RUN on ``frame_start`` whatever ENABLE reads.
 
 Release 2.1: hold recovery at the top
 =====================================
