@@ -227,9 +227,12 @@ Counts printed
 
 The figures are the same at 0.889 and 0.833 ns, since the runs count cycles. With
 ``BENCH_SEED=1`` the random draws differ and so do the counts, for example 35 errors captured,
-17 of them in a stall, and 172 writes after the limit. The three runs took 1.1, 0.4 and 0.9 s
-before these cases and 1.0, 0.6 and 1.1 s with them, on a machine on which all twelve runs take
-about 10 s.
+17 of them in a stall, and 172 writes after the limit, which are also the counts that the
+sign-off command's bench check printed. The three runs took 1.1, 0.4 and 0.9 s before these
+cases and 1.0, 0.6 and 1.1 s with them, on a machine on which all twelve runs take about 10 s.
+All twelve runs passed at both periods and with ``BENCH_SEED=1``, the nine other runs printed
+the same lines as before, and ``signoff run --only lock,design,bench`` passed. Gate simulation,
+coverage and the mutant check were not run for these cases.
 
 Faults caught by these cases
 ----------------------------
