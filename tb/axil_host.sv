@@ -55,6 +55,10 @@ module axil_host (
     bit random_timing = 0;
     bit hold_response = 0;
 
+    // Waits before a write's address and data, in ctrl_clk cycles, when not negative
+    int address_wait_set = -1;
+    int data_wait_set = -1;
+
     bit write_busy = 0;
     bit read_busy = 0;
     longint writes_done = 0;
@@ -91,8 +95,8 @@ module axil_host (
             @(posedge ctrl_clk);
         write_busy = 1;
         ok = 1;
-        address_wait = pick_delay();
-        data_wait = pick_delay();
+        address_wait = address_wait_set >= 0 ? address_wait_set : pick_delay();
+        data_wait = data_wait_set >= 0 ? data_wait_set : pick_delay();
         response_wait = pick_delay();
         awaddr <= address;
         wdata <= data;

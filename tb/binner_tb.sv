@@ -1209,6 +1209,9 @@ module binner_tb;
         collect_frame_done(id);
 
         init_done_resets(settings);
+
+        // both resets apart, in each order
+        resets_apart(settings);
     endtask
 
     task automatic core_reset_mid_frame_both(input config_t settings, input int writes);
@@ -1468,6 +1471,15 @@ module binner_tb;
         // a frame that completes after all of it
         load_registers(settings);
         run_frame(1, settings, id);
+
+        // resets in each cycle of the crossings, then a frame through control resets
+        core_reset_across_clear();
+        core_reset_across_extension(settings);
+        id = start_run(1, settings);
+        u_source.queue_run(id);
+        control_reset_across_extension(settings, id);
+        wait_complete(id, FRAME_TIMEOUT);
+        collect_frame_done(id);
     endtask
 
     task automatic test_frames();
@@ -1562,7 +1574,14 @@ module binner_tb;
         end
         wait_complete(id, FRAME_TIMEOUT);
         collect_frame_done(id);
+
+        // a clear of INIT_DONE cut by control resets, then a frame
+        control_reset_across_clear();
+        load_registers(settings);
+        run_frame(0, settings, id);
     endtask
+
+    `include "reset_cases.svh"
 
     // Start, dispatch and finish
     task automatic finish_run();
