@@ -200,16 +200,17 @@
 
     // Both resets at their minimum lengths, one starting a number of ctrl_clk cycles after the
     // other, in mid-traffic. The core reset falls on a ctrl_clk edge in phase 0 and one clk edge
-    // later in phase 1. Each is followed by an access in the first ctrl_clk cycle after it ends,
-    // then by software's sequence after both resets and the first frame.
+    // later in phase 1. A STATUS read follows in the first ctrl_clk cycle after the core reset
+    // ends, or after the control reset when that ends last, and a POOL_BASE write in the first
+    // after the control reset. Software's sequence after both resets and the first frame follow.
     task automatic resets_apart_case(input config_t settings, input bit core_first, input int gap, input int phase,
                                      input bit complete, inout int id);
         string label = $sformatf("%s first, the other %0d ctrl_clk cycles later (phase %0d)",
                                  core_first ? "rst_n" : "ctrl_rst_n", gap, phase);
         logic [31:0] status_before;
         logic [31:0] base_value = 32'h2000 + 32'(gap * 2 + core_first);
-        longint core_fell = -1;
-        longint control_ended = -1;
+        int core_end = core_first ? 8 + phase : 2 * gap + phase + 8;
+        int control_end = core_first ? 2 * gap + 16 : 16;
         longint ready_samples = 0;
         longint enable_at;
         int next = -1;
@@ -228,15 +229,14 @@
                 if (!core_first)
                     repeat (gap) @(posedge ctrl_clk);
                 repeat (phase) @(posedge clk);
-                core_fell = longint'(cycle);
                 pulse_reset(0);
                 ready_samples = prim_ready_samples;
                 abandon_after_core_reset();
                 next = start_run(complete ? 1 : 0, settings);
                 u_source.queue_run(next);
 
-                // first ctrl_clk cycle after the core reset, when the register port is out of reset
-                if (ctrl_rst_n && !u_host.read_busy) begin
+                // first ctrl_clk cycle after the core reset, unless the control reset is still to end
+                if (core_end > control_end || (core_end < control_end && ctrl_rst_n)) begin
                     u_host.read(REG_STATUS, data, ok);
                     if (ok && data !== expected(CHECK_IN_INIT))
                         fail($sformatf("%s: first STATUS read after the core reset gives %h, expected %h",
@@ -250,20 +250,20 @@
                 if (core_first)
                     repeat (gap) @(posedge ctrl_clk);
                 pulse_reset(1);
-                control_ended = longint'(cycle);
 
                 // first ctrl_clk cycle after the control reset
+                read_ok = 1;
                 fork
-                    u_host.read(REG_STATUS, data, read_ok);
+                    if (control_end >= core_end)
+                        u_host.read(REG_STATUS, data, read_ok);
                     u_host.write(REG_POOL_BASE, base_value, 4'hF, write_ok);
                 join
                 if (!read_ok || !write_ok)
                     fail($sformatf("%s: first accesses after the control reset cut short (read %b, write %b)",
                                    label, read_ok, write_ok));
-                else if (data !== expected(CHECK_IN_INIT) && !(core_fell < 0 && data === status_before))
-                    fail($sformatf("%s: first STATUS read after the control reset gives %h, expected %h%s",
-                                   label, data, expected(CHECK_IN_INIT),
-                                   core_fell < 0 ? $sformatf(" or %h", status_before) : ""));
+                else if (control_end >= core_end && data !== expected(CHECK_IN_INIT))
+                    fail($sformatf("%s: first STATUS read after the control reset gives %h, expected %h",
+                                   label, data, expected(CHECK_IN_INIT)));
             end
         join
 
@@ -476,12 +476,12 @@
             u_host.read(REG_POOL_EXTEND, data, read_ok);
             if (!read_ok)
                 fail($sformatf("%s: first read after release cut short", label));
-            else if (data != live && data != value)
-                fail($sformatf("%s: live limit %0d, expected %0d or %0d", label, data, live, value));
+            else if (!taken && data != live)
+                fail($sformatf("%s: live limit %0d after a write that was never taken whole, expected %0d", label, data, live));
             else if ((write_ok || presented) && data != value)
                 fail($sformatf("%s: the write's response was presented, yet the live limit is %0d, not %0d", label, data, value));
-            else if (!taken && data != live)
-                fail($sformatf("%s: live limit raised to %0d by a write that was never taken whole", label, data));
+            else if (data != live && data != value)
+                fail($sformatf("%s: live limit %0d, expected %0d or %0d", label, data, live, value));
             if (data == value)
                 raised++;
             else
