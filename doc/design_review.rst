@@ -58,7 +58,10 @@ other checks are runs of the flow and of sign-off.
        sides, and no port accepts a transfer while its logic is in reset.
      - ``test=axi_reset``, ``rst_n`` in each cycle of an address and data handshake and with
        responses owed, ``ctrl_rst_n`` with a read and a write accepted, each followed by an
-       access in the first cycle after release
+       access in the first cycle after release. ``test=ctrl_reset`` and ``test=axi_reset`` also
+       cut register writes by a reset at every ``clk`` edge and judge each outcome by the
+       handshakes that the port took. The fabric, host and source models of every run hold
+       each port's outputs at 0 in reset, and the release monitor for four edges after it.
    * - 6
      - Frame N ends with slice 0 holding reserve chunk 9,001. Frame N + 1 starts its pool at
        chunk 1 and grants 9,001 to another tile, so two lists share one chunk.
@@ -75,7 +78,8 @@ other checks are runs of the flow and of sign-off.
        The core keeps its configuration copy, and the status bits are sticky in the core with
        write-one-to-clear.
      - ``test=ctrl_reset``, a control reset of minimum length in each cycle around a frame
-       boundary
+       boundary. ``test=resets``, both resets apart: the frame offered since the core reset
+       waits with ``prim_ready`` at 0 until software has loaded the registers and set ENABLE.
    * - 8
      - A slice outline of 132 x 82 um with 2,624 um2 of macros reaches 53% with the synthesized
        cells alone. Scan and repair take it to 59 to 65% in the routed slice, and the two rows
@@ -135,8 +139,11 @@ fixed in the specification.
      - high
      - After each core reset every slice writes all its head addresses as empty, and
        ``prim_ready`` stays low, with INIT_BUSY set, until all four slices are done.
-     - ``test=resets``, a core reset in mid-frame followed by a frame on the same pool, and a
-       random start state
+     - ``test=resets``: a core reset alone in mid-frame followed by a frame on the same tiles
+       and pool, whose lists must start empty, and both resets apart in mid-traffic, each
+       order followed by that frame. The random start is each run's power-up from random flop
+       and SRAM contents, which the sign-off's gate simulation gives every run (three random
+       starts and all ones) and ``BENCH_SEED`` gives the RTL.
    * - 2
      - Frame 1 uses chunks 1 to 1,000 and frame 2 is loaded with 1,001 to 2,000 while frame 1
        runs. A limit taken at once lets frame 1 grant 1,001 to 1,200 with no interrupt, and
@@ -162,8 +169,15 @@ fixed in the specification.
      - Each reset is sampled by three plain flops in its own domain for assertion and release,
        only the registered result is distributed, and the minimum lengths count the
        synchronizer.
-     - ``test=resets`` and ``test=ctrl_reset``, each reset at its minimum length, alone and
-       together, in each cycle of a transfer between ``clk`` and ``ctrl_clk``
+     - Every reset in the bench lasts its minimum length. ``test=resets``: each alone, both
+       together and both apart in mid-traffic, a control reset over a POOL_EXTEND write and a
+       core reset over a STATUS read. ``test=ctrl_reset``: a control reset at every ``clk``
+       edge of a clear of INIT_DONE with a STATUS read beside it. ``test=axi_reset``: a core
+       reset at every ``clk`` edge of a clear of INIT_DONE and of a POOL_EXTEND write, with
+       STATUS reads beside them, and a control reset at every edge of POOL_EXTEND writes. The
+       release monitor of every run holds the outputs at 0 for four edges after each release.
+       A pin that changes at a clock edge is not simulated, because the simulation has no
+       metastability, so the late resolution of the first synchronizer stage is not shown.
    * - 5
      - With frame end as a register write, the frame's last three records can still wait behind
        a low ``prim_ready`` when software ends the frame, and they land in the next frame. The
@@ -293,7 +307,10 @@ seen to fire on a copy of the RTL with the fault put in by hand.
      - Fixed in the text. ``buffer_free`` has 4 bits, reset to 1111, and a core reset clears the
        top's flags, settle counts and held states. The project keeps no cycle model of the walk,
        and the cases above were settled from the RTL and the bench.
-     - ``test=resets`` and ``test=ctrl_reset``
+     - ``test=resets`` (a core reset alone in mid-walk, both resets together and apart in
+       mid-traffic) and ``test=axi_reset`` (core resets in mid-frame), each followed by a frame
+       whose lists are checked, which a busy buffer or tag held over the reset would stall.
+       ``buffer_free`` itself is a slice port inside the top, which the bench does not see.
 
 Review of the first full pass
 =============================
@@ -726,10 +743,14 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - Fault in the text, and the RTL is kept. The last paragraph of Control reset now gives
        the sequence: after a control reset software reads STATUS, clears INIT_DONE only once
        it has read the bit as set, and waits for ``irq`` only while INIT_BUSY reads 1.
-     - The sequence is software's and no bench run follows it through a control reset during
-       initialisation. ``test=resets`` checks INIT_DONE kept over control resets and ``irq``
-       raised by IRQ_ENABLE[3] after one, and the clear sweep of row 39 covers a clear before
-       the set (run release-4).
+     - ``test=resets``, both resets apart: with ``rst_n`` first and ``ctrl_rst_n`` 4 to 10
+       ``ctrl_clk`` cycles later, the control reset comes while the heads are written, and the
+       bench then follows the sequence of Control reset (STATUS first, INIT_BUSY found set,
+       IRQ_ENABLE[3] set, ``irq`` awaited, INIT_DONE cleared only once read as set), with
+       ``irq`` rising at the end of initialisation. ``test=ctrl_reset`` follows the same
+       sequence after each control reset that cuts a clear of INIT_DONE. The clear sweep of row
+       39 covers a clear before the set. A driver that clears first is software's fault and is
+       not run.
    * - 41
      - The release 1.1 run ``test=registers`` fails on the patched RTL with three errors.
        "STATUS after head initialisation" reads 0x008 against 0x000, and "IRQ_ENABLE field"
@@ -740,9 +761,10 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - No fault in the design. The ECO's bench patch must expect 0x008 after initialisation
        and a four-bit IRQ_ENABLE field. It must also check that a write of 1 to STATUS[3]
        brings STATUS back to 0.
-     - The patched ``test=registers``, whose values (0x008 after initialisation, the four-bit
-       field) come from the model's status.hex, and the write of 1 to STATUS[3] (run
-       release-4).
+     - ``test=registers``, whose values (0x008 after initialisation, the four-bit field) come
+       from the model's status rule, and the write of 1 to STATUS[3] that brings STATUS to 0.
+       The checks were a patch of the ECO in release 1.2 and are the project's bench from
+       release 2.0.
    * - 42
      - A clear of STATUS[3] in each cycle around the fall of INIT_BUSY. With a fall at M, the
        set meets the clear's first cycle and wins, and clear-seen keeps the second cycle from
@@ -767,7 +789,10 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        the two phases, and ``irq`` rose again after initialisation.
      - ``test=resets``: a core reset alone in mid-traffic (STATUS 0x200 with ``irq`` low, then
        0x008 with ``irq`` raised), and one STATUS read a core reset stepped over the end of
-       initialisation in both release phases (run release-4).
+       initialisation in both release phases (run release-4). ``test=axi_reset``, ``rst_n``
+       over a clear of INIT_DONE: with IRQ_ENABLE[3] and INIT_DONE set, ``irq`` must be low as
+       each reset of 8 cycles ends and rise again at the end of initialisation, with the clear
+       cut at every ``clk`` edge.
    * - 44
      - A control reset alone, with INIT_DONE set, ``irq`` high and a write of 1 to STATUS[3]
        in flight. ``irq`` and IRQ_ENABLE take 0 by the fifth ``ctrl_clk`` edge (the fourth in
@@ -778,9 +803,14 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
      - none
      - No fault. The section already tells software to read STATUS again after a control
        reset.
-     - ``test=resets`` checks a control reset alone in mid-traffic (STATUS 0x108, IRQ_ENABLE
-       0, ``irq`` low) and INIT_DONE kept. No bench run cuts a STATUS[3] write by a control
-       reset; that case rests on the simulation on a copy.
+     - ``test=ctrl_reset``, control reset across a clear of INIT_DONE: with INIT_DONE set and
+       ``irq`` high, ``ctrl_rst_n`` falls at every ``clk`` edge of a write of 1 to STATUS[3],
+       with address and data together and each three cycles ahead. STATUS must read 0x008 when
+       the write was not taken whole and 0x000 when its response was presented, IRQ_ENABLE 0
+       and ``irq`` low after release, and setting IRQ_ENABLE[3] again must raise ``irq`` at
+       once while INIT_DONE is set. A write taken and reset before its response is not reached
+       at the ports, since the host bridge stops one edge after its pin falls. ``test=resets``
+       checks a control reset alone in mid-traffic (STATUS 0x108, IRQ_ENABLE 0, ``irq`` low).
    * - 45
      - Both resets at minimum length, together or in either order. INIT_DONE is set at the end
        of initialisation whether or not the control domain is in reset. During that reset
@@ -789,8 +819,13 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        at its end.
      - none
      - No fault, and the both-resets paragraph says so.
-     - ``test=registers`` covers both resets together at power-up. The two orders apart are
-       not in the bench and rest on the simulation on a copy.
+     - ``test=resets``, both resets apart: each order, 1 to 10 ``ctrl_clk`` cycles between
+       the falls, from mid-traffic. INIT_DONE is set at the end of initialisation whether the
+       control domain was in reset or not, ``irq`` is low and IRQ_ENABLE 0 after the resets,
+       and ``irq`` rises at the end of initialisation once IRQ_ENABLE[3] is set.
+       ``test=registers`` and ``test=ctrl_reset`` show the rise at once when initialisation
+       has already ended. Every run starts with both resets together, and ``test=resets``
+       also applies them together in mid-traffic.
    * - 46
      - A write of 0xF to STATUS clears all four bits at M. No other bit can be set at the edge
        at which INIT_BUSY falls, because no frame or write runs during initialisation. A write
@@ -832,8 +867,9 @@ which is also where its clear level begins. M is the next ``clk`` edge, and E1 i
        of 0, so it cannot be unknown even while INIT_DONE still is.
      - none
      - No fault.
-     - The own four-state reset check on the patched RTL and on the ECO's netlist (run
-       release-4).
+     - The own four-state reset check, on the RTL and the final top netlist, which hold the
+       change from release 2.0 (``reset_outputs rtl and netlist: PASS`` at both periods in run
+       release-7).
    * - 50
      - Scan and the clock mux. The ECO's register list gives each new flop the clock net and
        chain place of a sibling. WRITE_ERROR and clear-seen bit 2 both lie on ``clk`` leaves in
@@ -904,8 +940,9 @@ release 1.1.
      - Two review cases of the ECO (a control reset cutting a write of 1 to STATUS[3], the two
        resets applied apart) rest on a simulation of a copy; the bench is full at twelve runs.
      - medium
-     - Stays open: the bench is locked for this release. Listed in the README's open items.
-     - No bench run. The review's simulation on a copy (rows 44 and 45).
+     - Stayed open while the bench was locked. Release 2.2 takes both cases into the bench.
+     - ``test=ctrl_reset``, control reset across a clear of INIT_DONE, and ``test=resets``,
+       both resets apart (section Review of release 1.2, rows 44 and 45).
    * - 54
      - The period stands in each level's design file too, so a grade configuration on the
        1.125 GHz design files simulates at 0.889 ns against a 0.833 ns SDC, and ``binner_1200``

@@ -22,11 +22,326 @@ Write port and register runs
 Reset runs
 ==========
 
+Three runs apply the resets: ``test=resets``, ``test=ctrl_reset`` and ``test=axi_reset``. Every
+reset in the bench lasts exactly the specification's minimum, 8 cycles of its own clock, and
+every reset pin changes 0.1 ns after a clock edge, like the other inputs. What follows a reset is
+judged at the ports against Junglefowl-TE interfaces, section Resets, with the status values
+taken from the model's status rule (``tests/cases/status.hex``). The cases added in release 2.2
+stand in ``tb/reset_cases.svh``.
+
+When a reset cuts a register write, the bench counts the write's handshakes at the pins, as the
+binner samples them before each ``ctrl_clk`` edge, and the allowed outcome follows from what the
+port took. A write whose address or data was never taken must have no effect. A write whose
+response was presented has taken effect, as Junglefowl-TE interfaces, section Transfers, says of
+every write. A write that was taken and cut before its response may have done either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - run
+     - phase
+     - what is checked
+   * - ``test=resets``
+     - core reset alone in mid-traffic
+     - The registers and ENABLE are kept, STATUS reads 0x200 and POOL_NEXT 0 during head
+       initialisation, and the next frame, offered in the first cycle after release, reuses the
+       tiles of the cut frame with lists that start empty.
+   * -
+     - control reset alone in mid-traffic
+     - CONTROL is read in the first cycle after release, the configuration and IRQ_ENABLE read
+       their reset values, the live limit is kept, the frame ends with FRAME_DONE and INIT_DONE
+       kept, and the next frame waits for ENABLE.
+   * -
+     - both resets together in mid-traffic
+     - A frame follows on freshly loaded registers.
+   * -
+     - control reset over a POOL_EXTEND write
+     - The pin falls 0 to 5 ``ctrl_clk`` cycles after the write is queued, in mid-frame, and the
+       live limit reads the old or the new value.
+   * -
+     - core reset over a STATUS read
+     - The pin falls 0 to 5 ``clk`` edges after the read is queued. The read is answered and
+       shows no bit outside those of head initialisation and of a running frame.
+   * -
+     - INIT_DONE through each reset
+     - A core reset and a control reset alone in mid-traffic, each with a STATUS read (and a clear
+       of INIT_DONE or an IRQ_ENABLE write) in the first cycle after release. INIT_DONE's set is
+       timed from the release in both phases of ``ctrl_clk``, STATUS reads step over the end of
+       head initialisation, and clears of INIT_DONE step over its set from 6 edges before to 5
+       after, each judged by the model's meeting rule and by ``irq``'s edges.
+   * -
+     - both resets apart (release 2.2)
+     - Each order, 1 to 10 ``ctrl_clk`` cycles between the two falls, from mid-traffic, with the
+       checks given below.
+   * - ``test=ctrl_reset``
+     - control reset around a frame boundary
+     - The pin falls at one of ten successive ``ctrl_clk`` edges around the end of a frame,
+       while the next frame is offered. FRAME_DONE is kept, and no frame starts once the reset
+       has cleared ENABLE.
+   * -
+     - control reset across a clear of INIT_DONE (release 2.2)
+     - 39 cuts of a write of 1 to STATUS[3], with the checks given below, then a frame.
+   * - ``test=axi_reset``
+     - ``rst_n`` in an AXI4 handshake
+     - The pin falls in each of 6 cycles of an address handshake and of a data handshake held
+       back by the fabric, and once with 16 responses owed. No response is owed after the reset.
+   * -
+     - ``ctrl_rst_n`` with a read or a write owed
+     - The access is abandoned, and the first access after release reads the reset value or
+       writes its register.
+   * -
+     - resets across the crossings (release 2.2)
+     - ``rst_n`` across a clear of INIT_DONE and across a POOL_EXTEND write, and ``ctrl_rst_n``
+       across POOL_EXTEND writes in mid-frame, each at every ``clk`` edge, then a frame.
+
+Control reset across a clear of INIT_DONE
+-----------------------------------------
+
+With INIT_DONE set, IRQ_ENABLE[3] set and ``irq`` high, a write of 1 to STATUS[3] starts on a
+``ctrl_clk`` edge with a STATUS read beside it. ``ctrl_rst_n`` falls at one ``clk`` edge from one
+before the write is presented to one after its response is taken (9 cuts). The sweep is repeated
+with the address presented three cycles ahead of the data and the other way round (15 cuts each),
+so that the reset also meets a write of which one half has been taken.
+
+In the first ``ctrl_clk`` cycle after release the bench reads IRQ_ENABLE and writes POOL_BASE.
+IRQ_ENABLE must read 0, POOL_BASE must take the written value (an address left from the cut write
+would send the data elsewhere), and ``irq`` must be low. STATUS must then read 0x008 or 0x000 by
+the rule above, and the STATUS read beside the write, if it was answered, one of the two. The
+bench then follows the recovery of Control reset: it reads STATUS, sets IRQ_ENABLE[3] again, which
+must raise ``irq`` at once while INIT_DONE is set, and clears INIT_DONE, which must lower it. A
+core reset sets INIT_DONE again for the next cut, and ``irq`` must be low as that reset ends and
+rise at the end of head initialisation, with STATUS at 0x008.
+
+The run prints how many cuts found the write not taken, half taken, taken and cut before its
+response, cut after its response, and complete, and it fails if any class but the middle one is
+empty. That class is never reached at 0.889 or 0.833 ns: the host bridge stops presenting one
+edge after its pin falls, and the register block enters reset three edges after that, so every
+write that the port took reaches its response first.
+
+Both resets apart
+-----------------
+
+The long frame of the case runs, and after a number of writes drawn between 20 and 320 (so
+``BENCH_SEED`` and the gate runs' random starts move the cut) both resets are applied, the second
+one falling 1 to 10 ``ctrl_clk`` cycles after the first, in each order. ``rst_n`` lasts four
+``ctrl_clk`` cycles, so with ``rst_n`` first the two overlap for gaps of 1 to 3, meet at 4 and
+stand apart from 5. With ``ctrl_rst_n`` first they overlap up to 7 and stand apart from 8. The
+core reset falls on a ``ctrl_clk`` edge for even gaps with ``rst_n`` first and odd gaps with
+``ctrl_rst_n`` first, and one ``clk`` edge later otherwise, so at a gap of 8 with ``ctrl_rst_n``
+first it falls half a ``ctrl_clk`` cycle after the control reset ends.
+
+In the first ``ctrl_clk`` cycle after the control reset ends the bench writes POOL_BASE. It reads
+STATUS in the first cycle after the core reset ends, unless the control reset is then still to
+come or under way, and in the first cycle after the control reset when that one ends last. Each
+read must give 0x200, and a read that a later control reset cuts is allowed. Software's sequence
+after both resets follows. IRQ_ENABLE and CONTROL read 0 and STATUS 0x200, IRQ_ENABLE[3]
+is set, ``irq`` must rise at the end of head initialisation with STATUS at 0x008, POOL_BASE must
+hold its first-cycle value, and clearing INIT_DONE must lower ``irq``. The next frame has been
+offered since the first cycle after the core reset; ``prim_ready`` must stay 0 until software has
+loaded the registers and set ENABLE, and the frame must start then. For the largest gap of each
+order that frame (the short frame on the long frame's first tiles) runs to its end and its lists
+are checked. Otherwise the next case cuts it in mid-traffic, so every case after the first starts
+from a frame that began after the previous resets.
+
+Resets across the crossings
+---------------------------
+
+``test=axi_reset`` sweeps three more crossings, each with the pin falling at ``clk`` edges 0 to 8
+(0 to 10 for the last) counted from two before the write is presented.
+
+* ``rst_n`` over a write of 1 to STATUS[3] with a STATUS read beside it. The register port must
+  answer both, the read must give 0x008, 0x000 or 0x200 and nothing between, a STATUS read
+  queued at the release must give 0x200, and ``irq`` must be low as the reset ends and rise again
+  with INIT_DONE at the end of head initialisation, which the cut clear must not remove.
+* ``rst_n`` over a POOL_EXTEND write in mid-traffic with a STATUS read beside it. The port must
+  answer both, the read must give the running frame's status or 0x200, the live limit must read 0
+  after release, and each next frame must start with the live limit at POOL_LIMIT.
+* ``ctrl_rst_n`` over POOL_EXTEND writes in one frame. The live limit read in the first cycle
+  after release is judged by the rule above, and the frame then ends with its lists checked.
+
+The STATUS reads and the POOL_EXTEND cuts must each see both outcomes (old and reset value, old
+and new limit), so that a change of timing cannot leave a sweep that no longer meets its
+transfer.
+
+Release monitor
+---------------
+
+A monitor in every run holds ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` at 0 before each of the first four ``clk`` edges after ``rst_n`` is released,
+and the ``s_axil_`` readies and valids and ``irq`` at 0 before the first four ``ctrl_clk`` edges
+after ``ctrl_rst_n`` is released. Each synchronizer keeps its domain in reset at the three edges
+after the release (Junglefowl-TE binner, section Resets), and these outputs are registers, so
+none of them can rise before the fourth edge has passed. The fabric, host and source models
+already hold the same outputs at 0 while each domain is in reset.
+
+Faults seen caught
+------------------
+
+Each new check was seen to fail on a copy of the RTL (or of the bench, for the sweeps' reach)
+with one fault put in by hand outside the repository; the copies were not kept. Where earlier
+phases stopped a run first, the copy ran the new phases alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - caught by
+   * - the clear level of STATUS[3] resets to 1, so a control reset clears INIT_DONE
+     - ``test=ctrl_reset``, INIT_DONE cleared by a write never taken
+   * - the ``ctrl_rst_n`` synchronizer one flop short
+     - release monitor, ``s_axil_`` outputs before the fourth edge (and the host's own check)
+   * - the ``rst_n`` synchronizer one flop short
+     - release monitor, core outputs before the fourth edge
+   * - ``s_axil_awready`` and ``s_axil_wready`` high in control reset
+     - release monitor; ``test=ctrl_reset``, the write in the first cycle after release lost
+   * - ``s_axil_rvalid`` kept through a control reset
+     - release monitor (and the host's own checks)
+   * - the control domain held in reset for 1,023 cycles after release
+     - ``test=ctrl_reset``, the first accesses after release unanswered
+   * - the register block also reset by ``rst_n``
+     - ``test=axi_reset``, the port unanswered during a core reset; ``test=resets``, the first
+       accesses after the control reset cut and POOL_BASE unwritten; every ``irq`` wait
+   * - ``rst_n`` also asserted by ``ctrl_rst_n``
+     - ``test=ctrl_reset``, STATUS 0x200 after a control reset; ``test=axi_reset``, the live
+       limit changed by a write never taken
+   * - the clear level of STATUS delayed three ``ctrl_clk`` cycles behind the response
+     - ``test=ctrl_reset``, response presented with INIT_DONE still set; ``test=resets``,
+       ``irq`` high after the clear
+   * - the POOL_EXTEND level delayed three cycles behind the response
+     - ``test=axi_reset``, response presented with the live limit unchanged
+   * - a write acts on its address alone, with the data register's old value
+     - ``test=ctrl_reset``, INIT_DONE cleared by a write whose data was never taken
+   * - the register block takes an address or data only with both valid
+     - ``test=ctrl_reset``, no cut found half the write taken
+   * - IRQ_ENABLE not cleared by a control reset
+     - ``test=ctrl_reset``, first IRQ_ENABLE read and ``irq`` after release; ``test=resets``,
+       IRQ_ENABLE after the resets apart
+   * - writes to IRQ_ENABLE[3] ignored
+     - ``test=ctrl_reset``, IRQ_ENABLE[3] set again with INIT_DONE set leaves ``irq`` low
+   * - the configuration and ENABLE not cleared by a control reset
+     - ``test=resets``, ENABLE after the resets apart, ``prim_ready`` high before software set
+       ENABLE
+   * - a frame starts only while INIT_DONE is set
+     - ``test=resets``, the frame after the resets apart never starts
+   * - INIT_DONE never set
+     - every ``irq`` wait after head initialisation, and ``irq`` low with INIT_DONE's enable set
+   * - INIT_DONE not cleared by a core reset
+     - STATUS 0x208 on the first reads after each reset and beside the cut clears and
+       extensions; ``irq`` still high as a core reset ends
+   * - a clear of INIT_DONE ignored
+     - the recovery's clear in ``test=ctrl_reset``, the clear after the resets apart
+   * - STATUS reads INIT_BUSY set while IRQ_ENABLE[3] is set
+     - STATUS reads beside the clears in ``test=ctrl_reset`` and ``test=axi_reset``, which also
+       no longer see the old value
+   * - FRAME_ACTIVE reads 0
+     - ``test=resets``, no frame running before the resets apart
+   * - the live limit not cleared by a core reset
+     - ``test=axi_reset``, live limit after the core reset
+   * - the live limit not copied at frame start
+     - ``test=axi_reset``, live limit in the frame against POOL_LIMIT
+   * - a control reset sends an extension to the highest chunk
+     - ``test=axi_reset``, the live limit after a write never taken and after a presented
+       response, and the sweep's two outcomes
+   * - the sweeps of ``test=axi_reset`` and ``test=ctrl_reset`` cut short (bench copy)
+     - the reach checks of each sweep
+
+Three checks were not seen to fail on their own. The POOL_EXTEND read after each cut in
+``test=axi_reset`` and the port's answer in its core resets over POOL_EXTEND writes repeat checks
+that failed in the other phases, because every copy that silences the port fails the earlier
+phases first. The bound on a write taken and cut before its response (old or new value) has no
+cut that reaches it, as said above.
+
 Monitors
 ========
 
 Reset rules and the runs that cover them
 ========================================
+
+The rules come from the requirements and from Junglefowl-TE interfaces, section Resets, and
+Junglefowl-TE binner, section Resets. Phases are named as in the table of reset runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - rule
+     - runs and phases
+   * - A core reset alone, in mid-traffic, abandons the frame and its transfers, keeps the
+       control registers and ENABLE, and the next frame's lists start empty.
+     - ``test=resets``: core reset alone in mid-traffic, INIT_DONE through each reset.
+       ``test=axi_reset``: ``rst_n`` in an AXI4 handshake and with 16 responses owed, ``rst_n``
+       over a POOL_EXTEND write.
+   * - A control reset alone, in mid-traffic, clears the registers, ENABLE and ``irq``; the
+       frame ends normally, the status bits survive, and no frame starts until ENABLE is set.
+     - ``test=resets``: control reset alone in mid-traffic, INIT_DONE through each reset.
+       ``test=ctrl_reset``: control reset around a frame boundary. ``test=axi_reset``:
+       ``ctrl_rst_n`` over POOL_EXTEND writes in mid-frame.
+   * - No port accepts a transfer while the logic behind it is in reset, and a transfer in
+       flight is abandoned on both sides.
+     - The fabric, host and source models in every run, and the release monitor.
+       ``test=axi_reset``: both ports' transfers cut with responses owed. ``test=ctrl_reset``:
+       control reset across a clear of INIT_DONE, judged by the handshakes.
+   * - An access in the first cycle after the core reset ends.
+     - ``test=resets``: a frame offered and STATUS read after a core reset alone, a STATUS read
+       and a clear of INIT_DONE in INIT_DONE through each reset, a STATUS read and a frame
+       offered in both resets apart. ``test=axi_reset``: a STATUS or POOL_EXTEND read queued at
+       the release of each core reset across the crossings.
+   * - An access in the first ``ctrl_clk`` cycle after the control reset ends.
+     - ``test=resets``: CONTROL, STATUS and IRQ_ENABLE accesses after a control reset alone, a
+       POOL_BASE write (and a STATUS read when the control reset ends last) in both resets
+       apart. ``test=ctrl_reset``: an
+       IRQ_ENABLE read and a POOL_BASE write after each cut. ``test=axi_reset``: the read and
+       write after each cut access, the POOL_EXTEND read after each cut extension.
+   * - Each reset at its minimum length, alone.
+     - Every reset in the bench lasts 8 cycles of its clock. ``rst_n`` alone in ``test=resets``,
+       ``test=ctrl_reset`` (to set INIT_DONE) and ``test=axi_reset``; ``ctrl_rst_n`` alone in all
+       three.
+   * - Both resets at their minimum length, together.
+     - The start of every run, and ``test=resets``: both resets together in mid-traffic.
+   * - Both resets at their minimum length, apart, in either order.
+     - ``test=resets``: both resets apart, 1 to 10 ``ctrl_clk`` cycles in each order, overlapping,
+       meeting and standing apart.
+   * - The resets from a random start state.
+     - The start of every run from random flop and macro contents, and the cases above from
+       mid-traffic, as described below.
+   * - A reset in each cycle of a STATUS clear toward the core.
+     - ``ctrl_rst_n``: ``test=ctrl_reset``, control reset across a clear of INIT_DONE, at every
+       ``clk`` edge. ``rst_n``: ``test=axi_reset``, ``rst_n`` over a clear of INIT_DONE, at every
+       ``clk`` edge.
+   * - A reset in each cycle of a POOL_EXTEND level toward the core.
+     - ``ctrl_rst_n``: ``test=axi_reset`` at every ``clk`` edge from before the write is
+       presented, and ``test=resets`` at 6 ``ctrl_clk`` cycles from the write's start. ``rst_n``:
+       ``test=axi_reset`` at every ``clk`` edge.
+   * - A reset in each cycle of the configuration and ENABLE reaching the core at a frame's
+       start.
+     - ``ctrl_rst_n``: ``test=ctrl_reset``, control reset around a frame boundary. ``rst_n``:
+       not swept edge by edge (see below).
+   * - A reset in each cycle of status reaching the control domain (STATUS reads and ``irq``).
+     - ``rst_n``: ``test=resets``, core reset over a STATUS read and INIT_DONE through each reset
+       (reads and clears stepped over the end of head initialisation, with ``irq``'s edges), and
+       ``test=axi_reset``, STATUS reads beside the cut clear and extension at every ``clk`` edge.
+       ``ctrl_rst_n``: ``test=ctrl_reset``, the STATUS read beside each cut clear, and
+       ``test=axi_reset``, a read with its data owed.
+
+A random start state is given to every run by the simulation rather than by the bench. Each run
+begins with both resets together at their minimum length from whatever its flops and SRAM models
+hold. The sign-off command's gate simulation repeats every run on the synthesized and final
+netlists from three random starts and from all ones, and ``tb/run_bench.sh`` with
+``BENCH_SEED=N`` starts every register, memory and bench variable of the RTL from random values.
+Without a seed the script starts the RTL from zeros. The bench judges no output before a reset has
+acted. The minimum-length cases alone, together and apart do not start from the power-up state:
+each starts in a frame of the case's random records, and the cut points of both resets apart and
+of the core resets over a POOL_EXTEND write are drawn with ``$urandom``, which the seed and the
+gate runs' random starts move.
+
+Two things are not covered. Every pin changes 0.1 ns after a clock edge and the simulation has no
+metastability, so the synchronizers' first stage never resolves late, and the fourth edge that the
+specification allows when a release meets an edge is not seen. A core reset is not stepped edge by
+edge over a frame's start. The configuration levels do not change with a core reset and the core
+takes them again at the next start, so the frame after each core reset in mid-traffic covers that
+case, but a reset exactly at the start edge is only met by chance.
 
 Figures
 =======
