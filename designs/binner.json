@@ -64,6 +64,7 @@
    "tb/axi_fabric.sv",
    "tb/axil_host.sv",
    "tb/latency_monitor.sv",
+   "tb/list_monitor.sv",
    "tb/binner_tb.sv"
   ],
   "inc": [

@@ -21,7 +21,7 @@ SIGNOFF_TOP_SPEF      ?= $(TOP_BUILD)/final.spef
 # Simulation: the kit's cell models and the macro models of the testbench
 SIGNOFF_SIM         ?= $(SIM_RUN) +nospecify --threads $(SIGNOFF_THREADS)
 SIGNOFF_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
-SIGNOFF_MACROS      := tb/macros/macro_trace_pkg.sv $(sort $(wildcard tb/macros/*.v))
+SIGNOFF_MACROS      := $(sort $(wildcard tb/macros/*_pkg.sv)) $(sort $(wildcard tb/macros/*.v))
 SIGNOFF_RTL         ?= $(sort $(TOP_RTL) $(SLICE_RTL))
 SIGNOFF_RTL_INCLUDE ?= rtl
 SIGNOFF_TOP_REPORT   ?= binner

@@ -12,7 +12,7 @@ model = ["tb/macros/macro_trace_pkg.sv", "tb/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/macros/fakeram7_256x34.v"]
+model = ["tb/macros/head_trace_pkg.sv", "tb/macros/fakeram7_256x34.v"]
 
 # The top's macros are simulated where the slice is tested, in the top's bench
 [[macro]]
@@ -21,7 +21,7 @@ model = ["tb/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
+model = ["tb/macros/queue_trace_pkg.sv", "tb/macros/fakeram_256x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

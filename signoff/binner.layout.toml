@@ -15,7 +15,7 @@ model = ["tb/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
+model = ["tb/macros/queue_trace_pkg.sv", "tb/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -23,7 +23,7 @@ model = ["tb/macros/macro_trace_pkg.sv", "tb/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/macros/fakeram7_256x34.v"]
+model = ["tb/macros/head_trace_pkg.sv", "tb/macros/fakeram7_256x34.v"]
 
 # Supply bumps: the points come from the bump rule and the top's M9 straps
 # (scripts/bump_points.py), rebuilt with the layout and compared below.

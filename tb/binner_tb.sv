@@ -228,6 +228,8 @@ module binner_tb;
         .rst_n (rst_n)
     );
 
+    list_monitor u_lists (.clk(clk), .rst_n(rst_n), .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awaddr(m_axi_awaddr), .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb));
+
     // Frame configuration
     typedef struct {
         logic [39:0] block_base;
@@ -1573,6 +1575,7 @@ module binner_tb;
         if (!u_fabric.idle())
             fail("writes or responses left at the end of the run");
         u_latency.report();
+        u_lists.report();
         if (errors == 0)
             $display("BENCH PASS");
         else

@@ -19,9 +19,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
     $kit/asap7sc7p5t_AO_RVT_TT_201020.v \
-    tb/macros/macro_trace_pkg.sv tb/macros/*.v rtl/*.v \
+    tb/macros/*_pkg.sv tb/macros/*.v rtl/*.v \
     tb/bench_pkg.sv tb/prim_source.sv tb/axi_fabric.sv tb/axil_host.sv \
-    tb/latency_monitor.sv tb/binner_tb.sv > $build/verilate.log 2>&1
+    tb/latency_monitor.sv tb/list_monitor.sv tb/binner_tb.sv > $build/verilate.log 2>&1
 if [ $? -ne 0 ]; then
     grep -A4 "%Error" $build/verilate.log | head -40
     echo "build failed, see $build/verilate.log"

@@ -5,8 +5,43 @@
 // latest_* variables describe the most recent write of any instance, and
 // several instances can write on one edge, so the bench should follow the
 // per-path arrays (keyed by the instance's %m path) to see every bank. Times
-// are $time in the time unit of the model, and counts need no unit.
+// are $time in the time unit of the model, and counts need no unit. While a
+// monitor sets recording, every access is also queued in order, with the
+// instance as a unit number, for the monitor to take out each cycle.
 package macro_trace_pkg;
+
+    typedef struct {
+        int          unit;
+        bit          write;
+        logic [6:0]  address;
+        logic [63:0] data;
+        logic [63:0] mask;
+    } mask_access_t;
+
+    bit           recording = 0;
+    int           path_unit [string];
+    string        unit_path [$];
+    mask_access_t accesses [$];
+
+    function automatic void queue_access(
+        input string       path,
+        input bit          write,
+        input logic [6:0]  address,
+        input logic [63:0] data,
+        input logic [63:0] mask
+    );
+        mask_access_t access;
+        if (!path_unit.exists(path)) begin
+            path_unit[path] = unit_path.size();
+            unit_path.push_back(path);
+        end
+        access.unit = path_unit[path];
+        access.write = write;
+        access.address = address;
+        access.data = data;
+        access.mask = mask;
+        accesses.push_back(access);
+    endfunction
 
     longint unsigned mask_write_count = 0;
 
@@ -44,6 +79,8 @@ package macro_trace_pkg;
         path_time[path] = now;
         path_address[path] = address;
         path_data[path] = data;
+        if (recording)
+            queue_access(path, 1'b1, address, data, mask);
     endfunction
 
     function automatic void note_mask_read(
@@ -55,6 +92,8 @@ package macro_trace_pkg;
         else
             path_read_count[path] = 1;
         path_read_address[path] = address;
+        if (recording)
+            queue_access(path, 1'b0, address, '0, '0);
     endfunction
 
 endpackage
