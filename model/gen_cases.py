@@ -25,6 +25,8 @@ from binner_model import (ALWAYS, INIT_DONE, STICKY_BITS, Edge, Geometry, Record
                           read_tiles_per_slice, triangle_record)
 
 ROOT = Path(__file__).resolve().parent.parent
+TILE_COUNT_BLOCKS = 40
+TILE_COUNT_LARGEST = 16
 COMMAND = "python3 model/gen_cases.py"
 MAGIC = 0x4A46544300000001
 STATUS_MAGIC = 0x4A46545300000001
@@ -218,6 +220,24 @@ def anti_diagonal_run(rng, geometry, target_slice, count):
     return line[start:start + count]
 
 
+def main_diagonal_run(rng, geometry, target_slice, count):
+    """Consecutive tiles of the slice on one main diagonal, whose rows step by two."""
+    lines = [[(ty + offset, ty) for ty in range(geometry.rows)
+              if 0 <= ty + offset < 64 and geometry.slice_of(ty + offset, ty) == target_slice]
+             for offset in range(1 - geometry.rows, 64)]
+    line = rng.choice([line for line in lines if len(line) >= count])
+    start = rng.randrange(len(line) - count + 1)
+    return line[start:start + count]
+
+
+def anti_diagonal_draw(rng, geometry, target_slice, count):
+    """Tiles drawn at random from a whole anti-diagonal of the slice that holds at least that many."""
+    lines = [[(tx, k - tx) for tx in range(64) if 0 <= k - tx < geometry.rows]
+             for k in range(target_slice, 63 + geometry.rows, 4)]
+    line = rng.choice([line for line in lines if len(line) >= count])
+    return rng.sample(line, count)
+
+
 def column_block(rng, geometry, ids, tx):
     rows = list(range(0, geometry.rows, 4))
     return [tile_record(rng, tx, rows[step % len(rows)], ids()) for step in range(16)]
@@ -398,6 +418,25 @@ def case_latency(geometry):
         long_slice = (group % 4 + (2 if group < 6 else 1)) % 4
         slices = [geometry.slice_of(*geometry.tile_of(tile)) for tile in result.blocks[3 * group].masks]
         assert slices.count(long_slice) == (32 if group < 6 else 16) and group % 4 not in slices
+
+    # Forty blocks on eight tiles of a main diagonal of slice 0, which also take the frame's
+    # fill, then forty at each tile count from 1 to 16 on consecutive tiles of one
+    # anti-diagonal of slice 0, so that the walks show their lengths tile count by tile count
+    transfers = []
+    groups = [(main_diagonal_run, 8)] + [(anti_diagonal_run, count) for count in range(1, TILE_COUNT_LARGEST + 1)]
+    for line_run, count in groups:
+        for number in range(TILE_COUNT_BLOCKS):
+            tiles = line_run(rng, geometry, 0, count)
+            records = [tile_record(rng, *tiles[slot % count], ids()) for slot in range(16)]
+            rng.shuffle(records)
+            transfers += plain(records)
+    transfers.append(marker(rng))
+    result = case.add_frame(transfers, f"{TILE_COUNT_BLOCKS} blocks on eight tiles of a main diagonal of slice 0, then "
+                                       f"{TILE_COUNT_BLOCKS} at each tile count from 1 to {TILE_COUNT_LARGEST} on an anti-diagonal")
+    for number, block in enumerate(result.blocks):
+        group = number // TILE_COUNT_BLOCKS
+        assert block.touched == (group if group else 8)
+        assert all(geometry.slice_of(*geometry.tile_of(tile)) == 0 for tile in block.masks)
     return case
 
 
@@ -575,6 +614,34 @@ def case_diagonal(geometry):
             tiles = [geometry.tile_of(tile) for tile in block.masks]
             assert block.touched == 8 and len({tx + ty for tx, ty in tiles}) == 1
             assert all(geometry.slice_of(*tile) == target_slice for tile in tiles)
+
+    # The same with the eight tiles drawn at random from the whole anti-diagonal
+    for target_slice in range(4):
+        transfers = []
+        for number in range(128):
+            tiles = anti_diagonal_draw(rng, geometry, target_slice, 8)
+            records = [tile_record(rng, *tiles[slot % 8], ids()) for slot in range(16)]
+            rng.shuffle(records)
+            transfers += plain(records)
+        transfers.append(marker(rng))
+        result = case.add_frame(transfers, f"eight tiles drawn from an anti-diagonal of slice {target_slice}")
+        for block in result.blocks:
+            tiles = [geometry.tile_of(tile) for tile in block.masks]
+            assert block.touched == 8 and len({tx + ty for tx, ty in tiles}) == 1
+            assert all(geometry.slice_of(*tile) == target_slice for tile in tiles)
+
+    # Consecutive anti-diagonal tiles in frames of 40 and 160 blocks, where fill and drain
+    # weigh more and less than in the frames of 128
+    for length in (40, 160):
+        for target_slice in (0, 2):
+            transfers = []
+            for number in range(length):
+                tiles = anti_diagonal_run(rng, geometry, target_slice, 8)
+                records = [tile_record(rng, *tiles[slot % 8], ids()) for slot in range(16)]
+                rng.shuffle(records)
+                transfers += plain(records)
+            transfers.append(marker(rng))
+            case.add_frame(transfers, f"{length} blocks of eight tiles on an anti-diagonal of slice {target_slice}")
     return case
 
 
@@ -649,6 +716,14 @@ def case_frames(geometry):
         transfers += plain(block_touching(rng, geometry, 8, ids)[:rng.randrange(1, 16)])
         transfers.append(marker(rng))
         case.add_frame(transfers, f"frame {number}")
+
+    # Every tile of the target with a list of its own: full rows in blocks 0 to 3 and full
+    # columns in blocks 4 to 7, so that a tile's two entries name its row and its column
+    records = [box_record(0, 63, ty, ty, ids()) for ty in range(geometry.rows)]
+    records += [box_record(tx, tx, 0, geometry.rows - 1, ids()) for tx in range(64)]
+    result = case.add_frame(plain(records) + [marker(rng)], "every tile of every slice, each with a list of its own")
+    assert len(result.lists) == geometry.tiles
+    assert len({tuple(entries) for entries in result.lists.values()}) == geometry.tiles
     return case
 
 

@@ -1,7 +1,7 @@
 // Case files, frame runs and the error count shared by the bench's modules
 package bench_pkg;
 
-    localparam int CASE_WORDS = 1 << 17;
+    localparam int CASE_WORDS = 1 << 18;
     localparam longint unsigned CASE_MAGIC = 64'h4A46544300000001;
     localparam int BLOCK_BYTES = 512;
     localparam int CHUNK_BYTES = 64;

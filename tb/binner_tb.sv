@@ -228,7 +228,7 @@ module binner_tb;
         .rst_n (rst_n)
     );
 
-    list_monitor u_lists (.clk(clk), .rst_n(rst_n), .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awaddr(m_axi_awaddr), .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb));
+    list_monitor u_lists (.clk(clk), .rst_n(rst_n), .prim_valid(prim_valid), .prim_ready(prim_ready), .prim_end(prim_end), .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awaddr(m_axi_awaddr), .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb));
 
     // Frame configuration
     typedef struct {
@@ -539,8 +539,8 @@ module binner_tb;
     task automatic test_latency();
         config_t settings = standard_config();
         int id;
-        if (frames.size() != 2)
-            fail($sformatf("latency case has %0d frames, the run sends 2", frames.size()));
+        if (frames.size() != 3)
+            fail($sformatf("latency case has %0d frames, the run sends 3", frames.size()));
         load_registers(settings);
         u_latency.check_walk_start = 1;
         run_frame(0, settings, id);
@@ -556,6 +556,9 @@ module binner_tb;
             return;
         u_latency.check_walk_start = 0;
         run_frame(1, settings, id);
+        if (frames.size() < 3)
+            return;
+        tile_count_blocks(2, settings);
     endtask
 
     task automatic test_random();
@@ -1226,48 +1229,176 @@ module binner_tb;
     endtask
 
     // The ninth frame puts every touched tile of a block in one slice, and its figure is
-    // held to the same 95% as the workload's. The last four put each block on eight tiles of
-    // one anti-diagonal, a slice a frame, and the worst of them gives a figure of its own.
+    // held to the same 95% as the workload's. The next four put each block on eight tiles of
+    // one anti-diagonal, a slice a frame, and the worst of them gives a figure of its own, as
+    // do the four that draw the eight tiles at random from the whole anti-diagonal. The last
+    // four repeat the consecutive tiles of slices 0 and 2 in frames of 40 and 160 blocks.
     task automatic test_diagonal();
+        localparam int FRAMES = 21;
         config_t settings = standard_config();
-        int ids [13];
+        int ids [FRAMES];
         int lowest = 1000;
         int slice_of_lowest = 0;
-        string labels [13] = '{"anti-diagonal at frame start", "main diagonal at frame start",
-                               "diagonals mid-frame", "one column of one slice",
-                               "four tiles of slice 0", "four tiles of slice 1",
-                               "four tiles of slice 2", "four tiles of slice 3",
-                               "all tiles of a block in one slice",
-                               "eight tiles on an anti-diagonal of slice 0",
-                               "eight tiles on an anti-diagonal of slice 1",
-                               "eight tiles on an anti-diagonal of slice 2",
-                               "eight tiles on an anti-diagonal of slice 3"};
-        if (frames.size() != 13)
-            fail($sformatf("diagonal case has %0d frames, the run labels 13", frames.size()));
+        int drawn_lowest = 1000;
+        int slice_of_drawn = 0;
+        int longest = 0;
+        string labels [FRAMES] = '{"anti-diagonal at frame start", "main diagonal at frame start",
+                                   "diagonals mid-frame", "one column of one slice",
+                                   "four tiles of slice 0", "four tiles of slice 1",
+                                   "four tiles of slice 2", "four tiles of slice 3",
+                                   "all tiles of a block in one slice",
+                                   "eight tiles on an anti-diagonal of slice 0",
+                                   "eight tiles on an anti-diagonal of slice 1",
+                                   "eight tiles on an anti-diagonal of slice 2",
+                                   "eight tiles on an anti-diagonal of slice 3",
+                                   "eight tiles drawn from an anti-diagonal of slice 0",
+                                   "eight tiles drawn from an anti-diagonal of slice 1",
+                                   "eight tiles drawn from an anti-diagonal of slice 2",
+                                   "eight tiles drawn from an anti-diagonal of slice 3",
+                                   "40 blocks on an anti-diagonal of slice 0",
+                                   "40 blocks on an anti-diagonal of slice 2",
+                                   "160 blocks on an anti-diagonal of slice 0",
+                                   "160 blocks on an anti-diagonal of slice 2"};
+        if (frames.size() != FRAMES)
+            fail($sformatf("diagonal case has %0d frames, the run labels %0d", frames.size(), FRAMES));
         load_registers(settings);
-        for (int frame = 0; frame < 13 && frame < frames.size(); frame++) begin
+        for (int frame = 0; frame < FRAMES && frame < frames.size(); frame++) begin
             int id;
-            run_frame(frame, settings, id);
+            if (frame == 1) begin
+                run_frame_walks(frame, settings, -1, id);
+                void'(walk_edges_summary(labels[frame], 8));
+            end else if (frame >= 9 && frame < 17) begin
+                int edges;
+                run_frame_walks(frame, settings, (frame - 9) % 4, id);
+                edges = walk_edges_summary(labels[frame], 8);
+                if (frame < 13 && edges > longest)
+                    longest = edges;
+            end else begin
+                run_frame(frame, settings, id);
+            end
             ids[frame] = id;
         end
         for (int frame = 0; frame < 9 && frame < frames.size(); frame++)
             check_throughput(ids[frame], labels[frame], frame == 8, 1);
 
         // Anti-diagonal frames
-        if (frames.size() < 13)
+        if (frames.size() < FRAMES)
             return;
-        for (int frame = 9; frame < 13; frame++) begin
+        for (int frame = 9; frame < 17; frame++) begin
             int tenths = throughput_tenths(ids[frame]);
             check_throughput(ids[frame], labels[frame], 0, 0);
-            if (tenths < lowest) begin
+            if (frame < 13 && tenths < lowest) begin
                 lowest = tenths;
                 slice_of_lowest = frame - 9;
             end
+            if (frame >= 13 && tenths < drawn_lowest) begin
+                drawn_lowest = tenths;
+                slice_of_drawn = frame - 13;
+            end
         end
+        for (int frame = 17; frame < FRAMES; frame++)
+            check_throughput(ids[frame], labels[frame], 0, 0);
         $display("FIGURE one_slice_throughput_pct %0d.%0d", lowest / 10, lowest % 10);
+        $display("FIGURE one_slice_drawn_throughput_pct %0d.%0d", drawn_lowest / 10, drawn_lowest % 10);
+        $display("FIGURE anti_diagonal_walk_edges %0d", longest);
         if (lowest < 950)
             fail($sformatf("eight tiles on an anti-diagonal of slice %0d: throughput %0d.%0d%% of the bound, at least 95%% required",
                            slice_of_lowest, lowest / 10, lowest % 10));
+        if (drawn_lowest < 950)
+            fail($sformatf("eight tiles drawn from an anti-diagonal of slice %0d: throughput %0d.%0d%% of the bound, at least 95%% required",
+                           slice_of_drawn, drawn_lowest / 10, drawn_lowest % 10));
+    endtask
+
+    // Mask reads of a frame's walks in one slice, or in all four with -1
+    task automatic run_frame_walks(input int frame, input config_t settings, input int slice, output int id);
+        u_lists.clear_walks();
+        u_lists.walk_slice = slice;
+        u_lists.collect_walks = 1;
+        run_frame(frame, settings, id);
+        u_lists.finish_walks();
+        u_lists.collect_walks = 0;
+    endtask
+
+    // Edges from a walk's first mask read to its last, for the walks of the given reads
+    function automatic int walk_edges_summary(input string label, input int reads);
+        int count [int];
+        int longest = 0;
+        int total = 0;
+        string text = "";
+        foreach (u_lists.walks[i]) begin
+            int edges;
+            if (u_lists.walks[i].reads != reads)
+                continue;
+            edges = int'(u_lists.walks[i].last_read - u_lists.walks[i].first_read) + 1;
+            count[edges] = count.exists(edges) ? count[edges] + 1 : 1;
+            longest = edges > longest ? edges : longest;
+            total++;
+        end
+        foreach (count[edges])
+            text = {text, $sformatf(" %0d in %0d edges", count[edges], edges)};
+        $display("%s: %0d walks of %0d tiles,%s", label, total, reads, text);
+        return longest;
+    endfunction
+
+    // Forty blocks on eight tiles of a main diagonal of slice 0, then forty at each tile count
+    // on an anti-diagonal. Each group is timed at the write port by the frame's block and list
+    // writes: it ends at the write that brings their count to the groups' write beats so far,
+    // and the first group starts at the frame's first acceptance, so it takes the fill. The
+    // blocks' writes interleave across a boundary, but neighbouring groups write nearly as
+    // many beats a block, so the count stays within a few writes. Eight tiles of a main diagonal fall in two head
+    // banks, four in each, which the walker issues in eight edges. The close's capture and the read bit lie inside the design: the close is
+    // captured two edges before the block's last update is written, and the read bit is set
+    // one edge after the walk's last mask read, as the plan's walk table gives them.
+    task automatic tile_count_blocks(input int frame, input config_t settings);
+        localparam int GROUP_BLOCKS = 40;
+        int groups = frames[frame].block_count / GROUP_BLOCKS;
+        longint group_end = -1;
+        int writes_so_far = 0;
+        int lowest = 1000;
+        int id;
+        run_frame_walks(frame, settings, 0, id);
+        if (u_lists.walks.size() != frames[frame].block_count)
+            fail($sformatf("%0d walks seen in u_slice0 for %0d blocks", u_lists.walks.size(), frames[frame].block_count));
+        for (int group = 0; group < groups && u_lists.walks.size() == frames[frame].block_count; group++) begin
+            int steps = 0;
+            int beats = 0;
+            int bound;
+            int tenths;
+            int edges_low = 1000;
+            int edges_high = 0;
+            int edges_total = 0;
+            int close_low = 1000;
+            int close_high = 0;
+            longint last;
+            longint measured;
+            for (int block = group * GROUP_BLOCKS; block < (group + 1) * GROUP_BLOCKS; block++) begin
+                logic [63:0] word = case_words[frames[frame].blocks_at + block];
+                int edges = int'(u_lists.walks[block].last_read - u_lists.walks[block].first_read) + 1;
+                int close = int'(u_lists.walks[block].last_read - u_lists.walks[block].last_update) + 3;
+                steps += int'(word[31:0]);
+                beats += data_beats(frame, block) + int'(word[47:32]);
+                edges_low = edges < edges_low ? edges : edges_low;
+                edges_high = edges > edges_high ? edges : edges_high;
+                edges_total += edges;
+                close_low = close < close_low ? close : close_low;
+                close_high = close > close_high ? close : close_high;
+            end
+            bound = steps > beats ? steps : beats;
+            writes_so_far += beats;
+            last = writes_so_far <= u_lists.write_at.size() ? u_lists.write_at[writes_so_far - 1] : runs[id].last_block_write;
+            measured = group == 0 ? last - runs[id].first_accept + 1 : last - group_end;
+            group_end = last;
+            tenths = measured > 0 ? int'((longint'(bound) * 1000 + measured / 2) / measured) : 0;
+            $display("%s: bound %0d cycles (%0d steps, %0d write beats), measured %0d, %0d.%0d%%; walks of %0d to %0d edges (mean %0d.%0d), close to read bit %0d to %0d edges",
+                     group == 0 ? "eight tiles of a main diagonal" : $sformatf("tile count %0d", group),
+                     bound, steps, beats, measured, tenths / 10, tenths % 10, edges_low, edges_high,
+                     edges_total / GROUP_BLOCKS, (edges_total * 10 / GROUP_BLOCKS) % 10, close_low, close_high);
+            if (group == 0 && edges_high > 8)
+                fail($sformatf("a walk of eight tiles of a main diagonal took %0d edges, 8 expected", edges_high));
+            else if (group > 0)
+                lowest = tenths < lowest ? tenths : lowest;
+        end
+        $display("FIGURE tile_count_lowest_pct %0d.%0d", lowest / 10, lowest % 10);
     endtask
 
     task automatic test_pile();
@@ -1522,6 +1653,47 @@ module binner_tb;
         reg_read(REG_POOL_NEXT, data);
         if (data < 1 + frames[3].chunks || data > 1 + frames[3].chunks + 16)
             fail($sformatf("POOL_NEXT %0d after the fourth frame, expected %0d to %0d", data, 1 + frames[3].chunks, 17 + frames[3].chunks));
+        if (frames.size() > 4)
+            every_tile_frame(4);
+    endtask
+
+    // Every tile with a list of its own, so that each head the flush writes is checked
+    // against its tile at the head banks' pins and in memory. Once the walks run, every slice
+    // has words waiting, and for the window the write channel is ready on every second edge,
+    // so that the queue pops from its two banks in turn on alternate cycles. The queue's pins
+    // then give the pushes that it takes per pop.
+    task automatic every_tile_frame(input int frame);
+        localparam int WINDOW_CYCLES = 1200;
+        config_t settings = standard_config();
+        int id;
+        int tenths;
+        settings.pool_base = 5000;
+        settings.pool_limit = 5000 + frames[frame].chunks + 100;
+        load_registers(settings);
+        u_lists.clear_queue_window();
+        id = start_run(frame, settings);
+        fork
+            send(id);
+            begin
+                while (runs[id].first_accept < 0)
+                    @(posedge clk);
+                u_lists.queue_window = 1;
+                for (int count = 0; count < WINDOW_CYCLES && u_lists.queue_stored < u_lists.queue_high; count++) begin
+                    @(negedge clk);
+                    u_fabric.w_ready_percent = cycle % 2 == 0 ? 100 : 0;
+                end
+                u_lists.queue_window = 0;
+                u_fabric.w_ready_percent = 100;
+            end
+        join
+        wait_complete(id, FRAME_TIMEOUT);
+        collect_frame_done(id);
+        tenths = u_lists.window_reads > 0 ? int'(u_lists.window_writes * 1000 / u_lists.window_reads) : 0;
+        $display("every tile: queue pins over %0d edges with words held and W ready on alternate edges: %0d pops, %0d pushes, %0d edges with both",
+                 u_lists.window_edges, u_lists.window_reads, u_lists.window_writes, u_lists.window_both);
+        if (u_lists.window_reads < 200)
+            fail($sformatf("only %0d queue pops seen in the alternating window", u_lists.window_reads));
+        $display("FIGURE queue_push_per_pop_pct %0d.%0d", tenths / 10, tenths % 10);
     endtask
 
     // Control resets around the boundary between two frames run back to back

@@ -2,6 +2,9 @@
 module list_monitor (
     input logic         clk,
     input logic         rst_n,
+    input logic         prim_valid,
+    input logic         prim_ready,
+    input logic         prim_end,
     input logic         awvalid,
     input logic         awready,
     input logic [39:0]  awaddr,
@@ -17,7 +20,6 @@ module list_monitor (
 
     // Four reserves of four chunks, the most a frame can leave granted and unused
     localparam int RESERVE_CHUNKS = 16;
-    localparam int TAGS = 8;
     // A walk's last mask read comes at least eight edges before the next update of its
     // buffer, and the next walk's first read at least five edges after it
     localparam int READ_TO_UPDATE = 8;
@@ -143,6 +145,15 @@ module list_monitor (
             finish_walk(slice);
     endfunction
 
+    function automatic string run_name(input int slice);
+        string name;
+        if (initialising[slice])
+            name = "head initialisation";
+        else
+            name = "flush";
+        return name;
+    endfunction
+
     function automatic void empty_head(input int slice, input int bank, input int address);
         int key = bank * 256 + address;
         if (!run_open[slice]) begin
@@ -156,7 +167,7 @@ module list_monitor (
         end
         if (run_seen[slice][key])
             fail($sformatf("u_slice%0d head bank %0d address %0d emptied twice in one %s", slice, bank, address,
-                           initialising[slice] ? "head initialisation" : "flush"));
+                           run_name(slice)));
         run_seen[slice][key] = 1;
         run_heads[slice]++;
         if (!initialising[slice])
@@ -174,8 +185,8 @@ module list_monitor (
         longint chunk = longint'(head[21:0]);
         for (int other = 0; other < 4; other++)
             if (run_open[other])
-                fail($sformatf("walk head write-back in u_slice%0d (bank %0d address %0d) while u_slice%0d %s",
-                               slice, bank, address, other, initialising[other] ? "initialises its heads" : "flushes"));
+                fail($sformatf("walk head write-back in u_slice%0d (bank %0d address %0d) while u_slice%0d runs a %s",
+                               slice, bank, address, other, run_name(other)));
         if (head[33:26] != 0 || head[24:22] == 0)
             fail($sformatf("u_slice%0d head bank %0d address %0d written with %h, not a valid head with fill 1 to 7",
                            slice, bank, address, head));
@@ -418,21 +429,38 @@ module list_monitor (
         end
     end
 
-    // Write port: each write is presented whole and held until both handshakes
+    // Link and write port. Both sides of every handshake are taken half a cycle before the
+    // edge that completes it, so that the order of processes at that edge does not matter.
+    // A write is presented whole and held until both of its handshakes.
 
+    logic         link_valid_seen = 0;
+    logic         link_end_seen = 0;
+    logic         link_ready_seen = 0;
     logic         aw_seen = 0;
+    logic         aw_ready_seen = 0;
     logic [39:0]  aw_address_seen = '0;
     logic         w_seen = 0;
+    logic         w_ready_seen = 0;
     logic [511:0] w_data_seen = '0;
     logic [63:0]  w_strobe_seen = '0;
 
     always @(negedge clk) begin
+        link_valid_seen <= prim_valid;
+        link_end_seen <= prim_end;
+        link_ready_seen <= prim_ready;
         aw_seen <= awvalid;
+        aw_ready_seen <= awready;
         aw_address_seen <= awaddr;
         w_seen <= wvalid;
+        w_ready_seen <= wready;
         w_data_seen <= wdata;
         w_strobe_seen <= wstrb;
     end
+
+    // Records accepted on the link in the open frame run
+    int link_run = -1;
+    int link_records = 0;
+    bit link_marker = 0;
 
     logic [39:0] port_addresses [$];
     logic [511:0] port_data [$];
@@ -440,7 +468,6 @@ module list_monitor (
     int port_run = -1;
     longint list_writes = 0;
     bit heads_begun = 0;
-    int highest_block = -1;
     longint write_at [$];
 
     longint head_words_checked = 0;
@@ -451,6 +478,7 @@ module list_monitor (
         port_data.delete();
         port_strobes.delete();
         port_run = -1;
+        link_run = -1;
     endfunction
 
     function automatic int open_run();
@@ -467,14 +495,13 @@ module list_monitor (
         return -1;
     endfunction
 
-    // Blocks n and n + 8 share a tag, which block n + 8 takes only once block n's beats
-    // have been read and its words have left the queue
-    function automatic void block_written(input int block, input string what);
-        if (block + TAGS <= highest_block)
-            fail($sformatf("%s of block %0d written after a write of block %0d, which reuses its tag",
-                           what, block, highest_block));
-        if (block > highest_block)
-            highest_block = block;
+    // A block's entries follow its walk, which follows its close, and a block closes on its
+    // 16th record or on the frame's marker. An entry that names a block still open at the
+    // link took its address from a tag that was reused while the entry waited.
+    function automatic void entry_written(input int id, input int block);
+        if (link_run == id && !link_marker && link_records < 16 * (block + 1))
+            fail($sformatf("frame run %0d: entry of block %0d written after only %0d records were accepted",
+                           id, block, link_records));
     endfunction
 
     function automatic void port_head(input int id, input int tile, input logic [63:0] head);
@@ -515,7 +542,6 @@ module list_monitor (
             port_run = id;
             list_writes = 0;
             heads_begun = 0;
-            highest_block = -1;
             write_at.delete();
         end
         frame = runs[id].frame;
@@ -541,9 +567,7 @@ module list_monitor (
             fail($sformatf("frame run %0d: write at %h after its head table began", id, address));
         write_at.push_back(longint'(cycle));
 
-        if (address >= runs[id].block_base && address < block_end) begin
-            block_written(int'((address - runs[id].block_base) / BLOCK_BYTES), "a beat");
-        end else if (address >= runs[id].chunk_base && address < chunk_end) begin
+        if (address >= runs[id].chunk_base && address < chunk_end) begin
             int lane = strobe == 64'hFFFF ? 1 : strobe_lane(strobe);
             logic [39:0] block_address;
             list_writes++;
@@ -551,7 +575,7 @@ module list_monitor (
                 return;
             block_address = data[64 * lane + 16 +: 40];
             if (block_address >= runs[id].block_base && block_address < block_end)
-                block_written(int'((block_address - runs[id].block_base) / BLOCK_BYTES), "an entry");
+                entry_written(id, int'((block_address - runs[id].block_base) / BLOCK_BYTES));
         end
     endfunction
 
@@ -559,9 +583,20 @@ module list_monitor (
         if (!rst_n || !armed) begin
             forget_port();
         end else begin
-            if (aw_seen && awready)
+            if (link_valid_seen && link_ready_seen) begin
+                if (open_run() != link_run) begin
+                    link_run = open_run();
+                    link_records = 0;
+                    link_marker = 0;
+                end
+                if (link_end_seen)
+                    link_marker = 1;
+                else
+                    link_records++;
+            end
+            if (aw_seen && aw_ready_seen)
                 port_addresses.push_back(aw_address_seen);
-            if (w_seen && wready) begin
+            if (w_seen && w_ready_seen) begin
                 port_data.push_back(w_data_seen);
                 port_strobes.push_back(w_strobe_seen);
             end
