@@ -190,8 +190,10 @@ A review of the buffer-turn change (the read and ended states in ``buffer_free``
 in the cycle its close is captured, a bank issued twice in a row, and the allocator's service of a
 request from its register) worked the cases below through the changed plan text alone. Each case
 was then settled against the RTL, and the plan now gives the counts that the text left open.
-Monitors named below ran on a copy of the bench in all twelve runs without a report, and each was
-seen to fire on a copy of the RTL with the fault put in by hand.
+The monitors named below first ran on a copy of the bench. From release 2.2 every run carries
+them in the list monitor, built from what the binner's write port and the macro pins show, and
+each was seen to fire on a copy of the RTL with a fault put in by hand (Junglefowl-TE testbench,
+section Monitors).
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +216,12 @@ seen to fire on a copy of the RTL with the fault put in by hand.
        FLUSH waits for every tag, so neither comes before the block's walk. The plan now states
        the flag.
      - ``test=frame_end``, whose frames include a one-record block closed by the marker, and
-       monitors of a tag freed without its close and a later walk end, of a walk end while a slice still walks that tag, and of FLUSH during a
-       walk (they fire with a settle count of 1)
+       the list monitor in every run: a walk's head write-back while any slice flushes, a
+       block or list write after the frame's head table began, and an entry naming a block
+       that is still open at the link. The tag's free, the walk-pending flag and the settle
+       count are inside the design. With a settle count of 1 the mask rules of row 2 fire,
+       and with FLUSH sent before the tags are free ``test=latency`` finds list writes after
+       the head table began
    * - 2
      - No settle count is given, so the top may latch the stale read bit of walk n - 2 two
        cycles after the close, and block n + 2 then writes a tile that walk n has still to
@@ -224,8 +230,11 @@ seen to fire on a copy of the RTL with the fault put in by hand.
      - No fault in the design. The settle count is 5 from the close command at L + 2, so the
        copies are used from L + 7, while the first copy that shows the close is loaded at L + 5,
        and the close command clears the held states. Fixed in the text with these edges.
-     - monitor of a mask write to a buffer whose walk has issued and still reads, or is pending
-       (fires with a settle count of 1)
+     - the list monitor's mask rules in every run: an update comes at least 8 edges after the
+       slice's last read of its buffer, and a tile's first update in a block only after the
+       walk has read its word since the field was last started. The read bit is not at the
+       pins. The rules fire with a settle count of 1 and with the read bit set while the close
+       is pending or as soon as the walk starts
    * - 3
      - A tile retried for lack of a chunk lets a pending walk start beside it, hangs the slice
        when the finders stop first, or lets the read bit set before its mask is read again.
@@ -235,8 +244,10 @@ seen to fire on a copy of the RTL with the fault put in by hand.
        only then, and the read bit stays clear while a retry waits or is in the stages. Fixed in
        the text.
      - ``test=pool``, ``test=frame_end`` and ``test=workload``, whose walks retry with a close
-       pending (770 times a slice in ``test=frame_end``), and a monitor of a walk start beside
-       a retry or a tile in flight (fires when a walk ends with a retry queued)
+       pending, and the list monitor's read rules in every run: the other buffer's first read
+       at least 5 edges after the slice's last read, and no read of a buffer after the other
+       buffer's walk began without an update between. The retry queue is not at the pins. The
+       rules fire when a walk ends with a retry queued or with a tile still in stage 2
    * - 4
      - The example issues the first tile at L + 4 and the eighth at L + 11, one cycle earlier
        than the walk-start paragraph, which breaks either the mask-read order or the example.
@@ -244,8 +255,11 @@ seen to fire on a copy of the RTL with the fault put in by hand.
      - Fixed in the text. The walk's edge table gives the first issue at L + 5, its mask read at
        L + 6, and the read bit at L + 7 for a one-tile walk. Eight tiles in four banks are issued
        at L + 5 to L + 12, and the bank rule is given in edges.
-     - mask latency 5 in every run. On a copy of the bench the read bit follows the close's
-       capture by 4 edges for every one-tile walk and by at least 11 for eight tiles
+     - mask latency 5 in every run, and ``test=latency``'s last frame, which prints the edges
+       from the close's capture to the read bit for every tile count: 4 for one tile and 11
+       to 12 for eight. Neither edge is at the pins, so the bench places the capture two edges
+       before the block's last mask write and the read bit one edge after the walk's last mask
+       read, as the plan's walk table gives them
    * - 5
      - A low ``word_ready`` holds a tile in stage 2 while a write-back to the same bank changes
        the macro's read output, so the tile takes the wrong head.
@@ -253,9 +267,10 @@ seen to fire on a copy of the RTL with the fault put in by hand.
      - No fault in the design. Nothing after the issue stalls. A tile is issued only when the
        word buffer has room for it and for every tile in the stages, so stage 2 always uses the
        read output in the cycle after its read edge. Fixed in the text.
-     - every run, with a monitor of a word pushed into a full buffer (fires with a credit of six
-       words). Stall cycles with a tile of the same bank behind the one in stage 2 number about
-       550 a slice in ``test=frame_end``, and the bench's list checks pass
+     - every run: the word buffer is inside the slice, and the list monitor holds each frame's
+       list writes before its head table to the heads that its walks wrote back, which a word
+       lost in a full buffer breaks (``test=frames`` with a credit of six words), beside the
+       bench's list checks
    * - 6
      - The allocator raises and lowers a slice's count in separate updates when it serves a
        request from its register, and a grant both bypassed and pushed into the reserve is used
@@ -264,9 +279,12 @@ seen to fire on a copy of the RTL with the fault put in by hand.
      - No fault in the design. The count follows count + request - grant in one update, and a
        grant taken from the port register is written into the reserve and passed over on the
        same edge. The chunk allocator section and the reserve paragraph now say so.
-     - ``test=pool``, and monitors of the reserve plus requests above four, an allocator count
-       above four and a chunk in two new-chunk words of a frame (they fire when a request served
-       from its register is not counted off)
+     - ``test=pool``, and the list monitor in every run at the head pins: a chunk that starts
+       two heads in one frame, and more than 16 granted chunks below the highest started one
+       left unused; the fabric model also refuses a chunk started twice at the port. The
+       reserve with its requests and the allocator's counts are inside the design. A request
+       served from its register and not counted off leaves 18 chunks unused in
+       ``test=workload``, and a fifth request or a grant used twice starts a chunk twice
    * - 7
      - Blocks of 16 one-tile records on eight tiles of one slice reach 90.3% of the bound, below
        the 95% goal, while the plan's example says block n + 2 comes in time.
@@ -276,8 +294,9 @@ seen to fire on a copy of the RTL with the fault put in by hand.
        edges from its close's capture to the read bit. The case reads 90.3% at eight tiles and
        95.0% at seven, and the bench's one-slice frame 98.0%. The plan's head-bank text, which
        gave each bank a quarter of a diagonal, is corrected.
-     - a case of 40 blocks at each tile count on a copy of the bench, and ``test=diagonal``
-       (``throughput_pct`` 98.0)
+     - ``test=latency``'s last frame, 40 blocks at each tile count from 1 to 16 on an
+       anti-diagonal of slice 0 (98.2% at eight tiles, ``tile_count_lowest_pct`` 98.2), and
+       ``test=diagonal`` (``one_slice_throughput_pct`` 96.5)
    * - 8
      - A finder that used a registered summary of the touched bits would miss the bit of the
        block's last update at L + 3 and lose the tile's entry.
@@ -421,7 +440,9 @@ runs/ (record 16).
        in ``test=latency``. The slice's odd reserve count survives because the count of held
        and requested chunks is 4 whenever a walk can issue, and the other slice survivors are
        listed with their reasons in the README.
-     - sign-off's mutants check; ``test=latency`` on a copy with that mutant
+     - sign-off's mutants check, and ``test=latency``'s buffer-turn frame, which caught that
+       mutant on a copy of the RTL. A mutant is a change of the RTL, so only the mutants check
+       can hold it, and it runs that frame of the bench
    * - 5
      - The scan chain lengths and other generated tables in the integration notes came from
        earlier layouts.
@@ -438,7 +459,8 @@ read from the requirements and the plan's sections Tiles and interleave, Memorie
 Lists and the walk, Resets and Frame sequence, with the changed RTL and model. The mapping was
 checked exhaustively in simulation of the walker for all 1,024 local indices, and the bench was
 run in all twelve runs. The bench at 768 tiles a slice, the layout timing and a choice of eight
-tiles at random from a whole anti-diagonal were not run.
+tiles at random from a whole anti-diagonal were not run. In release 2.2 the bench took over the
+walker's cases and ran the random choice (rows 1 to 3 and 7 to 9).
 
 .. list-table::
    :header-rows: 1
@@ -455,14 +477,18 @@ tiles at random from a whole anti-diagonal were not run.
      - none
      - No fault. All 1,024 indices map to distinct pairs, each equal to the model's bank and
        the address ty * 4 + q / 4.
-     - simulation of the walker over every index
+     - the list monitor in every run, which finds each head that the flush writes to memory,
+       and each valid head's chunk, at its tile's bank and address, and ``test=frames``'
+       last frame, in which all 4,096 tiles have lists of their own. The walker's mapping is
+       inside the slice, and an index turned the other way fails both checks
    * - 2
      - Every finder must see each touched bit once, and its clear must reach the same bit,
        retries included.
      - none
      - No fault. One touched bit reached exactly one finder at the model's bank and address,
        and the clears equalled the touched bits, for every index.
-     - the same simulation
+     - ``test=frames``' last frame, which touches every index of every slice in two blocks and
+       checks each tile's list against the model; the finders are inside the slice
    * - 3
      - The flush and the head clear after reset must still reach every head address of every
        bank once, with the right tile in each head word.
@@ -470,7 +496,9 @@ tiles at random from a whole anti-diagonal were not run.
      - No fault. The flush writes 1,024 head words, one for each index, and the clear writes
        each of the 4 x 256 addresses once. The flush order within a group of four quads changes
        from 0, 1, 2, 3 to 0, 3, 2, 1, and the interface leaves the order of head writes free.
-     - simulation of the flush and the clear; the bench's head-table checks
+     - the list monitor in every run: each flush and head initialisation writes every bank
+       address of its slice once, and each head in memory comes from its tile's place;
+       ``test=frames``' last frame; the bench's head-table checks
    * - 4
      - The 768-tile configuration must be unchanged.
      - none
@@ -494,7 +522,8 @@ tiles at random from a whole anti-diagonal were not run.
        the new rule every window of eight falls in exactly two banks, four each.
      - low
      - Fault in the text, fixed. The walker issues such a window in 8 edges.
-     - a count over every window; a copy of the bench with a walk-length monitor
+     - a count over every window; ``test=latency``'s last frame, whose 40 blocks on eight
+       tiles of a main diagonal of slice 0 must walk in 8 edges each
    * - 8
      - The remaining loss comes from the walker's issue rule, which decides one edge at a time,
        and not from the banks alone. An order chosen with all eight tiles known walks every
@@ -504,7 +533,9 @@ tiles at random from a whole anti-diagonal were not run.
      - Fault in the text, fixed: Head banks says that the edges are those of the issue rule and
        where the model starts. The issue rule is left as it is, because the bank rule alone
        meets the bound.
-     - an exhaustive search for the best issue order; walk lengths logged on a copy of the bench
+     - an exhaustive search for the best issue order; walk lengths printed by
+       ``test=diagonal`` (``anti_diagonal_walk_edges`` 9) and by ``test=latency`` for every
+       tile count
    * - 9
      - The chosen rule still leaves walks of 9 edges, one more than keeps block n + 2 from
        waiting. At 40 blocks a frame, where fill and drain alone limit a frame to about 95.4%,
@@ -512,8 +543,10 @@ tiles at random from a whole anti-diagonal were not run.
      - medium
      - No fault against the bound. The bench's frames hold 128 blocks, and the lowest reads
        96.5%. The margin is 1.5 points.
-     - ``test=diagonal`` (``one_slice_throughput_pct`` 96.5); frames of 40 and 160 blocks on
-       a copy of the bench
+     - ``test=diagonal`` (``one_slice_throughput_pct`` 96.5) and its frames of 40 and 160
+       blocks on slices 0 and 2, printed (93.3% and 93.4%, 96.7% and 96.9%). Its frames of
+       eight tiles drawn at random from a whole anti-diagonal read 94.4% on slice 0
+       (``one_slice_drawn_throughput_pct``), under 95%, and stand in tb/pending
    * - 10
      - The plan rejected a rule that turns the bank by the slice's number because the slice
        does not know its number. The top can apply it by renaming the two low quad bits of the
@@ -523,14 +556,17 @@ tiles at random from a whole anti-diagonal were not run.
        (98.5% in all four frames on a copy of the RTL). It was not taken, because it changes
        what the slice's update index means at its ports and adds logic ahead of the crossbar
        register, and the chosen rule meets the bound.
-     - a copy of the RTL with the renaming in the crossbar and the merge, all twelve runs
+     - a copy of the RTL with the renaming in the crossbar and the merge, all twelve runs.
+       A side-by-side comparison of two RTL versions, which a bench of the one RTL cannot
+       hold
    * - 11
      - Timing of the changed function.
      - none
      - No fault. In the finders the inputs are constants, so the function is wiring, and each
        address takes its bits from the same flops as before. On the issue path only the two
        low index bits change, and they feed only the stage-1 index.
-     - synthesis of the function before and after (8 gates, 4 levels both); no layout run
+     - synthesis of the function before and after (8 gates, 4 levels both); no layout run.
+       A synthesis trial of two versions, not a bench case
    * - 12
      - The plan's paragraph on one-slice blocks in Lists and the walk still gave the first
        rule's figures.
@@ -544,7 +580,8 @@ tiles at random from a whole anti-diagonal were not run.
      - low
      - Fault in the figure's attribution. The commit of the rule change gives the move as
        the rule's, and this row corrects it.
-     - the bench on both RTL versions and both case files
+     - the bench on both RTL versions and both case files, a side-by-side comparison of two
+       RTL versions that a bench of the one RTL cannot hold
    * - 14
      - The reviews above still name the first rule as the fix of a column walk and list the
        one-slice case as open.

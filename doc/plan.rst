@@ -1216,6 +1216,18 @@ frames of blocks on eight consecutive tiles of one anti-diagonal, also held to 9
 of cycles seen in that run from a coverage result to its mask write, measured at all four slices.
 The goal is at most 5.
 
+The diagonal run also prints ``FIGURE one_slice_drawn_throughput_pct N``, the lowest of four
+frames whose blocks take their eight tiles at random from a whole anti-diagonal of one slice,
+held to 95% like the consecutive tiles, and ``FIGURE anti_diagonal_walk_edges N``, the most edges
+from the first to the last mask read of a walk in its frames of eight consecutive anti-diagonal
+tiles. Section Head banks gives 9 as the worst case of the chosen rule. The latency run prints
+``FIGURE tile_count_lowest_pct N``, the lowest throughput of its groups of 40 blocks at each tile
+count from 1 to 16 on one anti-diagonal of slice 0, each timed by its share of the frame's writes.
+The frames run prints ``FIGURE queue_push_per_pop_pct N``, the words written into the entry
+queue's banks for each word read out of them, counted at the queue macros' pins while every
+slice has words waiting and the write channel is ready on every second edge, so that the pops
+alternate between the banks on alternate cycles. These three are measurements without a goal.
+
 
 Release 1.2: init-done interrupt
 ================================
