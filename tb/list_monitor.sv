@@ -33,7 +33,6 @@ module list_monitor (
     int head_bank [int];
     int mask_slice [int];
     int queue_bank [int];
-    bit positions_known = 1;
 
     initial begin
         head_trace_pkg::recording = 1;
@@ -58,18 +57,8 @@ module list_monitor (
         head_bank[unit] = digit_after(path, "head_bank");
         if (head_slice[unit] < 0 || head_slice[unit] > 3)
             fail($sformatf("head macro %s lies in no slice u_slice0 to u_slice3", path));
-        // Without a bank number in the path the instance still needs a key of its own
-        // for the empty-head runs, but no position can be checked
-        if (head_bank[unit] < 0) begin
-            int placed = 0;
-            foreach (head_slice[other])
-                if (other != unit && head_slice[other] == head_slice[unit])
-                    placed++;
-            head_bank[unit] = placed;
-            if (positions_known)
-                note($sformatf("list monitor: no bank number in %s, head positions are not checked", path));
-            positions_known = 0;
-        end
+        if (head_bank[unit] < 0)
+            fail($sformatf("list monitor: no bank number in %s, so head positions cannot be checked", path));
     endfunction
 
     function automatic void place_mask(input int unit);
@@ -514,7 +503,7 @@ module list_monitor (
             return;
         end
         emptied = flush_places[slice].pop_front();
-        if (positions_known && emptied != place)
+        if (emptied != place)
             fail($sformatf("head of tile %0d comes from the flush of %s, the tile's head lies at %s",
                            tile, place_text(emptied), place_text(place)));
         if (!head[25])
@@ -525,7 +514,7 @@ module list_monitor (
             return;
         end
         head_chunks_checked++;
-        if (positions_known && flushed_place[longint'(head[21:0])] != place)
+        if (flushed_place[longint'(head[21:0])] != place)
             fail($sformatf("tile %0d's head chunk %0d was started at %s, the tile's head lies at %s",
                            tile, head[21:0], place_text(flushed_place[longint'(head[21:0])]), place_text(place)));
     endfunction
