@@ -1429,3 +1429,90 @@ record 24's trials and run release-7 (record 25).
        1.1 ps, and measured again on the release's layout. No setup figure may fall by more than
        3 ps or below zero; the setup margins are 15 and 12 ps.
      - Run release-7 against release 2.0, every figure (record 25).
+
+Review of release 2.1
+=====================
+
+A reading of release 2.1 (run release-7: the README, records 24 and 25 with the release's
+excerpt, the top's tree, route and hook scripts, the measuring scripts, the constraints' port
+budgets, rows 77 to 84 and the layout picture) raised rows 85 to 88. No flow was run for it.
+Release 2.2 answers them with the bench and the measuring scripts, and row 89 is the bench case
+that the answer to row 85 found failing. The runs named are the reference rebuild of release
+2.1's commit and run release-8 (record 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 85
+     - About twenty rows of this table are covered by a copy of the bench or of the RTL, or by a
+       simulation of a copy: the monitors of the buffer turn, the tile-count blocks and walk
+       lengths, the control reset that cuts a write of 1 to STATUS[3] and the two resets
+       applied apart (rows 44, 45 and 53), the write port's profiles, error responses in a
+       stall, traffic after the limit of 16 frees and ENABLE cleared at a frame's start (rows 59
+       to 69), random eight-tile blocks from a whole anti-diagonal and the entry queue's
+       alternating-bank rate. A later RTL change could break any of them with CI green.
+     - serious
+     - Each case is now a phase of one of the twelve runs, and a list monitor that every run
+       carries holds the walk, chunk and list rules at the write port and the macro pins; each
+       new check was seen to fail on a copy with a fault put in by hand. The specification's
+       reset rules are tabled against the runs. Rows whose cover is a side-by-side comparison
+       of two RTL versions, a synthesis or layout trial, or a signal inside the design say so.
+       No extra bench was needed: the twelve runs take about 10 s.
+     - Junglefowl-TE testbench (every section); the rows named, each of which now names its
+       run and phase; run release-8's bench at both grades (record 26).
+   * - 86
+     - ``make hold-gap-top`` compares the flow's and the sign-off's hold at FF only, while the
+       top's worst hold, +8.6 ps (``prim_data`` into ``link_data[210]``), is at SS.
+     - medium
+     - The script also reads the flow's per-end hold at SS, which the skew measurement already
+       writes one corner a session, and compares it with the sign-off's SS reports in both
+       modes. On release 2.1's layout the gap is 3.3 ps at FF and 6.0 ps at SS in functional
+       mode (2.8 and 5.6 ps in shift), all on ``link_data[210]``, under the margin of 11 ps.
+     - ``make hold-gap-top`` on the reference rebuild of release 2.1 and in run release-8 at
+       both grades; ``make test-hold-gap`` refuses a bad SS input.
+   * - 87
+     - The README says that the command's sampling never reaches the slice's west and south
+       edges. Twelve draws show that those windows were not drawn, not that they cannot be, and
+       the command's draw is weighted, not uniform.
+     - low
+     - The README and record 26 give what the command states (36 windows or a fifth, whichever
+       is more, and other draws by seed) and what its code, read and not changed, does: each
+       window weighs its signal-wire shapes in the level's own DEF. ``make drc-contents`` lists
+       what each window holds. The slice's 32 never-drawn windows hold 21 cells and 4.7% of its
+       signal wire, mostly SRAMs and fill rows, and each lies wholly or 97 to 99% inside a top
+       window drawn over a slice copy. The top's 153 hold its straps over the slices, the
+       keep-out and fill rows.
+     - ``make drc-contents`` on the reference rebuild of release 2.1 against run release-7's
+       ledgers (record 26).
+   * - 88
+     - The ``prim_`` inputs keep 291 hold buffers because their minimum input delay of 0 ps
+       counts from the registers' mean arrival, a bound that no neighbour's register gives, and
+       the integration notes do not state it as the contract.
+     - low
+     - An observation for a later timing job on both units. The integration notes (section
+       Port budgets) now state the minimum delays of 0 as the hold contract and what a minimum
+       taken from the clip-and-cull unit's clock-to-output would save. The constraints are
+       unchanged.
+     - Reading.
+   * - 89
+     - Blocks of eight tiles drawn at random from a whole anti-diagonal of one slice read 94.4%
+       of the bound on slice 0 (slices 1 to 3: 96.0, 95.2 and 95.7%), under the 95% that
+       ``test=diagonal`` holds them to. A random draw puts four to six of a block's tiles in one
+       head bank in 34 to 82 of each frame's 128 blocks, where eight consecutive tiles put at
+       most three, and those walks take 10 to 12 edges, so the next block of their buffer
+       waits.
+     - medium
+     - Open. No RTL change was made: a walk reads and writes back each tile's head through its
+       bank's single port, so a bank holding five or six of a block's tiles sets the walk's
+       length whatever the issue order, and a bank rule that balances whole anti-diagonals, or
+       a change to the buffers, is an architectural change to the slice and the top. The run
+       stands in tb/pending, and with it the coverage and mutants checks, which need every run
+       to pass.
+     - ``test=diagonal`` (``one_slice_drawn_throughput_pct``), a listed miss at both grades in
+       run release-8 (record 26).
