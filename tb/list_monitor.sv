@@ -382,6 +382,7 @@ module list_monitor (
             armed = 1;
             forget_all();
         end else if (armed) begin
+            head_reads(heads);
             foreach (heads[i]) begin
                 int unit;
                 unit = heads[i].unit;
@@ -604,6 +605,8 @@ module list_monitor (
                 port_write(port_addresses.pop_front(), port_data.pop_front(), port_strobes.pop_front());
         end
     end
+
+    `include "mutant_cases.svh"
 
     function automatic void report();
         $display("list monitor: %0d flushes and %0d head words checked against the head banks, %0d head chunks placed, %0d new chunks, at most %0d granted chunks unused",
