@@ -799,6 +799,7 @@ module binner_tb;
     endtask
 
     `include "port_cases.svh"
+    `include "mutant_cases.svh"
 
     // INIT_DONE seen through irq. irq is a ctrl_clk register of STATUS and IRQ_ENABLE, so with
     // IRQ_ENABLE[3] set it rises at the first ctrl_clk edge after INIT_DONE is set and falls at

@@ -155,6 +155,7 @@
             @(posedge clk);
         foreach (profiles[i])
             run_profile(profiles[i]);
+        owed_slot_rounds();
         apply_profile(port_profile("ready_70_60", 70, 60, 4'b1111, 4'b1111, 0, 1, RANDOM_DELAY_MAX, 0));
 
         $display("FIGURE writes_in_row_always_ready %0d", always_ready_in_row);
