@@ -311,8 +311,8 @@ Counts printed
      - 52
      - most edges in a row that each completed a whole write, fabric always ready
    * - ``write_errors_captured``
-     - 31
-     - rounds whose first failed write was captured
+     - 47
+     - rounds whose first failed write was captured, 16 of them one in each owed slot
    * - ``write_errors_captured_in_stall``
      - 20
      - of those, failed responses taken while AW or W was refused
@@ -646,6 +646,10 @@ head-bank rule) and their number.
      - A flush or a head initialisation writes each of its slice's 1,024 bank addresses once,
        and no walk writes a valid head in any slice while one runs.
      - buffer turn 1 (FLUSH during a walk), head-bank rule 3
+   * - head pins, reads
+     - A slice reads at most one head bank at each edge, since the walk or the flush issues
+       one tile a cycle.
+     - none (a mutant survivor)
    * - head pins, valid heads of fill 1
      - A chunk starts one head in a frame, and the granted chunks below the highest started
        one that no head has started never number more than 16, the four reserves of four.
@@ -860,3 +864,139 @@ and 0.833 ns.
      - every run with probes
      - the most cycles from a coverage result to its mask write, at all four slices
      - at most 5; 5
+
+Mutant survivors
+================
+
+The sign-off command's mutant check was run on this bench for the binner and for the slice, with
+the release's draw and with seeds 2 and 3. Each survivor was judged from the RTL: it is shown
+when a port or a macro pin differs in some cycle and the specification fixes the value there.
+Three are caught now by checks added for them, each seen to fail on a copy of the RTL with the
+mutant put in by hand and to pass on the RTL:
+
+* The list monitor allows at most one head read a slice at each edge, because the walker issues
+  at most one tile a cycle and reads only that tile's bank (Junglefowl-TE binner, section
+  Lists and the walk). A bank enabled without an issue reads beside the issued one.
+* ``test=random`` ends its fabric profiles with 16 error rounds, each failing one write and each
+  placed one write further along the master's ring of 16 owed addresses, and reads ERROR_ADDR
+  after each (Junglefowl-TE interfaces, section AXI4 write master). The random error rounds
+  before it leave some slots with no captured error in most draws. ``write_errors_captured``
+  counts these rounds as well.
+
+The others stay, for the reasons in the table. Where a reason says that a test could show the
+mutant, no such test was written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - mutant
+     - draw
+     - test that catches it, or reason
+   * - a head bank's chip enable stuck at 1 (``head_ce``, bank 3)
+     - binner, seed 3 (slice 3); slice, release draw
+     - list monitor, one head read a slice at each edge: ``workload`` and ``latency`` fail on the
+       copy (slice 3 reads two banks at edge 298)
+   * - bank 3's read enable raised on every issue (``issue_bank == bank`` stuck at 1)
+     - slice, seed 3
+     - the same rule: ``workload`` fails on the copy in all four slices
+   * - owed-address slot 6 loaded while no write is loaded (``loaded`` inverted in its enable)
+     - binner, seed 2
+     - ``test=random``, owed-slot rounds: round 6 reads the address of the write before the
+       failed one, also from the sign-off's all-ones start, where the random rounds pass
+   * - ``u_slice0.busy`` stuck at 0
+     - binner, release draw
+     - The four slices leave reset and start their flush on the same edge and write the same
+       number of heads, and the frame ends only after eight quiet cycles, so slice 0's busy
+       never decides an edge.
+   * - ``head[25]`` stuck at 1 in the previous-chunk field of a new-chunk word
+     - binner, seed 2
+     - A head whose valid bit is clear is all zero, because initialisation and the flush write
+       zeros and every write-back sets the bit, so the mask changes no bit.
+   * - the control clock mux's ``select_n`` stuck at 1
+     - binner, seed 2
+     - This changes the control domain's clock only in test mode. The bench holds ``test_mode``
+       and ``scan_en`` at 0, as the sign-off holds inserted scan inputs, and the scan chains are
+       stitched in the layout, so the ports give no outcome in test mode to compare.
+   * - the control clock mux's select inverted at pin A2
+     - binner, seed 3
+     - The control domain then runs on ``clk`` OR ``ctrl_clk``. With ``ctrl_clk`` in phase with
+       every second rising edge of ``clk``, as the interface requires, that clock rises exactly
+       where ``ctrl_clk`` rises and only stays high longer, which no flop sees without delays.
+       A trial with ``ctrl_clk`` toggled on falling edges of ``clk`` fails on the RTL too.
+   * - ``read_issued`` stuck at 0 in the entry queue's bypass
+     - binner, seed 2
+     - A word pushed in the cycle after the last stored word's read then bypasses the banks and
+       leaves ahead of that word. Every queue word carries its own address, so memory is the
+       same, and the specification sets no order among list writes.
+   * - ``!link_valid | link_take`` stuck at 0 in the link's room term
+     - binner, seed 3
+     - ``prim_ready`` then stays 0 while the link register is empty and the stage behind it
+       holds, which the interface counts as a stalled front end, so 0 is allowed there. The
+       records and their order are unchanged.
+   * - bit 5 of ``ty_max - ty_min`` stuck at 1 in the box's slice span
+     - binner, seed 3
+     - Every record is taken to reach all four slices, so it waits for its buffer in all of
+       them. Only the cycle of acceptance changes. A frame whose blocks alternate between a
+       slice with long walks and another could show it as lost throughput.
+   * - ``walk_buffer`` stuck at 0 in ``buffer_busy``
+     - slice, release draw
+     - Buffer 0's ended state is also held during walks of buffer 1, which delays a tag's
+       release. The specification gives that state no bound, and the throughput figures hold.
+   * - ``pipeline_empty``'s stage-2 term stuck at 1
+     - slice, release draw
+     - A walk can only end with stage 2 empty, so the term matters only for a flush tile in
+       stage 2 when a close arrives, and FLUSH comes only after every walk has ended.
+   * - the reserve's expected count, bit 0 stuck at 0
+     - slice, release draw
+     - The count of held and requested chunks is 4 whenever a walk can issue, so the odd
+       values that the mutant misreads never meet an issue.
+   * - ``flush_pending``, ``flush_active`` or all of ``flush_busy`` stuck at 0
+     - slice, release draw and seed 3
+     - The slice's busy is then held by the flush's words in its output buffer, which follow
+       one a cycle, and falls only for the few cycles between FLUSH and the first of them,
+       fewer than the eight quiet cycles that the top waits.
+   * - ``output_walk`` stuck at 0
+     - slice, seed 2
+     - The slice frees a buffer and its tag while the walk's last word still waits in its
+       output register. Showing it needs the merge to hold that word past the walk's end while
+       the top reuses the tag at once. Not yet decided whether a port can show it.
+   * - a finder's ``~found`` term lost (bank 1 or 2)
+     - slice, seeds 2 and 3
+     - The finder loads its candidate in the walk's start cycle, so an empty register with a
+       bit still set occurs only then, while ``walk_active`` is 0 and holds off the walk's end.
+       The next block's updates reach the buffer only after the walk is done.
+   * - ``stage1_valid`` stuck at 1 in ``words_in_flight``
+     - slice, seed 2
+     - One place of the word buffer goes unused, which slows a walk only while the merge keeps
+       the buffer full. The words and their order are unchanged.
+   * - ``~init_active`` stuck at 1 in ``idle``
+     - slice, seed 2
+     - No close and no FLUSH reaches a slice during head initialisation, since ``prim_ready``
+       is 0 until it ends, so ``idle`` never meets ``init_active``.
+   * - ``retry`` stuck at 1 in retry slot 2's enable
+     - slice, seed 2
+     - Slot 2 is then rewritten while it is the next free slot, which holds no waiting tile
+       unless all four are full. At most three tiles retry before the starved rule stops
+       issues (stage 2, stage 1 and the tile issued in that cycle), so the ring never fills.
+   * - ``last_bank``'s reset value 2 instead of 0
+     - slice, seed 2
+     - The first walk after a reset starts its bank rotation at bank 2. The mask pins show the
+       order, but the plan leaves the first bank open, and the bench accepts any chunk order,
+       as the interface does.
+   * - bit 1 of ``last_bank`` inverted when it takes the choice
+     - slice, seed 3
+     - After each issue the rotation starts at the opposite bank, so the bank issued last does
+       not go again first. The plan fixes that order and the mask pins show it, but a check
+       must rebuild each bank's eligibility (finder register and write-back block) from the
+       pins. Every run passes on it, walk lengths included.
+   * - ``port_cmd_buffer`` inverted in ``port_close_buffer``
+     - slice, seed 3
+     - At a close of buffer 0 the slice shows that buffer free one cycle longer, and at a close
+       of buffer 1 it shows buffer 0 busy for a cycle. The top's next block uses the other
+       buffer, so the early free is never used, and the busy cycle only delays.
+   * - the walker's reset held on for ``starved``
+     - slice, seed 3
+     - After a retry the walk goes on issuing against chunks still on their way, so more tiles
+       retry and are read again. Memory is the same and only cycles are lost while the pool
+       starves, which no bar holds.
