@@ -989,7 +989,9 @@ mutant, no such test was written yet.
      - After each issue the rotation starts at the opposite bank, so the bank issued last does
        not go again first. The plan fixes that order and the mask pins show it, but a check
        must rebuild each bank's eligibility (finder register and write-back block) from the
-       pins. Every run passes on it, walk lengths included.
+       pins. A first rule that took a bank's later reads in the walk as its candidates failed
+       on the RTL in ``workload``, ``latency`` and ``pool``, so the candidates are not seen that
+       simply. Every run passes on the mutant, walk lengths included.
    * - ``port_cmd_buffer`` inverted in ``port_close_buffer``
      - slice, seed 3
      - At a close of buffer 0 the slice shows that buffer free one cycle longer, and at a close
