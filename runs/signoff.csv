@@ -1,7 +1,6 @@
 name,figure,value
 bin_slice,bench_cycles,5137
 bin_slice,bench_mask_latency_cycles,5
-bin_slice,bench_one_slice_throughput_pct,96.5
 bin_slice,bench_throughput_pct,99.4
 bin_slice,cell_area_um2,2691.61
 bin_slice,core_area_um2,9168.49
@@ -17,7 +16,6 @@ bin_slice,timed_endpoints,13364
 bin_slice,wire_length_um,150769
 bin_slice_1200,bench_cycles,5137
 bin_slice_1200,bench_mask_latency_cycles,5
-bin_slice_1200,bench_one_slice_throughput_pct,96.5
 bin_slice_1200,bench_throughput_pct,99.4
 bin_slice_1200,cell_area_um2,2691.61
 bin_slice_1200,core_area_um2,9168.49
@@ -33,7 +31,6 @@ bin_slice_1200,timed_endpoints,13364
 bin_slice_1200,wire_length_um,150769
 binner,bench_cycles,5137
 binner,bench_mask_latency_cycles,5
-binner,bench_one_slice_throughput_pct,96.5
 binner,bench_throughput_pct,99.4
 binner,cell_area_um2,4892.54
 binner,core_area_um2,72713.3
@@ -50,7 +47,6 @@ binner,timed_endpoints,35698
 binner,wire_length_um,369822
 binner_1200,bench_cycles,5137
 binner_1200,bench_mask_latency_cycles,5
-binner_1200,bench_one_slice_throughput_pct,96.5
 binner_1200,bench_throughput_pct,99.4
 binner_1200,cell_area_um2,4892.54
 binner_1200,core_area_um2,72713.3
