@@ -1463,9 +1463,10 @@ that the answer to row 85 found failing. The runs named are the reference rebuil
        new check was seen to fail on a copy with a fault put in by hand. The specification's
        reset rules are tabled against the runs. Rows whose cover is a side-by-side comparison
        of two RTL versions, a synthesis or layout trial, or a signal inside the design say so.
-       No extra bench was needed: the twelve runs take about 10 s.
+       No extra bench was needed: the twelve runs take about 12 s, against 8 s before.
      - Junglefowl-TE testbench (every section); the rows named, each of which now names its
-       run and phase; run release-8's bench at both grades (record 26).
+       run and phase; run release-8's bench at both grades, where ``test=diagonal`` is a listed
+       miss (row 89, record 26).
    * - 86
      - ``make hold-gap-top`` compares the flow's and the sign-off's hold at FF only, while the
        top's worst hold, +8.6 ps (``prim_data`` into ``link_data[210]``), is at SS.

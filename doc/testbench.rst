@@ -869,7 +869,9 @@ Mutant survivors
 ================
 
 The sign-off command's mutant check was run on this bench for the binner and for the slice, with
-the release's draw and with seeds 2 and 3. Each survivor was judged from the RTL: it is shown
+the release's draw and with seeds 2 and 3. The check needs every run to pass, and
+``test=diagonal`` fails on its drawn-block frames (section Traffic and throughput runs), so it ran
+on a copy whose only change is that bar, set to 94%. Each survivor was judged from the RTL: it is shown
 when a port or a macro pin differs in some cycle and the specification fixes the value there.
 Three are caught now by checks added for them, each seen to fail on a copy of the RTL with the
 mutant put in by hand and to pass on the RTL:
@@ -1002,3 +1004,7 @@ mutant, no such test was written yet.
      - After a retry the walk goes on issuing against chunks still on their way, so more tiles
        retry and are read again. Memory is the same and only cycles are lost while the pool
        starves, which no bar holds.
+   * - ``walk_in_stages`` stuck at 0
+     - slice, seed 2
+     - The check proved in one run that it changes no output, and in another, which ran beside
+       other jobs, left the proof undecided and counted it a survivor.
