@@ -66,3 +66,5 @@ top-36,2026-12-25,81dfe13,binner,signoff,0.0932,0,0.0052,0,0,,27404,"trial C: 81
 top-37,2026-12-25,81dfe13,binner,signoff,0.0801,0,0.0086,0,0,,27439,"trial D: 81dfe13's flow; 770 hold buffers; binner_1200 +24.1 ps; flat +70.8 / +14.8 ps setup, +10.9 ps hold; final DEF equal to run release-7's (run 24)"
 slice-25,2026-12-25,33afd32,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-7, release 2.1: SIGNOFF PASS recorded and under --release at 1.125 GHz; bin_slice_1200 PASS at +57.3 ps, also under --release; layout equal to release 2.0's (run 25)"
 top-38,2026-12-25,33afd32,binner,signoff,0.0801,0,0.0086,0,0,,27439,"run release-7, release 2.1: SIGNOFF PASS recorded and under --release at both grades (binner_1200 +24.1 / +8.6 ps); flat +70.8 / +14.8 ps; own checks 12 of 12; 770 hold buffers, 104,059 placed cells in all (run 25)"
+slice-26,2026-12-26,1f7cedd,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-8, release 2.2: SIGNOFF OPEN recorded at both grades on the listed test=diagonal miss (drawn blocks 94.4%), which also stops coverage and mutants; FAIL under --release on it alone; final DEF equal to release 2.1's (run 26)"
+top-39,2026-12-26,1f7cedd,binner,signoff,0.0801,0,0.0086,0,0,,27439,"run release-8, release 2.2: SIGNOFF OPEN recorded at both grades (binner_1200 +24.1 / +8.6 ps) on the listed test=diagonal miss and the slice's OPEN report; flat +70.8 / +14.8 ps; own checks 12 of 12; hold gap 3.3 ps FF, 6.0 ps SS; final DEF equal to release 2.1's (run 26)"

@@ -1,7 +1,35 @@
 name,figure,value
 bin_slice,bench_cycles,5137
+bin_slice,bench_markers_behind_steps,2
 bin_slice,bench_mask_latency_cycles,5
+bin_slice,bench_queue_push_per_pop_pct,103.5
 bin_slice,bench_throughput_pct,99.4
+bin_slice,bench_tile_count_lowest_pct,98.2
+bin_slice,bench_write_errors_captured,51
+bin_slice,bench_write_errors_captured_aw_late,7
+bin_slice,bench_write_errors_captured_in_stall,17
+bin_slice,bench_write_errors_captured_w_late,4
+bin_slice,bench_write_rate_pct_always_ready,96.6
+bin_slice,bench_write_rate_pct_aw_1011,75.1
+bin_slice,bench_write_rate_pct_both_1011_apart_1,75.1
+bin_slice,bench_write_rate_pct_both_1011_apart_2,50.1
+bin_slice,bench_write_rate_pct_both_1011_apart_3,74.6
+bin_slice,bench_write_rate_pct_both_1011_together,74.9
+bin_slice,bench_write_rate_pct_delayed_17_35,46.6
+bin_slice,bench_write_rate_pct_errors_3_ready_100,97.6
+bin_slice,bench_write_rate_pct_errors_3_ready_30_30,22.8
+bin_slice,bench_write_rate_pct_errors_3_ready_50_50,38.3
+bin_slice,bench_write_rate_pct_errors_3_ready_70_60,55.6
+bin_slice,bench_write_rate_pct_errors_5_aw_0001,25
+bin_slice,bench_write_rate_pct_errors_5_ready_100,97
+bin_slice,bench_write_rate_pct_errors_5_ready_30_30,21
+bin_slice,bench_write_rate_pct_errors_5_ready_50_50,34.3
+bin_slice,bench_write_rate_pct_errors_5_ready_70_60,49.6
+bin_slice,bench_write_rate_pct_errors_5_w_0001,22.3
+bin_slice,bench_write_rate_pct_w_1011,75.1
+bin_slice,bench_writes_after_limit,172
+bin_slice,bench_writes_after_limit_frame_end,692
+bin_slice,bench_writes_in_row_always_ready,73
 bin_slice,cell_area_um2,2691.61
 bin_slice,core_area_um2,9168.49
 bin_slice,die_area_um2,10103.8
@@ -15,8 +43,36 @@ bin_slice,synth_cells,17644
 bin_slice,timed_endpoints,13364
 bin_slice,wire_length_um,150769
 bin_slice_1200,bench_cycles,5137
+bin_slice_1200,bench_markers_behind_steps,2
 bin_slice_1200,bench_mask_latency_cycles,5
+bin_slice_1200,bench_queue_push_per_pop_pct,103.5
 bin_slice_1200,bench_throughput_pct,99.4
+bin_slice_1200,bench_tile_count_lowest_pct,98.2
+bin_slice_1200,bench_write_errors_captured,51
+bin_slice_1200,bench_write_errors_captured_aw_late,7
+bin_slice_1200,bench_write_errors_captured_in_stall,17
+bin_slice_1200,bench_write_errors_captured_w_late,4
+bin_slice_1200,bench_write_rate_pct_always_ready,96.6
+bin_slice_1200,bench_write_rate_pct_aw_1011,75.1
+bin_slice_1200,bench_write_rate_pct_both_1011_apart_1,75.1
+bin_slice_1200,bench_write_rate_pct_both_1011_apart_2,50.1
+bin_slice_1200,bench_write_rate_pct_both_1011_apart_3,74.6
+bin_slice_1200,bench_write_rate_pct_both_1011_together,74.9
+bin_slice_1200,bench_write_rate_pct_delayed_17_35,46.6
+bin_slice_1200,bench_write_rate_pct_errors_3_ready_100,97.6
+bin_slice_1200,bench_write_rate_pct_errors_3_ready_30_30,22.8
+bin_slice_1200,bench_write_rate_pct_errors_3_ready_50_50,38.3
+bin_slice_1200,bench_write_rate_pct_errors_3_ready_70_60,55.6
+bin_slice_1200,bench_write_rate_pct_errors_5_aw_0001,25
+bin_slice_1200,bench_write_rate_pct_errors_5_ready_100,97
+bin_slice_1200,bench_write_rate_pct_errors_5_ready_30_30,21
+bin_slice_1200,bench_write_rate_pct_errors_5_ready_50_50,34.3
+bin_slice_1200,bench_write_rate_pct_errors_5_ready_70_60,49.6
+bin_slice_1200,bench_write_rate_pct_errors_5_w_0001,22.3
+bin_slice_1200,bench_write_rate_pct_w_1011,75.1
+bin_slice_1200,bench_writes_after_limit,172
+bin_slice_1200,bench_writes_after_limit_frame_end,692
+bin_slice_1200,bench_writes_in_row_always_ready,73
 bin_slice_1200,cell_area_um2,2691.61
 bin_slice_1200,core_area_um2,9168.49
 bin_slice_1200,die_area_um2,10103.8
@@ -30,8 +86,36 @@ bin_slice_1200,synth_cells,17644
 bin_slice_1200,timed_endpoints,13364
 bin_slice_1200,wire_length_um,150769
 binner,bench_cycles,5137
+binner,bench_markers_behind_steps,2
 binner,bench_mask_latency_cycles,5
+binner,bench_queue_push_per_pop_pct,103.5
 binner,bench_throughput_pct,99.4
+binner,bench_tile_count_lowest_pct,98.2
+binner,bench_write_errors_captured,51
+binner,bench_write_errors_captured_aw_late,7
+binner,bench_write_errors_captured_in_stall,17
+binner,bench_write_errors_captured_w_late,4
+binner,bench_write_rate_pct_always_ready,96.6
+binner,bench_write_rate_pct_aw_1011,75.1
+binner,bench_write_rate_pct_both_1011_apart_1,75.1
+binner,bench_write_rate_pct_both_1011_apart_2,50.1
+binner,bench_write_rate_pct_both_1011_apart_3,74.6
+binner,bench_write_rate_pct_both_1011_together,74.9
+binner,bench_write_rate_pct_delayed_17_35,46.6
+binner,bench_write_rate_pct_errors_3_ready_100,97.6
+binner,bench_write_rate_pct_errors_3_ready_30_30,22.8
+binner,bench_write_rate_pct_errors_3_ready_50_50,38.3
+binner,bench_write_rate_pct_errors_3_ready_70_60,55.6
+binner,bench_write_rate_pct_errors_5_aw_0001,25
+binner,bench_write_rate_pct_errors_5_ready_100,97
+binner,bench_write_rate_pct_errors_5_ready_30_30,21
+binner,bench_write_rate_pct_errors_5_ready_50_50,34.3
+binner,bench_write_rate_pct_errors_5_ready_70_60,49.6
+binner,bench_write_rate_pct_errors_5_w_0001,22.3
+binner,bench_write_rate_pct_w_1011,75.1
+binner,bench_writes_after_limit,172
+binner,bench_writes_after_limit_frame_end,692
+binner,bench_writes_in_row_always_ready,73
 binner,cell_area_um2,4892.54
 binner,core_area_um2,72713.3
 binner,die_area_um2,72713.3
@@ -46,8 +130,36 @@ binner,synth_cells,23093
 binner,timed_endpoints,35698
 binner,wire_length_um,369822
 binner_1200,bench_cycles,5137
+binner_1200,bench_markers_behind_steps,2
 binner_1200,bench_mask_latency_cycles,5
+binner_1200,bench_queue_push_per_pop_pct,103.5
 binner_1200,bench_throughput_pct,99.4
+binner_1200,bench_tile_count_lowest_pct,98.2
+binner_1200,bench_write_errors_captured,51
+binner_1200,bench_write_errors_captured_aw_late,7
+binner_1200,bench_write_errors_captured_in_stall,17
+binner_1200,bench_write_errors_captured_w_late,4
+binner_1200,bench_write_rate_pct_always_ready,96.6
+binner_1200,bench_write_rate_pct_aw_1011,75.1
+binner_1200,bench_write_rate_pct_both_1011_apart_1,75.1
+binner_1200,bench_write_rate_pct_both_1011_apart_2,50.1
+binner_1200,bench_write_rate_pct_both_1011_apart_3,74.6
+binner_1200,bench_write_rate_pct_both_1011_together,74.9
+binner_1200,bench_write_rate_pct_delayed_17_35,46.6
+binner_1200,bench_write_rate_pct_errors_3_ready_100,97.6
+binner_1200,bench_write_rate_pct_errors_3_ready_30_30,22.8
+binner_1200,bench_write_rate_pct_errors_3_ready_50_50,38.3
+binner_1200,bench_write_rate_pct_errors_3_ready_70_60,55.6
+binner_1200,bench_write_rate_pct_errors_5_aw_0001,25
+binner_1200,bench_write_rate_pct_errors_5_ready_100,97
+binner_1200,bench_write_rate_pct_errors_5_ready_30_30,21
+binner_1200,bench_write_rate_pct_errors_5_ready_50_50,34.3
+binner_1200,bench_write_rate_pct_errors_5_ready_70_60,49.6
+binner_1200,bench_write_rate_pct_errors_5_w_0001,22.3
+binner_1200,bench_write_rate_pct_w_1011,75.1
+binner_1200,bench_writes_after_limit,172
+binner_1200,bench_writes_after_limit_frame_end,692
+binner_1200,bench_writes_in_row_always_ready,73
 binner_1200,cell_area_um2,4892.54
 binner_1200,core_area_um2,72713.3
 binner_1200,die_area_um2,72713.3
