@@ -141,8 +141,12 @@ run on the build of that checkout:
   census-top``.
 
 Nothing that the runs read changed after 1f7cedd. The later commits hold this record, its
-excerpts, the README, the plan and the review rows, and runs/signoff.csv as the recorded runs
-wrote it.
+excerpts, the README, the plan and the review rows, the two generated tables that ``make
+doc-tables`` rewrote (only their run name changed), and runs/signoff.csv as the recorded runs
+wrote it. ``make handoff`` read every view back with both grades' constraints: PASS, no failure;
+its manifest names 1f7cedd and the recorded runs' reports, whose verdict it gives as OPEN. ``make
+census-top`` gives release 2.1's census, 27,439 cells with 770 hold buffers. The layout picture is
+release 2.1's, since the layouts are equal. The excerpts are in ``excerpts/26-release-8.txt``.
 
 Results
 -------
@@ -236,4 +240,5 @@ Not done or not met
 - Survivors that a test could show but that have none yet: bit 5 of the box height in the
   coverage engine, bit 1 of ``last_bank`` inverted, and ``output_walk`` stuck at 0, which was not
   decided.
-- No seeded DRC draw; crosstalk is not analysed; the SRAMs' views are typical only.
+- ``make equiv-top`` was not run, since the netlists equal release 2.1's, for which it gave
+  EQUIVALENT. Crosstalk is not analysed, and the SRAMs' views are typical only.
