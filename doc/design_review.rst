@@ -1490,7 +1490,8 @@ that the answer to row 85 found failing. The runs named are the reference rebuil
        window drawn over a slice copy. The top's 153 hold its straps over the slices, the
        keep-out and fill rows.
      - ``make drc-contents`` on the reference rebuild of release 2.1 against run release-7's
-       ledgers (record 26).
+       ledgers; four seeded top draws on run release-8's layouts, which took 26 of the 153
+       (record 26).
    * - 88
      - The ``prim_`` inputs keep 291 hold buffers because their minimum input delay of 0 ps
        counts from the registers' mean arrival, a bound that no neighbour's register gives, and

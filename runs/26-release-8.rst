@@ -220,7 +220,7 @@ are the same as release 2.1's, so the lists hold for this release:
   the signal wire. 22 are more than half covered by SRAMs, which have no layout and stand as their
   pins, with the slice's M3 to M6 wires over them. Nine are rows of fill and taps along the south
   edge with long M2 and M4 wires passing through. Window 10,5 alone holds logic (15 cells).
-- Top, 153 never drawn: 121 lie over slice copies, where the top holds only its M7 to M9 straps,
+- Top, 153 never drawn after release 2.1's draws: 121 lie over slice copies, where the top holds only its M7 to M9 straps,
   seven are the keep-out and 25 are rows of fill and taps. They hold 6 of its 27,439 cells and 1%
   of its signal wire.
 - Each of the slice's 32 lies inside a top window drawn over a slice copy (30 wholly, two at 97
@@ -228,8 +228,22 @@ are the same as release 2.1's, so the lists hold for this release:
   checked at the top. The top's own straps, rows and keep-out in its never-drawn windows were not
   checked.
 
-No seeded draw ran for this release; the cores went to the release's runs and the mutant
-measurements. The window lists are in ``excerpts/26-drc-windows.txt``.
+After the release's runs, four seeded top draws ran on its layouts with ``make drc-draw`` (seeds
+23, 25, 26 and 27, three cores each, 02:20 to 02:47), counted into run release-7's ledger, which
+holds for these layouts. All four passed and together took 26 of the 153 windows,
+so the top now has 609 of its 736 windows drawn and 127 never drawn. No further slice draw ran.
+The window lists are in ``excerpts/26-drc-windows.txt``, against the 153, and the 127 are:
+
+::
+
+    0,0 1,0 2,0 7,0 9,0 17,0 18,0 24,0 28,0 31,0 0,1 1,1 2,1 3,1 12,1 14,1 15,1 25,1 1,2 12,2
+    18,2 20,2 25,2 30,2 0,3 3,3 6,3 8,3 12,3 13,3 20,3 21,3 23,3 24,3 26,3 29,3 1,4 2,4 13,4
+    16,4 20,4 25,4 26,4 28,4 4,5 8,5 12,5 13,5 16,5 19,5 21,5 22,5 2,6 3,6 5,6 17,6 20,6 21,6
+    22,6 7,7 8,7 17,7 18,7 19,7 21,7 26,7 28,7 31,7 3,8 7,8 9,8 15,8 3,10 7,10 4,11 8,11 1,13
+    3,14 2,15 6,15 10,15 15,15 22,15 24,15 1,16 7,16 17,16 0,17 2,17 6,17 9,17 16,17 21,17
+    22,17 1,18 3,18 4,18 6,18 8,18 10,18 13,18 17,18 18,18 0,19 2,19 5,19 10,19 13,19 20,19
+    2,20 11,20 13,20 15,20 16,20 23,20 2,21 14,21 19,21 22,21 24,21 0,22 2,22 5,22 6,22 13,22
+    22,22 29,22
 
 Not done or not met
 -------------------
