@@ -7,7 +7,8 @@ offers records on the link, a fabric model takes the AXI4 writes into a sparse m
 every list, head and block against the reference model's case files (``tests/cases/``), and a
 host drives the register port at ``ctrl_clk``. The SRAM models in ``tb/macros/`` record the pins
 of the mask, head and queue macros, which the latency and list monitors read. Nothing in the
-bench reaches inside the design, so every run also passes on the synthesized and final netlists.
+bench reaches inside the design, so every run also runs, with the same checks, on the synthesized
+and final netlists.
 
 Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` when every check held. The
 sign-off command allows twelve runs and 40 seconds in all, because gate simulation and the mutant
