@@ -22,6 +22,7 @@ module chunk_allocator (
 
     reg        active;
     reg        pool_has_chunk;
+    reg        pool_spent;
     reg [3:0]  request;
     reg [11:0] pending;
     reg [1:0]  last_served;
@@ -70,16 +71,22 @@ module chunk_allocator (
     // Pool pointer and limit. Whether the next chunk is within the limit is
     // kept in a register, found for the pointer after this cycle's grant; a
     // raised limit shows one cycle late, which only delays a grant.
+    // The pointer wraps to 0 on the grant of the last index, so pool_spent
+    // keeps the pool empty from then until the next frame start.
+    wire last_index = pool_next == 22'h3FFFFF;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             active <= 1'b0;
             pool_has_chunk <= 1'b0;
+            pool_spent <= 1'b0;
             pool_next <= 22'd0;
             live_limit <= 22'd0;
             last_served <= 2'd3;
         end else if (frame_start) begin
             active <= 1'b1;
             pool_has_chunk <= first_chunk <= pool_limit;
+            pool_spent <= 1'b0;
             pool_next <= first_chunk;
             live_limit <= pool_limit;
         end else if (frame_end) begin
@@ -88,9 +95,10 @@ module chunk_allocator (
             if (grant_now)
                 pool_has_chunk <= pool_next < live_limit;
             else
-                pool_has_chunk <= pool_next <= live_limit;
+                pool_has_chunk <= ~pool_spent & (pool_next <= live_limit);
             if (grant_now) begin
                 pool_next <= pool_next + 22'd1;
+                pool_spent <= last_index;
                 last_served <= chosen;
             end
             if (active & extend_valid & (extend_value > live_limit))
