@@ -92,15 +92,19 @@ module axi_write_master (
     reg        response;
     reg  [1:0] response_code;
     // A loaded write is counted one cycle later, so the count sees no ready
-    // input; the limit looks at the write loaded last cycle as well.
+    // input. The limit adds the write loaded last cycle and takes off the
+    // registered response and the response taken at this edge, so that a
+    // response frees its slot for the write loaded at its own edge.
     reg        loaded;
-    wire below_limit = (outstanding != 5'd16) & ~((outstanding == 5'd15) & loaded);
+    wire [4:0] owed_count = outstanding + {4'd0, loaded} - {4'd0, response};
+    wire below_limit = (owed_count != 5'd16) | (m_axi_bvalid & m_axi_bready);
     wire [4:0] outstanding_loaded = response ? outstanding : outstanding + 5'd1;
     wire [4:0] outstanding_held = response ? outstanding - 5'd1 : outstanding;
 
     // The readies enter only through the two holds, which select the AW and W
-    // registers and set the one-bit flags here. Keep every other register and
-    // every clock-gate enable off them, because they arrive 490 ps into the cycle.
+    // registers and set the one-bit flags here, and the response only through
+    // the limit into the load decision. Keep every other register and every
+    // clock-gate enable off them, because they arrive 490 ps into the cycle.
     wire address_hold = m_axi_awvalid & ~m_axi_awready;
     wire data_hold = m_axi_wvalid & ~m_axi_wready;
     wire can_load = have_write & below_limit;
