@@ -88,6 +88,12 @@ set_output_delay {*}$control_clock -min 0 $axil_outputs
 set_max_delay 444 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 # A synchronizer's first stage has no hold requirement on its raw reset.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+# The AXI valid outputs are gated by their reset pin as well, so that they
+# fall during reset without waiting for the synchronizer. That path is
+# asynchronous too and gets 444 ps from pin to pin. A max delay to an output
+# port also takes off the port's output delay, so that is added back.
+set_max_delay [expr {490 + 444}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {m_axi_awvalid m_axi_wvalid}]
+set_max_delay [expr {800 + 444}] -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_ports {s_axil_bvalid s_axil_rvalid}]
 
 # test ports, west edge beside the primitive link
 # The scan ports carry data only while scan_en is 1, but they stay timed here

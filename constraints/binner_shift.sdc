@@ -48,3 +48,8 @@ set_output_delay {*}$shift_clock -min 0 [all_outputs]
 set_max_delay 444 -ignore_clock_latency -from $resets
 # A synchronizer's first stage has no hold requirement on its raw reset.
 set_false_path -hold -from $resets
+# The AXI valid outputs are gated by their reset pin as well, so that they
+# fall during reset without waiting for the synchronizer. That path gets
+# 444 ps from pin to pin, with the output delay added back as in func.
+set_max_delay [expr {2500 + 444}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {m_axi_awvalid m_axi_wvalid}]
+set_max_delay [expr {2500 + 444}] -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_ports {s_axil_bvalid s_axil_rvalid}]

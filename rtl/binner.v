@@ -82,6 +82,20 @@ module binner (
         .rst_n_out (ctrl_rst_n_sync)
     );
 
+    // Valid outputs in reset
+    // The AXI protocol wants every valid output low during reset, which can
+    // be asserted at any time. The logic sees a reset only at the end of its
+    // synchronizer, so these four valids are also gated by the reset pin.
+    wire write_address_valid;
+    wire write_data_valid;
+    wire register_write_valid;
+    wire register_read_valid;
+
+    assign m_axi_awvalid = write_address_valid & rst_n;
+    assign m_axi_wvalid = write_data_valid & rst_n;
+    assign s_axil_bvalid = register_write_valid & ctrl_rst_n;
+    assign s_axil_rvalid = register_read_valid & ctrl_rst_n;
+
     // one distribution register a slice
     reg [3:0] slice_rst_n;
 
@@ -245,13 +259,13 @@ module binner (
         .s_axil_wready  (s_axil_wready),
         .s_axil_wdata   (s_axil_wdata),
         .s_axil_wstrb   (s_axil_wstrb),
-        .s_axil_bvalid  (s_axil_bvalid),
+        .s_axil_bvalid  (register_write_valid),
         .s_axil_bready  (s_axil_bready),
         .s_axil_bresp   (s_axil_bresp),
         .s_axil_arvalid (s_axil_arvalid),
         .s_axil_arready (s_axil_arready),
         .s_axil_araddr  (s_axil_araddr),
-        .s_axil_rvalid  (s_axil_rvalid),
+        .s_axil_rvalid  (register_read_valid),
         .s_axil_rready  (s_axil_rready),
         .s_axil_rdata   (s_axil_rdata),
         .s_axil_rresp   (s_axil_rresp),
@@ -563,13 +577,13 @@ module binner (
         .clk                 (clk),
         .rst_n               (core_rst_n),
         .test_mode           (test_mode),
-        .m_axi_awvalid       (m_axi_awvalid),
+        .m_axi_awvalid       (write_address_valid),
         .m_axi_awready       (m_axi_awready),
         .m_axi_awaddr        (m_axi_awaddr),
         .m_axi_awlen         (m_axi_awlen),
         .m_axi_awsize        (m_axi_awsize),
         .m_axi_awburst       (m_axi_awburst),
-        .m_axi_wvalid        (m_axi_wvalid),
+        .m_axi_wvalid        (write_data_valid),
         .m_axi_wready        (m_axi_wready),
         .m_axi_wdata         (m_axi_wdata),
         .m_axi_wstrb         (m_axi_wstrb),
