@@ -28,6 +28,15 @@ set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
+# The slices' mask and head macros take the same 10% where the slices are
+# read as netlists (flat timing). The top's own runs read the slices' timing
+# views, which hold no such macro, so the set is empty there.
+set slice_typical_only [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram7_256x34}]
+if {[llength $slice_typical_only] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $slice_typical_only
+    set_timing_derate -late -cell_delay 1.10 $slice_typical_only
+}
+
 # interfaces
 set prim_inputs [get_ports {prim_valid prim_end prim_data[*]}]
 set prim_outputs [get_ports prim_ready]
