@@ -123,7 +123,8 @@ Resets
 and AXI4-Lite port). Both are active low. Each is asserted asynchronously at the pin and sampled by
 three plain flops in its own domain, so both assertion and release reach the logic on a clock
 edge. The clocks must run while either reset is asserted. The only timing on the pins is a bound
-of 444 ps from each pin to the first synchronizer stage, with no hold requirement.
+of 444 ps from each pin to the first synchronizer stage and, pin to pin, to the two AXI valid
+outputs that it gates, with no hold requirement.
 
 Each reset must last at least 8 cycles of its own clock: 7.1 ns for ``rst_n`` and 14.2 ns for
 ``ctrl_rst_n``. The count covers the first sampling edge, the synchronizer, the top's distribution
@@ -147,14 +148,15 @@ port with ``ctrl_rst_n``. Transfers in flight are then abandoned on both sides.
        INIT_BUSY reads 0. From release 1.2 INIT_DONE is set at that edge and raises ``irq``
        where IRQ_ENABLE[3] is set. A frame then starts if ENABLE is still 1.
    * - ``m_axi_``
-     - ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0 from the fifth ``clk``
-       edge. No response is owed after the reset.
+     - ``m_axi_awvalid`` and ``m_axi_wvalid`` are 0 while ``rst_n`` is low, and ``m_axi_bready``
+       is 0 from the fifth ``clk`` edge. No response is owed after the reset.
      - ``m_axi_bready`` is 1 from the first cycle out of reset. Nothing is presented before the
        next frame's first write.
    * - ``s_axil_``, ``irq``
      - Under ``rst_n`` alone the port answers as usual and the core's registers read their reset
-       values. Under ``ctrl_rst_n`` the ready and valid outputs and ``irq`` are 0 from the fifth
-       ``ctrl_clk`` edge, and a transfer not yet answered is abandoned.
+       values. Under ``ctrl_rst_n`` ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 while the pin is
+       low, the ready outputs and ``irq`` from the fifth ``ctrl_clk`` edge, and a transfer not
+       yet answered is abandoned.
      - After ``ctrl_rst_n`` the configuration and ENABLE are 0, so no frame starts until software
        loads them. A running frame finishes on the core's copy and the status bits survive.
 
@@ -208,7 +210,7 @@ switch.
    * - north
      - ``rst_n``, ``ctrl_rst_n``
      - none
-     - 444 ps to the synchronizer
+     - 444 ps to the synchronizer and to the gated valid outputs
      -
      -
 

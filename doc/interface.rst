@@ -314,7 +314,10 @@ which their channel is free. The master acts on ``m_axi_awready`` and
 ``m_axi_wready`` at the edge at which they are sampled, as before. The next write is presented in the cycle
 after the later of the two handshakes, so with the fabric ready one write completes each cycle. At
 most 16 writes are outstanding, counted from the address handshake to the response, and the master
-presents no new write while 16 are outstanding. ``m_axi_bready`` is 1 outside core reset. Block
+presents no new write while 16 are outstanding. A response frees its place at the edge at which it
+is taken, and the next write can be presented from that edge, so the port keeps one write a cycle
+as long as each response is taken within 15 cycles of its write's address handshake.
+``m_axi_bready`` is 1 outside core reset. Block
 beats go out as their staging reads land, and queue words take the cycles between them.
 
 A response other than OKAY (1, 2 or 3) sets WRITE_ERROR. If WRITE_ERROR was 0, the failed write's
@@ -433,7 +436,7 @@ Registers
      - POOL_NEXT
      - r
      - 0, core
-     - [21:0] next chunk to grant
+     - [21:0] next chunk to grant, 0 once chunk 0x3FFFFF has been granted
    * - 0x38
      - BLOCK_COUNT
      - r
@@ -466,6 +469,7 @@ Release 1.1 reads it as 0 and ignores writes to it.
   INIT_DONE, never finds both at 0 after initialisation has ended.
 * BLOCK_COUNT is cleared at frame start and counts each block as it closes.
 * POOL_NEXT becomes max(POOL_BASE, 1) at frame start and holds its last value after the frame.
+  Once chunk 0x3FFFFF has been granted it reads 0, and no further chunk is granted in that frame.
 
 ``irq`` is a ``ctrl_clk`` register that is 1 while any bit of STATUS[3:0] is set together with its
 bit in IRQ_ENABLE[3:0] (STATUS[2:0] and IRQ_ENABLE[2:0] before release 1.2). It is a level and
@@ -654,8 +658,8 @@ The order among the slices is free.
 Pool exhaustion and extension
 -----------------------------
 
-When the next index is above the live limit, a request waits and POOL_EMPTY is set in each cycle
-that it waits, raising ``irq`` when IRQ_ENABLE[1] is set. A slice whose reserve runs out stops its
+When the next index is above the live limit, or chunk 0x3FFFFF has been granted, a request waits
+and POOL_EMPTY is set in each cycle that it waits, raising ``irq`` when IRQ_ENABLE[1] is set. A slice whose reserve runs out stops its
 walk at the tile that needs a new chunk and loses nothing. Its buffer then stays busy, so the
 front end stalls at the next block that needs that buffer and ``prim_ready`` falls.
 
@@ -754,12 +758,11 @@ Resets
 Core reset
 ----------
 
-``rst_n`` reaches the logic through the synchronizer, and the top's outputs take their reset
-values no later than the fifth rising edge of ``clk`` after the pin falls. Transfers accepted
-before then are abandoned with the frame. From then until the logic leaves reset ``prim_ready``,
-``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0. A fabric that resets with
-``rst_n`` therefore sees the valid outputs fall up to five cycles into its own reset and must
-ignore them meanwhile. A write whose address or data was accepted and whose response is owed is
+``m_axi_awvalid`` and ``m_axi_wvalid`` are gated by the pin, so they are 0 whenever ``rst_n`` is
+low, as AXI requires during reset. The logic sees the reset through the synchronizer, and the
+other outputs take their reset values no later than the fifth rising edge of ``clk`` after the pin
+falls. Transfers accepted before then are abandoned with the frame. From then until the logic
+leaves reset ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0. A write whose address or data was accepted and whose response is owed is
 abandoned on both sides, and no response is owed after the reset. The slices enter and leave reset
 two cycles after the top and then initialise their heads.
 
@@ -789,9 +792,10 @@ alone keeps IRQ_ENABLE, with any enable set before it, and clears an INIT_DONE l
 Control reset
 -------------
 
-``ctrl_rst_n`` reaches the register block through its synchronizer, no later than the fifth rising
-edge of ``ctrl_clk`` after the pin falls. From then until the block leaves reset the ``s_axil_``
-ready and valid outputs are 0 and ``irq`` is 0. A read or write accepted and not yet answered is
+``s_axil_bvalid`` and ``s_axil_rvalid`` are gated by the pin, so they are 0 whenever ``ctrl_rst_n``
+is low, as AXI requires during reset. ``ctrl_rst_n`` reaches the register block through its
+synchronizer, no later than the fifth rising edge of ``ctrl_clk`` after the pin falls. From then
+until the block leaves reset the ``s_axil_`` ready and valid outputs are 0 and ``irq`` is 0. A read or write accepted and not yet answered is
 abandoned with its response. A write accepted just before may or may not have reached its register
 or the core, so software reads STATUS again after a control reset. The configuration registers,
 ENABLE and IRQ_ENABLE return to 0, so no new frame starts, and the clears and extensions toward the

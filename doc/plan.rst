@@ -715,6 +715,9 @@ loaded the registers and set ENABLE again.
 ``rst_n`` is also the reset of the AXI4 write port and ``ctrl_rst_n`` that of the AXI4-Lite port.
 The fabric and the host bridge reset their side of each link with them, so a transfer in flight is
 abandoned on both sides, and no port accepts a transfer while the logic behind it is in reset.
+AXI wants the valid outputs low during reset, which may start at any time, so ``m_axi_awvalid``
+and ``m_axi_wvalid`` are gated by ``rst_n`` and ``s_axil_bvalid`` and ``s_axil_rvalid`` by
+``ctrl_rst_n`` at the pins, ahead of the synchronizers.
 
 Minimum lengths
 ---------------
@@ -985,8 +988,9 @@ words go out in the cycles between.
 Outstanding writes and tags
 ---------------------------
 
-The master allows 16 writes outstanding. At one write a cycle that keeps the port busy as long as
-the fabric answers within 16 cycles (14 ns). The staging pair holds 128 records, so eight blocks,
+The master allows 16 writes outstanding. A response frees its place at the edge that takes it, so
+the write 16 places later can be presented at that edge. At one write a cycle that keeps the port
+busy as long as each response comes within 15 cycles of its address handshake (13.3 ns). The staging pair holds 128 records, so eight blocks,
 and that sets the eight tags. A tag stays taken until its block's beats, walk and queue words are
 done, so up to seven closed blocks can wait behind the open one.
 
