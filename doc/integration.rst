@@ -350,7 +350,8 @@ Test
 
 Scan is full and mux-based, with 16 chains. ``scan_en`` and ``test_mode`` are both 0 in ``func``
 and both 1 in ``shift``. ``test_mode`` opens every clock gate through its test enable and puts the
-control domain on ``clk``. Shift runs at 10 ns on the ``clk`` pin. The chains are stitched by
+control domain on ``clk``. The control domain's clock mux is a plain AND-OR cell, so ``test_mode``
+changes only while ``clk`` and ``ctrl_clk`` are stopped, or is followed by both resets. Shift runs at 10 ns on the ``clk`` pin. The chains are stitched by
 location in the layout, so the RTL has none. The kit's scan flops have only an inverted output,
 so a chain inverts at every flop, and the table gives the resulting polarity from ``scan_in`` to
 ``scan_out``.

@@ -232,7 +232,8 @@ binner ports
      - 1
      - ``scan_clk``
      - test mode, 0 in ``func`` and 1 in ``shift``, turns on all clock gates and puts the
-       control domain on ``clk``
+       control domain on ``clk``. It changes only while ``clk`` and ``ctrl_clk`` are stopped, or
+       is followed by both resets.
    * - ``scan_in``
      - in
      - 16
@@ -334,7 +335,7 @@ the image is complete once FRAME_DONE is set. It then holds:
 * Each block n of the frame at BLOCK_BASE + 512 n, with its records in their slots. BLOCK_COUNT
   gives the number of blocks.
 * The head table, one 8-byte entry a tile at HEAD_BASE + 8 * tile, all tiles written, with
-  valid = 0 for a tile that no block touched.
+  the whole entry 0 for a tile that no block touched.
 * Each valid tile's list of chunks, from the head chunk through the links to the null link, with
   one entry for each block that touched the tile, in block order and with the block's mask.
 
@@ -459,10 +460,12 @@ and the error capture live in the core and are read from there, so they survive 
 and are cleared by a core reset. Bit 3 of STATUS and of IRQ_ENABLE is reserved before release 1.2.
 Release 1.1 reads it as 0 and ignores writes to it.
 
-* FRAME_DONE is set when a frame ends, after its last write response.
+* FRAME_DONE is set when a frame ends, at the ninth ``clk`` edge after the edge that takes its
+  last write response.
 * POOL_EMPTY is set in each cycle in which a chunk request waits on an empty pool.
 * WRITE_ERROR is set by each response other than OKAY.
-* FRAME_ACTIVE reads 1 from frame start until FRAME_DONE is set.
+* FRAME_ACTIVE reads 1 from frame start until FRAME_DONE is set. The first transfer of a frame is
+  accepted at the first ``clk`` edge after the edge that starts the frame.
 * INIT_BUSY reads 1 from a core reset until all slices have finished head initialisation.
 * From release 1.2, INIT_DONE is set on the ``clk`` edge at which INIT_BUSY falls, once after each
   core reset. A read of STATUS sees the two bits change together and, until software clears
@@ -470,6 +473,7 @@ Release 1.1 reads it as 0 and ignores writes to it.
 * BLOCK_COUNT is cleared at frame start and counts each block as it closes.
 * POOL_NEXT becomes max(POOL_BASE, 1) at frame start and holds its last value after the frame.
   Once chunk 0x3FFFFF has been granted it reads 0, and no further chunk is granted in that frame.
+  The live limit, like POOL_NEXT, holds its last value after the frame.
 
 ``irq`` is a ``ctrl_clk`` register that is 1 while any bit of STATUS[3:0] is set together with its
 bit in IRQ_ENABLE[3:0] (STATUS[2:0] and IRQ_ENABLE[2:0] before release 1.2). It is a level and
@@ -678,17 +682,16 @@ The driver handles exhaustion in this order:
    to step 2.
 
 Clearing before extending only raises ``irq`` again, because the waiting requests set the bit in
-between. Up to 16 chunks a frame are granted to reserves and dropped at FLUSH, so a pool with
-fewer than 16 chunks to spare can set POOL_EMPTY near the frame's end although every walk
-finishes. The frame then ends normally.
+between. Up to 16 chunks a frame are granted to reserves and dropped at FLUSH. A pool must hold
+the frame's chunks plus 16. With fewer, a walk can wait for a chunk that another slice holds in
+reserve, and the frame then waits for an extension as on exhaustion.
 
 Status bits and their clears
 ----------------------------
 
 When a clear and a set of the same status bit meet, the set wins. The clear lasts two ``clk``
 cycles, and a set in either cycle leaves the bit set, so no event is lost to a clear. After a
-clear POOL_EMPTY is set again as soon as a request waits on an empty pool. An error response that
-meets its WRITE_ERROR clear finds the bit at 1 and leaves the earlier capture in place.
+clear POOL_EMPTY is set again as soon as a request waits on an empty pool.
 
 From release 1.2 INIT_DONE follows the same rule, which is best read by edges. The clear's level
 starts at the ``ctrl_clk`` edge at which the write's response is presented (E0), acts at the
@@ -697,6 +700,10 @@ next ``clk`` edge (M) and ends at the next ``ctrl_clk`` edge (E1). INIT_DONE is 
 earlier is cleared at M, and a fall exactly at E0 is never seen by a read or by ``irq``. A clear
 that comes while INIT_BUSY still reads 1 finds INIT_DONE at 0 and has no effect. Software
 therefore clears INIT_DONE only after it has read the bit as set.
+
+An error response sets WRITE_ERROR at the second ``clk`` edge after its handshake. A set at M
+meets the clear, leaves the bit set and keeps the earlier capture. A set at E1 or later finds the
+bit cleared and is captured.
 
 Two clears never meet, because the port finishes one write before it accepts the next, and the
 levels of two writes are at least one ``ctrl_clk`` cycle apart. Each clear therefore acts once and
@@ -772,10 +779,11 @@ clears and POOL_EXTEND writes have no effect on the core. The control registers,
 keep their values.
 
 After release ``prim_ready`` stays 0 until head initialisation has ended in all four slices and
-INIT_BUSY reads 0. A transfer offered in the first cycle after release waits until then and, with
+INIT_BUSY reads 0. Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, INIT_BUSY falls
+at edge 264. A transfer offered in the first cycle after release waits until then and, with
 ENABLE at 1, starts a new frame on the current registers. The write master presents nothing until
-that frame's first write, and ``m_axi_bready`` is 1 from the first cycle that its logic is out of
-reset.
+that frame's first write, and ``m_axi_bready`` is 1 from the fourth ``clk`` edge after ``rst_n``
+rises.
 
 From release 1.2 software can wait for the interrupt instead of polling INIT_BUSY. After a core
 reset it:

@@ -1001,8 +1001,9 @@ A refill takes four cycles, through the slice's request register, the allocator'
 registers and the slice's port register. Four reserves therefore let one slice take a new chunk
 every cycle, which a diagonal block at frame start needs. The allocator grants one chunk a cycle,
 the same rate as the merge and the write port. Up to 16 granted chunks a frame (four a slice) are
-dropped at FLUSH and never written, so a pool must hold the frame's chunks plus 16, or POOL_EMPTY
-is set although the frame can finish.
+dropped at FLUSH and never written. A pool must hold the frame's chunks plus 16. With fewer, a walk
+can wait for a chunk that another slice holds in reserve, and the frame then waits for an extension
+as on exhaustion.
 
 Queue depth
 -----------

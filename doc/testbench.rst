@@ -108,10 +108,13 @@ From nine tiles on the write port limits the rate, and the walks that wait for i
 frame. The diagonal run prints the walk lengths of its main-diagonal frame and of its eight
 anti-diagonal frames in the same form. In the frames of eight consecutive tiles, 67 of the 128
 walks of slices 0 and 2 take 9 edges and the rest 8, and every walk of slices 1 and 3 takes 8. The
-frames that draw eight tiles at random from a whole anti-diagonal put four to six of a block's
-tiles in one head bank in 34 to 82 of their 128 blocks, and their walks take up to 12 edges. Slice
-0's frame reads 94.4%, under the 95% that the run holds it to, so the run fails on the current RTL
-and stands in tb/pending. The frames of 40 and 160 blocks on slices 0 and 2 are printed only:
+frames that draw eight tiles at random from a whole anti-diagonal (each block takes eight tiles at
+random from one of the slice's anti-diagonals of at least eight tiles, drawn at random) put four to
+six of a block's tiles in one head bank in 34 to 82 of their 128 blocks, and their walks take up to
+12 edges. Slice 0's frame reads 94.4%, under the 95% that the run holds it to, so the run fails on
+the current RTL and stands in tb/pending. All these figures are of 1,024 tiles a slice. At 768
+tiles a slice (three head banks) the drawn frames read 92.5 to 93.8% and the consecutive ones 94.9
+to 96.2% (run diag768-1 in record 27). The frames of 40 and 160 blocks on slices 0 and 2 are printed only:
 93.3% and 93.4% at 40 blocks, where fill and drain alone take about 4.6%, and 96.7% and 96.9% at
 160.
 
@@ -847,7 +850,7 @@ and 0.833 ns.
    * - ``one_slice_drawn_throughput_pct``
      - ``diagonal``
      - the lowest of four frames of 128 blocks on eight tiles drawn from a whole anti-diagonal
-     - at least 95; 94.4, listed in tb/pending
+     - at least 95; 94.4 at 1,024 tiles a slice, listed in tb/pending (92.5 at 768)
    * - ``anti_diagonal_walk_edges``
      - ``diagonal``
      - the longest walk, first to last mask read, in the four frames of consecutive tiles
