@@ -62,9 +62,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5 {*}$top_repair_design_options
 read_constraints
 # The margins of the earlier stages, setup's a little less: this repair
-# reads the extraction itself.
+# reads the extraction itself. Hold repair keeps the same setup margin, so
+# that it puts no buffer on a late input's path, such as m_axi_wready's into
+# the W register, to raise an end that already meets hold.
 repair_timing -setup -setup_margin 12 {*}$eco_repair_options
-repair_timing -hold -hold_margin 11 {*}$eco_repair_options {*}$hold_repair_options
+repair_timing -hold -setup_margin 12 -hold_margin 11 {*}$eco_repair_options {*}$hold_repair_options
 
 # Paths from the control clock into the core clock read up to 3 ps better
 # here, with both corners in one session, than in sign-off, which times one
