@@ -673,7 +673,7 @@ def case_pile(geometry):
 def case_pool(geometry):
     rng = random.Random(1009)
     ids = Ids(0x90000)
-    case = Case("pool", geometry, "a frame that needs far more chunks than its first pool")
+    case = Case("pool", geometry, "frames that need more chunks than their pool")
     transfers = [probe(6, 1, ids)]
     for number in range(24):
         transfers += plain(block_touching(rng, geometry, 16 if number % 2 else 64, ids))
@@ -684,6 +684,26 @@ def case_pool(geometry):
         transfers += plain(block_touching(rng, geometry, 16, ids))
     transfers.append(marker(rng))
     case.add_frame(transfers, "next frame on the limit written mid-frame")
+
+    # On a pool of 16 chunks the four reserves take every chunk at START. Four tiles of one
+    # quad row, one a slice, with 22 entries each use four chunks a slice, all of the
+    # reserves, and the frame ends normally.
+    quad_tiles = [(20 + lane, 9) for lane in range(4)]
+    transfers = []
+    for number in range(22):
+        records = [tile_record(rng, *quad_tiles[slot % 4], ids()) for slot in range(16)]
+        rng.shuffle(records)
+        transfers += plain(records)
+    transfers.append(marker(rng))
+    result = case.add_frame(transfers, "one tile a slice using up the four reserves of a pool of 16")
+    assert len(result.lists) == 4 and all(len(entries) == 22 for entries in result.lists.values())
+
+    # One tile with 29 entries needs a fifth chunk in its slice, which the pool of 16 lacks
+    lone_tile = (45, 30)
+    transfers = plain([tile_record(rng, *lone_tile, ids()) for _ in range(29 * 16)])
+    transfers.append(marker(rng))
+    result = case.add_frame(transfers, "one tile needing a fifth chunk on a pool of 16")
+    assert list(result.lists) == [geometry.tile_number(*lone_tile)] and len(result.blocks) == 29
     return case
 
 

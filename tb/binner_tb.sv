@@ -1502,6 +1502,58 @@ module binner_tb;
         join
         wait_complete(id, FRAME_TIMEOUT);
         collect_frame_done(id);
+
+        if (frames.size() != 4)
+            fail($sformatf("pool case has %0d frames, the run sends 4", frames.size()));
+        else
+            pool_at_top_of_range();
+    endtask
+
+    // A pool of the last 16 chunk indices, which the four reserves take at START. The next
+    // index is then 0x400000, past the 22-bit range, and POOL_NEXT shows its low 22 bits.
+    task automatic pool_at_top_of_range();
+        localparam int TOP_BASE = 'h3F_FFF0;
+        localparam int TOP_LIMIT = 'h3F_FFFF;
+        config_t settings = standard_config();
+        int id;
+        settings.pool_base = TOP_BASE;
+        settings.pool_limit = TOP_LIMIT;
+        settings.irq_enable = 4'b0010;
+        load_registers(settings);
+
+        // four tiles, one a slice, use up every reserve, and the frame ends normally
+        run_frame(2, settings, id);
+        expect_reg(REG_STATUS, 32'h002, 32'h107, "POOL_EMPTY once the reserves of a pool of 16 are used up");
+        expect_reg(REG_POOL_NEXT, 0, '1, "POOL_NEXT after chunk 3FFFFF was granted, frame ended");
+        reg_write(REG_STATUS, 32'h1 << STATUS_POOL_EMPTY);
+        expect_reg(REG_STATUS, 32'h000, 32'h107, "POOL_EMPTY cleared after the frame");
+
+        // one tile needs a fifth chunk in its slice: its walk waits there, and only a core
+        // reset ends the frame
+        id = start_run(3, settings);
+        send(id);
+        repeat (400) @(posedge clk);
+        if (!u_host.irq_seen)
+            fail("irq low while a chunk request waits on a pool of 16 at the top of the index range");
+        expect_reg(REG_STATUS, 32'h102, 32'h107, "a walk waiting for a fifth chunk on a pool of 16");
+        expect_reg(REG_POOL_NEXT, 0, '1, "POOL_NEXT after chunk 3FFFFF was granted, request waiting");
+        expect_reg(REG_POOL_EXTEND, TOP_LIMIT, '1, "live limit with a request waiting");
+        if (runs[id].state == RUN_COMPLETE)
+            fail($sformatf("frame done with %0d writes while a walk should wait for a fifth chunk", runs[id].writes));
+        else if (runs[id].writes != frames[3].write_beats - 1)
+            fail($sformatf("%0d writes with a walk waiting for a fifth chunk, expected every block beat and %0d of %0d entries, no head",
+                           runs[id].writes, frames[3].entries - 1, frames[3].entries));
+        core_reset(RESET_CYCLES);
+        abandon_after_core_reset();
+        expect_reg(REG_STATUS, expected(CHECK_IN_INIT), 32'h30F, "STATUS after a core reset ended a frame waiting on its pool");
+        expect_reg(REG_POOL_NEXT, 0, '1, "POOL_NEXT after a core reset");
+        if (u_host.irq_seen)
+            fail("irq high after a core reset cleared POOL_EMPTY");
+
+        // the same frame on the usual pool ends normally
+        settings = standard_config();
+        load_registers(settings);
+        run_frame(3, settings, id);
     endtask
 
     // Stall one AXI channel until the master presents a write, then reset the core at an offset
