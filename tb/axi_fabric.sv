@@ -139,6 +139,12 @@ module axi_fabric (
     int slice_heads [longint];
     longint slice_heads_at [longint];
 
+    // First and last head write of each run, and every head write of one run
+    longint first_head_at [int];
+    longint last_head_at [int];
+    longint head_times [$];
+    int head_times_run = -1;
+
     function automatic longint run_key(int run, longint item);
         return (longint'(run) << 40) | item;
     endfunction
@@ -216,6 +222,11 @@ module axi_fabric (
                 fail($sformatf("head of tile %0d written twice in one frame", tile));
             head_seen[run_key(id, tile)] = 1;
             head_writes++;
+            if (!first_head_at.exists(id))
+                first_head_at[id] = at;
+            last_head_at[id] = at;
+            if (id == head_times_run)
+                head_times.push_back(at);
             slice = (tile % 64 + tile / 64) % 4;
             slice_heads[run_key(id, slice)] = heads_of_slice(id, slice) + 1;
             slice_heads_at[run_key(id, slice)] = at;

@@ -293,6 +293,7 @@
     task automatic frame_end_ports();
         u_source.idle_noise = 1;
         fork
+            head_latency_phase();
             begin
                 int last = frames.size() - 1;
                 longint after_limit;
@@ -311,6 +312,7 @@
     endtask
 
     task automatic frame_end_ports_report();
+        head_latency_report();
         $display("FIGURE writes_after_limit_frame_end %0d", delayed_after_limit);
         $display("FIGURE markers_behind_steps %0d", u_source.markers_behind_steps);
         $display("frame_end: %0d markers accepted behind a record with coverage steps to go, the longest %0d steps",
@@ -320,3 +322,65 @@
         if (u_source.markers_behind_steps == 0)
             fail("no marker accepted behind a record with coverage steps to go");
     endtask
+
+    // Head table rates. The marker alone writes only the head table, one write a cycle while
+    // the fabric is ready. With 16 writes owed, write n + 16 can load at the edge that takes
+    // write n's response, so responses up to 15 edges after their writes keep that rate. The
+    // marker alone's first 2,048 head writes are answered after 14 edges and the rest after
+    // 15, and the frame before it, answered after one edge, is the reference.
+    localparam int HALF_HEADS = 2048;
+    int marker_run = -1;
+    int reference_run = -1;
+    int marker_owed = 0;
+
+    task automatic head_latency_phase();
+        while (runs.size() <= 2 || runs[2].first_accept < 0)
+            @(posedge clk);
+        if (frames[2].transfer_count != 1)
+            return;
+        reference_run = 1;
+        marker_run = 2;
+        u_fabric.head_times.delete();
+        u_fabric.head_times_run = marker_run;
+        u_fabric.max_outstanding_seen = 0;
+        u_fabric.b_delay_min = 14;
+        u_fabric.b_delay_max = 14;
+        while (u_fabric.head_times.size() < HALF_HEADS && runs[marker_run].state != RUN_COMPLETE)
+            @(negedge clk);
+        u_fabric.b_delay_min = 15;
+        u_fabric.b_delay_max = 15;
+        while (runs[marker_run].state != RUN_COMPLETE && runs[marker_run].state != RUN_ABANDONED)
+            @(posedge clk);
+        marker_owed = u_fabric.max_outstanding_seen;
+        u_fabric.b_delay_min = 1;
+        u_fabric.b_delay_max = 1;
+        u_fabric.head_times_run = -1;
+    endtask
+
+    function automatic void check_head_rate(input string label, input int latency, input longint writes, input longint cycles);
+        string edges = "edges";
+        if (latency == 1)
+            edges = "edge";
+        $display("frame_end: %s, each response %0d %s after its write: %0d writes in %0d cycles",
+                 label, latency, edges, writes, cycles);
+        $display("FIGURE write_rate_pct_heads_response_%0d %s", latency, tenths_text(writes, cycles));
+        if (cycles != writes)
+            fail($sformatf("%s, each response %0d edges after its write: %0d writes in %0d cycles, one a cycle required",
+                           label, latency, writes, cycles));
+    endfunction
+
+    function automatic void head_latency_report();
+        longint times [$] = u_fabric.head_times;
+        if (marker_run < 0 || times.size() != tile_count) begin
+            fail($sformatf("the marker alone's head table was not timed (%0d head writes seen)", times.size()));
+            return;
+        end
+        check_head_rate("head table of frame 1", 1, tile_count,
+                        u_fabric.last_head_at[reference_run] - u_fabric.first_head_at[reference_run] + 1);
+        check_head_rate("first half of the marker alone's head table", 14, HALF_HEADS, times[HALF_HEADS - 1] - times[0] + 1);
+        check_head_rate("second half of the marker alone's head table", 15, tile_count - HALF_HEADS,
+                        times[tile_count - 1] - times[HALF_HEADS] + 1);
+        if (times[tile_count - 1] - times[0] + 1 != tile_count)
+            fail($sformatf("the marker alone's head table took %0d cycles, %0d required", times[tile_count - 1] - times[0] + 1, tile_count));
+        $display("frame_end: at most %0d writes owed in the marker alone's frame", marker_owed);
+    endfunction
