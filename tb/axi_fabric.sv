@@ -153,8 +153,9 @@ module axi_fabric (
     logic [15:0] reset_history = '1;
     bit judging = 0;
 
-    // The outputs take reset values by the fifth edge after the pin falls and keep them
-    // until the synchronizer releases the logic three edges after the pin rises
+    // m_axi_bready takes its reset value by the fifth edge after the pin falls and keeps it
+    // until the synchronizer releases the logic three edges after the pin rises. The valids
+    // must be 0 from the first edge, which the bench's reset monitor holds.
     function automatic bit logic_in_reset();
         return !reset_history[3] && !reset_history[4];
     endfunction
@@ -557,8 +558,8 @@ module axi_fabric (
         if (judging) begin
             if ($isunknown({awvalid_seen, wvalid_seen, bready_seen}))
                 fail("m_axi valid or ready unknown");
-            if (logic_in_reset() && (awvalid_seen || wvalid_seen || bready_seen))
-                fail("m_axi_awvalid, m_axi_wvalid or m_axi_bready high while the core is in reset");
+            if (logic_in_reset() && bready_seen)
+                fail("m_axi_bready high while the core is in reset");
             if (!reset_nearby() && reset_history[7:4] == 4'hF) begin
                 if (!bready_seen)
                     fail("m_axi_bready low outside reset");

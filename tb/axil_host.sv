@@ -235,9 +235,10 @@ module axil_host (
         if (judging) begin
             if ($isunknown({awready, wready, bvalid, arready, rvalid, irq}))
                 fail("AXI4-Lite ready, valid or irq unknown after reset");
-            if (!reset_history[3] && !reset_history[4]
-                    && (awready || wready || bvalid || arready || rvalid || irq))
-                fail("AXI4-Lite ready, valid or irq high while the control domain is in reset");
+            // The readies and irq are 0 from the fifth edge of the reset, the valids from
+            // its first edge, which the bench's reset monitor holds
+            if (!reset_history[3] && !reset_history[4] && (awready || wready || arready || irq))
+                fail("AXI4-Lite ready or irq high while the control domain is in reset");
             if (ctrl_rst_n && reset_history[3:0] == 4'hF) begin
                 if (bvalid && writes_owed <= 0)
                     fail("s_axil_bvalid with no write owed a response");

@@ -1556,18 +1556,19 @@ module binner_tb;
         run_frame(3, settings, id);
     endtask
 
-    // Stall one AXI channel until the master presents a write, then reset the core at an offset
-    task automatic reset_in_handshake(input config_t settings, input bit data_channel, input int offset);
+    // Stall AXI channels (bit 0 AW, bit 1 W) until the master presents a write, then reset the
+    // core at an offset for a number of cycles
+    task automatic reset_in_handshake(input config_t settings, input logic [1:0] held, input int offset, input int length);
         int id = start_run(0, settings);
-        if (data_channel)
-            u_fabric.w_ready_percent = 0;
-        else
+        if (held[0])
             u_fabric.aw_ready_percent = 0;
+        if (held[1])
+            u_fabric.w_ready_percent = 0;
         fork
             send_quietly(id);
             begin
                 int count = 0;
-                while (!(data_channel ? u_fabric.wvalid_seen : u_fabric.awvalid_seen) && count < FRAME_TIMEOUT) begin
+                while (!((!held[0] || u_fabric.awvalid_seen) && (!held[1] || u_fabric.wvalid_seen)) && count < FRAME_TIMEOUT) begin
                     @(posedge clk);
                     count++;
                 end
@@ -1583,7 +1584,7 @@ module binner_tb;
                 @(negedge clk);
                 u_fabric.aw_ready_percent = 100;
                 u_fabric.w_ready_percent = 100;
-                repeat (RESET_CYCLES) @(posedge clk);
+                repeat (length) @(posedge clk);
                 rst_n <= 1'b1;
             end
         join
@@ -1600,9 +1601,12 @@ module binner_tb;
 
         // rst_n in each cycle of an address handshake and of a data handshake
         for (int offset = 0; offset < 6; offset++)
-            reset_in_handshake(settings, 0, offset);
+            reset_in_handshake(settings, 2'b01, offset, RESET_CYCLES);
         for (int offset = 0; offset < 6; offset++)
-            reset_in_handshake(settings, 1, offset);
+            reset_in_handshake(settings, 2'b10, offset, RESET_CYCLES);
+
+        // rst_n over a write held on AW, on W and on both, 8 to 20 cycles long
+        valids_over_core_resets(settings);
 
         // rst_n with all 16 responses owed
         id = start_run(0, settings);
@@ -1662,6 +1666,10 @@ module binner_tb;
         if (!ok)
             fail("first write after a control reset failed");
         expect_reg(REG_IRQ_ENABLE, 32'h1, '1, "first write after a control reset");
+
+        // ctrl_rst_n over a held write response and held read data, 12 cycles long
+        control_reset_over_response(1, 12);
+        control_reset_over_response(0, 12);
 
         // a frame that completes after all of it
         load_registers(settings);

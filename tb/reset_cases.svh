@@ -43,6 +43,134 @@
         end
     end
 
+    // Valids in reset (AMBA AXI and ACE Protocol Specification, section A3.1.2 Reset). Both
+    // resets are asserted asynchronously, so the write master's AWVALID and WVALID and the
+    // register port's BVALID and RVALID must be 0 at every edge at which the reset pin is low,
+    // the first one included. Each reset is judged once as it ends, and counted by the valids
+    // that stood at 1 at the edge before it fell, so that the directed cases can show reach.
+    int core_reset_edges = 0;
+    int core_valid_edges = 0;
+    int core_first_valid_edge = 0;
+    logic [1:0] write_valids_before = 2'b00;
+    int core_resets_over_address = 0;
+    int core_resets_over_data = 0;
+    int core_resets_over_both = 0;
+    int control_reset_edges = 0;
+    int control_valid_edges = 0;
+    int control_first_valid_edge = 0;
+    logic [1:0] lite_valids_before = 2'b00;
+    int control_resets_over_response = 0;
+    int control_resets_over_read = 0;
+
+    always @(negedge clk) begin
+        if (!rst_n_pin) begin
+            if (core_reset_edges == 0) begin
+                core_resets_over_address += int'(write_valids_before[0]);
+                core_resets_over_data += int'(write_valids_before[1]);
+                core_resets_over_both += int'(&write_valids_before);
+            end
+            core_reset_edges++;
+            if ({m_axi_awvalid, m_axi_wvalid} !== 2'b00) begin
+                if (core_valid_edges == 0)
+                    core_first_valid_edge = core_reset_edges;
+                core_valid_edges++;
+            end
+        end else begin
+            if (core_valid_edges > 0)
+                fail($sformatf("m_axi_awvalid or m_axi_wvalid high at %0d of the %0d clk edges of a core reset, from edge %0d; both must be 0 at every edge with rst_n low",
+                               core_valid_edges, core_reset_edges, core_first_valid_edge));
+            core_reset_edges = 0;
+            core_valid_edges = 0;
+        end
+        write_valids_before = {m_axi_wvalid === 1'b1, m_axi_awvalid === 1'b1};
+
+        if (!ctrl_clk) begin
+            if (!ctrl_rst_n_pin) begin
+                if (control_reset_edges == 0) begin
+                    control_resets_over_response += int'(lite_valids_before[0]);
+                    control_resets_over_read += int'(lite_valids_before[1]);
+                end
+                control_reset_edges++;
+                if ({s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+                    if (control_valid_edges == 0)
+                        control_first_valid_edge = control_reset_edges;
+                    control_valid_edges++;
+                end
+            end else begin
+                if (control_valid_edges > 0)
+                    fail($sformatf("s_axil_bvalid or s_axil_rvalid high at %0d of the %0d ctrl_clk edges of a control reset, from edge %0d; both must be 0 at every edge with ctrl_rst_n low",
+                                   control_valid_edges, control_reset_edges, control_first_valid_edge));
+                control_reset_edges = 0;
+                control_valid_edges = 0;
+            end
+            lite_valids_before = {s_axil_rvalid === 1'b1, s_axil_bvalid === 1'b1};
+        end
+    end
+
+    // rst_n over a write that the fabric holds on AW, on W or on both, 8 to 20 cycles long
+    task automatic valids_over_core_resets(input config_t settings);
+        int address_before = core_resets_over_address;
+        int data_before = core_resets_over_data;
+        int both_before = core_resets_over_both;
+        reset_in_handshake(settings, 2'b11, 1, RESET_CYCLES);
+        reset_in_handshake(settings, 2'b11, 2, 14);
+        reset_in_handshake(settings, 2'b11, 1, 20);
+        reset_in_handshake(settings, 2'b01, 1, 20);
+        reset_in_handshake(settings, 2'b10, 1, 20);
+        $display("axi_reset: core resets over held writes: AWVALID high as %0d fell, WVALID %0d, both %0d",
+                 core_resets_over_address - address_before, core_resets_over_data - data_before,
+                 core_resets_over_both - both_before);
+        if (core_resets_over_both - both_before < 3 || core_resets_over_address - address_before < 4
+                || core_resets_over_data - data_before < 4)
+            fail($sformatf("core resets over held writes met AWVALID %0d times, WVALID %0d, both %0d; expected 4, 4 and 3",
+                           core_resets_over_address - address_before, core_resets_over_data - data_before,
+                           core_resets_over_both - both_before));
+    endtask
+
+    // ctrl_rst_n over a register response that the host holds (BVALID with BREADY at 0, or
+    // RVALID with RREADY at 0). The pin falls one clk edge after a ctrl_clk edge, half a
+    // control cycle before the next one.
+    task automatic control_reset_over_response(input bit write, input int length);
+        int responses_before = control_resets_over_response;
+        int reads_before = control_resets_over_read;
+        string access = "read";
+        string valid = "s_axil_rvalid";
+        logic [31:0] data;
+        bit ok;
+        if (write) begin
+            access = "write";
+            valid = "s_axil_bvalid";
+        end
+        u_host.hold_response = 1;
+        fork
+            if (write)
+                reg_write_strobed(REG_POOL_BASE, 32'h0000_1234, 4'hF, ok);
+            else
+                reg_read_checked(REG_POOL_BASE, data, ok);
+            begin
+                int count = 0;
+                do begin
+                    @(posedge ctrl_clk);
+                    count++;
+                end while (!(write ? u_host.write_busy && u_host.bvalid_seen : u_host.read_busy && u_host.rvalid_seen)
+                           && count < 100);
+                repeat (2) @(posedge ctrl_clk);
+                @(posedge clk);
+                ctrl_rst_n <= 1'b0;
+                repeat (length) @(posedge ctrl_clk);
+                ctrl_rst_n <= 1'b1;
+            end
+        join
+        u_host.hold_response = 0;
+        if (ok)
+            fail($sformatf("register %s finished across a control reset", access));
+        if (write ? control_resets_over_response == responses_before : control_resets_over_read == reads_before)
+            fail($sformatf("no control reset fell with %s presented", valid));
+        reg_read_checked(REG_POOL_BASE, data, ok);
+        if (!ok || data != 0)
+            fail($sformatf("first POOL_BASE read after a control reset over a held response gives %h, expected 0", data));
+    endtask
+
     // After a core reset, with IRQ_ENABLE[3] set: irq low as the reset ends, then raised by
     // INIT_DONE at the end of head initialisation, with STATUS showing it
     task automatic wait_init_done_irq(input string label);
