@@ -55,9 +55,11 @@ module axil_host (
     bit random_timing = 0;
     bit hold_response = 0;
 
-    // Waits before a write's address and data, in ctrl_clk cycles, when not negative
+    // Waits before a write's address and data, and before its response is taken, in ctrl_clk
+    // cycles, when not negative
     int address_wait_set = -1;
     int data_wait_set = -1;
+    int response_wait_set = -1;
 
     bit write_busy = 0;
     bit read_busy = 0;
@@ -97,7 +99,7 @@ module axil_host (
         ok = 1;
         address_wait = address_wait_set >= 0 ? address_wait_set : pick_delay();
         data_wait = data_wait_set >= 0 ? data_wait_set : pick_delay();
-        response_wait = pick_delay();
+        response_wait = response_wait_set >= 0 ? response_wait_set : pick_delay();
         awaddr <= address;
         wdata <= data;
         wstrb <= strobe;

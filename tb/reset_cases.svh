@@ -202,9 +202,12 @@
     // ctrl_rst_n falling at each clk edge over a write of 1 to STATUS[3], with INIT_DONE set and
     // irq high, for address and data together and for each of them three cycles ahead. A STATUS
     // read runs beside the write. Offsets count clk edges from two before the write is presented.
+    // The port drops BVALID as the pin falls, so a response is cut after it was presented only
+    // while the host holds BREADY low, which the last sweep does for two cycles.
     task automatic control_reset_across_clear();
-        int waits [3][2] = '{'{0, 0}, '{0, 3}, '{3, 0}};
-        int last_offset [3] = '{9, 15, 15};
+        int waits [4][3] = '{'{0, 0, 0}, '{0, 3, 0}, '{3, 0, 0}, '{0, 0, 2}};
+        int first_offset [4] = '{1, 1, 1, 7};
+        int last_offset [4] = '{9, 15, 15, 10};
         int not_taken = 0;
         int half_taken = 0;
         int cut_taken = 0;
@@ -213,8 +216,8 @@
         logic [31:0] status;
 
         reg_write(REG_IRQ_ENABLE, 32'h8);
-        for (int order = 0; order < 3; order++) begin
-            for (int offset = 1; offset <= last_offset[order]; offset++) begin
+        for (int order = 0; order < 4; order++) begin
+            for (int offset = first_offset[order]; offset <= last_offset[order]; offset++) begin
                 string label;
                 logic [31:0] status_read;
                 logic [31:0] enable_read;
@@ -230,8 +233,8 @@
                 bit data_taken;
                 bit response_presented;
                 bit init_done;
-                label = $sformatf("control reset %0d clk edges into a clear of INIT_DONE (address wait %0d, data wait %0d)",
-                                  offset, waits[order][0], waits[order][1]);
+                label = $sformatf("control reset %0d clk edges into a clear of INIT_DONE (address wait %0d, data wait %0d, response wait %0d)",
+                                  offset, waits[order][0], waits[order][1], waits[order][2]);
                 base_value = 32'h1000 + 32'(order * 64 + offset);
 
                 // INIT_DONE set, from a core reset when the last case cleared it
@@ -247,6 +250,7 @@
                 // the cut
                 u_host.address_wait_set = waits[order][0];
                 u_host.data_wait_set = waits[order][1];
+                u_host.response_wait_set = waits[order][2];
                 @(posedge ctrl_clk);
                 address_before = lite_address_accepts;
                 data_before = lite_data_accepts;
@@ -266,6 +270,7 @@
                 join
                 u_host.address_wait_set = -1;
                 u_host.data_wait_set = -1;
+                u_host.response_wait_set = -1;
                 address_taken = lite_address_accepts > address_before;
                 data_taken = lite_data_accepts > data_before;
                 response_presented = lite_responses_presented > responses_before;
@@ -322,7 +327,7 @@
         end
         $display("ctrl_reset: control resets across a clear of INIT_DONE: %0d not taken, %0d half taken, %0d taken and cut before the response, %0d cut after it, %0d complete",
                  not_taken, half_taken, cut_taken, cut_answered, completed);
-        if (not_taken == 0 || half_taken == 0 || cut_answered == 0 || completed == 0)
+        if (not_taken == 0 || half_taken == 0 || cut_taken == 0 || cut_answered == 0 || completed == 0)
             fail("the control resets did not reach every stage of the clear's transfer");
     endtask
 
