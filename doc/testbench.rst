@@ -53,8 +53,15 @@ list write, so it leaves out the head table that every frame ends with.
      - BLOCK_COUNT of 301 blocks, a list of 300 entries
    * - ``pool``
      - a frame that needs far more chunks than its pool, with the write channel held until the
-       pool runs out; a frame on the limit written meanwhile
-     - POOL_EMPTY, ``irq``, POOL_NEXT and the live limit through exhaustion and two extensions
+       pool runs out; a frame on the limit written meanwhile; on the last 16 chunk indices
+       (0x3FFFF0 to 0x3FFFFF), which the reserves take at START, a frame of four tiles, one a
+       slice, with 22 entries each, which uses exactly each slice's own four reserves, and a
+       frame of one tile with 29 entries, which needs a fifth chunk, cut by a core reset and then
+       sent again on the usual pool
+     - POOL_EMPTY, ``irq``, POOL_NEXT and the live limit through exhaustion and two extensions;
+       on the last 16 indices no other chunk written, POOL_EMPTY set and POOL_NEXT at 0 once
+       chunk 0x3FFFFF is granted, and the walk held at the tile that needs a fifth chunk (every
+       block beat and 28 of 29 entries written, ``irq`` high, FRAME_DONE clear)
    * - ``frames``
      - four frames back to back, two on one pool and two on alternating pools loaded while
        the frame before runs; a frame in which every tile has a list of its own
@@ -165,11 +172,20 @@ frame as it lands and the whole memory image once the frame's last response has 
    * - ``test=frame_end``
      - Six frames back to back: a partial block behind a 48-step record, full blocks with
        walks running, a marker alone, a single record, every tile in both buffers, and a last
-       block on eight tiles of one slice. Random payload on the idle link. The last frame's
-       responses come 17 to 35 cycles after the write, so it ends with 16 writes owed.
+       block on eight tiles of one slice. Random payload on the idle link. The marker alone's
+       first 2,048 head writes are answered 14 edges after their handshakes and the rest after
+       15. The last frame's responses come 17 to 35 cycles after the write, so it ends with 16
+       writes owed.
      - ``irq`` on FRAME_DONE never before a frame's last response, BLOCK_COUNT, at least 64
        writes of the last frame loaded after the limit freed, and at least one marker accepted
-       behind a record with coverage steps still to go.
+       behind a record with coverage steps still to go. Frame 1's head table (responses after
+       one edge) and each half of the marker alone's take one cycle a write.
+
+A response frees its place at the edge that takes it, so with 16 writes owed the write 16
+places later can be presented at that edge (Junglefowl-TE interfaces, section Handshakes).
+Responses up to 15 edges after their writes therefore keep the head table at one write a cycle,
+and ``test=frame_end`` times 2,048 head writes at each of 14 and 15 edges, from the first write of
+each half to its last. The figures are ``write_rate_pct_heads_response_1``, ``_14`` and ``_15``.
 
 Fabric profiles
 ---------------
@@ -199,14 +215,14 @@ writes per 100 cycles over its window, from ``FIGURE write_rate_pct_NAME``.
      - none
      - 1 to 14
      - 512
-     - 96.4
+     - 99.8
    * - ``w_1011``
      - always
      - 1, 0, 1, 1
      - none
      - 1 to 14
      - 256
-     - 74.6
+     - 75.1
    * - ``aw_1011``
      - 1, 0, 1, 1
      - always
@@ -234,49 +250,49 @@ writes per 100 cycles over its window, from ``FIGURE write_rate_pct_NAME``.
      - 3%, 5%
      - 1 to 14
      - 192 each
-     - 96.3, 97.3
+     - 100.0, 100.0
    * - ``errors_3_ready_70_60``, ``errors_5_ready_70_60``
      - 70%
      - 60%
      - 3%, 5%
      - 1 to 14
      - 192 each
-     - 53.2, 51.2
+     - 55.7, 51.8
    * - ``errors_3_ready_50_50``, ``errors_5_ready_50_50``
      - 50%
      - 50%
      - 3%, 5%
      - 1 to 14
      - 192 each
-     - 39.9, 38.4
+     - 38.2, 40.2
    * - ``errors_3_ready_30_30``, ``errors_5_ready_30_30``
      - 30%
      - 30%
      - 3%, 5%
      - 1 to 14
      - 144 each
-     - 23.8, 19.9
+     - 24.6, 19.8
    * - ``errors_5_aw_0001``
      - 1, 0, 0, 0
      - always
      - 5%
      - 1 to 14
      - 192
-     - 25.1
+     - 25.2
    * - ``errors_5_w_0001``
      - always
      - 1, 0, 0, 0
      - 5%
      - 1 to 14
      - 192
-     - 22.4
+     - 21.7
    * - ``delayed_17_35``
      - always
      - always
      - 3%
      - 17 to 35
      - 1,024
-     - 47.4
+     - 49.4
 
 Error responses come in rounds of 48 writes, SLVERR and DECERR at random. After a round the
 fabric stops failing writes, every failed response reaches the master, and the run reads STATUS
@@ -312,35 +328,42 @@ Counts printed
      - value
      - meaning
    * - ``writes_in_row_always_ready``
-     - 52
+     - 511
      - most edges in a row that each completed a whole write, fabric always ready
    * - ``write_errors_captured``
-     - 47
+     - 48
      - rounds whose first failed write was captured, 16 of them one in each owed slot
    * - ``write_errors_captured_in_stall``
-     - 20
+     - 12
      - of those, failed responses taken while AW or W was refused
    * - ``write_errors_captured_aw_late``
-     - 7
+     - 6
      - of those, failed writes whose AW was taken two or more edges after W
    * - ``write_errors_captured_w_late``
-     - 6
+     - 5
      - of those, failed writes whose W was taken two or more edges after AW
    * - ``writes_after_limit``
-     - 162
+     - 249
      - writes of ``test=random`` whose address was taken after 16 were owed
    * - ``writes_after_limit_frame_end``
-     - 686
+     - 1,002
      - the same in the last frame of ``test=frame_end``
    * - ``markers_behind_steps``
      - 2
      - markers of ``test=frame_end`` accepted before the record ahead of them (48 and 1,024
        steps) can have finished its coverage steps
+   * - ``write_rate_pct_heads_response_1``, ``_14``, ``_15``
+     - 100.0 each
+     - head writes per 100 cycles in frame 1's head table and in each half of the marker
+       alone's, with responses 1, 14 and 15 edges after each write
 
 The figures are the same at 0.889 and 0.833 ns, since the runs count cycles. With
-``BENCH_SEED=1`` the random draws differ and so do the counts, for example 35 errors captured,
-17 of them in a stall, and 172 writes after the limit, which are also the counts that the
-sign-off command's bench check printed. The three runs took 1.1, 0.4 and 0.9 s before these
+``BENCH_SEED=1`` the random draws differ and so do the counts, for example 51 errors captured,
+16 of them in a stall, and 262 writes after the limit. The rates and counts above are those of
+the write master that frees a place at the edge that takes the response. The master of release
+2.2 kept one write a cycle only for responses within 13 edges, and its always-ready profile read
+96.4% with at most 52 writes in a row (35 errors captured, 17 in a stall and 172 writes after the
+limit with ``BENCH_SEED=1``, as the sign-off command's bench check printed). The three runs took 1.1, 0.4 and 0.9 s before these
 cases and 1.0, 0.6 and 1.1 s with them, on a machine on which all twelve runs take about 10 s.
 All twelve runs passed at both periods and with ``BENCH_SEED=1``, the nine other runs printed
 the same lines as before, and ``signoff run --only lock,design,bench`` passed. Gate simulation,
@@ -455,15 +478,19 @@ every write. A write that was taken and cut before its response may have done ei
        has cleared ENABLE.
    * -
      - control reset across a clear of INIT_DONE (release 2.2)
-     - 39 cuts of a write of 1 to STATUS[3], with the checks given below, then a frame.
+     - 43 cuts of a write of 1 to STATUS[3], with the checks given below, then a frame.
    * - ``test=axi_reset``
      - ``rst_n`` in an AXI4 handshake
      - The pin falls in each of 6 cycles of an address handshake and of a data handshake held
        back by the fabric, and once with 16 responses owed. No response is owed after the reset.
+       Then resets of 8, 14 and 20 cycles over a write held on both channels and of 20 over one
+       held on AW alone and on W alone, which must fall with the held valids high.
    * -
      - ``ctrl_rst_n`` with a read or a write owed
      - The access is abandoned, and the first access after release reads the reset value or
-       writes its register.
+       writes its register. Then the pin falls between two ``ctrl_clk`` edges over a response
+       held by BREADY at 0 and over read data held by RREADY at 0, for 12 cycles each, which
+       must fall with the held valid high, and POOL_BASE then reads 0.
    * -
      - resets across the crossings (release 2.2)
      - ``rst_n`` across a clear of INIT_DONE and across a POOL_EXTEND write, and ``ctrl_rst_n``
@@ -476,7 +503,9 @@ With INIT_DONE set, IRQ_ENABLE[3] set and ``irq`` high, a write of 1 to STATUS[3
 ``ctrl_clk`` edge with a STATUS read beside it. ``ctrl_rst_n`` falls at one ``clk`` edge from one
 before the write is presented to one after its response is taken (9 cuts). The sweep is repeated
 with the address presented three cycles ahead of the data and the other way round (15 cuts each),
-so that the reset also meets a write of which one half has been taken.
+so that the reset also meets a write of which one half has been taken. The port drops BVALID as
+the pin falls and the host takes a response at the edge that shows it, so a fourth sweep holds
+BREADY low for two cycles after the write is taken, with the pin falling at offsets 7 to 10.
 
 In the first ``ctrl_clk`` cycle after release the bench reads IRQ_ENABLE and writes POOL_BASE.
 IRQ_ENABLE must read 0, POOL_BASE must take the written value (an address left from the cut write
@@ -488,10 +517,9 @@ core reset sets INIT_DONE again for the next cut, and ``irq`` must be low as tha
 rise at the end of head initialisation, with STATUS at 0x008.
 
 The run prints how many cuts found the write not taken, half taken, taken and cut before its
-response, cut after its response, and complete, and it fails if any class but the middle one is
-empty. That class is never reached at 0.889 or 0.833 ns: the host bridge stops presenting one
-edge after its pin falls, and the register block enters reset three edges after that, so every
-write that the port took reaches its response first.
+response, cut after its response, and complete, and it fails if any class is empty. At 0.889 ns
+they are 9, 12, 13, 2 and 7. A write taken less than a cycle before the pin falls loses its
+response with the gated BVALID, and only the held BREADY leaves a presented response to be cut.
 
 Both resets apart
 -----------------
@@ -548,6 +576,24 @@ after ``ctrl_rst_n`` is released. Each synchronizer keeps its domain in reset at
 after the release (Junglefowl-TE binner, section Resets), and these outputs are registers, so
 none of them can rise before the fourth edge has passed. The fabric, host and source models
 already hold the same outputs at 0 while each domain is in reset.
+
+Valids in reset
+---------------
+
+A reset may be asserted at any time, and AXI wants a master's AWVALID and WVALID and a slave's
+BVALID and RVALID low during it (AMBA AXI and ACE Protocol Specification, section A3.1.2 Reset).
+A monitor in every run therefore holds ``m_axi_awvalid`` and ``m_axi_wvalid`` at 0 at every
+``clk`` edge at which ``rst_n`` is low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` at every
+``ctrl_clk`` edge at which ``ctrl_rst_n`` is low, from the first one. It samples before each edge,
+as the release monitor does, and judges each reset once as it ends, with the number of edges at
+which a valid was high. It also counts the resets that fell with each valid high, which the
+directed cases of ``test=axi_reset`` need to show their reach. The fabric's and host's own reset
+checks keep the rule of the fifth edge for the readies, ``m_axi_bready`` and ``irq`` only.
+
+The power-up reset is judged too, but for its first ``clk`` edge, which comes before the first
+sample. Until the reset acts, the valids there hold the simulation's start values: zeros in
+``tb/run_bench.sh`` without a seed, and unknown values in a four-state run of the simulator, where
+a port whose valids are not gated by the pin fails at power-up.
 
 Faults seen caught
 ------------------
@@ -624,8 +670,45 @@ phases stopped a run first, the copy ran the new phases alone.
 Three checks were not seen to fail on their own. The POOL_EXTEND read after each cut in
 ``test=axi_reset`` and the port's answer in its core resets over POOL_EXTEND writes repeat checks
 that failed in the other phases, because every copy that silences the port fails the earlier
-phases first. The bound on a write taken and cut before its response (old or new value) has no
-cut that reaches it, as said above.
+phases first. A write taken and cut before its response may have done either, so its cuts are
+held only to the two values that every cut must read.
+
+Cases of the mended top
+=======================
+
+The frames on the last 16 chunk indices, the head table rates and the monitor of valids in reset
+were written from the specification for three faults of the release 2.2 RTL, which granted chunk
+0 after 0x3FFFFF, kept one write a cycle only for responses within 13 edges of their writes (a
+scratch run at 12 and 13 edges read 2,048 cycles for 2,048 writes), and kept the valids high until
+the synchronized reset reached them. Each check fails on that RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - failure on the release 2.2 RTL
+   * - ``test=pool``, every reserve used
+     - STATUS reads 0x008 (no POOL_EMPTY) and POOL_NEXT 0x10 after the frame, the replacement
+       requests having taken chunks 0 to 15
+   * - ``test=pool``, a fifth chunk
+     - chunk 0 written outside the pool, the walk not held (649 writes 400 cycles after the
+       marker, the head table under way), POOL_NEXT 5, ``irq`` low; the list monitor finds
+       4,194,296 granted chunks unused between chunks 0 and 0x3FFFFC
+   * - ``test=frame_end``, head table rates
+     - 2,176 cycles for the 2,048 writes at 14 edges (94.1%) and 2,303 at 15 (88.9%)
+   * - valids in reset
+     - ``m_axi_awvalid`` or ``m_axi_wvalid`` high at 4 of the 8 ``clk`` edges of each core
+       reset that cut a write (``test=resets``, ``test=axi_reset``, ``test=pool``), and
+       ``s_axil_bvalid`` or ``s_axil_rvalid`` at 3 or 4 of the 8 ``ctrl_clk`` edges of each
+       control reset that cut a response (``test=resets``, ``test=axi_reset``,
+       ``test=ctrl_reset``); in a four-state run of the simulator also at the power-up reset
+       (seen in ``workload``, ``pool``, ``frame_end``, ``axi_reset`` and ``ctrl_reset``)
+
+The reach counts of the directed resets failed on bench copies, not kept, that let the core resets
+fall before a write was presented or let the host take the held responses. On the release 2.2
+RTL, in a copy whose monitor reported no control reset, the sweep over a clear of INIT_DONE found
+no cut between the handshakes and the response (9, 12, 0, 15 and 7) and failed.
 
 Monitors
 ========
@@ -759,6 +842,9 @@ Junglefowl-TE binner, section Resets. Phases are named as in the table of reset 
      - The fabric, host and source models in every run, and the release monitor.
        ``test=axi_reset``: both ports' transfers cut with responses owed. ``test=ctrl_reset``:
        control reset across a clear of INIT_DONE, judged by the handshakes.
+   * - The AXI valid outputs of each port are 0 at every edge at which its reset pin is low.
+     - The monitor of valids in reset, every run. ``test=axi_reset``: core resets over writes
+       held on AW, on W and on both, and control resets over a held BVALID and RVALID.
    * - An access in the first cycle after the core reset ends.
      - ``test=resets``: a frame offered and STATUS read after a core reset alone, a STATUS read
        and a clear of INIT_DONE in INIT_DONE through each reset, a STATUS read and a frame
