@@ -17,6 +17,7 @@ SLICE_VIEWS    ?= $(SLICE_BUILD)/views
 SLICE_LEF      ?= $(SLICE_VIEWS)/bin_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_INSERTION_SLOW ?= $(SLICE_VIEWS)/bin_slice_slow.insertion
+SLICE_INSERTION_FAST ?= $(SLICE_VIEWS)/bin_slice_fast.insertion
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/bin_slice_fast.lib
 
 # The SRAM macros have one typical view, which serves both corners.
@@ -47,7 +48,8 @@ TOP_HOOKS   := $(wildcard tools/top_hooks.tcl)
 top_env = TOP_THREADS=$(TOP_THREADS) TOP_HOOKS='$(TOP_HOOKS)' PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_LIBS_SLOW='$(TOP_LIBS_SLOW)' TOP_LIBS_FAST='$(TOP_LIBS_FAST)' TOP_LEFS='$(TOP_LEFS)' \
   TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) \
-  TOP_DONT_USE='$(PNR_DONT_USE)' TOP_SLICE_INSERTION=$(SLICE_INSERTION_SLOW) TOP_OUT=$(TOP_BUILD)
+  TOP_DONT_USE='$(PNR_DONT_USE)' TOP_SLICE_INSERTION=$(SLICE_INSERTION_SLOW) \
+  TOP_SLICE_INSERTION_FAST=$(SLICE_INSERTION_FAST) TOP_OUT=$(TOP_BUILD)
 
 # run_top STAGE: one stage script, its log kept beside its results
 define run_top
@@ -107,7 +109,7 @@ finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png clock-report-top
 gds-top: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/groute.odb flow/top_cts.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl $(TOP_SDC_FUNC) $(TOP_HOOKS) \
-    $(SLICE_INSERTION_SLOW)
+    $(SLICE_INSERTION_SLOW) $(SLICE_INSERTION_FAST)
 	$(call run_top,cts)
 	@grep -E "^(worst slack|tns)" $(TOP_BUILD)/cts.log | tail -3
 

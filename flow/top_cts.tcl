@@ -358,10 +358,14 @@ estimate_parasitics -placement
 # view's max_clock_tree_path), so in flat timing the slices' registers came
 # 27.6 ps ahead of the top's at the slow corner. The port budgets count from
 # the mean arrival of all registers, and that lead cost the AXI outputs their
-# margin. Buffers ahead of each slice's clock pin bring the mean of its
-# registers, the pin's arrival and the slice's own mean insertion, within
-# 6 ps of the top's registers.
+# margin. A lead at FF also costs hold on the slices' outputs into the
+# entry merge's registers, whose setup has about 480 ps to spare: slices
+# level with the top at FF took 76 to 146 hold buffers there, and slices
+# 10 ps behind took none. Buffers ahead of each slice's clock pin therefore
+# bring the mean of its registers, the pin's arrival and the slice's own
+# mean insertion, at least 5 ps behind the top's registers at both corners.
 set slice_insertion [string trim [read [open $::env(TOP_SLICE_INSERTION)]]]
+set slice_insertion_fast [string trim [read [open $::env(TOP_SLICE_INSERTION_FAST)]]]
 proc pin_arrival {pin_name corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin_name]}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -370,6 +374,7 @@ proc pin_arrival {pin_name corner} {
     expr {($early + $late) / 2}
 }
 set top_mean [mean_clock_arrival clk slow]
+set top_mean_fast [mean_clock_arrival clk fast]
 set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "bin_slice" ? [$inst getName] : [continue]}}]
 foreach slice $slices {
     set clock_pin [get_pins $slice/clk]
@@ -382,8 +387,10 @@ foreach slice $slices {
     set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y + $outward}]]]
     for {set step 0} {$step <= 4} {incr step} {
         set gap [expr {$top_mean - [pin_arrival $slice/clk slow] - $slice_insertion}]
-        puts [format "%s: %d clock buffers, registers %.1f ps ahead of the top's" $slice $step $gap]
-        if {$gap < 6.0 || $step == 4} {
+        set gap_fast [expr {$top_mean_fast - [pin_arrival $slice/clk fast] - $slice_insertion_fast}]
+        puts [format "%s: %d clock buffers, registers %.1f ps (SS) and %.1f ps (FF) ahead of the top's" \
+                  $slice $step $gap $gap_fast]
+        if {($gap <= -5.0 && $gap_fast <= -5.0) || $step == 4} {
             break
         }
         insert_buffer -buffer_cell $chain_buffer -load_pins $clock_pin -location $location \
@@ -451,6 +458,20 @@ set ::advanced_leaves 0
 # control tree stays.
 advance_registers {u_reg_block.write_data* u_reg_block.write_address* u_reg_block.read_address* u_reg_block.write_strobe*} 1
 detailed_placement
+estimate_parasitics -placement
+
+# The coverage engine's step registers copy the s2 stage's registers with no
+# logic between, each group behind a clock gate of its own. Balanced to one
+# latency these 230 copies keep about 10 ps of hold at FF, and a few ps of
+# skew against them took 181 hold buffers on one layout. The step registers'
+# gate hangs one buffer higher, so that they are clocked ahead of the s2
+# stage; their own copies into the result registers are few.
+set step_gate [[ord::get_db_block] findInst u_coverage_engine.u_gate_st_static.u_icg]
+set step_clock [$step_gate findITerm CLK]
+set step_net [input_net [driver_of [$step_clock getNet]]]
+$step_clock disconnect
+$step_clock connect $step_net
+puts "step registers' clock gate moved to [$step_net getName]"
 estimate_parasitics -placement
 
 # Repair at both corners. Hold keeps a margin of 11 ps, the margin that the
