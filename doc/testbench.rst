@@ -14,6 +14,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` when every che
 sign-off command allows twelve runs and 40 seconds in all, because gate simulation and the mutant
 check repeat them; ``make bench`` prints each run's time.
 
+The sign-off command and ``make bench`` run the bench in two states. In a four-state run of the
+simulator, ``test=resets`` and ``test=axi_reset`` stop after 20 errors, mostly ``s_axil_rvalid
+with no read owed data`` from the host's port check (first at cycle 36,601 and 10,381), on the
+release 2.2 bench and RTL as on the current ones. The cause has not been found, so the four-state
+results of those two runs are not relied on; the other ten runs pass there, ``diagonal`` but for
+its listed miss.
+
 Traffic and throughput runs
 ===========================
 
@@ -666,49 +673,32 @@ phases stopped a run first, the copy ran the new phases alone.
        response, and the sweep's two outcomes
    * - the sweeps of ``test=axi_reset`` and ``test=ctrl_reset`` cut short (bench copy)
      - the reach checks of each sweep
+   * - the directed resets falling before a write is presented, or the host taking the held
+       responses (bench copies)
+     - the reach counts of the directed resets in ``test=axi_reset``
+   * - the allocator's next index wrapping from 0x3FFFFF to 0, so that chunk 0 and then 1, 2 and
+       so on are granted (release 2.2 RTL)
+     - ``test=pool``: STATUS 0x008 (no POOL_EMPTY) and POOL_NEXT 0x10 after the frame whose
+       reserves are all used; in the frame that needs a fifth chunk, chunk 0 written outside
+       the pool, the walk not held (649 writes 400 cycles after the marker), POOL_NEXT 5 and
+       ``irq`` low
+   * - a response freeing its place two edges after its handshake (release 2.2 RTL)
+     - ``test=frame_end``: 2,176 cycles for the 2,048 head writes answered after 14 edges
+       (94.1%) and 2,303 for those after 15 (88.9%)
+   * - the valid outputs reset only through the synchronizers (release 2.2 RTL)
+     - valids in reset: ``m_axi_awvalid`` or ``m_axi_wvalid`` high at 4 of the 8 ``clk``
+       edges of each core reset that cuts a write (``test=resets``, ``test=axi_reset``,
+       ``test=pool``), ``s_axil_bvalid`` or ``s_axil_rvalid`` at 3 or 4 of the 8 ``ctrl_clk``
+       edges of each control reset that cuts a response (``test=resets``, ``test=axi_reset``,
+       ``test=ctrl_reset``), and in a four-state run of the simulator also at power-up;
+       with that monitor silenced (bench copy), the sweep over a clear of INIT_DONE finds no
+       cut between the handshakes and the response
 
 Three checks were not seen to fail on their own. The POOL_EXTEND read after each cut in
 ``test=axi_reset`` and the port's answer in its core resets over POOL_EXTEND writes repeat checks
 that failed in the other phases, because every copy that silences the port fails the earlier
 phases first. A write taken and cut before its response may have done either, so its cuts are
 held only to the two values that every cut must read.
-
-Cases of the mended top
-=======================
-
-The frames on the last 16 chunk indices, the head table rates and the monitor of valids in reset
-were written from the specification for three faults of the release 2.2 RTL, which granted chunk
-0 after 0x3FFFFF, kept one write a cycle only for responses within 13 edges of their writes (a
-scratch run at 12 and 13 edges read 2,048 cycles for 2,048 writes), and kept the valids high until
-the synchronized reset reached them. Each check fails on that RTL and passes on the mended one.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - check
-     - failure on the release 2.2 RTL
-   * - ``test=pool``, every reserve used
-     - STATUS reads 0x008 (no POOL_EMPTY) and POOL_NEXT 0x10 after the frame, the replacement
-       requests having taken chunks 0 to 15
-   * - ``test=pool``, a fifth chunk
-     - chunk 0 written outside the pool, the walk not held (649 writes 400 cycles after the
-       marker, the head table under way), POOL_NEXT 5, ``irq`` low; the list monitor finds
-       4,194,296 granted chunks unused between chunks 0 and 0x3FFFFC
-   * - ``test=frame_end``, head table rates
-     - 2,176 cycles for the 2,048 writes at 14 edges (94.1%) and 2,303 at 15 (88.9%)
-   * - valids in reset
-     - ``m_axi_awvalid`` or ``m_axi_wvalid`` high at 4 of the 8 ``clk`` edges of each core
-       reset that cut a write (``test=resets``, ``test=axi_reset``, ``test=pool``), and
-       ``s_axil_bvalid`` or ``s_axil_rvalid`` at 3 or 4 of the 8 ``ctrl_clk`` edges of each
-       control reset that cut a response (``test=resets``, ``test=axi_reset``,
-       ``test=ctrl_reset``); in a four-state run of the simulator also at the power-up reset
-       (seen in ``workload``, ``pool``, ``frame_end``, ``axi_reset`` and ``ctrl_reset``)
-
-The reach counts of the directed resets failed on bench copies, not kept, that let the core resets
-fall before a write was presented or let the host take the held responses. On the release 2.2
-RTL, in a copy whose monitor reported no control reset, the sweep over a clear of INIT_DONE found
-no cut between the handshakes and the response (9, 12, 0, 15 and 7) and failed.
 
 Monitors
 ========
