@@ -681,6 +681,10 @@ The driver handles exhaustion in this order:
 4. If POOL_EMPTY reads 1 again or ``irq`` stays high, the new chunks are already used, so go back
    to step 2.
 
+Once chunk 0x3FFFFF has been granted (POOL_NEXT reads 0 and the live limit 0x3FFFFF), no
+extension is possible, and a request that waits ends only with a core reset. Software that relies
+on extensions therefore sets POOL_LIMIT low enough to leave room for them below 0x3FFFFF.
+
 Clearing before extending only raises ``irq`` again, because the waiting requests set the bit in
 between. Up to 16 chunks a frame are granted to reserves and dropped at FLUSH. A pool must hold
 the frame's chunks plus 16. With fewer, a walk can wait for a chunk that another slice holds in

@@ -17,9 +17,13 @@ check repeat them; ``make bench`` prints each run's time.
 The sign-off command and ``make bench`` run the bench in two states. In a four-state run of the
 simulator, ``test=resets`` and ``test=axi_reset`` stop after 20 errors, mostly ``s_axil_rvalid
 with no read owed data`` from the host's port check (first at cycle 36,601 and 10,381), on the
-release 2.2 bench and RTL as on the current ones. The cause has not been found, so the four-state
-results of those two runs are not relied on; the other ten runs pass there, ``diagonal`` but for
-its listed miss.
+release 2.2 bench and RTL as on the current ones. The fault is the bench's: where a reset ends on
+a ``clk`` edge that is a falling ``ctrl_clk`` edge, the host's read task raises ``arvalid`` in the
+same time step as the host's own counter samples it at that falling edge, so the counter misses a
+read that the register block then takes and answers. A copy that starts the read at the next
+rising ``ctrl_clk`` edge passed that phase and failed the same way at the next such read. The
+host is not changed yet, so the four-state results of those two runs are not relied on. The other
+ten runs pass there, ``diagonal`` but for its listed miss.
 
 Traffic and throughput runs
 ===========================
@@ -581,8 +585,9 @@ A monitor in every run holds ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``
 and the ``s_axil_`` readies and valids and ``irq`` at 0 before the first four ``ctrl_clk`` edges
 after ``ctrl_rst_n`` is released. Each synchronizer keeps its domain in reset at the three edges
 after the release (Junglefowl-TE binner, section Resets), and these outputs are registers, so
-none of them can rise before the fourth edge has passed. The fabric, host and source models
-already hold the same outputs at 0 while each domain is in reset.
+none of them can rise before the fourth edge has passed. While each domain is in reset, the
+source model holds ``prim_ready`` at 0 from the fifth edge, the fabric ``m_axi_bready`` and the
+host the ``s_axil_`` readies and ``irq``, and the valids are held by the monitor below.
 
 Valids in reset
 ---------------
