@@ -1518,3 +1518,128 @@ that the answer to row 85 found failing. The runs named are the reference rebuil
        to pass.
      - ``test=diagonal`` (``one_slice_drawn_throughput_pct``), a listed miss at both grades in
        run release-8 (record 26).
+
+Review of release 2.2
+=====================
+
+Rows 90 to 96 come from a reading of release 2.2 that worked the top's allocator, write port,
+reset outputs and flat timing, and the documents, through concrete cases. Release 2.3 answers
+them. Rows 97 to 100 come from a review of release 2.3's changes, made without a part in them,
+that worked them through concrete cases and short simulations of a copy; it found no fault in the
+RTL. The runs named are run release-9 (record 27) and the bench on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 90
+     - POOL_BASE 0x3FFFF0, POOL_LIMIT 0x3FFFFF (16 chunks), one frame whose tile needs a fifth
+       chunk after the 16 reserves: the allocator's 22-bit next index wraps to 0 on the grant of
+       0x3FFFFF, the next cycle's check reads 0 <= limit as true, and the request is granted the
+       null chunk 0, then 1, 2 and so on. The frame ends with a head entry naming chunk 0, and a
+       frame that uses exactly the 16 reserves leaves POOL_NEXT at 0x10.
+     - serious
+     - A flag set on the grant of 0x3FFFFF keeps the pool empty until the next frame start: the
+       request waits with POOL_EMPTY set. The register table says that POOL_NEXT reads 0 from
+       that grant.
+     - ``test=pool``, frames on the last 16 chunk indices (fail on release 2.2's RTL); run
+       release-9.
+   * - 91
+     - A frame of the marker alone with each response taken 14 or 15 edges after its write's
+       handshakes: the master freed a response's place two edges after its handshake, so 16
+       writes took L + 3 cycles, 4,352 cycles for the 4,096 heads at 14 (94.1%) and 4,606 at 15
+       (88.9%), against the plan's one write a cycle for answers within 16 cycles.
+     - medium
+     - The limit counts the registered response and the one taken at the current edge, so write
+       n + 16 loads at the edge that takes write n's response. The plan and the interfaces say
+       that the time counts from the address handshake, up to 15 cycles.
+     - ``test=frame_end``, head table rates at 14 and 15 edges (fail on release 2.2's RTL);
+       run release-9.
+   * - 92
+     - A frame with ``m_axi_awready`` held low and ``rst_n`` falling between two edges:
+       ``m_axi_awvalid`` stays 1 at the first to fifth edges with the pin low; ``s_axil_bvalid``
+       or ``s_axil_rvalid`` held by a host stays 1 at the first ``ctrl_clk`` edge of a control
+       reset. AMBA AXI and ACE Protocol Specification, section A3.1.2, wants the valids low
+       during reset, which may be asserted asynchronously.
+     - medium
+     - The four valids are gated by their reset pins, and the pin-to-pin path is bounded at
+       444 ps with its reason in the constraints. The interfaces, the plan and the integration
+       notes state the new reset behaviour.
+     - The monitor of valids in reset in every run, and its directed resets over held writes and
+       responses in ``test=axi_reset`` (fail on release 2.2's RTL); run release-9.
+   * - 93
+     - Flat timing reads only the top's constraints, whose typical-only set named the top's
+       SRAMs alone, so the slices' mask and head SRAMs took 5% there, not the specification's
+       10%, and paths from them read about 11 ps better than in the slice's own sign-off.
+     - medium
+     - The top's constraints derate the slices' SRAMs by 10% where they are loaded; the set is
+       empty in the top's own runs. On release 2.3's layout the worst setup from them reads
+       94.3 ps at 0.833 ns against 105.2 ps with the old constraints.
+     - ``make signoff-flat-timing`` in run release-9; record 27.
+   * - 94
+     - The interfaces and the plan said that a pool with fewer than 16 chunks to spare can set
+       POOL_EMPTY near the frame's end but the frame ends normally. With 40 touched tiles in one
+       slice and a pool of the frame's chunks plus 8 or 10, the three idle slices hold 12 chunks
+       in their reserves and the busy slice's walk waits for a chunk, so the frame needs an
+       extension.
+     - medium
+     - Both documents now say that a pool must hold the frame's chunks plus 16, and that with
+       fewer the frame waits for an extension as on exhaustion.
+     - Reading.
+   * - 95
+     - The listed miss of the drawn anti-diagonal frames named no configuration, and its 94.4%
+       is of 1,024 tiles a slice. At 768 tiles a slice the same frames read less.
+     - low
+     - The README and the testbench documentation name the configuration, say how a block's
+       tiles are drawn, and give the 768-tile figures: 92.5 to 93.8% drawn, 94.9 to 96.2%
+       consecutive, so slice 3's consecutive frame also misses 95% there.
+     - Run diag768-1 (record 27).
+   * - 96
+     - The interfaces gave no figure for the head entry of an untouched tile, WRITE_ERROR against
+       its clear by edge, the live limit after a frame, FRAME_DONE after the last response, the
+       first transfer after a frame's start, INIT_BUSY and ``m_axi_bready`` after ``rst_n``
+       rises, or when ``test_mode`` may change; the plan's response time named no event.
+     - low
+     - Each is stated where a reader looks (record 27 names the probe that counted the edges).
+     - Reading; a probe on release 2.2's bench for the counts.
+   * - 97
+     - The four-state runs of ``test=resets`` and ``test=axi_reset`` stop on the host's port
+       check (``s_axil_rvalid with no read owed data``, first at cycle 10,381 of
+       ``test=axi_reset``). Traced at the port: a reset that ends on a ``clk`` edge that is a
+       falling ``ctrl_clk`` edge lets the host's read task raise ``arvalid`` in the time step at
+       which the host's falling-edge counter samples it, so the counter misses a read that the
+       register block takes and answers.
+     - medium
+     - Open. A fault of the bench, not of the design; the two-state runs that the sign-off uses
+       pass. A copy that starts the read at the next rising edge passed that phase and failed
+       at the next such read, so the host's tasks, or its counters, need to move to the rising
+       edge together. The testbench documentation lists it.
+     - Four-state runs of ``test=axi_reset`` on the release's RTL and bench.
+   * - 98
+     - The README said that a write taken by the register port and cut by its reset before the
+       response is not reached, while ``test=ctrl_reset`` now reaches a presented response cut
+       (two cuts) with BREADY held.
+     - low
+     - The README says that such a write always acts first and that its response can be lost,
+       which the run reaches.
+     - ``test=ctrl_reset`` (9, 12, 13, 2 and 7 cuts by class).
+   * - 99
+     - The testbench documentation said that the fabric, host and source models hold the valids at
+       0 in reset, while since the valids monitor they hold only the readies, ``m_axi_bready``
+       and ``irq``.
+     - low
+     - The paragraph says which model holds which output.
+     - Reading.
+   * - 100
+     - POOL_BASE 0x3FFFF0, POOL_LIMIT 0x3FFFFF and a tile that needs a fifth chunk: the live
+       limit is already 0x3FFFFF, so the driver's step 2 (extend above the live limit) cannot be
+       taken, and step 4 loops with ``irq`` high.
+     - low
+     - The interfaces say that once chunk 0x3FFFFF has been granted no extension is possible and
+       only a core reset ends the frame, and that software leaves room for its extensions.
+     - ``test=pool``, the frame that needs a fifth chunk, ended by a core reset.

@@ -1736,3 +1736,65 @@ come from a copy whose only change is that case's bar.
 The measurements also grew. ``make hold-gap-top`` compares the flow's hold with the sign-off's at
 SS as well as FF, in both modes, and ``make drc-contents`` shows what each DRC window holds, which
 tells the windows that the sign-off's weighted draw seldom takes.
+
+Release 2.3: the mended top
+===========================
+
+Release 2.3 changes the top alone. The slice's RTL, constraints and layout are release 2.2's, and
+so are the top's outline, pins, macro placements and power grid. Record 27 gives the faults, the
+trials and the release's run.
+
+Allocator, write port and reset valids
+--------------------------------------
+
+The allocator's next index is 22 bits wide and wraps to 0 on the grant of chunk 0x3FFFFF. A flag
+set on that grant keeps the pool empty until the next frame start, so no index is granted after
+0x3FFFFF and POOL_NEXT then reads 0 (Junglefowl-TE interfaces, section Registers).
+
+The write master counts a write as owed from the edge after its load and a response from the edge
+after its handshake. Its limit of 16 adds the write loaded in the last cycle and takes off the
+registered response and the response taken at the current edge, so that write n + 16 loads at the
+edge that takes write n's response and is presented from it. ``m_axi_bvalid`` thereby reaches the
+one-bit load decision, beside the readies, and no wider register or clock-gate enable. The port
+then keeps one write a cycle for responses up to 15 cycles after their address handshake (section
+Outstanding writes and tags).
+
+``m_axi_awvalid``, ``m_axi_wvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are each an AND of
+the register and the domain's reset pin, ahead of the synchronizer, so that they are 0 whenever the
+pin is low. The logic behind them keeps the synchronized reset. The gated path is as asynchronous
+as the pin's wire to its synchronizer and gets the same 444 ps, from pin to pin, in both modes. A
+max delay to an output port subtracts the port's output delay, so the constraints give 490 + 444,
+800 + 444 and 2,500 + 444 ps.
+
+The slices' mask and head SRAMs take the 10% typical-only derate in the top's constraints too,
+where flat timing loads them. The top's own runs read the slices' timing views, which hold no such
+macro, and the set is empty there.
+
+Clock tree changes
+------------------
+
+The changed netlist gave a new placement and tree, and the first layouts took 1,095 hold buffers
+against release 2.1's 770. Two classes that the tree had balanced to one latency made most of the
+difference, and each now has a stated skew:
+
+- The coverage engine's step registers copy the s2 stage's registers with no logic between, each
+  group behind a clock gate of its own. With the step branch 2.5 ps late at FF, about 180 of those
+  copies fell under the 11 ps hold margin. The step registers' clock gate hangs one tree level
+  higher, about 22 ps ahead at FF.
+- The slices launch into the entry merge's registers through short paths with about 480 ps of
+  setup to spare. Balanced at SS alone, the slices came out level with the top at FF and those
+  paths took 76 to 146 hold buffers. The slice clock pins now get buffers until each slice's
+  registers are at least 5 ps behind the top's at both corners on the tree stage's estimates (one
+  buffer, 20 to 33 ps behind).
+
+The ECO stage's hold repair keeps the stage's 12 ps setup margin, since with a floor of 0 it put
+buffers on the ``m_axi_wready`` trunk, the worst setup path. Flat timing counts the port budgets
+from the mean clock arrival over all registers, which the later slices move later, so the
+``m_axi_wready`` path into the W registers keeps less there than at the top's own sign-off.
+
+Result
+------
+
+On the release's layout the top places 904 hold buffers (release 2.2: 770) and 27,230 cells
+(27,439), 103,850 in all with the four slices (104,059). Run release-9's figures are in record 27
+and the README.
