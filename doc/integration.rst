@@ -11,14 +11,16 @@ power and routing it assumes, test, and the budgets of the slice ports. The beha
 is specified in Junglefowl-TE interfaces, and the design in Junglefowl-TE binner.
 
 Every figure below that depends on the layout comes either from a table that a script writes from
-the final databases, or from a named run. The final run is run release-7, built from a clean
-checkout of commit 33afd32. It delivers release 2.1: release 1.2's function from its own
-sources, on release 1.2's outline, pins and pin order, macro placements and power grid, closed at
-0.833 ns and signed off at two grades, 1.125 GHz (``bin_slice``, ``binner``) and 1.2 GHz
-(``bin_slice_1200``, ``binner_1200``). Against release 2.0 only the top's layout changed: its
-clock tree, repair and hold buffers (Junglefowl-TE binner, section Release 2.1: hold recovery at
-the top). The slice is release 2.0's. The hand-off gives the constraints of each grade. The
-clock trees and scan chains are the new layout's, which the chain table gives.
+the final databases, or from a named run. The final run is run release-9, built from a clean
+checkout of commit 9d78849. It delivers release 2.3, on release 1.2's outline, pins and pin
+order, macro placements and power grid, closed at 0.833 ns and judged at two grades, 1.125 GHz
+(``bin_slice``, ``binner``) and 1.2 GHz (``bin_slice_1200``, ``binner_1200``). It is not signed
+off: the bench's frames of eight tiles drawn at random from an anti-diagonal read 94.4% of the
+bound, under its 95%, and every configuration ends SIGNOFF OPEN on that run alone (README).
+Against release 2.2 the top's RTL, constraints and layout changed: the allocator's last index,
+the write port's limit and the valid outputs in reset (Junglefowl-TE binner, section Release
+2.3: the mended top). The slice is release 2.0's. The hand-off gives the constraints of each
+grade. The clock trees and scan chains are the new layout's, which the chain table gives.
 
 
 Outline and placement
@@ -102,14 +104,15 @@ shift clock on the core clock pin.
      - 10 ns in ``shift``. A clock mux in the top puts the control domain on ``clk`` in test
        mode, so ``ctrl_clk`` need not run in shift.
 
-The block builds its own trees from the pins. In the final database of run release-7 the mean
-clock insertion at the top's ``clk`` registers is 350.2 ps at SS and 209.2 ps at FF, and their late
-arrivals spread from 370.7 to 403.7 ps at SS (33.0 ps). The 476 port registers that talk to the
-slices lie within 5.9 ps of each other at SS. A buffer ahead of each slice's clock pin brings the
-mean of the slice's registers to that of the top's; by the slices' timing views the slices'
-registers arrive 21.4 ps ahead of the top's port registers at SS and 9.5 ps at FF. The
-``ctrl_clk`` registers arrive 6.1 ps after the ``clk`` registers at SS and 10.1 ps after them at
-FF. Each of the four SRAMs is clocked ahead of the registers that write it by a stated lead,
+The block builds its own trees from the pins. In the final database of run release-9 the mean
+clock insertion at the top's ``clk`` registers is 330.6 ps at SS and 201.5 ps at FF, and their late
+arrivals spread from 316.0 to 379.3 ps at SS (63.3 ps), the coverage engine's step registers
+being clocked one tree level early. The 476 port registers that talk to the slices lie within
+26.5 ps of each other at SS. A buffer ahead of each slice's clock pin holds the mean of the
+slice's registers at least 5 ps behind that of the top's on the tree stage's estimates; by the
+slices' timing views the slices' registers arrive 7.6 ps ahead of the top's port registers at SS
+and 6.8 ps at FF. The ``ctrl_clk`` registers arrive 15.2 ps after the ``clk`` registers at SS and
+12.7 ps after them at FF. Each of the four SRAMs is clocked ahead of the registers that write it by a stated lead,
 because their views ask 50 ps of hold: from three tree levels above its nearest leaf, 72.6 to
 82.5 ps at SS and 40.8 to 47.1 ps at FF ahead of its writers' mean. Every
 port budget below counts from the mean arrival at the registers, so the GPU's neighbours see the
@@ -295,12 +298,12 @@ whole die's current down to the slices' M6 pins.
      - run
    * - power, 1.125 GHz
      - 62.9 mW
-     - 289.7 mW
-     - release-7
+     - 289.6 mW
+     - release-9
    * - power, 1.2 GHz
      - 67.1 mW
-     - 308.9 mW
-     - release-7
+     - 308.8 mW
+     - release-9
    * - current, 1.2 GHz
      - 96 mA
      - 441 mA
@@ -312,7 +315,7 @@ whole die's current down to the slices' M6 pins.
    * - static drop, measured, 1.2 GHz
      - 0.29% VDD, 0.29% VSS
      - 1.76% VDD, 1.99% VSS
-     - release-7
+     - release-9
 
 The power and drop rest on the SRAMs' estimated power (at 1.125 GHz 3 mW for each mask and queue
 macro, 2 mW for each head macro and 4.5 mW for each staging macro, scaled by 1.2 / 1.125 at the
@@ -456,17 +459,16 @@ functional ports and from ``shift`` for the scan ports.
 
 .. include:: generated/slice_budgets.rst
 
-These figures are from the flat timing of the final layouts of run release-7 at 0.833 ns, with
+These figures are from the flat timing of the final layouts of run release-9 at 0.833 ns, with
 the budgets of the 1.2 GHz grade, and every flat slack through a slice pin was positive. The
-slice's side of ``word_ready`` keeps 75.1 ps or more. Two sides use more than their share, and
+slice's side of ``word_ready`` keeps 76.8 ps or more. Two sides use more than their share, and
 the other side covers them:
 
-* The top's side of the hold check on the ``words`` outputs falls to -9.6 ps (``u_slice1``),
-  -7.6 ps (``u_slice3``) and -1.7 ps (``u_slice0``), because the top's capturing registers in the
-  entry merge get their clock later than the slice's mean; release 2.0's hold buffers on these
-  paths are gone. The slice's side holds 17.6 ps or more on ``words``, so the flat hold slack
-  stays positive.
-* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -123 to -163 ps. The top's
+* The top's side of the hold check on the ``words`` outputs falls to -2.5 ps (``u_slice1``) and
+  -0.1 ps (``u_slice0``), and holds 1.1 and 2.1 ps at the other two, with no hold buffer on these
+  paths, since the slices' registers are clocked behind the top's. The slice's side holds
+  17.6 ps or more on ``words``, so the flat hold slack stays positive.
+* In ``shift`` the top's side of ``scan_in`` and ``scan_out`` is about -99 to -162 ps. The top's
   own port budget is 2.5 ns as well, so its wire from the die edge to a slice has no share left.
   The slice's side keeps more than 7.2 ns, so shift is not at risk, but the slice's shift budget
   leaves the top nothing for that wire.
@@ -480,15 +482,17 @@ Estimates and known weaknesses
 
 * The SRAMs have typical-only timing views. Their arcs are derated by 10% at both corners, so
   every figure on a path through an SRAM, and the power and drop, are estimates.
-* The slice and the top are signed off at both grades in run release-7, SIGNOFF PASS with the
-  figures recorded and again under the release bars (record 25). The sign-off command's DRC
-  draws a sample of the windows of each die (36 of 108 in the slice, 148 of 736 in the binner);
-  record 25 counts the windows that the further seeded draws covered and lists those never drawn.
-* The hand-off views and their read-back come from run release-7 (``make handoff``).
-* The bench passed all its runs in run release-7 at both periods, the workload at 99.4% of the
-  bound and the worst one-slice anti-diagonal frame at 96.5%.
-* One mutant of the top (``u_slice0.busy`` stuck at 0) and five of the slice survive the bench in
-  run release-7. The README gives the reason for each.
-* The thinnest margins of run release-7: the top's hold +8.6 ps at SS (``prim_data`` into the
-  link register) and flat setup +14.8 ps at 0.833 ns.
+* Release 2.3 is not signed off. In run release-9 every configuration ends SIGNOFF OPEN at
+  both grades on one listed miss of the bench, the drawn anti-diagonal frames of
+  ``test=diagonal`` at 94.4% of the bound (95% required), with which the coverage and mutants
+  checks cannot run and both netlists' runs of that case fail too; every other check passes
+  (record 27). The sign-off command's DRC draws a sample of the windows of each die (36 of 108
+  in the slice, 148 of 736 in the binner); record 27 counts what the draws on this release's
+  new top covered.
+* The hand-off views and their read-back come from run release-9 (``make handoff``).
+* The bench's other eleven runs passed in run release-9 at both periods, the workload at 99.4%
+  of the bound and the worst one-slice anti-diagonal frame of consecutive tiles at 96.5%.
+* Mutant survivors, with the reason for each, are in the README and the testbench documentation.
+* The thinnest margins of run release-9: flat setup +5.5 ps at 0.833 ns (``m_axi_wready`` into
+  the W registers) and the top's hold +9.2 ps at FF in shift.
 * Crosstalk delay and noise are not analysed by the flow or the sign-off.

@@ -370,11 +370,7 @@ Counts printed
 
 The figures are the same at 0.889 and 0.833 ns, since the runs count cycles. With
 ``BENCH_SEED=1`` the random draws differ and so do the counts, for example 51 errors captured,
-16 of them in a stall, and 262 writes after the limit. The rates and counts above are those of
-the write master that frees a place at the edge that takes the response. The master of release
-2.2 kept one write a cycle only for responses within 13 edges, and its always-ready profile read
-96.4% with at most 52 writes in a row (35 errors captured, 17 in a stall and 172 writes after the
-limit with ``BENCH_SEED=1``, as the sign-off command's bench check printed). The three runs took 1.1, 0.4 and 0.9 s before these
+16 of them in a stall, and 262 writes after the limit. The three runs took 1.1, 0.4 and 0.9 s before these
 cases and 1.0, 0.6 and 1.1 s with them, on a machine on which all twelve runs take about 10 s.
 All twelve runs passed at both periods and with ``BENCH_SEED=1``, the nine other runs printed
 the same lines as before, and ``signoff run --only lock,design,bench`` passed. Gate simulation,

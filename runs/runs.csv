@@ -68,3 +68,10 @@ slice-25,2026-12-25,33afd32,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"ru
 top-38,2026-12-25,33afd32,binner,signoff,0.0801,0,0.0086,0,0,,27439,"run release-7, release 2.1: SIGNOFF PASS recorded and under --release at both grades (binner_1200 +24.1 / +8.6 ps); flat +70.8 / +14.8 ps; own checks 12 of 12; 770 hold buffers, 104,059 placed cells in all (run 25)"
 slice-26,2026-12-26,1f7cedd,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-8, release 2.2: SIGNOFF OPEN recorded at both grades on the listed test=diagonal miss (drawn blocks 94.4%), which also stops coverage and mutants; FAIL under --release on it alone; final DEF equal to release 2.1's (run 26)"
 top-39,2026-12-26,1f7cedd,binner,signoff,0.0801,0,0.0086,0,0,,27439,"run release-8, release 2.2: SIGNOFF OPEN recorded at both grades (binner_1200 +24.1 / +8.6 ps) on the listed test=diagonal miss and the slice's OPEN report; flat +70.8 / +14.8 ps; own checks 12 of 12; hold gap 3.3 ps FF, 6.0 ps SS; final DEF equal to release 2.1's (run 26)"
+top-40,2026-12-26,d50484a,binner,signoff-slack,0.0116,0,0.0091,0,0,,,"trial A: the mended RTL and constraints on release 2.2's flow; figures of binner_1200 --only slack (0.833 ns); ECO hold buffers on the m_axi_wready trunk; flat +4.2 ps at 0.833 ns (run 27)"
+top-41,2026-12-26,40a5f56,binner,signoff-slack,0.0232,0,0.0091,0,0,,27385,"trial B: the ECO's hold repair keeps 12 ps of setup; binner_1200 --only slack; 1,095 hold buffers; flat +18.9 ps at 0.833 ns (run 27)"
+top-42,2026-12-26,40a5f56,binner,signoff-slack,0.0245,0,0.0095,0,0,,27330,"trial C: B with the coverage engine's step gate one tree level up (uncommitted then, in 3818372); binner_1200 --only slack; 1,069 hold buffers; flat +19.8 ps (run 27)"
+top-43,2026-12-26,3818372,binner,signoff-slack,0.0242,0,0.0092,0,0,,27230,"trial E: C with the slices at least 5 ps behind the top at both corners; binner_1200 --only slack; 904 hold buffers; flat +5.5 ps; DEF equal to run release-9's (run 27)"
+top-44,2026-12-26,3818372,binner,final,0.0113,0,0.0113,0,0,,27212,"trial F: E with 15 ps of setup kept in the tree and route stages' hold repair (uncommitted, not kept); flow figures at 0.833 ns; 915 hold buffers; flat -1.5 ps, not taken (run 27)"
+slice-27,2026-12-26,9d78849,bin_slice,signoff,0.0929,0,0.0100,0,0,5362,19155,"run release-9, release 2.3: SIGNOFF OPEN recorded at both grades on the listed test=diagonal miss (drawn blocks 94.4%), which also stops coverage and mutants; FAIL under --release on it alone; final DEF equal to release 2.2's (run 27)"
+top-45,2026-12-26,9d78849,binner,signoff,0.0802,0,0.0092,0,0,,27230,"run release-9, release 2.3: SIGNOFF OPEN recorded at both grades (binner_1200 +24.2 / +9.2 ps) on the listed test=diagonal miss and the slice's OPEN report; flat +61.5 / +5.5 ps; own checks 12 of 12; 904 hold buffers; 103,850 placed cells in all (run 27)"

@@ -19,7 +19,7 @@ that release's commit (e6b3a2f).
 ==============================  ==========================================  ===================
 Picture                         Made by                                     Layout
 ==============================  ==========================================  ===================
-binner_gds.png                  ``make gds-image-top``, M2 to M7            run release-6
-bin_slice_gds.png               ``make gds-image-slice``, M1 to M3 with     run release-6
-                                the macro outlines and M5 pin markers
+binner_gds.png                  ``make gds-image-top``, M2 to M7            run release-9
+bin_slice_gds.png               ``make gds-image-slice``, M1 to M3 with     run release-6, equal
+                                the macro outlines and M5 pin markers       to run release-9's
 ==============================  ==========================================  ===================
