@@ -170,9 +170,10 @@ sign-off run on the build of that checkout:
   grades' runs.
 - ``signoff run signoff/NAME.toml --release`` for the four configurations side by side, each with
   its own ``--out`` (the slices with 3 cores each, the tops with 4), 13:07 to 14:07.
-- ``make handoff``, ``make doc-tables DOCS_RUN="run release-9"``, ``make census-slice
-  census-top`` and ``make gds-image-top``, from 14:07; four seeded DRC draws of the top beside
-  them (below).
+- ``make handoff``, 14:07 to 15:06: read-back PASS (0 failures) with each grade's SDC, and the
+  manifest names 9d78849, with runs/signoff.csv, which the recorded runs had written, the one
+  tracked file that differs. ``make doc-tables DOCS_RUN="run release-9"``, ``make census-top`` and
+  ``make gds-image-top`` ran beside it; four seeded DRC draws of the top too (below).
 
 Every configuration ends SIGNOFF OPEN when recorded and SIGNOFF FAIL under the release bars, on
 the same items alone: ``test=diagonal``'s listed miss in bench and gate simulation, and coverage
