@@ -95,8 +95,8 @@ Memories
    * - head
      - fakeram7_256x34 (256 x 34, single port)
      - 4 a slice (3 at 768)
-     - Bank (ty + ty / 4 + 3 q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank idx mod 3
-       and address idx / 3.
+     - Bank (ty + ty / 4 + 3 q) mod 4 and address ty * 4 + q / 4. At 768 tiles, bank
+       (ty + 2 (q / 4)) mod 3 and address 16 (ty / 3) + q.
 
 Each macro stands behind a wrapper (``staging_ram``, ``queue_ram``, ``mask_ram``, ``head_ram``),
 and the project writes the simulation models with the pins of the kit's LEF. The design drives the
@@ -176,6 +176,44 @@ trial of that on a copy of the RTL read 98.5% in all four one-slice anti-diagona
 ``test=diagonal``. It was not taken, because the chosen rule meets the 95% bound, and the renaming
 changes what the slice's update index means at its ports and adds logic ahead of the crossbar
 register, which no layout has timed.
+
+At 768 tiles a slice has three head banks, and a tile of quad q at row ty lies in bank
+(ty + 2 (q / 4)) mod 3 at address 16 (ty / 3) + q. A group of three rows holds 48 tiles of the
+slice, 16 in each bank and one of each quad, so every address is used once. Along an
+anti-diagonal, a main diagonal or a column of one slice, ty steps by 1, 2 or 4 from tile to tile,
+so the bank turns through all three, and q / 4 changes at most once in eight consecutive tiles.
+No bank then holds more than three of them. Along a row, four quads share q / 4 and fall in one
+bank, so eight consecutive quads of a row put up to four in one bank and walk in up to 10 edges.
+The walker's finder and issue logic are the same as at 1,024, and the same worst cases
+(``python3 model/check_model.py --bank-rules``) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - bank rule at 768 tiles
+     - anti-diagonal
+     - main diagonal
+     - column
+     - row
+   * - (16 ty + q) mod 3, the first rule
+     - 4 of 8, 10 edges
+     - 4 of 8, 10 edges
+     - 3 of 8, 9 edges
+     - 3 of 8, 9 edges
+   * - (ty + 2 (q / 4)) mod 3, chosen
+     - 3 of 8, 9 edges
+     - 3 of 8, 9 edges
+     - 3 of 8, 9 edges
+     - 4 of 8, 10 edges
+   * - ty mod 3
+     - 3 of 8, 9 edges
+     - 3 of 8, 9 edges
+     - 3 of 8, 9 edges
+     - 8 of 8, 14 edges
+
+Under the first rule the bank stepped by one from tile to tile of a quad on an anti-diagonal and
+stayed where the quad changed, so four of every eight consecutive tiles shared a bank.
 
 Formats
 =======

@@ -50,8 +50,13 @@ class Geometry:
 
     def head_bank(self, tx, ty):
         if self.tiles_per_slice == 768:
-            return self.local_index(tx, ty) % 3
+            return (ty + 2 * (tx // 16)) % 3
         return (ty + ty // 4 + 3 * (tx // 4)) % 4
+
+    def head_address(self, tx, ty):
+        if self.tiles_per_slice == 768:
+            return 16 * (ty // 3) + tx // 4
+        return 4 * ty + tx // 16
 
 
 # Records

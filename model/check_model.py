@@ -14,19 +14,19 @@ from binner_model import (ALWAYS, WRITE_ERROR, Bases, Edge, Geometry, Record,  #
 failures = []
 
 
-def walk_edges(banks):
+def walk_edges(banks, count=4):
     """Issue edges of the walker for tiles in the given head banks, first to last.
 
     A bank issued at edge e is blocked at e + 2, the bank issued last goes
     again while it can, and otherwise the next bank in turn issues.
     """
-    left = [banks.count(bank) for bank in range(4)]
+    left = [banks.count(bank) for bank in range(count)]
     issued = {}
     last = 0
     edge = 0
     while sum(left):
-        ready = [bank for bank in range(4) if left[bank] and issued.get(edge - 2) != bank]
-        order = [last] + [(last + step) % 4 for step in range(1, 4)]
+        ready = [bank for bank in range(count) if left[bank] and issued.get(edge - 2) != bank]
+        order = [last] + [(last + step) % count for step in range(1, count)]
         choice = next((bank for bank in order if bank in ready), None)
         if choice is not None:
             issued[edge] = choice
@@ -36,29 +36,35 @@ def walk_edges(banks):
     return edge - min(issued)
 
 
-def bank_spread(rule, rows, length=8):
+def bank_spread(rule, rows, length=8, count=4):
     """Worst count in one bank and longest walk over windows of consecutive tiles of one slice."""
-    lines = {"anti-diagonal": [], "main diagonal": []}
+    lines = {"anti-diagonal": [], "main diagonal": [], "column": [], "row": []}
     for k in range(64 + rows - 1):
         lines["anti-diagonal"].append([(tx, k - tx) for tx in range(64) if 0 <= k - tx < rows])
     for d in range(-rows + 1, 64):
         tiles = [(ty + d, ty) for ty in range(rows) if 0 <= ty + d < 64]
         for target in range(4):
             lines["main diagonal"].append([tile for tile in tiles if sum(tile) % 4 == target])
+    for tx in range(64):
+        for target in range(4):
+            lines["column"].append([(tx, ty) for ty in range(rows) if (tx + ty) % 4 == target])
+    for ty in range(rows):
+        for target in range(4):
+            lines["row"].append([(tx, ty) for tx in range(64) if (tx + ty) % 4 == target])
     spread = {}
     for kind, kind_lines in lines.items():
         worst = edges = 0
         for line in kind_lines:
             for start in range(len(line) - length + 1):
                 banks = [rule(tx, ty) for tx, ty in line[start:start + length]]
-                worst = max(worst, max(banks.count(bank) for bank in range(4)))
-                edges = max(edges, walk_edges(banks))
+                worst = max(worst, max(banks.count(bank) for bank in range(count)))
+                edges = max(edges, walk_edges(banks, count))
         spread[kind] = (worst, edges)
     return spread
 
 
 if "--bank-rules" in sys.argv[1:]:
-    rules = {
+    four_banks = {
         "(ty + ty/4 + q) mod 4": lambda tx, ty: (ty + ty // 4 + tx // 4) % 4,
         "(ty + ty/4 + 3q) mod 4": lambda tx, ty: (ty + ty // 4 + 3 * (tx // 4)) % 4,
         "(3ty + ty/4 + 3q) mod 4": lambda tx, ty: (3 * ty + ty // 4 + 3 * (tx // 4)) % 4,
@@ -66,11 +72,19 @@ if "--bank-rules" in sys.argv[1:]:
         "q[1:0] ^ ty[1:0] ^ ty[3:2], each swapped": lambda tx, ty: (
             (tx // 4) % 4 ^ (ty % 4 >> 1 | (ty % 2) << 1) ^ ((ty // 4) % 4 >> 1 | ((ty // 4) % 2) << 1)),
     }
-    print(f"{'rule':44} {'anti-diagonal':>14} {'main diagonal':>14}")
-    for name, rule in rules.items():
-        spread = bank_spread(rule, 64)
-        cells = ["%d of 8, %2d edges" % spread[kind] for kind in ("anti-diagonal", "main diagonal")]
-        print(f"{name:44} {cells[0]:>14} {cells[1]:>14}")
+    three_banks = {
+        "(16 ty + q) mod 3": lambda tx, ty: (16 * ty + tx // 4) % 3,
+        "(ty + 2 (q/4)) mod 3": lambda tx, ty: (ty + 2 * (tx // 16)) % 3,
+        "(ty + q/4 + 2 (q/2)) mod 3": lambda tx, ty: (ty + tx // 16 + 2 * (tx // 8)) % 3,
+        "ty mod 3": lambda tx, ty: ty % 3,
+    }
+    kinds = ("anti-diagonal", "main diagonal", "column", "row")
+    for rows, count, rules in ((64, 4, four_banks), (48, 3, three_banks)):
+        print(f"{rows * 16} tiles a slice, {count} head banks")
+        print(f"{'rule':44}" + "".join(f" {kind:>16}" for kind in kinds))
+        for name, rule in rules.items():
+            spread = bank_spread(rule, rows, count=count)
+            print(f"{name:44}" + "".join(" %16s" % ("%d of 8, %2d edges" % spread[kind]) for kind in kinds))
     sys.exit(0)
 
 
@@ -94,6 +108,16 @@ expect(Geometry(768).rows == 48 and Geometry(768).tiles == 3072, "768 tiles a sl
 spread = bank_spread(geometry.head_bank, geometry.rows)
 expect(spread["anti-diagonal"] == (3, 9), f"anti-diagonal windows: worst bank and walk {spread['anti-diagonal']}")
 expect(spread["main diagonal"] == (4, 8), f"main-diagonal windows: worst bank and walk {spread['main diagonal']}")
+
+# head banks at 768 tiles: each bank and address once, and the same diagonal windows
+three = Geometry(768)
+places = {(three.slice_of(tx, ty), three.head_bank(tx, ty), three.head_address(tx, ty))
+          for ty in range(three.rows) for tx in range(64)}
+expect(len(places) == 4 * 768 and all(address < 256 for _, _, address in places), "768 tiles: every head place once")
+expect({three.head_bank(tx, 8 - tx) for tx in range(9)} == {0, 1, 2}, "768 tiles: an anti-diagonal uses every head bank")
+spread = bank_spread(three.head_bank, three.rows, count=3)
+expect(spread["anti-diagonal"] == (3, 9), f"768 tiles: anti-diagonal windows {spread['anti-diagonal']}")
+expect(spread["main diagonal"] == (3, 9), f"768 tiles: main-diagonal windows {spread['main diagonal']}")
 
 # record format
 record = Record(3, 9, 4, 6, [Edge(-5, 7, -100000), Edge(1, 0, 2), Edge(0, -1, 70000)], 0xA5, 0xDEADBEEF)

@@ -49,15 +49,25 @@ module slice_walker (
     // At 1024 tiles bank = (ty + ty / 4 + 3 q) mod 4. The ty / 4 term turns a
     // column, which steps ty by four in a slice, through every bank, and 3 q
     // turns the next quad of an anti-diagonal by two banks, so any eight
-    // consecutive tiles of one take at most three reads of a bank.
+    // consecutive tiles of one take at most three reads of a bank. At 768
+    // bank = (ty + 2 (q / 4)) mod 3 at address 16 (ty / 3) + q: ty alone steps
+    // a diagonal or column through the three banks, and q / 4 changes at most
+    // once in eight tiles of a diagonal.
     function [9:0] tile_index;
         input [1:0] bank;
         input [7:0] address;
+        reg   [2:0] sum;
+        reg   [1:0] row_in_group;
+        reg   [5:0] row;
         begin
-            if (BANKS == 4)
+            if (BANKS == 4) begin
                 tile_index = {address[7:2], address[1:0], address[3:2] + address[5:4] - bank};
-            else
-                tile_index = {2'b00, address} + {1'b0, address, 1'b0} + {8'd0, bank};
+            end else begin
+                sum = {1'b0, bank} + {1'b0, address[3:2]};
+                row_in_group = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+                row = {1'b0, address[7:4], 1'b0} + {2'b00, address[7:4]} + {4'd0, row_in_group};
+                tile_index = {row, address[3:0]};
+            end
         end
     endfunction
 
