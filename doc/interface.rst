@@ -706,8 +706,8 @@ that comes while INIT_BUSY still reads 1 finds INIT_DONE at 0 and has no effect.
 therefore clears INIT_DONE only after it has read the bit as set.
 
 An error response sets WRITE_ERROR at the second ``clk`` edge after its handshake. A set at M
-meets the clear, leaves the bit set and keeps the earlier capture. A set at E1 or later finds the
-bit cleared and is captured.
+meets the clear and leaves the bit set. It is captured if the bit was 0 before M, and otherwise
+the earlier capture stays. A set at E1 or later finds the bit cleared and is captured.
 
 Two clears never meet, because the port finishes one write before it accepts the next, and the
 levels of two writes are at least one ``ctrl_clk`` cycle apart. Each clear therefore acts once and
