@@ -760,8 +760,31 @@ def case_ctrl_reset(geometry):
     return case
 
 
+def case_anti_diagonal(geometry):
+    rng = random.Random(1013)
+    ids = Ids(0xD0000)
+    case = Case("anti_diagonal", geometry, "four frames a slice of 128 blocks on eight consecutive tiles of one anti-diagonal")
+    for target_slice in range(4):
+        for number in range(4):
+            transfers = []
+            for block in range(128):
+                tiles = anti_diagonal_run(rng, geometry, target_slice, 8)
+                records = [tile_record(rng, *tiles[slot % 8], ids()) for slot in range(16)]
+                rng.shuffle(records)
+                transfers += plain(records)
+            transfers.append(marker(rng))
+            result = case.add_frame(transfers, f"slice {target_slice}, frame {number} of eight tiles on an anti-diagonal")
+            for block in result.blocks:
+                tiles = [geometry.tile_of(tile) for tile in block.masks]
+                assert block.touched == 8 and len({tx + ty for tx, ty in tiles}) == 1
+                assert all(geometry.slice_of(*tile) == target_slice for tile in tiles)
+                assert all(bin(mask).count("1") == 2 for mask in block.masks.values())
+    return case
+
+
 CASES = [case_workload, case_latency, case_random, case_registers, case_frame_end, case_resets,
-         case_diagonal, case_pile, case_pool, case_axi_reset, case_frames, case_ctrl_reset]
+         case_diagonal, case_pile, case_pool, case_axi_reset, case_frames, case_ctrl_reset,
+         case_anti_diagonal]
 
 
 # Status checkpoints, in the order of the bench's checkpoint list
@@ -845,14 +868,19 @@ def write_status_rule(directory):
 
 
 def main():
+    names = [build.__name__.removeprefix("case_") for build in CASES]
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--tiles-per-slice", type=int, default=None)
+    parser.add_argument("--only", nargs="+", metavar="CASE", choices=names,
+                        help="write only these cases (the status rule is always written)")
     arguments = parser.parse_args()
     tiles = arguments.tiles_per_slice or read_tiles_per_slice(ROOT)
     geometry = Geometry(tiles)
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     for build in CASES:
+        if arguments.only and build.__name__.removeprefix("case_") not in arguments.only:
+            continue
         case = build(geometry)
         path = case.write(arguments.out)
         words = sum(1 for line in path.read_text().splitlines() if line and not line.startswith("//"))
