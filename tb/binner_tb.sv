@@ -1414,6 +1414,55 @@ module binner_tb;
         $display("FIGURE tile_count_lowest_pct %0d.%0d", lowest / 10, lowest % 10);
     endtask
 
+    // Four frames a slice, each of 128 blocks on eight consecutive tiles of one anti-diagonal,
+    // so that every block's walk runs in that slice alone. Each slice's lowest frame is held
+    // to 95%, whatever the number of head banks.
+    task automatic test_anti_diagonal();
+        localparam int FRAMES_PER_SLICE = 4;
+        config_t settings = standard_config();
+        int ids [$];
+        int slice_lowest [4] = '{1000, 1000, 1000, 1000};
+        int lowest = 1000;
+        logic [31:0] status;
+        int polls = 0;
+        if (frames.size() != 4 * FRAMES_PER_SLICE) begin
+            fail($sformatf("anti_diagonal case has %0d frames, the run sends %0d", frames.size(), 4 * FRAMES_PER_SLICE));
+            return;
+        end
+        load_registers(settings);
+        do begin
+            reg_read(REG_STATUS, status);
+            polls++;
+        end while (status[STATUS_INIT_BUSY] && polls < 1000);
+        if (status[STATUS_INIT_BUSY]) begin
+            fail($sformatf("INIT_BUSY still set after %0d STATUS reads", polls));
+            return;
+        end
+
+        for (int frame = 0; frame < frames.size(); frame++) begin
+            int id;
+            int slice = frame / FRAMES_PER_SLICE;
+            run_frame_walks(frame, settings, slice, id);
+            void'(walk_edges_summary($sformatf("slice %0d, frame %0d", slice, frame % FRAMES_PER_SLICE), 8));
+            ids.push_back(id);
+        end
+
+        foreach (ids[frame]) begin
+            int slice = frame / FRAMES_PER_SLICE;
+            int tenths = throughput_tenths(ids[frame]);
+            check_throughput(ids[frame], $sformatf("anti-diagonal of slice %0d, frame %0d", slice, frame % FRAMES_PER_SLICE), 0, 0);
+            slice_lowest[slice] = tenths < slice_lowest[slice] ? tenths : slice_lowest[slice];
+            lowest = tenths < lowest ? tenths : lowest;
+        end
+        for (int slice = 0; slice < 4; slice++)
+            $display("FIGURE anti_diagonal_lowest_pct_slice%0d %0d.%0d", slice, slice_lowest[slice] / 10, slice_lowest[slice] % 10);
+        $display("FIGURE anti_diagonal_lowest_pct %0d.%0d", lowest / 10, lowest % 10);
+        for (int slice = 0; slice < 4; slice++)
+            if (slice_lowest[slice] < 950)
+                fail($sformatf("eight tiles on an anti-diagonal of slice %0d at %0d tiles a slice: lowest frame %0d.%0d%% of the bound, at least 95%% required",
+                               slice, tiles_per_slice, slice_lowest[slice] / 10, slice_lowest[slice] % 10));
+    endtask
+
     task automatic test_pile();
         config_t settings = standard_config();
         int id;
@@ -1875,7 +1924,7 @@ module binner_tb;
 
         case (name)
             "workload", "latency", "random", "registers", "frame_end", "resets",
-            "diagonal", "pile", "pool", "axi_reset", "frames", "ctrl_reset":
+            "diagonal", "pile", "pool", "axi_reset", "frames", "ctrl_reset", "anti_diagonal":
                 bench_started = 1;
             default: begin
                 fail($sformatf("no test named %s", name));
@@ -1978,6 +2027,14 @@ module binner_tb;
         wait (bench_started);
         if (test_name == "ctrl_reset") begin
             test_ctrl_reset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (bench_started);
+        if (test_name == "anti_diagonal") begin
+            test_anti_diagonal();
             finish_run();
         end
     end
