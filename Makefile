@@ -340,14 +340,29 @@ $(BUILD)/designs/binner_1200.json: designs/binner.json scripts/grade_design.py
 -include flow/handoff_docs.mk
 
 # ----------------------------------------------------------------------------
-# Project tests: every bench run on the RTL, and the floorplan check refusing
+# Project tests: every bench run on the RTL, the anti-diagonal run at 768 tiles
+# a slice, and the floorplan check refusing
 # its bad case
 
-.PHONY: test bench
-test: model-check bench test-check-floorplan test-port-gates test-class-skew-lines test-hold-gap
+.PHONY: test bench bench-768
+test: model-check bench bench-768 test-check-floorplan test-port-gates test-class-skew-lines test-hold-gap
 
 bench:
 	tb/run_bench.sh
+
+# The anti-diagonal run at 768 tiles a slice, on a private copy of the RTL whose
+# configuration says 768 and on its own case file
+BENCH_768 := $(BUILD)/bench_768
+bench-768:
+	@rm -rf $(BENCH_768)/rtl $(BENCH_768)/cases && mkdir -p $(BENCH_768)/rtl $(BENCH_768)/cases
+	@cp rtl/*.v $(BENCH_768)/rtl/
+	@sed 's/^`define TILES_PER_SLICE .*/`define TILES_PER_SLICE 768/' rtl/binner_config.vh \
+	  > $(BENCH_768)/rtl/binner_config.vh
+	@grep -q '^`define TILES_PER_SLICE 768$$' $(BENCH_768)/rtl/binner_config.vh \
+	  || { echo "rtl/binner_config.vh has no TILES_PER_SLICE line to set to 768"; exit 1; }
+	python3 model/gen_cases.py --tiles-per-slice 768 --out $(BENCH_768)/cases --only anti_diagonal
+	BENCH_RTL=$(BENCH_768)/rtl BENCH_BUILD=$(BENCH_768)/tb BENCH_CASES=$(BENCH_768)/cases \
+	  BENCH_TESTS=anti_diagonal tb/run_bench.sh
 
 .PHONY: model-check
 model-check:
@@ -401,3 +416,4 @@ help:
 	@echo "signoff            both levels at both grades and the own checks at both periods (SIGNOFF_ARGS=--record)"
 	@echo "handoff            hand-off views of both levels, manifest and read-back"
 	@echo "test               the model's checks, every bench run, and the floorplan check on its bad case"
+	@echo "bench-768          the anti-diagonal run on a copy of the RTL at 768 tiles a slice"
