@@ -75,17 +75,16 @@ module list_monitor (
             fail($sformatf("queue macro %s is neither u_queue0 nor u_queue1", path));
     endfunction
 
-    // Head table of the specification: slice (tx + ty) mod 4, bank and address of the local index
+    // Head table of the specification: slice (tx + ty) mod 4, bank and address of row and quad
     function automatic int head_place(input int tile);
         int tx = tile % 64;
         int ty = tile / 64;
         int quad = tx / 4;
-        int index = ty * 16 + quad;
         int bank;
         int address;
         if (tiles_per_slice == 768) begin
-            bank = index % 3;
-            address = index / 3;
+            bank = (ty + 2 * (quad / 4)) % 3;
+            address = 16 * (ty / 3) + quad;
         end else begin
             bank = (ty + ty / 4 + 3 * quad) % 4;
             address = ty * 4 + quad / 4;
