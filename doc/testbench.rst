@@ -12,7 +12,9 @@ and final netlists.
 
 Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` when every check held. The
 sign-off command allows twelve runs and 40 seconds in all, because gate simulation and the mutant
-check repeat them; ``make bench`` prints each run's time.
+check repeat them; ``make bench`` prints each run's time. ``make bench`` also runs
+``test=anti_diagonal``, which the sign-off's list of twelve leaves out, and ``make bench-768`` runs
+it again at 768 tiles a slice (section Runs at 768 tiles). ``make test`` and CI run both.
 
 The sign-off command and ``make bench`` run the bench in two states. In a four-state run of the
 simulator, ``test=resets`` and ``test=axi_reset`` stop after 20 errors, mostly ``s_axil_rvalid
@@ -59,6 +61,14 @@ list write, so it leaves out the head table that every frame ends with.
        slices 0 and 2
      - the first nine frames at least 95%, ``one_slice_throughput_pct`` and
        ``one_slice_drawn_throughput_pct`` at least 95, ``anti_diagonal_walk_edges``
+   * - ``anti_diagonal``
+     - 16 frames of 128 blocks, four on each slice in turn. Each block has two one-tile records
+       on each of eight consecutive tiles of one of the slice's anti-diagonals, in random order.
+       The anti-diagonal is drawn at random among those of at least eight tiles, and the eight
+       tiles at a random place on it.
+     - every frame's throughput and walk lengths printed; ``anti_diagonal_lowest_pct_sliceN``
+       (the lowest of slice N's four frames) at least 95 for each slice, and
+       ``anti_diagonal_lowest_pct``, the lowest of all 16
    * - ``pile``
      - 300 blocks on one tile, with 15 records that cover nothing
      - BLOCK_COUNT of 301 blocks, a list of 300 entries
@@ -130,11 +140,10 @@ frames that draw eight tiles at random from a whole anti-diagonal (each block ta
 random from one of the slice's anti-diagonals of at least eight tiles, drawn at random) put four to
 six of a block's tiles in one head bank in 34 to 82 of their 128 blocks, and their walks take up to
 12 edges. Slice 0's frame reads 94.4%, under the 95% that the run holds it to, so the run fails on
-the current RTL and stands in tb/pending. All these figures are of 1,024 tiles a slice. At 768
-tiles a slice (three head banks) the drawn frames read 92.5 to 93.8% and the consecutive ones 94.9
-to 96.2% (run diag768-1 in record 27). The frames of 40 and 160 blocks on slices 0 and 2 are printed only:
-93.3% and 93.4% at 40 blocks, where fill and drain alone take about 4.6%, and 96.7% and 96.9% at
-160.
+the current RTL and stands in tb/pending. All these figures are of 1,024 tiles a slice, and
+section Runs at 768 tiles gives them at 768. The frames of 40 and 160 blocks on slices 0 and 2 are
+printed only: 93.3% and 93.4% at 40 blocks, where fill and drain alone take about 4.6%, and 96.7%
+and 96.9% at 160.
 
 The frames run's last frame gives every tile a list of its own: blocks 0 to 3 hold one full row a
 record and blocks 4 to 7 one full column, so a tile's two entries name its row and its column. Its
@@ -145,6 +154,74 @@ for 452 pops, and only one edge in 919 reads one bank and writes the other. The 
 waiting push's bank meet at every pop, so the queue takes one push a pop and does not fill,
 although the merge has a word every cycle. In a trial with the ready drawn at random at 50%
 instead, the queue took 164 pushes for 100 pops.
+
+Runs at 768 tiles
+-----------------
+
+``make bench-768`` checks the 768-tile configuration, in which a slice has three head banks. It
+copies ``rtl/`` into ``build/bench_768/rtl`` with ``TILES_PER_SLICE`` set to 768 in
+``binner_config.vh``, writes the anti_diagonal case for 768 tiles into ``build/bench_768/cases``
+(``python3 model/gen_cases.py --tiles-per-slice 768 --only anti_diagonal``), builds the bench from
+that copy and runs ``test=anti_diagonal`` on it. ``tb/run_bench.sh`` takes the copy's folders from
+``BENCH_RTL``, ``BENCH_BUILD`` and ``BENCH_CASES``. The target fails when the run fails or cannot
+be built or run. In run tb36-test (``make test`` on a clean build folder, bench at 7a1c50f, RTL of
+09217ec) the build took 117 s and the run 4.6 s, and all of ``make test`` took 4 min 31 s, against
+2 min 31 s at 0e9b5cb without the target.
+
+The run's figures, as the lowest frame of each slice with its four frames' range in parentheses,
+were these. Run tb768-before was made on the RTL of 0e9b5cb, whose three-bank rule was bank
+idx mod 3 at address idx / 3, with the list monitor's table of that rule. Run tb768-after was made
+on 09217ec, which sets bank (ty + 2 (q / 4)) mod 3 at address 16 (ty / 3) + q (Junglefowl-TE
+binner, section Head banks), with the monitor's table of 7a1c50f. The 1,024-tile figures are from
+run tb36-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - slice
+     - 768 tiles, tb768-before
+     - 768 tiles, tb768-after
+     - 1,024 tiles, tb36-test
+   * - 0
+     - 95.1 (95.1 to 95.9)
+     - 96.0 (96.0 to 96.2)
+     - 96.4 (96.4 to 96.7)
+   * - 1
+     - 95.2 (95.2 to 96.1)
+     - 96.1 (96.1 to 96.3)
+     - 98.5 (98.5 in all four)
+   * - 2
+     - 95.3 (95.3 to 95.7)
+     - 96.1 (96.1 to 96.2)
+     - 96.4 (96.4 to 96.7)
+   * - 3
+     - 95.7 (95.7 to 96.4)
+     - 96.2 (96.2 to 96.3)
+     - 98.5 (98.5 in all four)
+   * - walks
+     - 8 or 10 edges, 33 to 51 of 128 at 10
+     - 8 or 9 edges, 81 to 94 of 128 at 9
+     - 8 or 9 edges on slices 0 and 2, 8 on 1 and 3
+
+Before the mend four of every eight consecutive tiles of an anti-diagonal shared a bank, and about
+a third of the walks took 10 edges. The case file's own draw still read 95.1% at the lowest, so its
+throughput alone passed the RTL before the mend, and what failed it was the list monitor's head
+table (section Monitors). In ten further draws of the same generator with seeds 1 to 10, in
+scratch space, two of the 40 slices read 94.9% and the others 95.0 to 95.7%. After the mend the
+same ten draws read 95.8 to 96.2%.
+
+The twelve runs of the sign-off list were also run once at 768 tiles on the same copies, with all
+case files written for 768 (runs tb768-before and tb768-after, not in CI). Ten pass in both. The
+other two fail, in both:
+
+* ``test=latency`` holds each walk of eight main-diagonal tiles to 8 edges, which is the 1,024-tile
+  figure (two banks, four tiles in each). At 768 such walks took up to 10 edges before the mend and
+  9 after, and the specification gives 9 as the 768-tile worst case, so the rule does not apply at
+  that size. Its figure ``tile_count_lowest_pct`` read 96.7 and 97.3.
+* ``test=diagonal`` fails at its drawn frames. Before the mend its consecutive frames read 95.4,
+  96.2, 95.7 and 94.9% and its drawn frames 93.8, 92.8, 92.5 and 93.5%. After it they read 96.2 to
+  96.3% and 94.9, 95.0, 94.7 and 94.6%, so ``one_slice_drawn_throughput_pct`` is 94.6.
 
 Write port and register runs
 ============================
@@ -721,8 +798,8 @@ head-bank rule) and their number.
      - rule
      - design review rows
    * - head pins, writes of an empty head
-     - A flush or a head initialisation writes each of its slice's 1,024 bank addresses once,
-       and no walk writes a valid head in any slice while one runs.
+     - A flush or a head initialisation writes each of its slice's bank addresses (1,024, or 768
+       at 768 tiles) once, and no walk writes a valid head in any slice while one runs.
      - buffer turn 1 (FLUSH during a walk), head-bank rule 3
    * - head pins, reads
      - A slice reads at most one head bank at each edge, since the walk or the flush issues
@@ -766,7 +843,7 @@ back without its list write, and a walk that starts beside a retry reads the oth
 early. The fabric model also refuses a chunk started twice in one frame at the port.
 
 Each rule was seen to fire on a copy of the RTL with a fault put in by hand, in scratch space and
-not kept:
+not kept. The last row is the RTL's own three-bank rule before 09217ec:
 
 .. list-table::
    :header-rows: 1
@@ -805,6 +882,11 @@ not kept:
        stays right
    * - slice: head write-back to the even address of each pair
      - an address emptied twice in one flush
+   * - slice at 768 tiles: head bank idx mod 3 at address idx / 3 (rtl/ of 0e9b5cb)
+     - ``test=anti_diagonal`` at 768 tiles with the list monitor's table of the new rule (run
+       tb768-cross, bench at 7a1c50f): head of tile 5 comes from the flush of u_slice1 bank 1
+       address 0, the tile's head lies at u_slice1 bank 0 address 1, at the first flush. The
+       run's throughput did not fail it (run tb768-before, section Runs at 768 tiles).
 
 Reset rules and the runs that cover them
 ========================================
@@ -927,7 +1009,17 @@ and 0.833 ns.
    * - ``one_slice_drawn_throughput_pct``
      - ``diagonal``
      - the lowest of four frames of 128 blocks on eight tiles drawn from a whole anti-diagonal
-     - at least 95; 94.4 at 1,024 tiles a slice, listed in tb/pending (92.5 at 768)
+     - at least 95; 94.4 at 1,024 tiles a slice, listed in tb/pending (94.6 at 768, run
+       tb768-after)
+   * - ``anti_diagonal_lowest_pct_sliceN``
+     - ``anti_diagonal``
+     - the lowest of slice N's four frames of 128 blocks on eight consecutive tiles of an
+       anti-diagonal
+     - at least 95; 96.4, 98.5, 96.4 and 98.5 (96.0 to 96.2 at 768)
+   * - ``anti_diagonal_lowest_pct``
+     - ``anti_diagonal``
+     - the lowest of its 16 frames
+     - none; 96.4 (96.0 at 768)
    * - ``anti_diagonal_walk_edges``
      - ``diagonal``
      - the longest walk, first to last mask read, in the four frames of consecutive tiles
