@@ -1414,13 +1414,39 @@ module binner_tb;
         $display("FIGURE tile_count_lowest_pct %0d.%0d", lowest / 10, lowest % 10);
     endtask
 
+    // A frame's walks in the watched slice longer than the limit, first to last mask read.
+    // Every block of the frame has one walk there, so walk n is block n.
+    function automatic string long_walks(input int frame, input int limit);
+        int count = 0;
+        int first = -1;
+        int longest = 0;
+        if (u_lists.walks.size() != frames[frame].block_count)
+            return $sformatf("%0d walks seen for %0d blocks", u_lists.walks.size(), frames[frame].block_count);
+        foreach (u_lists.walks[block]) begin
+            int edges = int'(u_lists.walks[block].last_read - u_lists.walks[block].first_read) + 1;
+            if (edges <= limit)
+                continue;
+            count++;
+            first = first < 0 ? block : first;
+            longest = edges > longest ? edges : longest;
+        end
+        if (count == 0)
+            return "";
+        return $sformatf("block %0d walks in %0d edges (mask reads at edges %0d to %0d), at most %0d allowed; %0d of %0d blocks take more than %0d, up to %0d",
+                         first, int'(u_lists.walks[first].last_read - u_lists.walks[first].first_read) + 1,
+                         u_lists.walks[first].first_read, u_lists.walks[first].last_read, limit,
+                         count, frames[frame].block_count, limit, longest);
+    endfunction
+
     // Four frames a slice, each of 128 blocks on eight consecutive tiles of one anti-diagonal,
     // so that every block's walk runs in that slice alone. Each slice's lowest frame is held
-    // to 95%, whatever the number of head banks.
+    // to 95%, and every walk to 9 edges, whatever the number of head banks.
     task automatic test_anti_diagonal();
         localparam int FRAMES_PER_SLICE = 4;
+        localparam int WALK_EDGES = 9;
         config_t settings = standard_config();
         int ids [$];
+        string walk_faults [$];
         int slice_lowest [4] = '{1000, 1000, 1000, 1000};
         int lowest = 1000;
         logic [31:0] status;
@@ -1442,8 +1468,13 @@ module binner_tb;
         for (int frame = 0; frame < frames.size(); frame++) begin
             int id;
             int slice = frame / FRAMES_PER_SLICE;
+            string label = $sformatf("slice %0d, frame %0d", slice, frame % FRAMES_PER_SLICE);
+            string fault;
             run_frame_walks(frame, settings, slice, id);
-            void'(walk_edges_summary($sformatf("slice %0d, frame %0d", slice, frame % FRAMES_PER_SLICE), 8));
+            void'(walk_edges_summary(label, 8));
+            fault = long_walks(frame, WALK_EDGES);
+            if (fault != "")
+                walk_faults.push_back($sformatf("walks at %0d tiles a slice, %s (case frame %0d): %s", tiles_per_slice, label, frame, fault));
             ids.push_back(id);
         end
 
@@ -1461,6 +1492,8 @@ module binner_tb;
             if (slice_lowest[slice] < 950)
                 fail($sformatf("eight tiles on an anti-diagonal of slice %0d at %0d tiles a slice: lowest frame %0d.%0d%% of the bound, at least 95%% required",
                                slice, tiles_per_slice, slice_lowest[slice] / 10, slice_lowest[slice] % 10));
+        foreach (walk_faults[i])
+            fail(walk_faults[i]);
     endtask
 
     task automatic test_pile();
