@@ -217,6 +217,25 @@ package bench_pkg;
         return int'((longint'(bound) * 1000 + measured / 2) / measured);
     endfunction
 
+    // The 95% goal is judged on the cycles themselves, since a frame at 94.95% prints 95.0
+    function automatic bit throughput_below_goal(int id);
+        longint measured = runs[id].last_block_write - runs[id].first_accept + 1;
+        longint bound;
+        int frame = runs[id].frame;
+        bound = frames[frame].steps > frames[frame].write_beats ? frames[frame].steps : frames[frame].write_beats;
+        if (runs[id].first_accept < 0 || runs[id].last_block_write < 0 || measured <= 0)
+            return 1;
+        return 100 * bound < 95 * measured;
+    endfunction
+
+    function automatic string throughput_shortfall(int id);
+        longint measured = runs[id].last_block_write - runs[id].first_accept + 1;
+        longint bound;
+        int frame = runs[id].frame;
+        bound = frames[frame].steps > frames[frame].write_beats ? frames[frame].steps : frames[frame].write_beats;
+        return $sformatf("%0d cycles for a bound of %0d, at most %0d for 95%%", measured, bound, 100 * bound / 95);
+    endfunction
+
     // Status rule of the reference model: register values at the bench's checkpoints, irq for
     // each STATUS[3:0] and IRQ_ENABLE[3:0], and INIT_DONE after a clear that meets the end of
     // head initialisation. Checkpoints are listed in the generator's order.

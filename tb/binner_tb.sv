@@ -491,8 +491,9 @@ module binner_tb;
                  tenths / 10, tenths % 10);
         if (figure)
             $display("FIGURE throughput_pct %0d.%0d", tenths / 10, tenths % 10);
-        if (required && tenths < 950)
-            fail($sformatf("%s: throughput %0d.%0d%% of the bound, at least 95%% required", label, tenths / 10, tenths % 10));
+        if (required && throughput_below_goal(id))
+            fail($sformatf("%s: throughput %0d.%0d%% of the bound (%s), at least 95%% required",
+                           label, tenths / 10, tenths % 10, throughput_shortfall(id)));
     endfunction
 
     // With only FRAME_DONE's interrupt enabled, irq may rise only after the frame's last
@@ -1251,9 +1252,7 @@ module binner_tb;
         config_t settings = standard_config();
         int ids [FRAMES];
         int lowest = 1000;
-        int slice_of_lowest = 0;
         int drawn_lowest = 1000;
-        int slice_of_drawn = 0;
         int longest = 0;
         string labels [FRAMES] = '{"anti-diagonal at frame start", "main diagonal at frame start",
                                    "diagonals mid-frame", "one column of one slice",
@@ -1300,26 +1299,22 @@ module binner_tb;
         for (int frame = 9; frame < 17; frame++) begin
             int tenths = throughput_tenths(ids[frame]);
             check_throughput(ids[frame], labels[frame], 0, 0);
-            if (frame < 13 && tenths < lowest) begin
+            if (frame < 13 && tenths < lowest)
                 lowest = tenths;
-                slice_of_lowest = frame - 9;
-            end
-            if (frame >= 13 && tenths < drawn_lowest) begin
+            if (frame >= 13 && tenths < drawn_lowest)
                 drawn_lowest = tenths;
-                slice_of_drawn = frame - 13;
-            end
         end
         for (int frame = 17; frame < FRAMES; frame++)
             check_throughput(ids[frame], labels[frame], 0, 0);
         $display("FIGURE one_slice_throughput_pct %0d.%0d", lowest / 10, lowest % 10);
         $display("FIGURE one_slice_drawn_throughput_pct %0d.%0d", drawn_lowest / 10, drawn_lowest % 10);
         $display("FIGURE anti_diagonal_walk_edges %0d", longest);
-        if (lowest < 950)
-            fail($sformatf("eight tiles on an anti-diagonal of slice %0d: throughput %0d.%0d%% of the bound, at least 95%% required",
-                           slice_of_lowest, lowest / 10, lowest % 10));
-        if (drawn_lowest < 950)
-            fail($sformatf("eight tiles drawn from an anti-diagonal of slice %0d: throughput %0d.%0d%% of the bound, at least 95%% required",
-                           slice_of_drawn, drawn_lowest / 10, drawn_lowest % 10));
+        for (int frame = 9; frame < 17; frame++)
+            if (throughput_below_goal(ids[frame])) begin
+                int tenths = throughput_tenths(ids[frame]);
+                fail($sformatf("%s: throughput %0d.%0d%% of the bound (%s), at least 95%% required",
+                               labels[frame], tenths / 10, tenths % 10, throughput_shortfall(ids[frame])));
+            end
     endtask
 
     // Mask reads of a frame's walks in one slice, or in all four with -1
@@ -1488,10 +1483,13 @@ module binner_tb;
         for (int slice = 0; slice < 4; slice++)
             $display("FIGURE anti_diagonal_lowest_pct_slice%0d %0d.%0d", slice, slice_lowest[slice] / 10, slice_lowest[slice] % 10);
         $display("FIGURE anti_diagonal_lowest_pct %0d.%0d", lowest / 10, lowest % 10);
-        for (int slice = 0; slice < 4; slice++)
-            if (slice_lowest[slice] < 950)
-                fail($sformatf("eight tiles on an anti-diagonal of slice %0d at %0d tiles a slice: lowest frame %0d.%0d%% of the bound, at least 95%% required",
-                               slice, tiles_per_slice, slice_lowest[slice] / 10, slice_lowest[slice] % 10));
+        foreach (ids[frame])
+            if (throughput_below_goal(ids[frame])) begin
+                int tenths = throughput_tenths(ids[frame]);
+                fail($sformatf("eight tiles on an anti-diagonal of slice %0d at %0d tiles a slice, frame %0d: %0d.%0d%% of the bound (%s), at least 95%% required",
+                               frame / FRAMES_PER_SLICE, tiles_per_slice, frame % FRAMES_PER_SLICE, tenths / 10, tenths % 10,
+                               throughput_shortfall(ids[frame])));
+            end
         foreach (walk_faults[i])
             fail(walk_faults[i]);
     endtask
