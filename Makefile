@@ -351,7 +351,8 @@ bench:
 	tb/run_bench.sh
 
 # The anti-diagonal run at 768 tiles a slice, on a private copy of the RTL whose
-# configuration says 768 and on its own case file
+# configuration says 768 and on its own case file. The pending lists name runs at
+# 1,024 tiles, so none of them excuses a failure here.
 BENCH_768 := $(BUILD)/bench_768
 bench-768:
 	@rm -rf $(BENCH_768)/rtl $(BENCH_768)/cases && mkdir -p $(BENCH_768)/rtl $(BENCH_768)/cases
@@ -362,7 +363,7 @@ bench-768:
 	  || { echo "rtl/binner_config.vh has no TILES_PER_SLICE line to set to 768"; exit 1; }
 	python3 model/gen_cases.py --tiles-per-slice 768 --out $(BENCH_768)/cases --only anti_diagonal
 	BENCH_RTL=$(BENCH_768)/rtl BENCH_BUILD=$(BENCH_768)/tb BENCH_CASES=$(BENCH_768)/cases \
-	  BENCH_TESTS=anti_diagonal tb/run_bench.sh
+	  BENCH_TESTS=anti_diagonal BENCH_PENDING= tb/run_bench.sh
 
 .PHONY: model-check
 model-check:

@@ -33,6 +33,8 @@ if [ $? -ne 0 ]; then
 fi
 printf 'verilated %s in %.1f s\n' "$rtl" "$(echo "$(date +%s.%N) - $built" | bc)"
 
+# BENCH_PENDING names the lists whose entries excuse a failing run, and an empty value excuses none
+pending=${BENCH_PENDING-tb/pending signoff/pending}
 failed=0
 passed=0
 listed=0
@@ -47,7 +49,7 @@ for test in $tests; do
     grep '^FIGURE' $log | sed 's/^/              /'
     if [ "$last" = "BENCH PASS" ]; then
         passed=$((passed + 1))
-    elif cat tb/pending signoff/pending 2>/dev/null | grep -q "^binner:bench:run/test=$test "; then
+    elif [ -n "$pending" ] && cat $pending 2>/dev/null | grep -q "^binner:bench:run/test=$test "; then
         listed=$((listed + 1))
         echo "              listed miss in the pending list"
     else
