@@ -14,7 +14,10 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` when every che
 sign-off command allows twelve runs and 40 seconds in all, because gate simulation and the mutant
 check repeat them; ``make bench`` prints each run's time. ``make bench`` also runs
 ``test=anti_diagonal``, which the sign-off's list of twelve leaves out, and ``make bench-768`` runs
-it again at 768 tiles a slice (section Runs at 768 tiles). ``make test`` and CI run both.
+it again at 768 tiles a slice (section Runs at 768 tiles). ``make test`` and CI run both. A failing
+run that a pending list names counts as a listed miss and does not fail ``make bench``. The script
+reads its lists from ``BENCH_PENDING`` (``tb/pending signoff/pending`` when unset), and an empty
+value lets no entry excuse a run.
 
 The sign-off command and ``make bench`` run the bench in two states. In a four-state run of the
 simulator, ``test=resets`` and ``test=axi_reset`` stop after 20 errors, mostly ``s_axil_rvalid
@@ -34,7 +37,10 @@ These runs send the case frames with the fabric always ready, unless the table s
 Every frame's blocks, lists and head table are checked in memory against the reference model, as
 in every run. A throughput figure is 100 times the model's bound (Junglefowl-TE binner, section
 Throughput bound) over the cycles from the frame's first accepted transfer to its last block or
-list write, so it leaves out the head table that every frame ends with.
+list write, so it leaves out the head table that every frame ends with. The figure is printed
+rounded to tenths, but the 95% goal is judged on the cycles: a frame fails when 100 times its bound
+is less than 95 times its cycles. A frame of 128 blocks on eight tiles has a bound of 2,048 cycles,
+so it passes at 2,155 cycles (95.0%) and fails at 2,156, which also prints 95.0.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +72,9 @@ list write, so it leaves out the head table that every frame ends with.
        on each of eight consecutive tiles of one of the slice's anti-diagonals, in random order.
        The anti-diagonal is drawn at random among those of at least eight tiles, and the eight
        tiles at a random place on it.
-     - every frame's throughput and walk lengths printed; ``anti_diagonal_lowest_pct_sliceN``
-       (the lowest of slice N's four frames) at least 95 for each slice, and
-       ``anti_diagonal_lowest_pct``, the lowest of all 16
+     - every frame at least 95%, and every walk at most 9 edges from its first to its last mask
+       read; each frame's walk lengths printed; ``anti_diagonal_lowest_pct_sliceN`` (the lowest
+       of slice N's four frames) and ``anti_diagonal_lowest_pct``, the lowest of all 16
    * - ``pile``
      - 300 blocks on one tile, with 15 records that cover nothing
      - BLOCK_COUNT of 301 blocks, a list of 300 entries
@@ -163,26 +169,38 @@ copies ``rtl/`` into ``build/bench_768/rtl`` with ``TILES_PER_SLICE`` set to 768
 ``binner_config.vh``, writes the anti_diagonal case for 768 tiles into ``build/bench_768/cases``
 (``python3 model/gen_cases.py --tiles-per-slice 768 --only anti_diagonal``), builds the bench from
 that copy and runs ``test=anti_diagonal`` on it. ``tb/run_bench.sh`` takes the copy's folders from
-``BENCH_RTL``, ``BENCH_BUILD`` and ``BENCH_CASES``. The target fails when the run fails or cannot
-be built or run. In run tb36-test (``make test`` on a clean build folder, bench at 7a1c50f, RTL of
-09217ec) the build took 117 s and the run 4.6 s, and all of ``make test`` took 4 min 31 s, against
+``BENCH_RTL``, ``BENCH_BUILD`` and ``BENCH_CASES``. The pending lists name runs at 1,024 tiles, so
+the target sets ``BENCH_PENDING`` empty and fails whenever the run fails or cannot be built or run.
+
+``test=anti_diagonal`` holds every walk to 9 edges at both sizes. The specification puts no more
+than three of any eight consecutive tiles of an anti-diagonal in one head bank under either size's
+rule (Junglefowl-TE binner, section Head banks). Such a window puts 3, 3 and 2 tiles in the three
+banks at 768, and 3, 1, 3 and 1 or 2 in every bank at 1,024, and the walker's issue rule walks each
+of these in at most 9 edges from whichever bank it starts at (checked in scratch space over every
+window of the target and every starting bank). ``python3 model/check_model.py --bank-rules`` gives
+the same 9 edges from bank 0. The run names the first longer walk of each frame by its block, its
+edges and the frame's count of such walks.
+
+In run tb36b-test (``make test`` from an empty build folder, bench at 2423a83, RTL of 09217ec) the
+768-tile build took 113 s and the run 4.4 s, and all of ``make test`` took 4 min 49 s, against
 2 min 31 s at 0e9b5cb without the target.
 
-The run's figures, as the lowest frame of each slice with its four frames' range in parentheses,
-were these. Run tb768-before was made on the RTL of 0e9b5cb, whose three-bank rule was bank
-idx mod 3 at address idx / 3, with the list monitor's table of that rule. Run tb768-after was made
-on 09217ec, which sets bank (ty + 2 (q / 4)) mod 3 at address 16 (ty / 3) + q (Junglefowl-TE
-binner, section Head banks), with the monitor's table of 7a1c50f. The 1,024-tile figures are from
-run tb36-test.
+The run's figures are given below as the lowest frame of each slice, with the range of its four
+frames in parentheses. Runs tb768-before and tb36b-old768 were made on the RTL of 0e9b5cb, whose
+three-bank rule was bank idx mod 3 at address idx / 3, with a scratch copy of the list monitor
+that holds that rule's head table (tb36b-old768 on the bench of 2423a83). Runs tb768-after and
+tb36b-test were made on 09217ec, which sets bank (ty + 2 (q / 4)) mod 3 at address
+16 (ty / 3) + q (Junglefowl-TE binner, section Head banks), with the monitor's table of 7a1c50f.
+The 1,024-tile figures are from runs tb36-test and tb36b-test. Each pair gave the same figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - slice
-     - 768 tiles, tb768-before
-     - 768 tiles, tb768-after
-     - 1,024 tiles, tb36-test
+     - 768 tiles, before the mend
+     - 768 tiles, after the mend
+     - 1,024 tiles
    * - 0
      - 95.1 (95.1 to 95.9)
      - 96.0 (96.0 to 96.2)
@@ -203,25 +221,37 @@ run tb36-test.
      - 8 or 10 edges, 33 to 51 of 128 at 10
      - 8 or 9 edges, 81 to 94 of 128 at 9
      - 8 or 9 edges on slices 0 and 2, 8 on 1 and 3
+   * - outcome
+     - fails on the walks of all 16 frames (tb36b-old768); passed before the walk check
+       (tb768-before)
+     - passes
+     - passes
 
 Before the mend four of every eight consecutive tiles of an anti-diagonal shared a bank, and about
-a third of the walks took 10 edges. The case file's own draw still read 95.1% at the lowest, so its
-throughput alone passed the RTL before the mend, and what failed it was the list monitor's head
-table (section Monitors). In ten further draws of the same generator with seeds 1 to 10, in
-scratch space, two of the 40 slices read 94.9% and the others 95.0 to 95.7%. After the mend the
-same ten draws read 95.8 to 96.2%.
+a third of the walks took 10 edges. The case file's own draw still read 95.1% at the lowest
+(2,153 cycles against at most 2,155 for 95%), so the throughput alone passes that RTL. In ten
+further draws of the same generator with seeds 1 to 10, in scratch space (run tb36b-draws, bench
+at 2423a83 with the same two monitor tables), the longest frame of each draw took 2,149 to 2,157
+cycles before the mend, and only the two draws that reached 2,157 (94.9%) failed on throughput. The
+walk check failed all 16 frames of every draw. After the mend every walk took 8 or 9 edges, every
+frame at most 2,137 cycles (95.8%), and all ten draws passed.
 
 The twelve runs of the sign-off list were also run once at 768 tiles on the same copies, with all
-case files written for 768 (runs tb768-before and tb768-after, not in CI). Ten pass in both. The
-other two fail, in both:
+case files written for 768 (runs tb768-before and tb768-after, not in CI). Ten pass in both. Two
+fail in both, and they stay as misses at 768 that ``make test`` does not see, because ``make
+bench-768`` runs only ``test=anti_diagonal``:
 
 * ``test=latency`` holds each walk of eight main-diagonal tiles to 8 edges, which is the 1,024-tile
   figure (two banks, four tiles in each). At 768 such walks took up to 10 edges before the mend and
-  9 after, and the specification gives 9 as the 768-tile worst case, so the rule does not apply at
-  that size. Its figure ``tile_count_lowest_pct`` read 96.7 and 97.3.
-* ``test=diagonal`` fails at its drawn frames. Before the mend its consecutive frames read 95.4,
-  96.2, 95.7 and 94.9% and its drawn frames 93.8, 92.8, 92.5 and 93.5%. After it they read 96.2 to
-  96.3% and 94.9, 95.0, 94.7 and 94.6%, so ``one_slice_drawn_throughput_pct`` is 94.6.
+  9 after, and the specification gives 9 as the 768-tile worst case, so the expectation is wrong at
+  that size and the run fails there. The bench still expects 8 edges at both sizes. Its figure
+  ``tile_count_lowest_pct`` read 96.7 and 97.3.
+* ``test=diagonal`` fails at its drawn frames, as at 1,024. Before the mend its consecutive frames
+  read 95.4, 96.2, 95.7 and 94.9% and its drawn frames 93.8, 92.8, 92.5 and 93.5%. After it they
+  read 96.2 to 96.3% and 94.9, 95.0, 94.7 and 94.6%, so ``one_slice_drawn_throughput_pct`` is 94.6.
+  Run tb36b-diag768 (bench at 2423a83, RTL of 09217ec, ``BENCH_PENDING`` empty) gave the same
+  figures and failed on three of the drawn frames, at 2,157, 2,162 and 2,164 cycles against at most
+  2,155. Run at 768 with the default lists, tb/pending would count it as a listed miss.
 
 Write port and register runs
 ============================
@@ -843,7 +873,8 @@ back without its list write, and a walk that starts beside a retry reads the oth
 early. The fabric model also refuses a chunk started twice in one frame at the port.
 
 Each rule was seen to fire on a copy of the RTL with a fault put in by hand, in scratch space and
-not kept. The last row is the RTL's own three-bank rule before 09217ec:
+not kept. The last two rows are the RTL's own three-bank rule before 09217ec, which the second
+shows to the walk check of ``test=anti_diagonal`` rather than to a monitor:
 
 .. list-table::
    :header-rows: 1
@@ -887,6 +918,11 @@ not kept. The last row is the RTL's own three-bank rule before 09217ec:
        tb768-cross, bench at 7a1c50f): head of tile 5 comes from the flush of u_slice1 bank 1
        address 0, the tile's head lies at u_slice1 bank 0 address 1, at the first flush. The
        run's throughput did not fail it (run tb768-before, section Runs at 768 tiles).
+   * - the same RTL, with the list monitor's head table of that rule (bench copy)
+     - ``test=anti_diagonal`` at 768 tiles (run tb36b-old768, bench at 2423a83), the walk check in
+       all 16 frames, first ``walks at 768 tiles a slice, slice 0, frame 0 (case frame 0): block 0
+       walks in 10 edges (mask reads at edges 303 to 312), at most 9 allowed; 44 of 128 blocks take
+       more than 9, up to 10``. No frame failed on throughput (lowest 95.1%, 2,153 cycles).
 
 Reset rules and the runs that cover them
 ========================================
@@ -983,7 +1019,8 @@ Figures
 
 Each figure is printed as ``FIGURE name value`` by the run named. The limits of the sign-off
 configurations judge ``throughput_pct`` and ``mask_latency_cycles``, and the bench itself fails a
-run whose figure misses the goal below. The figures count cycles, so they are the same at 0.889
+run whose figure misses the goal below, judging the 95% goals on the cycles of each frame (section
+Traffic and throughput runs). The figures count cycles, so they are the same at 0.889
 and 0.833 ns.
 
 .. list-table::
@@ -1015,11 +1052,11 @@ and 0.833 ns.
      - ``anti_diagonal``
      - the lowest of slice N's four frames of 128 blocks on eight consecutive tiles of an
        anti-diagonal
-     - at least 95; 96.4, 98.5, 96.4 and 98.5 (96.0 to 96.2 at 768)
+     - at least 95; 96.4, 98.5, 96.4 and 98.5 (96.0 to 96.2 at 768), run tb36b-test
    * - ``anti_diagonal_lowest_pct``
      - ``anti_diagonal``
      - the lowest of its 16 frames
-     - none; 96.4 (96.0 at 768)
+     - none; 96.4 (96.0 at 768), run tb36b-test
    * - ``anti_diagonal_walk_edges``
      - ``diagonal``
      - the longest walk, first to last mask read, in the four frames of consecutive tiles
