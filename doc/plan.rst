@@ -141,31 +141,41 @@ diagonal step ty by two, and any eight consecutive ones fall in two banks, four 
 the walker still issues at one a cycle by alternating pairs.
 
 The walker can read a bank on at most two of any four edges (section Lists and the walk). Its
-issue rule, applied to every window of eight consecutive tiles of one slice and started at bank 0,
-gives these worst cases over all anti-diagonals and main diagonals of the target (``python3
-model/check_model.py --bank-rules``; the model's checks hold the chosen rule to its row):
+issue rule, applied to every window of eight consecutive tiles of one slice from whichever bank it
+starts at, gives these worst cases over all lines of the target, as the worst bank and the issue
+edges (``python3 model/check_model.py --bank-rules``; the model's checks hold the chosen rule to
+its row):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - bank rule
-     - anti-diagonal, worst bank and issue edges
-     - main diagonal, worst bank and issue edges
+     - anti-diagonal
+     - main diagonal
+     - column
+     - row
    * - (ty + ty / 4 + q) mod 4, the first rule
      - 4 of 8, 10 edges
      - 4 of 8, 8 edges
+     - 2 of 8, 8 edges
+     - 2 of 8, 8 edges
    * - (ty + ty / 4 + 3 q) mod 4, chosen
      - 3 of 8, 9 edges
      - 4 of 8, 8 edges
+     - 2 of 8, 8 edges
+     - 2 of 8, 8 edges
    * - q xor ty[1:0] xor ty[3:2] (two-bit fields)
      - 4 of 8, 10 edges
      - 4 of 8, 10 edges
+     - 2 of 8, 8 edges
+     - 2 of 8, 8 edges
 
 The edges are those of the issue rule, not of the banks alone. An issue order chosen with
 knowledge of all eight tiles walks every such window in 8 edges under either rule, but the walker
-decides one edge at a time from its candidates. In the RTL the walk also starts from the bank the
-previous walk issued last, so many windows that the table rates at 9 edges walk in 8.
+decides one edge at a time from its candidates. In the RTL a walk starts from the bank that the
+walk before issued last, and from most starting banks a window that the table rates at 9 edges
+walks in 8.
 
 A rule that also turns the bank by the slice's number spreads every diagonal evenly, since along
 an anti-diagonal k is fixed and (ty + (tx + ty) / 4) mod 4 steps by one from tile to tile. In the
@@ -627,7 +637,8 @@ in one slice, one bank can hold three of a block's tiles (section Head banks), a
 the close's capture to the read bit can then take one edge more than the 11 that keep block
 n + 2 from waiting. The bench's ``test=diagonal`` runs such blocks in four frames of 128 blocks,
 one a slice. They read 96.5% of the bound for slices 0 and 2 and 98.5% for slices 1 and 3, where
-the first rule of section Head banks gave 94.9% to 98.5%. Frames of 128 blocks are used because
+the first rule of section Head banks gave 94.9% to 98.5%. At 768 tiles, with three head banks,
+``test=anti_diagonal``'s four frames a slice read 96.0% to 96.3% (run tb36b-test, record 28). Frames of 128 blocks are used because
 the bound leaves out the frame's fill and drain, about 25 to 30 cycles, which alone would take 4%
 off a frame of 40 blocks.
 
@@ -1255,7 +1266,11 @@ workload's bound in cycles divided by the cycles measured, with the bound comput
 reference model as in section Throughput bound and the AXI slave always ready. The goal is at
 least 95. The diagonal run prints the same figure for its frames of blocks whose tiles all lie
 in one slice, held to 95% too, and ``FIGURE one_slice_throughput_pct N``, the lowest of its four
-frames of blocks on eight consecutive tiles of one anti-diagonal, also held to 95%. Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
+frames of blocks on eight consecutive tiles of one anti-diagonal, also held to 95%. The
+anti-diagonal run sends four such frames on each slice, holds each to 95% and every walk in them
+to 9 edges (section Head banks), and prints ``FIGURE anti_diagonal_lowest_pct_sliceN``, the lowest
+of slice N's four. It runs at 1,024 tiles and, on a copy of the RTL, at 768 (``make bench-768``).
+Every run that makes updates prints ``FIGURE mask_latency_cycles N``, the largest number
 of cycles seen in that run from a coverage result to its mask write, measured at all four slices.
 The goal is at most 5.
 

@@ -14,15 +14,16 @@ from binner_model import (ALWAYS, WRITE_ERROR, Bases, Edge, Geometry, Record,  #
 failures = []
 
 
-def walk_edges(banks, count=4):
+def walk_edges(banks, count=4, start=0):
     """Issue edges of the walker for tiles in the given head banks, first to last.
 
     A bank issued at edge e is blocked at e + 2, the bank issued last goes
-    again while it can, and otherwise the next bank in turn issues.
+    again while it can, and otherwise the next bank in turn issues. The walk
+    begins at the bank that the walk before issued last.
     """
     left = [banks.count(bank) for bank in range(count)]
     issued = {}
-    last = 0
+    last = start
     edge = 0
     while sum(left):
         ready = [bank for bank in range(count) if left[bank] and issued.get(edge - 2) != bank]
@@ -58,7 +59,7 @@ def bank_spread(rule, rows, length=8, count=4):
             for start in range(len(line) - length + 1):
                 banks = [rule(tx, ty) for tx, ty in line[start:start + length]]
                 worst = max(worst, max(banks.count(bank) for bank in range(count)))
-                edges = max(edges, walk_edges(banks, count))
+                edges = max(edges, max(walk_edges(banks, count, start) for start in range(count)))
         spread[kind] = (worst, edges)
     return spread
 
