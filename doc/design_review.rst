@@ -1597,8 +1597,10 @@ RTL. The runs named are run release-9 (record 27) and the bench on the mended RT
      - low
      - The README and the testbench documentation name the configuration, say how a block's
        tiles are drawn, and give the 768-tile figures: 92.5 to 93.8% drawn, 94.9 to 96.2%
-       consecutive, so slice 3's consecutive frame also misses 95% there.
-     - Run diag768-1 (record 27).
+       consecutive, so slice 3's consecutive frame also misses 95% there. The three-bank rule of
+       section Head banks in Junglefowl-TE binner (09217ec) then lifted the consecutive frames at
+       768 to 96.0% and the drawn ones to 94.6 to 95.0%.
+     - Run diag768-1 (record 27); runs tb36b-test and tb36b-diag768 (record 28).
    * - 96
      - The interfaces gave no figure for the head entry of an untouched tile, WRITE_ERROR against
        its clear by edge, the live limit after a frame, FRAME_DONE after the last response, the
