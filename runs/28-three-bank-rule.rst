@@ -118,6 +118,14 @@ than 95 times its cycles) instead of on the figure rounded to tenths, which let 
 pass. At 1,024 tiles ``make bench`` and the runs at 0.833 ns and with ``BENCH_SEED=1`` gave the
 same outcomes and figures before and after that change.
 
+The sign-off command's coverage and mutants checks cannot run on the release bench while
+``test=diagonal`` fails, so they ran on a copy of 522f67b whose only changes are that run's
+drawn-block bar at 94% and an empty tb/pending, as in record 27 (``signoff run
+signoff/NAME.toml -j 6 --only coverage,mutants``). The binner reads 99.8% of lines and branches
+and 29 of 30 and 20 of 20 mutants, the slice 100% and 100%, 27 of 30 and 19 of 20, with the same
+survivors as record 27. The check counts no point in code that a constant switches off, which
+the three-bank branch is at 1,024 tiles.
+
 Not run or not checked
 ----------------------
 
