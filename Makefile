@@ -341,8 +341,7 @@ $(BUILD)/designs/binner_1200.json: designs/binner.json scripts/grade_design.py
 
 # ----------------------------------------------------------------------------
 # Project tests: every bench run on the RTL, the anti-diagonal run at 768 tiles
-# a slice, and the floorplan check refusing
-# its bad case
+# a slice, and the floorplan check refusing its bad case
 
 .PHONY: test bench bench-768
 test: model-check bench bench-768 test-check-floorplan test-port-gates test-class-skew-lines test-hold-gap

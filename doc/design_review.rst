@@ -1595,11 +1595,12 @@ RTL. The runs named are run release-9 (record 27) and the bench on the mended RT
      - The listed miss of the drawn anti-diagonal frames named no configuration, and its 94.4%
        is of 1,024 tiles a slice. At 768 tiles a slice the same frames read less.
      - low
-     - The README and the testbench documentation name the configuration, say how a block's
-       tiles are drawn, and give the 768-tile figures: 92.5 to 93.8% drawn, 94.9 to 96.2%
-       consecutive, so slice 3's consecutive frame also misses 95% there. The three-bank rule of
-       section Head banks in Junglefowl-TE binner (09217ec) then lifted the consecutive frames at
-       768 to 96.0% and the drawn ones to 94.6 to 95.0%.
+     - The README and the testbench documentation name the configuration and say how a block's
+       tiles are drawn. Run diag768-1 read 92.5 to 93.8% drawn and 94.9 to 96.2% consecutive at
+       768 tiles, so slice 3's consecutive frame also missed 95% there. With the three-bank rule
+       of Junglefowl-TE binner, section Head banks (09217ec), ``test=diagonal`` at 768 reads
+       96.2 to 96.3% consecutive and 94.6 to 95.0% drawn, and ``test=anti_diagonal`` 96.0% at
+       its lowest frame. The README gives these figures.
      - Run diag768-1 (record 27); runs tb36b-test and tb36b-diag768 (record 28).
    * - 96
      - The interfaces gave no figure for the head entry of an untouched tile, WRITE_ERROR against
@@ -1645,3 +1646,78 @@ RTL. The runs named are run release-9 (record 27) and the bench on the mended RT
      - The interfaces say that once chunk 0x3FFFFF has been granted no extension is possible and
        only a core reset ends the frame, and that software leaves room for its extensions.
      - ``test=pool``, the frame that needs a fifth chunk, ended by a core reset.
+
+Review of the three-bank rule
+=============================
+
+The change of the 768-tile head-bank rule from idx mod 3 at address idx / 3 to
+(ty + 2 (q / 4)) mod 3 at address 16 (ty / 3) + q (09217ec), with ``test=anti_diagonal``,
+``make bench-768``, the bench's cycle-exact 95% goals and the documents, was read against the
+requirements and the plan's sections Memories, Head banks and Lists and the walk. The walker's
+index function of 0e9b5cb and of the change was listed for every bank and address in simulation
+at three and four banks, the slice was synthesized from both commits at both sizes, ``make
+bench-768`` and the bench at 1,024 tiles were run, and four bad inputs were tried. The review did
+not run the twelve runs at 768 tiles or CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - no.
+     - case
+     - severity
+     - disposition
+     - shown by
+   * - 101
+     - The index function at 768 tiles must map the 3 x 256 banks and addresses one to one onto
+       the local indices, at the stated bank and address, and the 1,024-tile function must stay
+       as it was.
+     - none
+     - No fault. Both 768-tile functions are one to one, the new one at the stated rule, and
+       the 1,024-tile tables of both commits are equal.
+     - the listing; synthesis of the slice at 1,024 tiles gives the same netlist from both
+       commits (record 28); the list monitor in ``make bench-768``
+   * - 102
+     - Every user of a bank, address or index in the slice at 768 tiles: finders and clears,
+       issue, retry, flush, head initialisation, the mask bank and address, the head word.
+     - none
+     - No fault. All go through the index function, the row reaches 47 in six bits and the bank
+       sum 5 in three, and the update path uses the local index only. The flush order changes,
+       which the interfaces leave free.
+     - reading; ``make bench-768``
+   * - 103
+     - Eight consecutive quads of a row at 768 tiles put four in one bank and walk in 10 edges,
+       against 9 under the first rule, and no bench frame at 768 has such blocks.
+     - low
+     - Stated in Junglefowl-TE binner, section Head banks, and in the README's item on the
+       768-tile configuration. Not measured.
+     - ``python3 model/check_model.py --bank-rules``
+   * - 104
+     - The plan said that from most starting banks a window rated at 9 edges walks in 8. Such
+       windows walk in 9 from two of the four starting banks at 1,024 tiles and from two of the
+       three at 768.
+     - low
+     - Fixed in section Head banks.
+     - a count over every window and starting bank with the model's walk
+   * - 105
+     - ``test=latency`` holds main-diagonal walks to 8 edges, the 1,024-tile figure, so it
+       fails at 768 tiles on walks of 9, which the specification allows there. ``make test``
+       does not run it at 768.
+     - low
+     - Open, a fault of the bench at 768 tiles. The README and the testbench documentation list
+       it.
+     - run tb768-after (record 28)
+   * - 106
+     - Figures without their run or with a stale one: the README's one-slice anti-diagonal cell,
+       row 95, the testbench documentation's count of starting banks, and the excerpts named in
+       record 28.
+     - low
+     - Fixed.
+     - reading
+   * - 107
+     - The new run must fail on a bad input.
+     - none
+     - No fault. The old rule in the RTL copy fails at the list monitor's first flush, the old
+       rule in the RTL and the monitor fails the walk check in all 16 frames, a missing case file
+       and a missing RTL folder fail the run and the build.
+     - scratch runs of ``make bench-768``

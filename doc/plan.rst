@@ -174,8 +174,8 @@ its row):
 The edges are those of the issue rule, not of the banks alone. An issue order chosen with
 knowledge of all eight tiles walks every such window in 8 edges under either rule, but the walker
 decides one edge at a time from its candidates. In the RTL a walk starts from the bank that the
-walk before issued last, and from most starting banks a window that the table rates at 9 edges
-walks in 8.
+walk before issued last, and a window that the table rates at 9 edges walks in 8 from two of the
+four starting banks (from one of the three at 768 tiles).
 
 A rule that also turns the bank by the slice's number spreads every diagonal evenly, since along
 an anti-diagonal k is fixed and (ty + (tx + ty) / 4) mod 4 steps by one from tile to tile. In the
@@ -193,9 +193,11 @@ slice, 16 in each bank and one of each quad, so every address is used once. Alon
 anti-diagonal, a main diagonal or a column of one slice, ty steps by 1, 2 or 4 from tile to tile,
 so the bank turns through all three, and q / 4 changes at most once in eight consecutive tiles.
 No bank then holds more than three of them. Along a row, four quads share q / 4 and fall in one
-bank, so eight consecutive quads of a row put up to four in one bank and walk in up to 10 edges.
-The walker's finder and issue logic are the same as at 1,024, and the same worst cases
-(``python3 model/check_model.py --bank-rules``) read:
+bank, so eight consecutive quads of a row put up to four in one bank and walk in up to 10 edges,
+one more than under the first rule. A block whose tiles in one slice lie along one row can then
+hold the next block of its buffer by an edge, and no bench frame measures such blocks at 768.
+The walker's finder and issue logic are the same as at 1,024. The worst cases of ``python3
+model/check_model.py --bank-rules`` at 768 tiles are these:
 
 .. list-table::
    :header-rows: 1
@@ -638,9 +640,9 @@ the close's capture to the read bit can then take one edge more than the 11 that
 n + 2 from waiting. The bench's ``test=diagonal`` runs such blocks in four frames of 128 blocks,
 one a slice. They read 96.5% of the bound for slices 0 and 2 and 98.5% for slices 1 and 3, where
 the first rule of section Head banks gave 94.9% to 98.5%. At 768 tiles, with three head banks,
-``test=anti_diagonal``'s four frames a slice read 96.0% to 96.3% (run tb36b-test, record 28). Frames of 128 blocks are used because
-the bound leaves out the frame's fill and drain, about 25 to 30 cycles, which alone would take 4%
-off a frame of 40 blocks.
+``test=anti_diagonal``'s four frames a slice read 96.0% to 96.3% (run tb36b-test, record 28).
+Frames of 128 blocks are used because the bound leaves out the frame's fill and drain, about 25
+to 30 cycles, which alone would take 4% off a frame of 40 blocks.
 
 Each slice keeps up to four granted chunks in reserve. At START it asks for four, and each chunk
 it takes makes one new request, so its reserve plus the requests still owed never exceeds four. At

@@ -73,8 +73,8 @@ so it passes at 2,155 cycles (95.0%) and fails at 2,156, which also prints 95.0.
        The anti-diagonal is drawn at random among those of at least eight tiles, and the eight
        tiles at a random place on it.
      - every frame at least 95%, and every walk at most 9 edges from its first to its last mask
-       read; each frame's walk lengths printed; ``anti_diagonal_lowest_pct_sliceN`` (the lowest
-       of slice N's four frames) and ``anti_diagonal_lowest_pct``, the lowest of all 16
+       read, with each frame's walk lengths printed. ``anti_diagonal_lowest_pct_sliceN`` is the
+       lowest of slice N's four frames and ``anti_diagonal_lowest_pct`` the lowest of all 16
    * - ``pile``
      - 300 blocks on one tile, with 15 records that cover nothing
      - BLOCK_COUNT of 301 blocks, a list of 300 entries
@@ -175,10 +175,10 @@ the target sets ``BENCH_PENDING`` empty and fails whenever the run fails or cann
 ``test=anti_diagonal`` holds every walk to 9 edges at both sizes. The specification puts no more
 than three of any eight consecutive tiles of an anti-diagonal in one head bank under either size's
 rule (Junglefowl-TE binner, section Head banks). Such a window puts 3, 3 and 2 tiles in the three
-banks at 768, and 3, 1, 3 and 1 or 2 in every bank at 1,024, and the walker's issue rule walks each
-of these in at most 9 edges from whichever bank it starts at (checked in scratch space over every
-window of the target and every starting bank). ``python3 model/check_model.py --bank-rules`` gives
-the same 9 edges from bank 0. The run names the first longer walk of each frame by its block, its
+banks at 768, and 2, 2, 2 and 2 or 3, 3, 1 and 1 in the four banks at 1,024, and the walker's issue
+rule walks each of these in at most 9 edges from whichever bank it starts at. The model's checks
+hold both rules to that over every window of the target and every starting bank (``python3
+model/check_model.py``, and ``--bank-rules`` for the table). The run names the first longer walk of each frame by its block, its
 edges and the frame's count of such walks.
 
 In run tb36b-test (``make test`` from an empty build folder, bench at 2423a83, RTL of 09217ec) the
@@ -198,8 +198,8 @@ The 1,024-tile figures are from runs tb36-test and tb36b-test. Each pair gave th
    :widths: 16 28 28 28
 
    * - slice
-     - 768 tiles, before the mend
-     - 768 tiles, after the mend
+     - 768 tiles, old rule
+     - 768 tiles, new rule
      - 1,024 tiles
    * - 0
      - 95.1 (95.1 to 95.9)
@@ -227,13 +227,13 @@ The 1,024-tile figures are from runs tb36-test and tb36b-test. Each pair gave th
      - passes
      - passes
 
-Before the mend four of every eight consecutive tiles of an anti-diagonal shared a bank, and about
+Under the old rule four of every eight consecutive tiles of an anti-diagonal shared a bank, and about
 a third of the walks took 10 edges. The case file's own draw still read 95.1% at the lowest
 (2,153 cycles against at most 2,155 for 95%), so the throughput alone passes that RTL. In ten
 further draws of the same generator with seeds 1 to 10, in scratch space (run tb36b-draws, bench
 at 2423a83 with the same two monitor tables), the longest frame of each draw took 2,149 to 2,157
-cycles before the mend, and only the two draws that reached 2,157 (94.9%) failed on throughput. The
-walk check failed all 16 frames of every draw. After the mend every walk took 8 or 9 edges, every
+cycles under the old rule, and only the two draws that reached 2,157 (94.9%) failed on throughput. The
+walk check failed all 16 frames of every draw. Under the new rule every walk took 8 or 9 edges, every
 frame at most 2,137 cycles (95.8%), and all ten draws passed.
 
 The twelve runs of the sign-off list were also run once at 768 tiles on the same copies, with all
@@ -241,14 +241,15 @@ case files written for 768 (runs tb768-before and tb768-after, not in CI). Ten p
 fail in both, and they stay as misses at 768 that ``make test`` does not see, because ``make
 bench-768`` runs only ``test=anti_diagonal``:
 
-* ``test=latency`` holds each walk of eight main-diagonal tiles to 8 edges, which is the 1,024-tile
-  figure (two banks, four tiles in each). At 768 such walks took up to 10 edges before the mend and
-  9 after, and the specification gives 9 as the 768-tile worst case, so the expectation is wrong at
-  that size and the run fails there. The bench still expects 8 edges at both sizes. Its figure
-  ``tile_count_lowest_pct`` read 96.7 and 97.3.
-* ``test=diagonal`` fails at its drawn frames, as at 1,024. Before the mend its consecutive frames
-  read 95.4, 96.2, 95.7 and 94.9% and its drawn frames 93.8, 92.8, 92.5 and 93.5%. After it they
-  read 96.2 to 96.3% and 94.9, 95.0, 94.7 and 94.6%, so ``one_slice_drawn_throughput_pct`` is 94.6.
+* ``test=latency`` holds each walk of eight main-diagonal tiles to 8 edges, which is the
+  1,024-tile figure (two banks, four tiles in each). At 768 such walks took up to 10 edges under
+  the old rule and 9 under the new, and the specification gives 9 as the 768-tile worst case, so
+  the expectation is wrong at that size and the run fails there. The bench still expects 8 edges
+  at both sizes. Its figure ``tile_count_lowest_pct`` read 96.7 and 97.3.
+* ``test=diagonal`` fails at its drawn frames, as at 1,024. Under the old rule its consecutive
+  frames read 95.4, 96.2, 95.7 and 94.9% and its drawn frames 93.8, 92.8, 92.5 and 93.5%. Under
+  the new rule they read 96.2 to 96.3% and 94.9, 95.0, 94.7 and 94.6%, so
+  ``one_slice_drawn_throughput_pct`` is 94.6.
   Run tb36b-diag768 (bench at 2423a83, RTL of 09217ec, ``BENCH_PENDING`` empty) gave the same
   figures and failed on three of the drawn frames, at 2,157, 2,162 and 2,164 cycles against at most
   2,155. Run at 768 with the default lists, tb/pending would count it as a listed miss.
@@ -1047,7 +1048,7 @@ and 0.833 ns.
      - ``diagonal``
      - the lowest of four frames of 128 blocks on eight tiles drawn from a whole anti-diagonal
      - at least 95; 94.4 at 1,024 tiles a slice, listed in tb/pending (94.6 at 768, run
-       tb768-after)
+       tb36b-diag768)
    * - ``anti_diagonal_lowest_pct_sliceN``
      - ``anti_diagonal``
      - the lowest of slice N's four frames of 128 blocks on eight consecutive tiles of an

@@ -23,7 +23,7 @@ Runs
 
 Every run was a Verilator build of the bench, ``tb/run_bench.sh`` with ``BENCH_RTL``,
 ``BENCH_BUILD`` and ``BENCH_CASES`` set as ``make bench-768`` sets them, at 0.889 ns and 4 threads.
-The RTL before the mend is 0e9b5cb's, after it 09217ec's, which main's RTL still equals.
+The RTL with the old rule is 0e9b5cb's, with the new one 09217ec's, which main's RTL still equals.
 
 - tb768-before: the new run on the old RTL, with the list monitor's old 768-tile head table
   (bench of 2d7efc4), and the twelve sign-off runs at 768 on the same copy.
@@ -43,7 +43,9 @@ The RTL before the mend is 0e9b5cb's, after it 09217ec's, which main's RTL still
 - CI (``.ci/run``) from a clean clone of cc6b122 with an empty HOME passed in 12 min 52 s, with
   the same figures at both sizes.
 
-runs/excerpts/28-three-bank-rule.txt holds the lines of these logs.
+runs/excerpts/28-three-bank-rule.txt holds lines of the logs of tb36b-old768, tb768-cross,
+tb36b-diag768 and CI, of the two syntheses and of the model's checks on the old rule. The figures
+of tb768-before, tb768-after and tb36b-draws are from their logs, which are not kept.
 
 The lowest of each slice's four frames of ``test=anti_diagonal`` (the range of the four in
 parentheses):
@@ -85,8 +87,9 @@ The committed draw passed the old RTL on throughput alone (2,153 cycles against 
 so the fault is shown by the walk check, which fails every frame of every draw on the old rule,
 and by the list monitor's head table. The run was not given a draw that fails on throughput.
 
-Synthesis at both sizes (``make synth-slice synth-slice-768``, from 0e9b5cb and 09217ec, 4 and 8
-threads):
+Synthesis at both sizes (``make synth-slice synth-slice-768`` from 0e9b5cb and from 09217ec, each
+at 4 threads, and ``make synth-slice`` again at the default 8 threads, with the same netlists; md5
+to 16 digits):
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +101,10 @@ threads):
    * - 1,024 tiles, netlist md5
      - 41180927072548d4
      - 41180927072548d4
-   * - 1,024 tiles, cells (FLOW-040)
+   * - 1,024 tiles, cells (synthesis log)
      - 17,652
      - 17,652
-   * - 768 tiles, cells (FLOW-040)
+   * - 768 tiles, cells (synthesis log)
      - 13,526
      - 13,314
 
@@ -137,3 +140,7 @@ Not run or not checked
   768, so neither is seen there.
 - The sign-off command was not run on the new commit beyond CI's source checks; its bench runs
   the same twelve runs, and ``test=anti_diagonal`` is not among them.
+- Between 2d7efc4 and 7a1c50f ``make test`` fails, because ``make bench-768`` there runs the new
+  RTL against the list monitor's old 768-tile table.
+- Blocks whose tiles in one slice lie along one row walk in up to 10 edges under the new rule at
+  768 tiles (9 before); no bench frame measures them.
