@@ -40,8 +40,8 @@ The RTL with the old rule is 0e9b5cb's, with the new one 09217ec's, which main's
 - tb36b-diag768: ``test=diagonal`` at 768 on 09217ec with ``BENCH_PENDING`` empty.
 - tb36b-test: ``make test`` from an empty build folder at 2423a83, with an empty HOME: 289 s
   (2 min 31 s at 0e9b5cb). The 768-tile build takes 113 s and its run 4.4 s.
-- CI (``.ci/run``) from a clean clone of cc6b122 with an empty HOME passed in 12 min 52 s, with
-  the same figures at both sizes.
+- CI (``.ci/run``) from a clean clone of cc6b122 with an empty HOME passed in 12 min 52 s, and
+  from one of cc4f20d in 13 min 40 s, with the same figures at both sizes.
 
 runs/excerpts/28-three-bank-rule.txt holds lines of the logs of tb36b-old768, tb768-cross,
 tb36b-diag768 and CI, of the two syntheses and of the model's checks on the old rule. The figures
