@@ -537,6 +537,14 @@ def case_resets(geometry):
                     record.reserved, ids()) for record in reused]
     transfers = plain(again) + plain(block_touching(rng, geometry, 4, ids)[:7]) + [marker(rng)]
     case.add_frame(transfers, "short frame on the tiles of the long frame's first blocks")
+
+    # On a pool of 16 the four reserves of slice 0 start four of these lists, and the walk
+    # then waits at the fifth tile until the pool is extended
+    tiles = one_slice_tiles(rng, geometry, 0, 5)
+    transfers = plain([tile_record(rng, *tile, ids()) for tile in tiles]) + [marker(rng)]
+    result = case.add_frame(transfers, "one block on five tiles of slice 0, whose walk waits for a fifth chunk on a pool of 16")
+    assert len(result.blocks) == 1 and result.blocks[0].touched == 5 and result.chunks == 5
+    assert all(geometry.slice_of(*geometry.tile_of(tile)) == 0 for tile in result.blocks[0].masks)
     return case
 
 

@@ -1228,6 +1228,9 @@ module binner_tb;
 
         // both resets apart, in each order
         resets_apart(settings);
+
+        // a core reset while a walk waits for a chunk
+        core_reset_in_waiting_walk(settings);
     endtask
 
     task automatic core_reset_mid_frame_both(input config_t settings, input int writes);

@@ -1,4 +1,5 @@
-// Reset cases: the two resets apart, and resets that cut transfers between clk and ctrl_clk
+// Reset cases: the two resets apart, resets that cut transfers between clk and ctrl_clk, and a
+// core reset over a waiting walk
 
     // Port activity as the binner samples it, taken at the falling clk edge before each rising
     // edge, when the bench's inputs have reached the pins
@@ -625,4 +626,70 @@
         $display("axi_reset: control resets across a POOL_EXTEND write: live limit kept %0d, raised %0d", kept, raised);
         if (kept == 0 || raised == 0)
             fail("the control resets across POOL_EXTEND writes did not both keep and raise the live limit");
+    endtask
+
+    // The frame's only block puts five tiles in slice 0, whose four reserves take all of a pool
+    // of 16 at START, so its walk waits at the fifth tile until the pool is extended
+    task automatic wait_for_fifth_chunk(input int id, input int held, input string label);
+        int count = 0;
+        while (runs[id].writes < held && count < 2000) begin
+            @(posedge clk);
+            count++;
+        end
+        repeat (50) @(posedge clk);
+        expect_reg(REG_STATUS, 32'h102, 32'h107, {label, ": STATUS while slice 0 waits for a fifth chunk"});
+        if (runs[id].writes != held)
+            fail($sformatf("%s: %0d writes while slice 0 waits for a fifth chunk, expected %0d (the block beats and four entries, no head)",
+                           label, runs[id].writes, held));
+    endtask
+
+    // A core reset cuts a walk that waits for a chunk, and the next frame's block waits at the
+    // same tile. Each block is the first after a core reset, so both take the same tag. The
+    // flush waits until every tag is free, and the second block's tag stays taken until its walk
+    // has ended, so no slice writes a head before the pool is extended, although slices 1 to 3
+    // have nothing to walk.
+    task automatic core_reset_in_waiting_walk(input config_t settings);
+        localparam int POOL_FIRST = 3000;
+        int frame = 2;
+        int held = frames[frame].write_beats - 1;
+        int id;
+
+        settings.pool_base = POOL_FIRST;
+        settings.pool_limit = POOL_FIRST + 15;
+        settings.irq_enable = 4'b0000;
+        load_registers(settings);
+        core_reset(RESET_CYCLES);
+
+        // cut while waiting
+        id = start_run(frame, settings);
+        send(id);
+        wait_for_fifth_chunk(id, held, "walk cut by a core reset");
+        core_reset(RESET_CYCLES);
+        abandon_after_core_reset();
+
+        // the same block again
+        id = start_run(frame, settings);
+        send(id);
+        wait_for_fifth_chunk(id, held, "first frame after a core reset that cut a walk");
+        repeat (200) @(posedge clk);
+        if (runs[id].writes != held)
+            fail($sformatf("first frame after a core reset that cut a walk: %0d writes 250 cycles into the wait for a fifth chunk, expected %0d; the flush did not wait for the walk",
+                           runs[id].writes, held));
+
+        // extension, then the rest of the walk and the flush
+        runs[id].pool_last = POOL_FIRST + 31;
+        reg_write(REG_POOL_EXTEND, POOL_FIRST + 31);
+        reg_write(REG_STATUS, 32'h1 << STATUS_POOL_EMPTY);
+        wait_complete(id, 6000);
+
+        // a frame that never ends is cut, so that the run can finish
+        if (runs[id].state != RUN_COMPLETE) begin
+            core_reset(RESET_CYCLES);
+            abandon_after_core_reset();
+            return;
+        end
+        collect_frame_done(id);
+        expect_reg(REG_STATUS, 32'h000, 32'h107, "STATUS after the frame that waited for a fifth chunk");
+        $display("resets: a walk waiting for a chunk cut by a core reset, and the next frame held at %0d writes until the pool was extended",
+                 held);
     endtask
