@@ -586,6 +586,10 @@ every write. A write that was taken and cut before its response may have done ei
      - both resets apart (release 2.2)
      - Each order, 1 to 10 ``ctrl_clk`` cycles between the two falls, from mid-traffic, with the
        checks given below.
+   * -
+     - core reset over a waiting walk
+     - A frame whose walk waits for a chunk is cut, and the same frame sent again must write no
+       head while its walk waits, then end normally once the pool is extended (below).
    * - ``test=ctrl_reset``
      - control reset around a frame boundary
      - The pin falls at one of ten successive ``ctrl_clk`` edges around the end of a frame,
@@ -680,6 +684,47 @@ Resets across the crossings
 The STATUS reads and the POOL_EXTEND cuts must each see both outcomes (old and reset value, old
 and new limit), so that a change of timing cannot leave a sweep that no longer meets its
 transfer.
+
+Core reset over a waiting walk
+------------------------------
+
+A core reset clears the top's record of the walks that it cuts (Junglefowl-TE binner, section
+Blocks and tags). That record does not show at the ports, so the case makes a walk wait for as
+long as the bench chooses. Its frame is one block of five one-tile records, all in slice 0, on a
+pool of 16 chunks, which the four slices take as reserves at START. Slice 0 starts four lists from
+its own reserves, and its walk then waits at the fifth tile, with POOL_EMPTY set, until the pool is
+extended (Junglefowl-TE interfaces, section Pool exhaustion and extension).
+
+The run applies a core reset while idle, sends the frame and cuts it with a second core reset once
+the block beats and four entries have been written and STATUS shows POOL_EMPTY with the frame
+active. It then sends the same frame again. Each of the two blocks is the first after a core
+reset, so both take the same tag, and a record of the cut walk that survived the reset would act
+on the second block. In the second
+frame slices 1 to 3 have nothing to walk, but the flush waits until every tag is free
+(Junglefowl-TE interfaces, section Frame end), so 250 cycles into the wait the frame must still
+have written only the block beats and four entries. The bench then extends the pool by 16 chunks
+and clears POOL_EMPTY, and the frame must end within 6,000 cycles with its lists, head table and
+FRAME_DONE checked.
+
+On a copy of the RTL whose core reset left the walk-pending flags set (run tb40-mut, the copy not
+kept), ``test=resets`` failed at the second frame's first check, at 0.889 and 0.833 ns and with
+``BENCH_SEED=1``. The copy passed every other run at 0.889 ns. The first failure reads::
+
+    first frame after a core reset that cut a walk: 61 writes while slice 0 waits for a fifth chunk, expected 7 (the block beats and four entries, no head)
+
+The flag left set reports the cut walk as ended once the slices leave reset, so the second block's
+tag counts as walked before the block exists. The block is freed as soon as its beats and words
+have gone, and FLUSH goes out while slice 0 still waits. Slices 1 to 3 write their heads, while
+slice 0 drops its reserves and requests at FLUSH, so its walk never gets the fifth chunk and the
+frame never ends (3,079 of 4,104 writes after 6,000 cycles). A walk that only runs long is a weaker
+case. In a trial on the same copy (run tb40-trial), frames sent on the usual pool after the same
+cut showed both outcomes. A block on 16 tiles of one head bank of slice 0 passed, because its
+eight beats and its queued words kept the tag taken until the walk had ended. A block of four
+records on four tiles of one bank was freed during its walk and hung as above.
+
+The phase adds about 5,200 cycles to ``test=resets``, most of them the second frame's head table.
+In run tb40-test ``test=resets`` took 3.5 s with the bench of a1b840f and 3.8 s with the case, the
+shortest of five runs each on a shared machine.
 
 Release monitor
 ---------------
@@ -791,6 +836,9 @@ phases stopped a run first, the copy ran the new phases alone.
        reserves are all used; in the frame that needs a fifth chunk, chunk 0 written outside
        the pool, the walk not held (649 writes 400 cycles after the marker), POOL_NEXT 5 and
        ``irq`` low
+   * - the core reset leaves the top's walk-pending flags set
+     - ``test=resets``, core reset over a waiting walk: heads written while slice 0 waits for its
+       fifth chunk, then the frame never ends (run tb40-mut)
    * - a response freeing its place two edges after its handshake (release 2.2 RTL)
      - ``test=frame_end``: 2,176 cycles for the 2,048 head writes answered after 14 edges
        (94.1%) and 2,303 for those after 15 (88.9%)
@@ -871,7 +919,9 @@ its words wait gives them the address of the block that takes the tag next, whic
 the link. A stale read bit lets the next block's updates reach a buffer that the walk still reads,
 which the mask rules see. A word pushed into a full word buffer is lost and leaves a head written
 back without its list write, and a walk that starts beside a retry reads the other buffer too
-early. The fabric model also refuses a chunk started twice in one frame at the port.
+early. The fabric model also refuses a chunk started twice in one frame at the port. A
+walk-pending flag that a core reset leaves set is seen by a run instead, ``test=resets`` in its
+core reset over a waiting walk (section Reset runs).
 
 Each rule was seen to fire on a copy of the RTL with a fault put in by hand, in scratch space and
 not kept. The last two rows are the RTL's own three-bank rule before 09217ec, which the second
@@ -939,9 +989,9 @@ Junglefowl-TE binner, section Resets. Phases are named as in the table of reset 
      - runs and phases
    * - A core reset alone, in mid-traffic, abandons the frame and its transfers, keeps the
        control registers and ENABLE, and the next frame's lists start empty.
-     - ``test=resets``: core reset alone in mid-traffic, INIT_DONE through each reset.
-       ``test=axi_reset``: ``rst_n`` in an AXI4 handshake and with 16 responses owed, ``rst_n``
-       over a POOL_EXTEND write.
+     - ``test=resets``: core reset alone in mid-traffic, INIT_DONE through each reset, core reset
+       over a waiting walk. ``test=axi_reset``: ``rst_n`` in an AXI4 handshake and with 16
+       responses owed, ``rst_n`` over a POOL_EXTEND write.
    * - A control reset alone, in mid-traffic, clears the registers, ENABLE and ``irq``; the
        frame ends normally, the status bits survive, and no frame starts until ENABLE is set.
      - ``test=resets``: control reset alone in mid-traffic, INIT_DONE through each reset.
