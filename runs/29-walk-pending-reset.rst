@@ -51,7 +51,8 @@ Every bench run was a Verilator build, ``tb/run_bench.sh``, at 0.889 ns unless s
   sign-off command's gatesim check alone for the binner and the slice
   (``--only gatesim``). The slice's and the top's netlists and the top's final DEF have the md5
   sums of run release-9's, so the layouts are release 2.3's.
-- CI (``.ci/run``) from a clean clone with an empty HOME, given in the closing line below.
+- CI (``.ci/run``) from a clean clone of 85ff772 with an empty HOME passed in 13 min 22 s. Its
+  ``make bench`` ran its thirteen runs in 25.7 s, ``test=resets`` in 3.4 s.
 
 runs/excerpts/29-walk-pending-reset.txt holds lines of the logs of r40-mut, r40-good, r40-cov and
 r40-gates. The logs are not kept.
